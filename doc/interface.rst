@@ -1,0 +1,243 @@
+Veronica-IFP interface
+======================
+
+This is what is seen at the ports and registers of ``ifp_top`` and of its
+partition ``ifp_partition``. The function behind them is given in the
+Veronica-IFP specification.
+
+Top ports
+---------
+
+All budgets count from the mean clock arrival at the registers. Every input
+is driven by sg13g2_buf_4 and every output is loaded with 10 fF.
+
+=====================  =====  =========  ======  ======================================
+port                   dir    clock      edge    use
+=====================  =====  =========  ======  ======================================
+core_clk               in                south   core clock, 130 MHz
+core_rst_n             in                south   core reset, active low, asynchronous
+sensor_clk             in                west    sensor bus clock, 100 MHz
+sensor_rst_n           in                west    sensor bus reset, active low
+reg_clk                in                south   register port clock, 25 MHz
+reg_rst_n              in                south   register port reset, active low
+m_axi_araddr[31:0]     out    core_clk   east    read address
+m_axi_arid[5:0]        out    core_clk   east    read ID
+m_axi_arlen[7:0]       out    core_clk   east    always 0 (one beat)
+m_axi_arsize[2:0]      out    core_clk   east    always 4 (16 bytes)
+m_axi_arburst[1:0]     out    core_clk   east    always 1 (INCR)
+m_axi_arvalid          out    core_clk   east    read address valid
+m_axi_arready          in     core_clk   east    read address ready
+m_axi_rdata[127:0]     in     core_clk   east    read data, eight pixels
+m_axi_rid[5:0]         in     core_clk   east    read data ID
+m_axi_rresp[1:0]       in     core_clk   east    read response
+m_axi_rlast            in     core_clk   east    last beat (always 1 here, not used)
+m_axi_rvalid           in     core_clk   east    read data valid
+m_axi_rready           out    core_clk   east    high whenever the core is out of reset
+m_axis_tdata[63:0]     out    core_clk   south   four bins, lowest bin in bits 15:0
+m_axis_tuser[15:0]     out    core_clk   south   pixel (9:0), row bits 5:0 (15:10)
+m_axis_tlast           out    core_clk   south   last of the 32 beats of a spectrum
+m_axis_tvalid          out    core_clk   south   stream valid
+m_axis_tready          in     core_clk   south   stream ready
+reg_req                in     reg_clk    south   access request
+reg_write              in     reg_clk    south   1 write, 0 read
+reg_addr[15:0]         in     reg_clk    south   byte address
+reg_wdata[31:0]        in     reg_clk    south   write data
+reg_ack                out    reg_clk    south   access acknowledge
+reg_rdata[31:0]        out    reg_clk    south   read data, valid while reg_ack is high
+sensor_in[131:0]       in     sensor_clk west    pass-through bus in
+sensor_out[131:0]      out    sensor_clk east    pass-through bus out, two cycles later
+scan_en                in                south   scan shift enable
+test_mode              in                south   test mode
+scan_in[19:0]          in     per chain  south   scan chain inputs
+scan_out[19:0]         out    per chain  south   scan chain outputs
+=====================  =====  =========  ======  ======================================
+
+=================  =========  ==============  ==============
+interface          clock      input budget    output budget
+=================  =========  ==============  ==============
+AXI4 read          core_clk   3.1 ns          3.1 ns
+AXI4-Stream        core_clk   3.5 ns          3.5 ns
+register port      reg_clk    20 ns           20 ns
+sensor_in          sensor_clk 4.0 ns
+sensor_out         sensor_clk                 4.5 ns
+scan               per chain  25% of period   25% of period
+=================  =========  ==============  ==============
+
+Scan chains 0 to 15 run through the partitions (chain 4i + k is chain k of
+partition i). Chains 16 and 17 hold the top's core_clk flops, chain 18 its
+sensor_clk flops and chain 19 its reg_clk flops.
+
+AXI4 read manager
+-----------------
+
+The block issues only single-beat reads of 16 bytes (ARLEN 0, ARSIZE 4,
+ARBURST INCR), at most one per cycle, with up to 64 outstanding under
+different IDs. ARVALID, once high, stays high with ARADDR and ARID stable
+until ARREADY. Responses may arrive in any order and with any latency.
+``m_axi_rready`` is high in every cycle out of reset, so the frame store may
+return one beat every cycle. RRESP values SLVERR and DECERR are taken as data
+and counted (register ``ERR_COUNT``). A response whose ID is not outstanding is
+outside the protocol, and its effect is undefined.
+
+The frame store interconnect must be reset with ``core_rst_n``, because a
+response to a read issued before a core reset cannot be told from a later one.
+
+AXI4-Stream
+-----------
+
+Each spectrum is one packet of 32 beats, bins in ascending order (beat i holds
+bins 4i to 4i + 3, bin 4i in bits 15:0). TUSER is the same on every beat of a
+packet. TVALID, once high, stays high with TDATA, TUSER and TLAST stable until
+TREADY. TREADY may stay low for any time, and the block then stops reading
+the frame store once its buffers are full. Packets of one group come out in
+tag order, but the order between groups of different partitions is free.
+
+Register port
+-------------
+
+An access is a four-phase handshake on reg_clk. The requester raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and
+holds them until it sees ``reg_ack`` high. For a read, ``reg_rdata`` is valid
+while ``reg_ack`` is high. The requester then lowers ``reg_req``, and the
+block lowers ``reg_ack``. A new access may start once ``reg_ack`` is low.
+``reg_ack`` rises at most 12 reg_clk cycles after ``reg_req`` and falls at most
+12 reg_clk cycles after ``reg_req`` falls, with both clocks running at their
+nominal periods. While the core is in reset, ``reg_ack`` does not rise.
+
+Registers
+^^^^^^^^^
+
+Addresses are byte addresses of 32-bit registers. Bits 1:0 of ``reg_addr`` are
+ignored. Fields not listed read 0 and ignore writes. An address not listed
+reads 0 and ignores writes without setting any status bit.
+
+===========  ============  ======  ===========  ===============================================
+address      name          access  reset        fields
+===========  ============  ======  ===========  ===============================================
+0x0000       ID            R       0x49465001   identification constant
+0x0004       CTRL          W                    0: START (write 1 to start a scene)
+0x0008       STATUS        R/W1C   0            see below
+0x000C       FRAME_BASE    R/W     0            31:0 byte address of frame 0
+0x0010       ROW_COUNT     R/W     0            15:0 rows in the scene
+0x0014       ZPD_STEP      R/W     128          7:0 zero-path step z
+0x0018       BIN_SHIFT     R/W     4            3:0 output scale S (bin = DFT / 2^S)
+0x001C       ROW           R       0            15:0 row being gathered
+0x0020       ERR_COUNT     R       0            15:0 error responses, saturating
+0x0024       ERR_FIRST     R       0            5:0 ID, 15:8 step, 31:16 row of the first error
+0x0400+4s    REG_TABLE[s]  W                    15:0 frame offset of step s (s = 0..255)
+0x0800+4s    WINDOW[s]     W                    15:0 window weight of step s (s = 0..255)
+===========  ============  ======  ===========  ===============================================
+
+STATUS:
+
+===  ================  ===============================================================
+bit  name              meaning
+===  ================  ===============================================================
+0    RUNNING           a scene is running, from START until its last packet has left
+1    BUSY              at least one partition holds or processes a group
+2    REG_TABLE_LOADED  REG_TABLE[255] has been written since the last core reset
+3    WINDOW_LOADED     WINDOW[255] has been written since the last core reset
+8    AXI_ERROR         sticky: an error response was received
+9    WRITE_IGNORED     sticky: a table or configuration write arrived while not idle
+10   START_REFUSED     sticky: a START was refused
+===  ================  ===============================================================
+
+Writing 1 to a sticky bit clears it, and a write to STATUS takes effect at any
+time. Clearing AXI_ERROR also clears ERR_COUNT and lets ERR_FIRST record the
+next error.
+
+The tables are write-only and read as 0. They are loaded in the order of
+their entries, so the loaded bit is set once entry 255 is written.
+
+Idle writes, conflicts and refusals
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The block is idle when RUNNING and BUSY are both 0. The following cases can
+meet on one register or resource, and their outcome is fixed:
+
+==============================================  ===================================================
+case                                            outcome
+==============================================  ===================================================
+write to FRAME_BASE, ROW_COUNT, ZPD_STEP,       applied when idle, otherwise acknowledged, not
+BIN_SHIFT, REG_TABLE or WINDOW                  applied, and WRITE_IGNORED set
+START while idle, both tables loaded and        the scene starts, RUNNING rises
+ROW_COUNT not 0
+START in any other case                         acknowledged, no scene starts, START_REFUSED set
+write to ID, ROW, ERR_COUNT or ERR_FIRST        acknowledged and ignored
+error response while AXI_ERROR is already set   ERR_COUNT counts it, ERR_FIRST keeps the first
+error response in the cycle that a write        the error is recorded, and the write clears only
+clears AXI_ERROR                                the bits that were set before it
+read of a register in the cycle that it         the read returns either the old or the new value
+changes
+==============================================  ===================================================
+
+Resets
+------
+
+=============  ==============  =================================================================
+reset          minimum low     effect of this reset alone
+=============  ==============  =================================================================
+core_rst_n     160 ns          Every core register returns to its reset value: the scene stops,
+                               outstanding reads are dropped, partitions and the merge are
+                               emptied, and configuration and status take their reset values.
+                               The contents of both tables become undefined, and the loaded bits
+                               clear, so a START is refused until both tables are loaded again.
+                               m_axi_arvalid, m_axi_rready and m_axis_tvalid are low from the
+                               assertion until two core_clk edges after the release. The
+                               register port's own side is not reset. An access in flight waits
+                               and is served after the core leaves reset. A write that meets a
+                               core reset may or may not take effect. The sensor bus runs on.
+reg_rst_n      80 ns           The register port's reg_clk side returns to idle and holds
+                               reg_ack low. An access in flight is abandoned at the port, but a
+                               write may still take effect in the core. After the release the
+                               port starts a new access only once the core's acknowledge of the
+                               abandoned one has fallen. A request held high across the release
+                               is served as a new access.
+sensor_rst_n   20 ns           Both sensor pipeline stages clear, so sensor_out is 0 from the
+                               assertion until two sensor_clk edges after the release.
+=============  ==============  =================================================================
+
+The minimum of core_rst_n covers four reg_clk periods, so that a register
+access interrupted by a core reset has dropped its request before the core
+can answer it again. The minimum of reg_rst_n covers the core's acknowledge
+falling and reaching the port. Each reset is released through its two-flop
+synchronizer, so the logic leaves reset on the second edge of its own clock
+after the pin rises. An access in the first cycle after a release is served.
+No port accepts a transfer while the logic behind it is in reset.
+
+Partition ports
+---------------
+
+All partition ports are on core_clk and sit on the south edge. The reset is
+already synchronized at the top.
+
+=====================  =====  =========================================================
+port                   dir    use
+=====================  =====  =========================================================
+core_clk               in     core clock
+core_rst_n             in     synchronized core reset, active low
+beat_valid             in     a returned beat this cycle
+beat_data[127:0]       in     eight pixels of one step, pixel k in bits 16k+15:16k
+beat_step[7:0]         in     the beat's step within the group being filled
+fill_ready             out    the fill half is free and holds no beat
+spec_valid             out    spectrum word valid
+spec_ready             in     spectrum word taken
+spec_data[31:0]        out    two adjacent bins, the even bin in bits 15:0
+spec_last              out    last word of a burst
+spec_tag[3:0]          out    pixel within the group (2:0); bit 3 is 0
+tbl_write              in     window table write
+tbl_addr[7:0]          in     window table entry
+tbl_data[15:0]         in     window weight
+cfg_zpd_step[7:0]      in     zero-path step, static while busy
+cfg_bin_shift[3:0]     in     output scale, static while busy
+busy                   out    the partition holds or processes a group
+scan_en                in     scan shift enable
+test_mode              in     test mode
+scan_in[3:0]           in     scan chain inputs
+scan_out[3:0]          out    scan chain outputs
+=====================  =====  =========================================================
+
+A beat is taken in every cycle that beat_valid is high. spec_valid, once
+high, stays high with spec_data, spec_last and spec_tag stable until
+spec_ready. Window writes are applied in any cycle, and the top sends them
+only while the block is idle.

@@ -1,0 +1,390 @@
+Veronica-IFP specification
+==========================
+
+Veronica-IFP turns the interferograms of a static Fourier-transform
+interferometer into spectra. The sensor images 1,024 cross-track pixels over
+256 optical-path-difference (OPD) steps, and a neighbouring block keeps every
+frame in an external frame store. For each ground row the block reads the 256
+samples of every pixel through an AXI4 read manager, removes each pixel's mean,
+apodizes, transforms it with Mertz phase correction and sends one 128-bin real
+spectrum per pixel on a 64-bit AXI4-Stream.
+
+The block is built in IHP SG13G2 as one top level (``ifp_top``) and four
+identical hardened partitions (``ifp_partition``, instances ``u_partition0``
+to ``u_partition3`` from west to east). Ports and registers are specified in
+the interface specification (Veronica-IFP interface). This document gives the
+function, the arithmetic that the reference model repeats bit for bit, the
+schedule and the physical plan.
+
+Scene and frame store
+---------------------
+
+A scene is ``ROW_COUNT`` ground rows, numbered from 0. Every row has 1,024
+pixels in 128 groups of eight adjacent pixels. The frame store holds frame
+*f*, step *s* and pixel *p* as a 16-bit unsigned word at byte address
+
+.. code-block:: text
+
+   FRAME_BASE + f * 2^19 + s * 2^11 + p * 2   (modulo 2^32)
+
+The registration table holds one 16-bit frame offset per step. Ground row *r*
+was seen at step *s* in frame ``f = r + table[s]`` (modulo 2^13). A read of 128
+bits (one beat) covers the eight pixels of one group at one step, so the beat
+of group *g* at step *s* of row *r* is read from
+
+.. code-block:: text
+
+   FRAME_BASE + ((r + table[s]) mod 2^13) * 2^19 + s * 2^11 + g * 16
+
+Pixel *k* of the group is bits ``16k+15:16k`` of the beat.
+
+Gather
+------
+
+Rows are gathered in order, and within a row, groups 0 to 127 in order.
+Group *g* goes to partition ``g mod 4``. Within a group the gather issues the
+256 steps in order, one single-beat read (ARLEN 0, ARSIZE 16 bytes, INCR) per
+step, each under a free ID of the 64-entry ID table. The entry holds the
+partition and the step. Responses may return in any order.
+
+The gather starts a group on a partition only when both hold:
+
+* the partition's ``fill_ready`` is high, and
+* every beat of the previous group sent to that partition has been written
+  into its corner-turn bank, and at least ``FILL_READY_WAIT`` core cycles
+  have passed since the last of those writes, so that ``fill_ready`` as seen at
+  the top already reflects that group (the value follows from the handover
+  model, see Veronica-IFP read ID and corner-turn handover).
+
+At most one group therefore fills a partition at a time, and a beat needs no
+buffer select. A started group is pushed with its row into a three-entry queue
+kept for each partition, because a partition can hold three groups at once
+(one in its lanes, one full, one filling). The queue is popped when the
+partition sends the last word of the group's last spectrum burst.
+
+Return path
+^^^^^^^^^^^
+
+A returned beat is written into its bank exactly four core cycles after the R
+handshake, within the five cycles that the 64 IDs allow:
+
+=====  ===========================================================
+cycle  action
+=====  ===========================================================
+1      R input register at the east edge of the top
+2      ID table read, steering register for the target partition
+3      partition input register
+4      corner-turn bank write, ID freed
+=====  ===========================================================
+
+The ID is freed in cycle 4 and can be issued again from cycle 5. A partition
+never stalls a beat, so ``m_axi_rready`` is high whenever the core is out of
+reset.
+
+Error responses
+^^^^^^^^^^^^^^^
+
+A beat whose ``m_axi_rresp`` is not OKAY is written into the bank as
+received, its ID is freed, and the scene goes on. It sets the sticky AXI error
+bit, increments the saturating error count, and, if it is the first since the
+count was cleared, records its ID, step and row (interface specification,
+register ``ERR_FIRST``).
+
+Corner turn
+-----------
+
+Each partition holds two 512x64 banks. Bank A holds pixels 0 to 3 of a step
+and bank B pixels 4 to 7, so a beat writes one word into each bank in the same
+cycle. Addresses 0 to 255 are half 0 and 256 to 511 half 1, and step *s* of a
+group lies at address ``256 * half + s``. One half fills while the lanes read
+the other.
+
+While beats land, the partition adds each pixel into a 24-bit sum for the
+half being filled. The mean of pixel *k* is
+
+.. code-block:: text
+
+   mean_k = (sum_k + 128) >> 8
+
+The 256th write into the fill half marks it full and hands it to the lanes,
+and the fill pointer moves to the other half. ``fill_ready`` is high when the
+fill half is free and holds no beat. A beat write has priority over a lane
+read in the same bank, so the read waits as long as beats keep arriving.
+
+Lanes and pair periods
+^^^^^^^^^^^^^^^^^^^^^^
+
+A lane processes one pair of interferograms (pixels 2j and 2j+1 of the group,
+pair *j*) in one pair period. A read for the lanes gives the four pixels of one
+step from one bank, so one read serves two pairs. With the planned two lanes,
+the first pair period of a group reads bank A (lane 0 takes pair 0, lane 1
+pair 1) and the second reads bank B (lane 0 pair 2, lane 1 pair 3). With one
+lane, the four pair periods take pairs 0 to 3 in order. The lanes of a
+partition start every pair period together.
+
+A pair period streams the 256 steps of the half in order (main pass), then the
+64 steps ``z - 32`` to ``z + 31`` (modulo 256) again (copy pass), where *z* is
+the zero-path step ``ZPD_STEP``. The window table is read at the same step in
+the same cycle, so each step reaches the lanes with its window weight. A half
+is freed once the last pair period of its group has read it.
+
+Lane arithmetic
+---------------
+
+All quantities are two's-complement integers. ``a >>> n`` is an arithmetic
+shift right (floor). Rounding is
+
+.. code-block:: text
+
+   rs(x, 0) = x
+   rs(x, n) = (x + 2^(n-1)) >>> n        for n >= 1
+
+A complex word holds the real part in bits 15:0 and the imaginary part in bits
+31:16.
+
+Load
+^^^^
+
+For each step *s* of the main pass and each pixel *k* of the pair (x is the
+16-bit pixel, w the 16-bit unsigned window weight, read as w/65536):
+
+.. code-block:: text
+
+   d = x - mean_k                    17-bit signed
+   h = d >>> 1                       16-bit signed, -32768 .. 32767
+   v = rs(h * w, 16)                 16-bit signed
+
+The even pixel of the pair gives the real part and the odd pixel the imaginary
+part. The main pass writes ``(v_even, v_odd)`` at address ``(s - z) mod 256``
+of the main region, so the zero-path sample lies at address 0. The copy pass
+writes the unweighted ``(h_even, h_odd)`` of step *s* at address
+``(s - z) mod 64`` of the free region. The low-resolution phase is computed
+from unweighted samples because the ramp's odd part would distort it beside
+strong lines.
+
+The window table holds the ramp indexed by step, so the user loads it centred
+on *z*. A mean-free pixel gives a zero spectrum whatever its brightness.
+
+Transform banks
+^^^^^^^^^^^^^^^
+
+Each lane has two single-port 256x32 banks. Logical address *a* (8 bits) of
+region *q* (0 main, 1 free) lies in bank ``parity(a)`` (the exclusive OR of
+all bits of *a*) at physical address ``{q, a[7:1]}``. The two operands of a
+radix-2 butterfly differ in one address bit and so always lie in different
+banks, and the four words of a two-stage group split two and two.
+
+The free region holds the 64-point data at addresses 0 to 63 and the
+low-resolution phases at addresses 64 to 95.
+
+Transforms
+^^^^^^^^^^
+
+Both transforms are radix-2 decimation in frequency, in place, natural order
+in and bit-reversed order out. An N-point transform has ``log2 N`` stages
+``t = 0, 1, ...`` with span ``h = N / 2^(t+1)``. Stage *t* pairs addresses *i*
+and *i + h* for every *i* with bit *h* clear, with twiddle index
+``n = (i mod h) * (256 / (2h))``. Twiddles come from one table of 128 entries:
+
+.. code-block:: text
+
+   W[n] = ( round(16384 * cos(2 pi n / 256)), round(-16384 * sin(2 pi n / 256)) )
+
+A butterfly with stage shift *sh* computes, per component,
+
+.. code-block:: text
+
+   S  = A + B
+   D  = A - B
+   Pr = Dr * Wr - Di * Wi
+   Pi = Dr * Wi + Di * Wr
+   A' = rs(S, sh)
+   B' = rs(P, 14 + sh)
+
+A memory pass covers two stages (t = 2q and 2q + 1). The 256-point transform
+has four passes on the main region, the 64-point transform three passes on the
+free region.
+
+Block floating point
+^^^^^^^^^^^^^^^^^^^^
+
+Each pass chooses its scaling from the range of the words that the previous
+pass wrote (for the first pass, the words that the load wrote into that
+region). A component *c* fits in *b* bits when ``-2^(b-1) <= c < 2^(b-1)``.
+
+=====================================  ==========  ======================
+range of every component written        pass shift  stage shifts (t, t+1)
+=====================================  ==========  ======================
+fits in 13 bits                         0           0, 0
+fits in 14 bits                         1           1, 0
+fits in 15 bits                         2           1, 1
+otherwise                               3           2, 1
+=====================================  ==========  ======================
+
+Every word then stays within a magnitude of 23,170 plus rounding, so no
+component overflows 16 bits. The exponent *E* of a transform is the sum of its
+pass shifts (0 to 12 for 256 points). The stored result is the unnormalized
+DFT of the loaded words times ``2^-E``.
+
+Phase extraction
+^^^^^^^^^^^^^^^^
+
+For each low-resolution bin m = 0 to 31, with ``Zm`` read from address
+``bitrev6(m)`` and ``Zn`` from address ``bitrev6((64 - m) mod 64)`` of the free
+region:
+
+.. code-block:: text
+
+   even pixel:  x = Zm.re + Zn.re    y = Zm.im - Zn.im
+   odd pixel:   x = Zm.im + Zn.im    y = Zn.re - Zm.re
+
+and the phase is ``phi = vector(x, y)`` (CORDIC below). The word at free
+address 64 + m holds the even pixel's phase in bits 15:0 and the odd pixel's in
+bits 31:16. Angles are 16-bit, with 65,536 for a full turn.
+
+Interpolation
+^^^^^^^^^^^^^
+
+High-resolution bin k = 0 to 127 takes ``m = k >> 2`` and ``r = k & 3``, and
+
+.. code-block:: text
+
+   delta   = phi[m+1] - phi[m]   as a signed 16-bit value (m < 31)
+   delta   = phi[31] - phi[30]   as a signed 16-bit value (m = 31)
+   phi(k)  = (phi[m] + ((r * delta) >>> 2)) mod 65536
+
+Separation, rotation and output
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+For bin k = 0 to 127, with ``Zk`` from address ``bitrev8(k)`` and ``Zn`` from
+``bitrev8((256 - k) mod 256)`` of the main region, the separated values are
+formed as in phase extraction (even pixel ``x = Zk.re + Zn.re``,
+``y = Zk.im - Zn.im``; odd pixel ``x = Zk.im + Zn.im``, ``y = Zn.re - Zk.re``).
+Each is rotated by its own pixel's ``-phi(k)`` and only the real part is kept:
+
+.. code-block:: text
+
+   X   = rotate(x, y, -phi(k))
+   u   = X * 19898
+   bin = sat16( rs(u, 18 + S - E) )
+
+where S is ``BIN_SHIFT`` and sat16 clamps to -32,768 .. 32,767. The constant
+19,898 is ``round(2^16 / (2K))`` for the CORDIC gain K below. The bin therefore
+equals the real part of the phase-corrected DFT of the loaded words divided by
+``2^S``.
+
+CORDIC
+^^^^^^
+
+Both modes run 15 micro-rotations i = 0 to 14 with the angle table
+
+.. code-block:: text
+
+   T = 8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1 1
+
+(``round(atan(2^-i) * 65536 / (2 pi))``), on internal values wide enough never
+to overflow (22 bits signed). The gain is K = 1.6467602. All updates in one
+micro-rotation use the values from before it.
+
+``vector(x, y)``: X = 4x, Y = 4y. If X < 0, negate both and start the angle at
+32,768, else at 0. For each i, if Y >= 0 then X += Y >>> i, Y -= X >>> i and
+the angle adds T[i], else X -= Y >>> i, Y += X >>> i and the angle subtracts
+T[i]. The result is the angle modulo 65,536.
+
+``rotate(x, y, theta)``: X = 4x, Y = 4y, and theta is read as a signed 16-bit
+value. If theta >= 16,384, negate X and Y and subtract 32,768 from theta. If
+theta < -16,384, negate X and Y and add 32,768. Then Z = theta and, for each
+i, if Z >= 0 then X -= Y >>> i, Y += X >>> i and Z -= T[i], else X += Y >>> i,
+Y -= X >>> i and Z += T[i]. The result is X.
+
+Spectrum output
+^^^^^^^^^^^^^^^
+
+A spectrum word holds two adjacent bins, bin 2w in bits 15:0 and bin 2w + 1
+in bits 31:16, for w = 0 to 63. The partition sends one burst per pair
+period. Within a burst the words go out by word index w and, for each w, by
+pixel (tag) in ascending order, so a burst of two lanes is 256 words: w = 0 of
+tags 0, 1, 2, 3, then w = 1 of the same tags and so on. ``spec_tag`` names the
+pixel within the group and ``spec_last`` marks the last word of a burst. The
+group's last burst is the one whose last word carries tag 7.
+
+Merge and stream
+----------------
+
+The two-port merge buffer holds two halves of four 64-word spectrum slots. The
+merge grants one partition's whole burst into a free half (port A, one word a
+cycle), while the stream reads the other half (port B). Slot *t mod 4* of the
+half takes the spectrum of tag *t*. When a burst is complete, its spectra leave
+as packets of 32 beats, each beat ``{word 2i+1, word 2i}``, with ``tlast`` on
+the 32nd beat and ``tuser`` giving the pixel index ``8g + t`` in bits 9:0 and
+the low six bits of the row in bits 15:10. Packet order between pixels is free.
+Grants rotate among the partitions that wait.
+
+Schedule
+--------
+
+A lane's pair period, with the planned figures:
+
+===============================================  ========  =============================
+phase                                             cycles    bank accesses
+===============================================  ========  =============================
+load, main pass (256 steps)                       about 260  one write a cycle
+load, copy pass (64 steps)                        about 70   one write a cycle
+64-point transform, three passes                  about 210  one butterfly a cycle
+phase extraction, 32 bins, two pixels             about 100  two reads a bin, one write
+256-point transform, four passes                  about 1,060 one butterfly a cycle
+separation, rotation and output                   256       four reads every two cycles
+===============================================  ========  =============================
+
+The planned total is about 1,960 cycles, and up to 2,220 with the worst fill
+stalls, against the 2,560 that 790 rows/s allow (one row is 64 pair periods of
+each partition, and 130 MHz / (64 * 2,560) = 793). Two stages per memory pass
+give one butterfly per cycle, since each bank then takes two reads and two
+writes per four-word group. A group stays in the datapath longer than four
+cycles, so the engine holds two to three groups in flight.
+
+Data formats
+------------
+
+========================  ==========================================
+quantity                  format
+========================  ==========================================
+pixel                     16-bit unsigned
+pixel sum                 24-bit unsigned
+mean-free sample h        16-bit signed (d >>> 1)
+window weight             16-bit unsigned fraction (w / 65536)
+transform word            16-bit signed real and imaginary parts
+angle                     16-bit, 65,536 for a full turn
+bin                       16-bit signed, DFT / 2^BIN_SHIFT, saturated
+========================  ==========================================
+
+Clocks, resets and modes
+------------------------
+
+=========== ========== ================= ======================================
+clock       period     source edge       domain contents
+=========== ========== ================= ======================================
+core_clk    7.692 ns   south             gather, merge, core side of the
+                                         register port, all partitions
+sensor_clk  10 ns      west              pass-through bus only
+reg_clk     40 ns      south             register port handshake side
+=========== ========== ================= ======================================
+
+The three clocks are asynchronous. Each has an active-low reset, asserted
+asynchronously and released through a two-flop synchronizer in its own
+domain. In ``test_mode`` the synchronizers are bypassed. No data crosses
+between sensor_clk and core_clk. The register port crosses into core_clk by a
+four-phase request/acknowledge handshake with two-flop synchronizers on the
+request and the acknowledge. Its address, data and direction registers, and
+the core's read-data register, have no reset and hold from the request's rise
+until the acknowledge is seen low, so a reset of the other side cannot change
+an access in flight.
+
+Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode``
+are 1 and every clock runs at 25 MHz. In ``func`` both are 0. ``test_mode``
+bypasses the reset synchronizers and forces the clock gates' test enable.
+Scan is full scan with muxed scan flops, four chains in each partition and
+twenty at the top, and no chain mixes clocks.
+
+The effect of each reset alone, and the minimum lengths, are given in the
+interface specification (section "Resets").
