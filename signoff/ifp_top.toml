@@ -1,0 +1,51 @@
+include = "signoff/ifp_top.limits.toml"
+design = "designs/ifp_top.json"
+
+[files]
+synth = "build/ifp_top/1_synth.v"
+def = "build/ifp_top/6_final.def"
+gds = "build/ifp_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ifp_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ifp_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "ifp_partition"
+lef = "build/ifp_partition/views/ifp_partition.lef"
+gds = "build/ifp_partition/6_final.gds"
+lib = { slow = "build/ifp_partition/views/ifp_partition_slow.lib", typical = "build/ifp_partition/views/ifp_partition_typical.lib", fast = "build/ifp_partition/views/ifp_partition_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "sensor_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "sensor_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test mode hands each reset pin straight to its domain's flops for scan"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout flow after synthesis"
