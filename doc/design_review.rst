@@ -1,0 +1,177 @@
+Veronica-IFP design review
+==========================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Every fault that could be shown with a
+failing case is listed here with its fix and the test or run that covers it.
+Rows P1 to P6 come from a second reading of the plan, made after the first
+specification existed and before the lane RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - R1
+     - Transform banks selected by the low address bit put all four words of
+       a two-stage group in one bank. A group then takes eight cycles and the
+       pair period grows to 2,694 cycles (754 rows/s). A buffer of one group
+       cannot start a group every four cycles either.
+     - serious
+     - The bank is the exclusive OR of all address bits, so each group splits
+       two and two. The engine holds two to three groups in flight.
+     - Assertion in the transform engine that no bank is asked for two
+       accesses in one cycle. FIGURE frames_per_s of the workload run.
+   * - R2
+     - A pixel of 0xC000 under a flat window packs to 49,151 and wraps in a
+       signed 16-bit word. The first butterfly overflows as well.
+     - serious
+     - Each pixel's mean is removed and the difference halved before the
+       window. Block floating point scales each pass from the range of the
+       data.
+     - Bench pairs with full-scale frames (0x0000 and 0xFFFF) and alternating
+       full-scale samples, checked against the model.
+   * - R3
+     - A partition can hold three groups. One record of the held group at the
+       top labels pixels 4 to 7 of a group with the next group's TUSER.
+     - serious
+     - A three-entry group and row queue for each partition, popped at the
+       group's last burst.
+     - TUSER checked on every packet of the workload run.
+   * - R4
+     - Four 256x32 banks in a row need 1,667 um against a 1,030 um partition
+       edge. The window table beside the corner-turn banks leaves 8.7 um of
+       halo.
+     - serious
+     - Each lane's two banks are stacked in its half. The window table stands
+       at the centre between the corner-turn banks and the lanes.
+     - Floorplan target script in CI (macros inside the core, no overlap,
+       orientation R0 or MX, channels). Layout picture.
+   * - R5
+     - Whole-spectrum grants with one word every two cycles per spectrum hold
+       merge port A 2,304 of 2,560 cycles.
+     - serious
+     - Spectrum words are tagged, the lanes interleave, and the merge grants a
+       whole burst of 256 words into a free half at one word a cycle.
+     - Merge-port occupancy printed beside frames_per_s in the workload run.
+   * - R6
+     - After reset both corner-turn halves are free. The gather starts group
+       4 on partition 0 while beats of group 0 are outstanding, and a late
+       beat lands in the wrong half.
+     - serious
+     - A group starts only when fill_ready is high and every beat of the
+       previous group has landed, and only after the wait that the handover
+       model gives.
+     - Bench run in which the frame store returns the oldest read last.
+       Handover models.
+   * - R7
+     - A register reset 12 ns into a write clears address and data before the
+       core takes the write, so the core writes 0 to address 0.
+     - serious
+     - Address, data, direction and the core's read data are held in
+       registers without reset from the request's rise until the acknowledge
+       is seen low.
+     - Bench: each reset alone at every cycle of a register transfer.
+   * - R8
+     - A window write during a load has no defined outcome.
+     - serious
+     - Table and configuration writes apply only while idle. Others are
+       acknowledged, not applied, and set WRITE_IGNORED.
+     - Bench: table and configuration writes during a scene, sticky bit read
+       back, output unchanged.
+   * - R9
+     - A DECERR response is processed like data and nothing records it.
+     - serious
+     - The beat is written as received and its ID freed. A sticky bit, a
+       count and the first failing ID, step and row are recorded.
+     - Bench: injected SLVERR and DECERR beats, status read back.
+   * - R10
+     - 64 back-to-back beats for one partition stall its corner-turn read
+       for 64 cycles, not one.
+     - minor
+     - The load stalls as a unit for any length, at worst 256 cycles in a
+       pair period, which the schedule allows.
+     - Bench: bursts of returns for one partition during its load.
+   * - R11
+     - The slow-corner read of the 512x64 and two-port 512x32 macros leaves
+       0.25 to 0.40 ns for wire and skew with 5% OCV.
+     - serious
+     - A register at the data pins of every SRAM with no logic between, the
+       SRAM clock up to 0.5 ns early, and the registration table's output
+       registered before the address arithmetic.
+     - Placed timing at the slow corner with OCV, SRAM read paths listed in
+       the run record.
+   * - R12
+     - With a fifth of the cells scan flops, a partition needs about
+       1.49 mm2 at 62% against 1.47 mm2 in the outline.
+     - serious
+     - Utilization counts cell area over the core less macros and halos. The
+       outline is set from the first placed utilization, and a miss is
+       reported before the lane count changes.
+     - Utilization and outline script on the first placed database. The
+       die_area_um2 goal of the top.
+   * - R13
+     - The kit's SRAMs carry Metal4 over much of their footprint, so a count
+       of all metal on reserved tracks can never reach zero.
+     - serious
+     - The free-track rule covers the metal that the flow draws. The SRAM
+       spans are listed in the integration notes.
+     - Conformance script on every routed database, seen to fail once on a
+       wire placed on a reserved track.
+   * - R14
+     - The two-port merge buffer blocks Metal1 to Metal3 over 685 x 220 um,
+       where about 300 bits must cross.
+     - minor
+     - The buses cross on Metal5, in a band kept free of straps over the
+       macro.
+     - Global-route congestion map of the top in the run record.
+   * - P1
+     - With a fixed half per stage, the strongest zero-phase interferogram
+       gives phase-corrected bins of about 32 counts, and a tenth of that
+       signal about 3 counts, close to the rounding error of eight stages.
+     - serious
+     - Block floating point in both transforms, and bins at a stated output
+       scale (DFT / 2^BIN_SHIFT) with saturation.
+     - Model accuracy report against a floating-point transform. Bench pairs
+       with the strongest and a weak interferogram.
+   * - P2
+     - Subtracting a constant 32,768 leaves each pixel's own mean, which leaks
+       into every bin. A dark pixel gives 84 counts at bin 32 where 0 is
+       right.
+     - serious
+     - Each pixel's sum is accumulated as its beats land, and its mean is
+       removed before the window.
+     - Bench pair of constant pixels, expected all zero.
+   * - P3
+     - The zero-path step was not defined, and the 64-point and 256-point
+       transforms had different phase origins, so alternate bins came out
+       negated.
+     - serious
+     - Register ZPD_STEP. Step s is written at address (s - z) mod 256 and the
+       central copy at (s - z) mod 64. The ramp is loaded centred on z.
+     - Bench scene with ZPD_STEP 100 checked against the model.
+   * - P4
+     - The phase was taken from ramp-weighted samples, so a strong line turns
+       the phase of a weak neighbour by about 55 degrees.
+     - serious
+     - The 64 central samples are copied before the window multiplier.
+     - Bench pair with two lines of known amplitude. Model self-check.
+   * - P5
+     - A core reset during a table read can corrupt the table SRAMs, and a
+       user would reuse the tables.
+     - serious
+     - A core reset leaves both tables undefined and clears their loaded
+       bits, and a START is refused until both are loaded again.
+     - Bench: START after a core reset refused, then accepted after a reload.
+   * - P6
+     - A core reset of one core cycle during a read lets the core repeat the
+       read while the register side samples it, so the data is a mixture.
+     - serious
+     - Minimum low times: core_rst_n 160 ns, reg_rst_n 80 ns, sensor_rst_n
+       20 ns.
+     - Bench: resets at their minimum length at every cycle of a register
+       transfer.
