@@ -7,7 +7,6 @@ module ifp_sram_256x16 (
   output logic [15:0] read_data
 );
 
-  logic read_issued;
   logic [15:0] macro_dout;
 
   // bist port held off, delay select high as the datasheet asks
@@ -31,15 +30,10 @@ module ifp_sram_256x16 (
     .A_BIST_BM   ({16{1'b0}})
   );
 
-  // output register at the macro pins, loaded only after a read
+  // The macro holds its output between reads, so the register at its pins
+  // loads every cycle and no enable mux sits in the slow read path.
   always_ff @(posedge clk) begin
-    read_issued <= enable & ~write;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_issued) begin
-      read_data <= macro_dout;
-    end
+    read_data <= macro_dout;
   end
 
 endmodule

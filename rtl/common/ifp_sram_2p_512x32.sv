@@ -8,7 +8,6 @@ module ifp_sram_2p_512x32 (
   output logic [31:0] read_data
 );
 
-  logic        read_issued;
   logic [31:0] macro_dout;
 
   // port A writes, port B reads; bist ports held off
@@ -49,15 +48,10 @@ module ifp_sram_2p_512x32 (
     .B_BIST_BM   (32'd0)
   );
 
-  // output register at the macro pins, loaded only after a read
+  // The macro holds its output between reads, so the register at its pins
+  // loads every cycle and no enable mux sits in the slow read path.
   always_ff @(posedge clk) begin
-    read_issued <= read_enable;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_issued) begin
-      read_data <= macro_dout;
-    end
+    read_data <= macro_dout;
   end
 
 endmodule
