@@ -24,6 +24,17 @@ module ifp_partition #(
   output logic [3:0]   scan_out
 );
 
+  logic rst_n;
+
+  // local reset stage, so the partition's reset tree starts at a flop
+  // inside the partition instead of at the long net from the top
+  ifp_reset_sync u_reset_sync (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (rst_n)
+  );
+
   // scan chains are stitched in the layout
   assign scan_out = 4'd0;
 
@@ -32,8 +43,8 @@ module ifp_partition #(
   logic [127:0] beat_data_q;
   logic [7:0]   beat_step_q;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
       beat_valid_q <= 1'b0;
     end else begin
       beat_valid_q <= beat_valid;
@@ -52,7 +63,7 @@ module ifp_partition #(
 
   ifp_window_table u_window (
     .clk              (core_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (rst_n),
     .tbl_write        (tbl_write),
     .tbl_addr         (tbl_addr),
     .tbl_data         (tbl_data),
@@ -79,7 +90,7 @@ module ifp_partition #(
     .LANES (LANES)
   ) u_corner_turn (
     .clk              (core_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (rst_n),
     .test_mode        (test_mode),
     .beat_valid       (beat_valid_q),
     .beat_data        (beat_data_q),
@@ -121,7 +132,7 @@ module ifp_partition #(
 
     ifp_lane u_lane (
       .clk             (core_clk),
-      .rst_n           (core_rst_n),
+      .rst_n           (rst_n),
       .test_mode       (test_mode),
       .load_start      (load_start),
       .load_tag        ({load_bank, pair, 1'b0}),
@@ -150,7 +161,7 @@ module ifp_partition #(
     .LANES (LANES)
   ) u_spectrum_port (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_n),
     .lane_valid (out_valid),
     .lane_data  (out_data),
     .lane_tag   (out_tag),
@@ -170,8 +181,8 @@ module ifp_partition #(
 
   assign burst_done = spec_valid & spec_ready & spec_last;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
       open_bursts <= 2'd0;
       busy <= 1'b0;
     end else begin
