@@ -1,0 +1,36 @@
+set design(top) ifp_partition
+set design(extra_lefs) {}
+foreach corner {slow typ fast} {
+  set design(extra_libs,$corner) {}
+}
+
+set design(site_width) 0.48
+set design(row_height) 3.78
+
+# Outline: width in 2.4 um periods of the reserved Metal4 tracks, height in
+# rows, set for 62% from the first placement of the one-lane partition.
+set design(width) [expr {398 * 2.4}]
+set design(height) [expr {342 * $design(row_height)}]
+set design(margin_x) 4.8
+set design(margin_y) $design(row_height)
+
+# rows stop this far from a memory; the pin side of each memory faces a band of logic
+set design(halo) 8.0
+set design(pin_channel) 40.0
+set design(beat_band) 70.0
+set design(lane_gap) 40.0
+
+set design(pin_field) 260.0
+set design(clock_port) core_clk
+
+set design(place_density) 0.70
+set design(port_buffer) sg13g2_buf_4
+set design(scan_enable) scan_en
+set design(scan_chains) {0 core_clk 1 core_clk 2 core_clk 3 core_clk}
+
+# power grid
+set design(rail_width) 0.44
+set design(strap_width) 3.2
+set design(strap_pitch) 48.0
+set design(memory_strap_width) 3.0
+set design(memory_strap_pitch) 20.0

@@ -1,0 +1,2 @@
+# scripts run in this order on the routed database, none so far
+set eco(scripts) {}

@@ -1,0 +1,20 @@
+source $::env(FLOW_DIR)/lib/common.tcl
+source $flow/lib/scan.tcl
+
+read_physical_views
+read_timing_views slow
+read_verilog $build/synth/synth.v
+link_design $design(top)
+read_constraints
+
+set die [list 0 0 $design(width) $design(height)]
+set core [list $design(margin_x) $design(margin_y) [expr {$design(width) - $design(margin_x)}] [expr {$design(height) - $design(margin_y)}]]
+initialize_floorplan -die_area $die -core_area $core -site $kit(site)
+source $flow/lib/tracks.tcl
+source $flow/$level/floorplan.tcl
+
+scan_replace $design(scan_enable)
+
+apply_kit_rules
+report_stage_timing floorplan
+save_stage floorplan

@@ -1,0 +1,204 @@
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# every flop becomes its scan twin under the same name, with the scan enable
+# wired and the scan data left open for stitching
+proc scan_replace {enable} {
+  global scan_twins
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_net [port_net $enable]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $scan_twins $master]} {
+      continue
+    }
+    set name [$inst getName]
+    set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] "${name}__scan"]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        [$twin findITerm [[$iterm getMTerm] getName]] connect $net
+      }
+    }
+    [$twin findITerm SCE] connect $enable_net
+    odb::dbInst_destroy $inst
+    $twin rename $name
+    incr swapped
+  }
+  puts "scan: $swapped flops replaced"
+  return $swapped
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# the port that clocks an instance pin, through buffers, inverters and gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# A flop is a first synchronizer stage when its data comes from a port, a
+# tie cell or a flop of another clock. A chain must not end on one.
+proc first_stage {inst clock} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return 1
+  }
+  set source [$driver getInst]
+  set master [[$source getMaster] getName]
+  if {[string match sg13g2_tie* $master]} {
+    return 1
+  }
+  if {[string match sg13g2_*df* $master]} {
+    return [expr {[clock_source [$source findITerm CLK]] ne $clock}]
+  }
+  return 0
+}
+
+# chains: a list of {index clock}; the flops of each clock are ordered along
+# the rows and cut into equal parts
+proc scan_stitch {chains} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set row [expr {round($::design(row_height) * $dbu)}]
+  array set flops {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
+      set clock [clock_source [$inst findITerm CLK]]
+      lassign [$inst getLocation] x y
+      set band [expr {$y / (4 * $row)}]
+      set key [expr {$band % 2 ? -$x : $x}]
+      lappend flops($clock) [list $band $key $inst]
+    }
+  }
+  foreach {index clock} [join $chains] {
+    lappend per_clock($clock) $index
+  }
+  foreach clock [array names flops] {
+    if {![info exists per_clock($clock)]} {
+      error "scan: [llength $flops($clock)] flops on clock '$clock' have no chain"
+    }
+  }
+  foreach clock [array names per_clock] {
+    if {![info exists flops($clock)]} {
+      error "scan: no flop on clock $clock for chains $per_clock($clock)"
+    }
+    set ordered {}
+    foreach entry [lsort -command compare_scan_places $flops($clock)] {
+      lappend ordered [lindex $entry 2]
+    }
+    set count [llength $per_clock($clock)]
+    set total [llength $ordered]
+    for {set part 0} {$part < $count} {incr part} {
+      set index [lindex $per_clock($clock) $part]
+      set first [expr {$part * $total / $count}]
+      set last [expr {($part + 1) * $total / $count - 1}]
+      stitch_chain $index $clock [lrange $ordered $first $last]
+    }
+  }
+}
+
+proc compare_scan_places {a b} {
+  if {[lindex $a 0] != [lindex $b 0]} {
+    return [expr {[lindex $a 0] < [lindex $b 0] ? -1 : 1}]
+  }
+  return [expr {[lindex $a 1] < [lindex $b 1] ? -1 : [lindex $a 1] > [lindex $b 1]}]
+}
+
+proc stitch_chain {index clock members} {
+  set block [ord::get_db_block]
+
+  # move a first synchronizer stage away from the end of the chain
+  set end [expr {[llength $members] - 1}]
+  for {set i $end} {$i >= 0 && [first_stage [lindex $members $i] $clock]} {incr i -1} {}
+  if {$i < 0} {
+    error "scan: chain $index holds only first synchronizer stages"
+  }
+  if {$i != $end} {
+    set tail [lindex $members $i]
+    set members [linsert [lreplace $members $i $i] end $tail]
+  }
+
+  set previous [port_net "scan_in\[$index\]"]
+  foreach inst $members {
+    [$inst findITerm SCD] connect $previous
+    set q [$inst findITerm Q]
+    set previous [$q getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]__scan_q"]
+      $q connect $previous
+    }
+  }
+
+  # The RTL ties the scan output, and synthesis may share that tie with other
+  # constant outputs, so the port leaves its net for one of its own. A tie
+  # left without loads goes.
+  set port [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
+  set old [$port getNet]
+  set out [odb::dbNet_create $block "scan_out_chain_$index"]
+  if {$old ne "NULL"} {
+    $port disconnect
+    set driver [driver_of $old]
+    if {$driver ne "" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $old
+    }
+  }
+  $port connect $out
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::design(port_buffer)] "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $out
+  lassign [[lindex $members end] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "scan: chain $index on $clock, [llength $members] flops"
+}

@@ -1,0 +1,27 @@
+THREADS ?= 8
+CPUS ?= 0-7
+
+# build/ is a link to a cache on the team machines; elsewhere it is made as a plain folder
+BUILD := build
+KIT := $(BUILD)/kit
+$(shell test -e $(BUILD) || mkdir -p $(BUILD))
+
+PDK_ROOT ?= /opt/pdk
+PDK_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+PYTHON ?= python3
+STAMP := sh scripts/stamp.sh
+VIEWER := QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -exit -no_splash -no_init -threads $(THREADS)
+
+# design files and constraints; both can be given on the command line
+design_key = $(shell $(PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1])); v=d[sys.argv[2]]; print(" ".join(v) if isinstance(v,list) else v)' designs/$(1).json $(2) 2>/dev/null)
+DESIGN_FILES_ifp_partition ?= $(call design_key,ifp_partition,files)
+DESIGN_FILES_ifp_top ?= $(call design_key,ifp_top,files)
+SDC_ifp_partition ?= constraints/ifp_partition_func.sdc
+SDC_ifp_top ?= constraints/ifp_top_func.sdc
+
+export THREADS PDK_ROOT PLATFORM_DIR
+export KIT_DIR := $(abspath $(KIT))
+export BUILD_DIR := $(abspath $(BUILD))
+export FLOW_DIR := $(abspath flow)
