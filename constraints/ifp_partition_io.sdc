@@ -3,6 +3,10 @@ if {![info exists driving_cell] || $driving_cell} {
 }
 set_load 0.010 [all_outputs]
 
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 

@@ -1,6 +1,10 @@
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set sensor [at_mean_arrival sensor_clk]

@@ -8,12 +8,13 @@ $(BUILD)/stamps/kit.sum: flow/lib/kit.tcl mk/kit.mk FORCE
 
 $(KIT)/kit.tcl: $(BUILD)/stamps/kit.sum
 	rm -rf $(KIT) && mkdir -p $(KIT)/lef $(KIT)/lib
-	cp $(PDK_LIB)/sg13g2_stdcell/lef/sg13g2_tech.lef $(PDK_LIB)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/lef/
+	cp $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(KIT)/lef/
 	cp $(PDK_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	   $(PDK_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	   $(PDK_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/lib/
 	for macro in $(KIT_MACROS); do \
-	  cp $(PDK_LIB)/sg13g2_sram/lef/$$macro.lef $(KIT)/lef/ && \
+	  if test -e $(PLATFORM_DIR)/lef/$$macro.lef; then cp $(PLATFORM_DIR)/lef/$$macro.lef $(KIT)/lef/; \
+	  else cp $(PDK_LIB)/sg13g2_sram/lef/$$macro.lef $(KIT)/lef/; fi && \
 	  cp $(PDK_LIB)/sg13g2_sram/lib/$${macro}_slow_1p08V_125C.lib \
 	     $(PDK_LIB)/sg13g2_sram/lib/$${macro}_typ_1p20V_25C.lib \
 	     $(PDK_LIB)/sg13g2_sram/lib/$${macro}_fast_1p32V_m55C.lib $(KIT)/lib/ ; \

@@ -28,9 +28,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "ifp_partition"
-lef = "build/ifp_partition/views/ifp_partition.lef"
+lef = "build/ifp_partition/abstract/ifp_partition.lef"
 gds = "build/ifp_partition/6_final.gds"
-lib = { slow = "build/ifp_partition/views/ifp_partition_slow.lib", typical = "build/ifp_partition/views/ifp_partition_typical.lib", fast = "build/ifp_partition/views/ifp_partition_fast.lib" }
+lib = { slow = "build/ifp_partition/abstract/ifp_partition_slow.lib", typical = "build/ifp_partition/abstract/ifp_partition_typ.lib", fast = "build/ifp_partition/abstract/ifp_partition_fast.lib" }
 
 [[crossing]]
 scheme = "reset"
