@@ -9,7 +9,6 @@
     "rtl/partition/ifp_butterfly.sv",
     "rtl/partition/ifp_cordic.sv",
     "rtl/partition/ifp_corner_turn.sv",
-    "rtl/partition/ifp_fft_csa_tree.sv",
     "rtl/partition/ifp_fft_engine.sv",
     "rtl/partition/ifp_lane.sv",
     "rtl/partition/ifp_lane_load.sv",
