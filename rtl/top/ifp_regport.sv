@@ -1,0 +1,139 @@
+module ifp_regport (
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  input  logic        running,
+  input  logic        busy,
+  input  logic [15:0] row,
+  input  logic        error_valid,
+  input  logic [5:0]  error_id,
+  input  logic [7:0]  error_step,
+  input  logic [15:0] error_row,
+  output logic        start,
+  output logic [31:0] frame_base,
+  output logic [15:0] row_count,
+  output logic [7:0]  zpd_step,
+  output logic [3:0]  bin_shift,
+  output logic        table_write,
+  output logic        window_write,
+  output logic [7:0]  table_address,
+  output logic [15:0] table_data
+);
+
+  logic        request;
+  logic        request_sync;
+  logic        acknowledge;
+  logic        acknowledge_sync;
+  logic        core_rst_n_reg;
+  logic        acknowledge_rst_n;
+  logic        port_ready;
+  logic        capture;
+  logic        hold_write;
+  logic [13:0] hold_address;
+  logic [31:0] hold_data;
+  logic [31:0] core_read_data;
+
+  // requests are taken from the second cycle out of reset, so the hold
+  // registers never load while the core may still serve an abandoned access
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      port_ready <= 1'b0;
+    end else begin
+      port_ready <= 1'b1;
+    end
+  end
+
+  // request side: idle (request 0, ack 0), waiting (1, 0), done (0, 1)
+  assign capture = port_ready && reg_req && !request && !reg_ack && !acknowledge_sync;
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      request <= 1'b0;
+      reg_ack <= 1'b0;
+    end else if (capture) begin
+      request <= 1'b1;
+    end else if (request && acknowledge_sync) begin
+      request <= 1'b0;
+      reg_ack <= 1'b1;
+    end else if (reg_ack && !reg_req && !acknowledge_sync) begin
+      reg_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (capture) begin
+      hold_write <= reg_write;
+      hold_address <= reg_addr[15:2];
+      hold_data <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (request && acknowledge_sync) begin
+      reg_rdata <= core_read_data;
+    end
+  end
+
+  // crossings
+  ifp_sync u_request_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (request),
+    .q     (request_sync)
+  );
+
+  // a core reset also clears the acknowledge synchronizer, so an acknowledge
+  // in flight never raises reg_ack during that reset, and none is lost
+  // because the core holds it as a level until the request falls
+  ifp_reset_sync u_core_reset_on_reg_clk (
+    .clk        (reg_clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (core_rst_n_reg)
+  );
+
+  assign acknowledge_rst_n = reg_rst_n && core_rst_n_reg;
+
+  ifp_sync u_acknowledge_sync (
+    .clk   (reg_clk),
+    .rst_n (acknowledge_rst_n),
+    .d     (acknowledge),
+    .q     (acknowledge_sync)
+  );
+
+  ifp_regport_core u_core (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .request        (request_sync),
+    .hold_write     (hold_write),
+    .hold_address   (hold_address),
+    .hold_data      (hold_data),
+    .acknowledge    (acknowledge),
+    .read_data      (core_read_data),
+    .running        (running),
+    .busy           (busy),
+    .row            (row),
+    .error_valid    (error_valid),
+    .error_id       (error_id),
+    .error_step     (error_step),
+    .error_row      (error_row),
+    .start          (start),
+    .frame_base     (frame_base),
+    .row_count      (row_count),
+    .zpd_step       (zpd_step),
+    .bin_shift      (bin_shift),
+    .table_write    (table_write),
+    .window_write   (window_write),
+    .table_address  (table_address),
+    .table_data     (table_data)
+  );
+
+endmodule
