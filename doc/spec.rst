@@ -53,8 +53,10 @@ The gather starts a group on a partition only when both hold:
 * every beat of the previous group sent to that partition has been written
   into its corner-turn bank, and at least ``FILL_READY_WAIT`` core cycles
   have passed since the last of those writes, so that ``fill_ready`` as seen at
-  the top already reflects that group (the value follows from the handover
-  model, see Veronica-IFP read ID and corner-turn handover).
+  the top already reflects that group. ``FILL_READY_WAIT`` is 1, counted from
+  the cycle of the last bank write, with ``fill_ready`` registered in the
+  partition and again at the top (Veronica-IFP read ID and corner-turn
+  handover gives the model that fixes it).
 
 At most one group therefore fills a partition at a time, and a beat needs no
 buffer select. A started group is pushed with its row into a three-entry queue
@@ -116,11 +118,12 @@ Lanes and pair periods
 
 A lane processes one pair of interferograms (pixels 2j and 2j+1 of the group,
 pair *j*) in one pair period. A read for the lanes gives the four pixels of one
-step from one bank, so one read serves two pairs. With the planned two lanes,
-the first pair period of a group reads bank A (lane 0 takes pair 0, lane 1
-pair 1) and the second reads bank B (lane 0 pair 2, lane 1 pair 3). With one
-lane, the four pair periods take pairs 0 to 3 in order. The lanes of a
-partition start every pair period together.
+step from one bank, so one read serves two pairs. The partition has one lane
+(``LANES`` = 1), so the four pair periods of a group take pairs 0 to 3 in
+order, from bank A for pairs 0 and 1 and from bank B for pairs 2 and 3. With
+two lanes, the first pair period would read bank A (lane 0 taking pair 0 and
+lane 1 pair 1) and the second bank B, and the lanes would start every pair
+period together. The lane count is set in Lane count below.
 
 A pair period streams the 256 steps of the half in order (main pass), then the
 64 steps ``z - 32`` to ``z + 31`` (modulo 256) again (copy pass), where *z* is
@@ -323,25 +326,40 @@ Grants rotate among the partitions that wait.
 Schedule
 --------
 
-A lane's pair period, with the planned figures:
+A lane's pair period, as measured in the lane's own simulation without fill
+stalls:
 
-===============================================  ========  =============================
-phase                                             cycles    bank accesses
-===============================================  ========  =============================
-load, main pass (256 steps)                       about 260  one write a cycle
-load, copy pass (64 steps)                        about 70   one write a cycle
-64-point transform, three passes                  about 210  one butterfly a cycle
-phase extraction, 32 bins, two pixels             about 100  two reads a bin, one write
-256-point transform, four passes                  about 1,060 one butterfly a cycle
-separation, rotation and output                   256       four reads every two cycles
-===============================================  ========  =============================
+=======================================  ======  ====================================
+phase                                    cycles  bank accesses
+=======================================  ======  ====================================
+load, main and copy passes (320 steps)   324     one write a cycle
+64-point transform, three passes         231     one butterfly a cycle
+phase extraction, 32 bins, two pixels    118     two reads and one write a bin
+256-point transform, four passes         1,074   one butterfly a cycle
+separation, rotation and output reads    261     four reads every two cycles
+=======================================  ======  ====================================
 
-The planned total is about 1,960 cycles, and up to 2,220 with the worst fill
-stalls, against the 2,560 that 790 rows/s allow (one row is 64 pair periods of
-each partition, and 130 MHz / (64 * 2,560) = 793). Two stages per memory pass
-give one butterfly per cycle, since each bank then takes two reads and two
-writes per four-word group. A group stays in the datapath longer than four
-cycles, so the engine holds two to three groups in flight.
+The pair period at the partition is about 2,020 cycles, and up to about 2,280
+with the worst fill stalls (256 cycles). Two stages per memory pass give one
+butterfly per cycle, since each bank then takes two reads and two writes per
+four-word group. A group stays in the datapath longer than four cycles, so the
+engine holds two to three groups in flight.
+
+Lane count
+----------
+
+One row is 32 groups of each partition, and a group takes four pair periods
+with one lane, so a row takes about 128 x 2,020 = 258,600 core cycles, or
+about 500 rows/s at 130 MHz. The sustained rate must be at least 480 rows/s,
+which allows a pair period of up to 2,110 cycles. Two lanes would halve the pair
+periods of a group and give about 1,000 rows/s.
+
+The first synthesis at two lanes gave 47,748 cells for a partition (about
+26,000 planned), and the outline for 62% utilization came to 9.0 mm2, over the
+7 mm2 limit. After the butterfly was reduced, two lanes still need about
+42,000 cells and about 8.3 mm2. One lane gives 22,000 cells and a block of
+about 5.9 mm2, so ``LANES`` is 1. The rate of 790 rows/s that the plan gives
+for two lanes is therefore not reached (runs record "Lane count").
 
 Data formats
 ------------
