@@ -1,0 +1,597 @@
+set level $::env(LEVEL)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "eco"}]
+set root [pwd]
+foreach {name folder} {BUILD_DIR build KIT_DIR build/kit FLOW_DIR flow} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $root/$folder
+  }
+}
+set kit_dir $::env(KIT_DIR)
+set flow_dir $::env(FLOW_DIR)
+set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$::env(BUILD_DIR)/$level/$stage.def"}]
+set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "$::env(BUILD_DIR)/$level/reports"}]
+
+# Metal1 to Metal3 of an upper clock net counts as a stub only within this
+# distance of a pin of the same net; it covers the via stack and one access jog
+set stub_reach 1.0
+
+set failures 0
+set lines {}
+
+proc result {status name text} {
+  global failures lines
+  if {$status eq "FAIL"} {
+    incr failures
+  }
+  set line [format "%-6s %-10s %s" $status $name $text]
+  lappend lines $line
+  puts $line
+}
+
+proc detail {text} {
+  global lines
+  lappend lines "       $text"
+}
+
+proc finish {} {
+  global failures lines reports level stage def_file
+  file mkdir $reports
+  set out [open $reports/conformance.rpt w]
+  puts $out "manufacturability rules, $level at $stage"
+  puts $out "layout: $def_file"
+  puts $out ""
+  foreach line $lines {
+    puts $out $line
+  }
+  puts $out ""
+  set verdict [expr {$failures ? "conformance: $failures rules violated or not checked" : "conformance: zero violations"}]
+  puts $out $verdict
+  close $out
+  puts $verdict
+  exit [expr {$failures ? 1 : 0}]
+}
+
+proc um {value} {
+  global dbu
+  return [format %.3f [expr {double($value) / $dbu}]]
+}
+
+# inputs
+foreach file [list $kit_dir/kit.tcl $def_file] {
+  if {![file readable $file]} {
+    result FAIL inputs "cannot read $file"
+    finish
+  }
+}
+source $kit_dir/kit.tcl
+set extra_lefs {}
+if {[info exists ::env(EXTRA_LEFS)]} {
+  set extra_lefs $::env(EXTRA_LEFS)
+} elseif {[file readable $flow_dir/$level/setup.tcl]} {
+  source $flow_dir/$level/setup.tcl
+  set extra_lefs $design(extra_lefs)
+}
+if {[info exists ::env(CLOCK_PORTS)]} {
+  set clock_ports $::env(CLOCK_PORTS)
+} else {
+  set sdc $root/constraints/${level}_func.sdc
+  if {![file readable $sdc]} {
+    result FAIL inputs "cannot read $sdc for the clock ports"
+    finish
+  }
+  set channel [open $sdc]
+  set clock_ports [regexp -all -inline -line {^\s*create_clock\s.*get_ports\s+\{?(\w+)} [read $channel]]
+  close $channel
+  set clock_ports [lmap {whole port} $clock_ports {set port}]
+}
+if {[llength $clock_ports] == 0} {
+  result FAIL inputs "no clock port found"
+  finish
+}
+
+read_lef $kit(tech_lef)
+read_lef $kit(cell_lef)
+foreach lef [concat $kit(macro_lefs) $extra_lefs] {
+  if {![file readable $lef]} {
+    result FAIL inputs "cannot read $lef"
+    finish
+  }
+  read_lef $lef
+}
+if {[catch {read_def $def_file} message]} {
+  result FAIL inputs "read_def: $message"
+  finish
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set die [$block getDieArea]
+set stub_reach [expr {round($stub_reach * $dbu)}]
+
+# wire shapes of a net as {layer x0 y0 x1 y1 via}, where via names the via
+# that a shape belongs to, so that a via counts by its lower metal
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set previous ""
+  set width 0
+  array set points {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    switch $op [list \
+      $::odb::dbWireDecoder_PATH - \
+      $::odb::dbWireDecoder_SHORT - \
+      $::odb::dbWireDecoder_VWIRE {
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set previous ""
+      } \
+      $::odb::dbWireDecoder_JUNCTION {
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set id [$decoder getJunctionValue]
+        set previous [expr {[info exists points($id)] ? $points($id) : ""}]
+      } \
+      $::odb::dbWireDecoder_RULE {
+        set rule [$decoder getRule]
+        if {$rule ne "NULL"} {
+          set width [$rule getWidth]
+        }
+      } \
+      $::odb::dbWireDecoder_POINT - \
+      $::odb::dbWireDecoder_POINT_EXT {
+        if {$op == $::odb::dbWireDecoder_POINT_EXT} {
+          lassign [$decoder getPoint_ext] x y extension
+        } else {
+          lassign [$decoder getPoint] x y
+          set extension [expr {$width / 2}]
+        }
+        set points([$decoder getJunctionId]) [list $x $y]
+        if {$previous ne ""} {
+          lassign $previous px py
+          set half [expr {$width / 2}]
+          if {$px == $x} {
+            lappend shapes [list [$layer getName] [expr {$x - $half}] [expr {min($y, $py) - $extension}] \
+              [expr {$x + $half}] [expr {max($y, $py) + $extension}] {}]
+          } else {
+            lappend shapes [list [$layer getName] [expr {min($x, $px) - $extension}] [expr {$y - $half}] \
+              [expr {max($x, $px) + $extension}] [expr {$y + $half}] {}]
+          }
+        }
+        set previous [list $x $y]
+      } \
+      $::odb::dbWireDecoder_TECH_VIA - \
+      $::odb::dbWireDecoder_VIA {
+        if {$op == $::odb::dbWireDecoder_TECH_VIA} {
+          set via [$decoder getTechVia]
+        } else {
+          set via [$decoder getVia]
+        }
+        lassign $previous x y
+        foreach box [$via getBoxes] {
+          lappend shapes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] [[$via getBottomLayer] getName]]
+        }
+        set layer [$via getTopLayer]
+        set width [$layer getWidth]
+      } \
+    ]
+  }
+  global patches
+  if {[info exists patches([$net getName])]} {
+    set shapes [concat $shapes $patches([$net getName])]
+  }
+  return $shapes
+}
+
+# The decoder cannot hand its rectangle patches to Tcl, so they are read
+# from the routing text of the DEF.
+array set patches {}
+set channel [open $def_file]
+set in_nets 0
+set net ""
+while {[gets $channel line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    break
+  } elseif {$in_nets} {
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set net $name
+    }
+    foreach {whole layer x y x0 y0 x1 y1} [regexp -all -inline {(\w+)(?: TAPER| TAPERRULE \S+| STYLE \d+| MASK \d+)* \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line] {
+      lappend patches($net) [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] {}]
+    }
+  }
+}
+close $channel
+
+proc level_of {name} {
+  global tech
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL"} {
+    error "unknown layer $name in the routing"
+  }
+  if {[$layer getType] eq "ROUTING"} {
+    return [$layer getRoutingLevel]
+  }
+  return -1
+}
+
+# (a) upper clock nets on Metal4 and Metal5
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc tree_input {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if {([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]) && $pin eq "A"} {
+    return 1
+  }
+  if {[string match sg13g2_*gcp_* $master] && $pin eq "CLK"} {
+    return 1
+  }
+  return 0
+}
+
+set clock_nets {}
+set upper_nets {}
+set frontier {}
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    result FAIL clock "no net on clock port $port"
+    finish
+  }
+  lappend frontier [$bterm getNet]
+}
+array set seen {}
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  if {[info exists seen([$net getName])]} {
+    continue
+  }
+  set seen([$net getName]) 1
+  lappend clock_nets $net
+  set upper 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [tree_input $iterm]} {
+      set upper 1
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+  if {$upper} {
+    lappend upper_nets $net
+  }
+}
+
+proc pin_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+proc near_pin {shape boxes} {
+  global stub_reach
+  lassign $shape layer x0 y0 x1 y1
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 >= $bx0 - $stub_reach && $x1 <= $bx1 + $stub_reach && $y0 >= $by0 - $stub_reach && $y1 <= $by1 + $stub_reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set metal4 [level_of Metal4]
+set metal5 [level_of Metal5]
+set routed_upper 0
+set stubs 0
+set clock_faults 0
+foreach net $upper_nets {
+  set shapes [wire_shapes $net]
+  if {[llength $shapes] == 0} {
+    continue
+  }
+  incr routed_upper
+  set boxes [pin_boxes $net]
+  foreach shape $shapes {
+    lassign $shape layer x0 y0 x1 y1 via
+    set metal [level_of [expr {$via ne "" ? $via : $layer}]]
+    if {$metal < 0} {
+      continue
+    }
+    if {$metal == $metal4 || ($metal == $metal5 && $via eq "")} {
+      continue
+    }
+    if {$metal < $metal4 && [near_pin $shape $boxes]} {
+      incr stubs
+      continue
+    }
+    incr clock_faults
+    if {$clock_faults <= 20} {
+      detail "clock [$net getName]: [expr {$via ne "" ? "via from $via" : $layer}] at ([um $x0] [um $y0]) ([um $x1] [um $y1])"
+    }
+  }
+}
+set text "[llength $upper_nets] upper clock nets of [llength $clock_nets] from $clock_ports, $routed_upper routed"
+if {$routed_upper == 0} {
+  result FAIL clock "$text: no routed upper clock net, so the rule was not checked"
+} elseif {$clock_faults} {
+  result FAIL clock "$text: $clock_faults shapes off Metal4 and Metal5 beyond the pin stubs ($stubs stub shapes)"
+} else {
+  result PASS clock "$text: all on Metal4 and Metal5 but $stubs stub shapes within [um $stub_reach] um of their pins"
+}
+
+# (b) one site of padding beside every cell with five or more signal pins
+proc signal_pins {master} {
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
+array set rows {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match *fill* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend rows([$box yMin]) [list [$box xMin] [$box xMax] [expr {[signal_pins $master] >= 5}] [$inst getName]]
+}
+set padded 0
+set crowded 0
+foreach y [array names rows] {
+  set row [lsort -integer -index 0 $rows($y)]
+  for {set i 0} {$i < [llength $row]} {incr i} {
+    lassign [lindex $row $i] x0 x1 needs name
+    if {!$needs} {
+      continue
+    }
+    incr padded
+    set gaps {}
+    if {$i > 0} {
+      lappend gaps [expr {$x0 - [lindex $row [expr {$i - 1}] 1]}] [lindex $row [expr {$i - 1}] 3]
+    }
+    if {$i < [llength $row] - 1} {
+      lappend gaps [expr {[lindex $row [expr {$i + 1}] 0] - $x1}] [lindex $row [expr {$i + 1}] 3]
+    }
+    foreach {gap neighbour} $gaps {
+      if {$gap < $site_width} {
+        incr crowded
+        if {$crowded <= 20} {
+          detail "padding $name: [um $gap] um from $neighbour"
+        }
+      }
+    }
+  }
+}
+if {$padded == 0} {
+  result FAIL padding "no cell with five or more signal pins found"
+} elseif {$crowded} {
+  result FAIL padding "$crowded neighbours closer than one site ([um $site_width] um) to the $padded cells with five or more signal pins"
+} else {
+  result PASS padding "all $padded cells with five or more signal pins have one site ([um $site_width] um) free on each side"
+}
+
+# (c) every fifth Metal4 track free, die-wide
+set layer [$tech findLayer $kit(reserved_layer)]
+set pitch [$layer getPitchX]
+if {$pitch <= 0} {
+  set pitch [$layer getPitch]
+}
+set period [expr {$pitch * $kit(reserved_every)}]
+set origin [expr {$kit(reserved_phase) * $pitch}]
+set keep_out [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+set reserved_count [expr {([$die xMax] - $origin) / $period + 1}]
+
+# the reserved tracks that come closer than a wire width and spacing to x0..x1
+proc reserved_between {x0 x1} {
+  global origin period keep_out
+  set first [expr {int(ceil(double($x0 - $keep_out + 1 - $origin) / $period))}]
+  set tracks {}
+  for {set x [expr {$origin + $first * $period}]} {$x < $x1 + $keep_out} {incr x $period} {
+    lappend tracks $x
+  }
+  return $tracks
+}
+
+# spans of the kit SRAMs' own Metal4 on reserved tracks, for the integration notes
+set spans {}
+array set sram_boxes {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "ifp_partition"} {
+    continue
+  }
+  set outline [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX MY R180}} {
+    result FAIL sram "[$inst getName] is turned $orient, so its spans were not listed"
+    continue
+  }
+  set boxes {}
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] eq $layer} {
+      lappend boxes $box
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $layer} {
+          lappend boxes $box
+        }
+      }
+    }
+  }
+  array unset covered
+  foreach box $boxes {
+    if {$orient in {R0 MX}} {
+      set x0 [expr {[$outline xMin] + [$box xMin]}]
+      set x1 [expr {[$outline xMin] + [$box xMax]}]
+    } else {
+      set x0 [expr {[$outline xMax] - [$box xMax]}]
+      set x1 [expr {[$outline xMax] - [$box xMin]}]
+    }
+    if {$orient in {R0 MY}} {
+      set y0 [expr {[$outline yMin] + [$box yMin]}]
+      set y1 [expr {[$outline yMin] + [$box yMax]}]
+    } else {
+      set y0 [expr {[$outline yMax] - [$box yMax]}]
+      set y1 [expr {[$outline yMax] - [$box yMin]}]
+    }
+    foreach x [reserved_between $x0 $x1] {
+      lappend covered($x) [list $y0 $y1]
+      lappend sram_boxes($x) [list $x0 $y0 $x1 $y1]
+    }
+  }
+  foreach x [lsort -integer [array names covered]] {
+    set merged {}
+    foreach interval [lsort -integer -index 0 $covered($x)] {
+      lassign $interval y0 y1
+      if {[llength $merged] && $y0 <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max($y1, [lindex $merged end 1])}]
+      } else {
+        lappend merged [list $y0 $y1]
+      }
+    }
+    foreach interval $merged {
+      lappend spans [format "%-48s %-34s %10s %10s %10s" [$inst getName] [$master getName] [um $x] [um [lindex $interval 0]] [um [lindex $interval 1]]]
+    }
+  }
+}
+set blocked 0
+# A flow shape that lies wholly on an SRAM's own Metal4 (the vias on its
+# supply pins) takes no track that was free, so it is counted apart.
+set on_sram 0
+proc count_block {what x0 y0 x1 y1} {
+  global blocked on_sram sram_boxes
+  set tracks [reserved_between $x0 $x1]
+  foreach x $tracks {
+    if {![info exists sram_boxes($x)]} {
+      continue
+    }
+    foreach box $sram_boxes($x) {
+      lassign $box bx0 by0 bx1 by1
+      if {$x0 >= $bx0 && $x1 <= $bx1 && $y0 >= $by0 && $y1 <= $by1} {
+        incr on_sram
+        return
+      }
+    }
+  }
+  if {[llength $tracks]} {
+    incr blocked
+    if {$blocked <= 20} {
+      detail "track [um [lindex $tracks 0]]: $what at ([um $x0] [um $y0]) ([um $x1] [um $y1])"
+    }
+  }
+}
+
+set metal4_shapes 0
+foreach net [$block getNets] {
+  foreach shape [wire_shapes $net] {
+    lassign $shape name x0 y0 x1 y1
+    if {$name eq [$layer getName]} {
+      incr metal4_shapes
+      count_block "net [$net getName]" $x0 $y0 $x1 $y1
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        lassign [$box getViaXY] x y
+        foreach via_box [$via getBoxes] {
+          if {[$via_box getTechLayer] eq $layer} {
+            incr metal4_shapes
+            count_block "supply [$net getName] via [$via getName]" [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+              [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]
+          }
+        }
+      } elseif {[$box getTechLayer] eq $layer} {
+        incr metal4_shapes
+        count_block "supply [$net getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $layer} {
+        incr metal4_shapes
+        count_block "pin [$bterm getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+}
+
+# partitions must sit on the grid so that their free tracks meet the top's
+set off_grid 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "ifp_partition"} {
+    lassign [$inst getOrigin] x y
+    if {$x % $period != 0 || [$inst getOrient] ni {R0 MX}} {
+      incr off_grid
+      detail "track grid: [$inst getName] at x [um $x] um, [$inst getOrient], off the [um $period] um grid"
+    }
+  }
+}
+
+set text "$reserved_count tracks every [um $period] um from x [um $origin] um, keep-out [um $keep_out] um each side, $metal4_shapes Metal4 shapes drawn, $on_sram wholly on SRAM Metal4 and not counted"
+if {$blocked || $off_grid} {
+  result FAIL tracks "$text: $blocked on reserved tracks, $off_grid partitions off the grid"
+} else {
+  result PASS tracks "$text: none on a reserved track"
+}
+
+file mkdir $reports
+set out [open $reports/reserved_tracks_sram.rpt w]
+puts $out "kit SRAM Metal4 on reserved tracks, $level at $stage (um)"
+puts $out ""
+puts $out [format "%-48s %-34s %10s %10s %10s" instance master track y_from y_to]
+foreach span $spans {
+  puts $out $span
+}
+close $out
+result NOTE sram "[llength $spans] spans of kit SRAM Metal4 on reserved tracks, not counted, listed in reserved_tracks_sram.rpt"
+
+finish

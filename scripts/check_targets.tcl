@@ -1,0 +1,685 @@
+set level $::env(LEVEL)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+set root [pwd]
+foreach {name folder} {BUILD_DIR build KIT_DIR build/kit FLOW_DIR flow} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $root/$folder
+  }
+}
+set kit_dir $::env(KIT_DIR)
+set flow_dir $::env(FLOW_DIR)
+set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$::env(BUILD_DIR)/$level/$stage.def"}]
+set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$::env(BUILD_DIR)/$level/reports/targets_$stage.rpt"}]
+
+set failures 0
+set lines {}
+
+proc result {status name text} {
+  global failures lines
+  if {$status eq "FAIL"} {
+    incr failures
+  }
+  set line [format "%-12s %-16s %s" $status $name $text]
+  lappend lines $line
+  puts $line
+}
+
+proc finish {} {
+  global failures lines report_file level stage def_file
+  file mkdir [file dirname $report_file]
+  set out [open $report_file w]
+  puts $out "floorplan and scan targets, $level at $stage"
+  puts $out "layout: $def_file"
+  puts $out ""
+  foreach line $lines {
+    puts $out $line
+  }
+  puts $out ""
+  puts $out [expr {$failures ? "targets: $failures failed" : "targets: all met"}]
+  close $out
+  puts [expr {$failures ? "targets: $failures failed" : "targets: all met"}]
+  exit [expr {$failures ? 1 : 0}]
+}
+
+proc um {value} {
+  global dbu
+  return [format %.2f [expr {double($value) / $dbu}]]
+}
+
+# inputs
+foreach file [list $kit_dir/kit.tcl $flow_dir/$level/setup.tcl $def_file] {
+  if {![file readable $file]} {
+    result FAIL inputs "cannot read $file"
+    finish
+  }
+}
+source $kit_dir/kit.tcl
+source $flow_dir/$level/setup.tcl
+
+read_lef $kit(tech_lef)
+read_lef $kit(cell_lef)
+foreach lef [concat $kit(macro_lefs) $design(extra_lefs)] {
+  if {![file readable $lef]} {
+    result FAIL inputs "cannot read $lef"
+    finish
+  }
+  read_lef $lef
+}
+if {[catch {read_def $def_file} message]} {
+  result FAIL inputs "read_def: $message"
+  finish
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  result FAIL inputs "no block in $def_file"
+  finish
+}
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set die [$block getDieArea]
+# the core as the floorplan set it; the rows' outline shrinks where macros cut them
+set margin_x [expr {round($design(margin_x) * $dbu)}]
+set margin_y [expr {round($design(margin_y) * $dbu)}]
+set core [odb::new_Rect [expr {[$die xMin] + $margin_x}] [expr {[$die yMin] + $margin_y}] \
+  [expr {[$die xMax] - $margin_x}] [expr {[$die yMax] - $margin_y}]]
+
+set macros {}
+set partitions {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[$master getName] eq "ifp_partition"} {
+    lappend partitions $inst
+  } else {
+    lappend macros $inst
+  }
+}
+set halo [expr {round($design(halo) * $dbu)}]
+
+# rectangles are {x0 y0 x1 y1}; the union area is summed over a grid of the
+# distinct edges, which stays small for a few dozen macros
+proc union_area {rectangles} {
+  set xs {}
+  set ys {}
+  foreach rectangle $rectangles {
+    lassign $rectangle x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set xa [lindex $xs $i]
+    set xb [lindex $xs [expr {$i + 1}]]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set ya [lindex $ys $j]
+      set yb [lindex $ys [expr {$j + 1}]]
+      foreach rectangle $rectangles {
+        lassign $rectangle x0 y0 x1 y1
+        if {$x0 <= $xa && $xb <= $x1 && $y0 <= $ya && $yb <= $y1} {
+          set area [expr {$area + double($xb - $xa) * ($yb - $ya)}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+proc clip {rectangle box} {
+  lassign $rectangle x0 y0 x1 y1
+  set x0 [expr {max($x0, [$box xMin])}]
+  set y0 [expr {max($y0, [$box yMin])}]
+  set x1 [expr {min($x1, [$box xMax])}]
+  set y1 [expr {min($y1, [$box yMax])}]
+  if {$x0 >= $x1 || $y0 >= $y1} {
+    return {}
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+proc halo_box {inst} {
+  global halo
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc box_list {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# utilization
+set blocked {}
+foreach inst [concat $macros $partitions] {
+  set rectangle [clip [halo_box $inst] $core]
+  if {$rectangle ne ""} {
+    lappend blocked $rectangle
+  }
+}
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  set name [$master getName]
+  if {[$master isBlock] || $type in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
+      || [string match *fill* $name] || [string match *decap* $name] || [string match *tap* $name]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  incr cells
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set free_area [expr {$core_area - [union_area $blocked]}]
+if {$free_area <= 0} {
+  result FAIL utilization "no core area is left outside the macros and halos"
+} else {
+  set utilization [expr {100.0 * $cell_area / $free_area}]
+  set text [format "%.1f%% (%d cells, %.0f um2 over %.0f um2 of core less macros and %s um halos), target 62%%" \
+    $utilization $cells [expr {$cell_area / $dbu / $dbu}] [expr {$free_area / $dbu / $dbu}] $design(halo)]
+  if {$stage ne "place"} {
+    result REPORT utilization "$text; the 55 to 65% band holds at placement only"
+  } elseif {$utilization > 65.0 || $utilization < 55.0} {
+    result FAIL utilization "$text, outside 55 to 65%"
+  } else {
+    result PASS utilization $text
+  }
+}
+
+# keep-outs
+set intruders 0
+set example ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [box_list [$inst getBBox]]
+  foreach macro [concat $macros $partitions] {
+    if {[overlaps $box [halo_box $macro]]} {
+      incr intruders
+      if {$example eq ""} {
+        set example "[$inst getName] in the halo of [$macro getName]"
+      }
+      break
+    }
+  }
+}
+set text "[llength $macros] macros and [llength $partitions] partitions with $design(halo) um halos"
+if {$intruders} {
+  result FAIL keep-outs "$intruders cells inside a halo, first $example"
+} else {
+  result PASS keep-outs "no cell inside a halo of $text"
+}
+
+# macro placement
+set misplaced {}
+foreach inst [concat $macros $partitions] {
+  set name [$inst getName]
+  if {[$inst getOrient] ni {R0 MX}} {
+    lappend misplaced "$name orientation [$inst getOrient]"
+  }
+  if {![$inst isPlaced]} {
+    lappend misplaced "$name not placed"
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend misplaced "$name outside the core"
+  }
+}
+set all [concat $macros $partitions]
+for {set i 0} {$i < [llength $all]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $all]} {incr j} {
+    set a [lindex $all $i]
+    set b [lindex $all $j]
+    if {[overlaps [box_list [$a getBBox]] [box_list [$b getBBox]]]} {
+      lappend misplaced "[$a getName] overlaps [$b getName]"
+    }
+  }
+}
+if {[llength $all] == 0} {
+  result FAIL macros "no macro in the layout"
+} elseif {[llength $misplaced]} {
+  result FAIL macros "[llength $misplaced] faults: [join [lrange $misplaced 0 4] {; }]"
+} else {
+  result PASS macros "[llength $all] macros inside the core, R0 or MX, none overlapping"
+}
+
+# pins by edge
+proc pin_edge {bterm} {
+  global die
+  set box [$bterm getBBox]
+  if {[$box yMin] <= [$die yMin]} {
+    return south
+  } elseif {[$box yMax] >= [$die yMax]} {
+    return north
+  } elseif {[$box xMin] <= [$die xMin]} {
+    return west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    return east
+  }
+  return inside
+}
+
+proc pin_centre {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set signal_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend signal_pins $bterm
+  }
+}
+set misplaced {}
+set unplaced 0
+foreach bterm $signal_pins {
+  if {[llength [$bterm getBPins]] == 0 || [[$bterm getBBox] dx] == 0} {
+    incr unplaced
+  }
+}
+if {$unplaced} {
+  result FAIL pins "$unplaced of [llength $signal_pins] signal pins have no shape"
+} elseif {$level eq "ifp_partition"} {
+  set xs {}
+  foreach bterm $signal_pins {
+    if {[pin_edge $bterm] ne "south"} {
+      lappend misplaced "[$bterm getName] on the [pin_edge $bterm] edge"
+    }
+    lappend xs [lindex [pin_centre $bterm] 0]
+  }
+  set xs [lsort -integer $xs]
+  set west [lindex $xs 0]
+  set east [lindex $xs end]
+  set span [expr {$east - $west}]
+  set limit [expr {round($design(pin_field) * $dbu)}]
+  set die_centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  if {$span > $limit} {
+    lappend misplaced "pin field [um $span] um wide, more than $design(pin_field) um"
+  }
+  if {abs(($west + $east) / 2 - $die_centre) > $limit / 20} {
+    lappend misplaced "pin field centred at [um [expr {($west + $east) / 2}]] um, die centre at [um $die_centre] um"
+  }
+  set clock [$block findBTerm $design(clock_port)]
+  if {$clock eq "NULL"} {
+    lappend misplaced "no port $design(clock_port)"
+  } elseif {abs([lindex [pin_centre $clock] 0] - ($west + $east) / 2) > $span / 20} {
+    lappend misplaced "$design(clock_port) at [um [lindex [pin_centre $clock] 0]] um, outside the middle tenth of the field"
+  }
+  if {[llength $misplaced]} {
+    result FAIL pins "[llength $misplaced] faults: [join [lrange $misplaced 0 4] {; }]"
+  } else {
+    result PASS pins "[llength $signal_pins] pins on the south edge from [um $west] to [um $east] um, $design(clock_port) in the middle"
+  }
+} else {
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  set counts {}
+  foreach bterm $signal_pins {
+    set name [$bterm getName]
+    set edge [pin_edge $bterm]
+    dict incr counts $edge
+    if {[string match sensor_in* $name] || $name in {sensor_clk sensor_rst_n}} {
+      set wanted west
+    } elseif {[string match sensor_out* $name] || [string match m_axi_* $name]} {
+      set wanted east
+      if {$edge eq "east" && [lindex [pin_centre $bterm] 1] > $middle} {
+        lappend misplaced "$name in the north half of the east edge"
+      }
+    } else {
+      set wanted south
+    }
+    if {$edge ne $wanted} {
+      lappend misplaced "$name on the $edge edge, wanted $wanted"
+    }
+  }
+  if {[llength $misplaced]} {
+    result FAIL pins "[llength $misplaced] faults: [join [lrange $misplaced 0 4] {; }]"
+  } else {
+    result PASS pins "[llength $signal_pins] pins by edge: $counts"
+  }
+}
+
+# channels between partitions
+if {$level eq "ifp_top"} {
+  set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
+  set widths {}
+  set wide {}
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set west [lindex $sorted [expr {$i - 1}]]
+    set east [lindex $sorted $i]
+    set gap [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]
+    lappend widths [um $gap]
+    if {$gap > 40 * $dbu} {
+      lappend wide "[$west getName] to [$east getName] [um $gap] um"
+    }
+  }
+  if {[llength $partitions] != 4} {
+    result FAIL channels "[llength $partitions] partitions, expected 4"
+  } elseif {[llength $wide]} {
+    result FAIL channels "wider than 40 um: [join $wide {; }]"
+  } else {
+    result PASS channels "channels of $widths um between the partitions, limit 40 um"
+  }
+}
+
+# clock domain of a register pin, through buffers, inverters and clock gates
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return "undriven"
+    }
+    set inst [$driver getInst]
+    set input "NULL"
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL"} {
+        break
+      }
+    }
+    if {$input eq "NULL"} {
+      return "[[$inst getMaster] getName] [$inst getName]"
+    }
+    set net [$input getNet]
+  }
+  return "unknown"
+}
+
+proc is_flop {master} {
+  return [string match sg13g2_*df* [$master getName]]
+}
+
+proc is_scan_flop {inst} {
+  return [expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"}]
+}
+
+proc is_repeater {inst} {
+  set name [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]} {
+    return 1
+  }
+  if {[string match sg13g2_inv_* $name]} {
+    return -1
+  }
+  return 0
+}
+
+# the chain elements fed by a net, through buffers and inverters: scan data
+# pins, partition scan inputs and scan output ports
+proc chain_sinks {net inverted depth} {
+  set found {}
+  if {$depth > 8} {
+    return $found
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName] $inverted]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[[$inst getMaster] getName] eq "ifp_partition"} {
+      if {[string match scan_in* $pin]} {
+        lappend found [list partition $iterm $inverted]
+      }
+      continue
+    }
+    if {$pin eq "SCD" && [is_scan_flop $inst]} {
+      lappend found [list flop $inst $inverted]
+      continue
+    }
+    set kind [is_repeater $inst]
+    if {$kind != 0} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set flip [expr {$kind < 0 ? !$inverted : $inverted}]
+          set found [concat $found [chain_sinks [$output getNet] $flip [expr {$depth + 1}]]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc first_stage {inst} {
+  return [string match *first_stage* [$inst getName]]
+}
+
+# scan chains
+set chain_count [expr {$level eq "ifp_top" ? 20 : 4}]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[is_flop [$inst getMaster]]} {
+    lappend flops $inst
+  }
+}
+set stitched_claim [expr {[llength $design(scan_chains)] > 0 && $stage ni {floorplan power}}]
+set any_stitched 0
+foreach inst $flops {
+  if {[is_scan_flop $inst] && [[$inst findITerm SCD] getNet] ne "NULL"} {
+    set any_stitched 1
+    break
+  }
+}
+if {!$any_stitched && !$stitched_claim} {
+  result "NOT CHECKED" chains "no scan data pin is connected yet and the flow stitches after $stage, so the chains were not checked"
+} else {
+  set faults {}
+  array set chain_of {}
+  set summary {}
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set port [$block findBTerm "scan_in\[$index\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      lappend faults "chain $index has no scan_in port net"
+      continue
+    }
+    set net [$port getNet]
+    set members {}
+    set through {}
+    set clocks {}
+    set inverted 0
+    set end ""
+    while {1} {
+      set sinks [chain_sinks $net $inverted 0]
+      if {[llength $sinks] != 1} {
+        set names {}
+        foreach sink $sinks {
+          set object [lindex $sink 1]
+          switch [lindex $sink 0] {
+            port {lappend names $object}
+            partition {lappend names [[$object getInst] getName]}
+            default {lappend names [$object getName]}
+          }
+        }
+        set after "[llength $members] flops[expr {[llength $through] ? " and [join $through {, }]" : ""}]"
+        if {[llength $sinks] == 0} {
+          lappend faults "chain $index stops after $after, [$net getName] feeds no scan pin or scan output"
+        } else {
+          lappend faults "chain $index splits after $after, [$net getName] feeds {$names}"
+        }
+        break
+      }
+      lassign [lindex $sinks 0] kind object inverted
+      if {$kind eq "port"} {
+        set end $object
+        break
+      } elseif {$kind eq "partition"} {
+        set partition [$object getInst]
+        set pin [[$object getMTerm] getName]
+        set out_pin [string map {scan_in scan_out} $pin]
+        set output [$partition findITerm $out_pin]
+        lappend through "[$partition getName]/$pin"
+        dict set clocks [clock_of [$partition findITerm core_clk]] 1
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+          lappend faults "chain $index: [$partition getName]/$out_pin is open"
+          break
+        }
+        set net [$output getNet]
+      } else {
+        set name [$object getName]
+        if {[info exists chain_of($name)]} {
+          lappend faults "chain $index: $name already on chain $chain_of($name)"
+          break
+        }
+        set chain_of($name) $index
+        lappend members $object
+        dict set clocks [clock_of [$object findITerm CLK]] 1
+        set q [$object findITerm Q]
+        if {$q eq "NULL" || [$q getNet] eq "NULL"} {
+          set q [$object findITerm Q_N]
+          set inverted [expr {!$inverted}]
+        }
+        if {$q eq "NULL" || [$q getNet] eq "NULL"} {
+          lappend faults "chain $index: $name has no output net"
+          break
+        }
+        set net [$q getNet]
+      }
+    }
+    if {$end eq ""} {
+      continue
+    }
+    if {$end ne "scan_out\[$index\]"} {
+      lappend faults "chain $index ends on $end"
+    }
+    if {[dict size $clocks] != 1} {
+      lappend faults "chain $index mixes clocks [dict keys $clocks]"
+    }
+    if {[llength $members] && [first_stage [lindex $members end]]} {
+      lappend faults "chain $index ends on the synchronizer stage [[lindex $members end] getName]"
+    }
+    if {[llength $members] == 0 && [llength $through] == 0} {
+      lappend faults "chain $index holds no flop"
+    }
+    if {$level eq "ifp_top"} {
+      if {$index < 16} {
+        set wanted "u_partition[expr {$index / 4}]/scan_in\[[expr {$index % 4}]\]"
+        if {$through ne [list $wanted]} {
+          lappend faults "chain $index runs through {$through}, expected $wanted"
+        }
+      } elseif {[llength $through]} {
+        lappend faults "chain $index runs through a partition"
+      }
+    }
+    lappend summary "$index:[llength $members][expr {[llength $through] ? "+[join $through +]" : ""}]/[join [dict keys $clocks] ,][expr {$inverted ? "/inverted" : ""}]"
+  }
+  set missing 0
+  set example ""
+  foreach inst $flops {
+    if {![info exists chain_of([$inst getName])]} {
+      incr missing
+      if {$example eq ""} {
+        set example [$inst getName]
+      }
+    }
+  }
+  if {$missing} {
+    lappend faults "$missing of [llength $flops] flops on no chain, first $example"
+  }
+  if {[llength $faults]} {
+    result FAIL chains "[llength $faults] faults: [join [lrange $faults 0 5] {; }]"
+  } else {
+    result PASS chains "$chain_count chains hold all [llength $flops] flops once: [join $summary { }]"
+  }
+}
+
+# routing layers, as set
+proc layer_range {text} {
+  global tech
+  lassign [split $text -] low high
+  if {$high eq ""} {
+    set high $low
+  }
+  set low [$tech findLayer $low]
+  set high [$tech findLayer $high]
+  if {$low eq "NULL" || $high eq "NULL"} {
+    return {}
+  }
+  return [list [$low getRoutingLevel] [$high getRoutingLevel]]
+}
+set metal1 [[$tech findLayer Metal1] getRoutingLevel]
+set metal4 [[$tech findLayer Metal4] getRoutingLevel]
+set metal5 [[$tech findLayer Metal5] getRoutingLevel]
+set signal [layer_range $kit(signal_layers)]
+set clock [layer_range $kit(clock_layers)]
+if {$signal eq "" || $clock eq ""} {
+  result FAIL layers "cannot read the layer ranges '$kit(signal_layers)' and '$kit(clock_layers)'"
+} elseif {[lindex $signal 0] < $metal1 || [lindex $signal 1] > $metal5} {
+  result FAIL layers "signal layers $kit(signal_layers) reach outside Metal1 to Metal5"
+} elseif {[lindex $clock 0] < $metal4 || [lindex $clock 1] > $metal5} {
+  result FAIL layers "clock layers $kit(clock_layers) reach outside Metal4 and Metal5"
+} else {
+  result PASS layers "set: signal $kit(signal_layers), clock $kit(clock_layers)"
+}
+
+# routing layers, as drawn; the clock nets are counted by the conformance check
+set routed 0
+set stray 0
+set example ""
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$op == $::odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } elseif {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+    } else {
+      continue
+    }
+    if {[$layer getRoutingLevel] > $metal5 || [$layer getRoutingLevel] < $metal1} {
+      incr stray
+      if {$example eq ""} {
+        set example "[$net getName] on [$layer getName]"
+      }
+    }
+  }
+}
+if {$routed == 0} {
+  result "NOT CHECKED" wires "no routed signal net in the layout at $stage"
+} elseif {$stray} {
+  result FAIL wires "$stray wires or vias of signal nets outside Metal1 to Metal5, first $example"
+} else {
+  result PASS wires "$routed routed signal nets on Metal1 to Metal5"
+}
+
+finish
