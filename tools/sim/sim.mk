@@ -12,8 +12,8 @@ SIM_LIBRARY := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 
 SYNTH_NETLIST_ifp_top ?= $(BUILD)/ifp_top/synth/synth.v
 SYNTH_NETLIST_ifp_partition ?= $(BUILD)/ifp_partition/synth/synth.v
-SCAN_NETLIST_ifp_top ?= $(BUILD)/ifp_top/final.v
-SCAN_NETLIST_ifp_partition ?= $(BUILD)/ifp_partition/final.v
+SCAN_NETLIST_ifp_top ?= $(BUILD)/ifp_top/eco.v
+SCAN_NETLIST_ifp_partition ?= $(BUILD)/ifp_partition/eco.v
 
 scan_flops = $(shell grep -cE '^\s*sg13g2_sdf[a-z]*_[0-9]+\s' $(1) 2>/dev/null || echo 0)
 
