@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Every fault that could be shown with a
 failing case is listed here with its fix and the test or run that covers it.
 Rows P1 to P6 come from a second reading of the plan, made after the first
-specification existed and before the lane RTL was written.
+specification existed and before the lane RTL was written. Rows P7 and P8
+were found at the first synthesis and placement.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +176,24 @@ specification existed and before the lane RTL was written.
        20 ns.
      - Bench: resets at their minimum length at every cycle of a register
        transfer.
+   * - P7
+     - The top's strip is as high as the merge buffer (220 um) and as wide as
+       four partitions, each at least as wide as its 784 um corner-turn
+       banks. The top's 8,200 cells then fill about a quarter of the strip,
+       against the 62% target.
+     - minor
+     - None in this floorplan. A narrower strip would need a rotated merge
+       buffer, which the plan excludes, or logic moved into the partitions.
+       The miss is listed.
+     - Floorplan target script in CI (top utilization).
+   * - P8
+     - The first synthesis of a two-lane partition gave 47,748 cells, and the
+       outline for 62% made the block 9.0 mm2, over the 7 mm2 limit. After
+       the butterfly was cut, two lanes still needed about 42,000 cells and
+       8.3 mm2.
+     - serious
+     - One lane per partition (22,000 cells, a 5.9 mm2 block), which the
+       requirements accept at about half the rate. The two-lane rate of 790
+       rows/s is listed as open.
+     - Runs record "Lane count". FIGURE frames_per_s of the workload run
+       (505) against the specification's 480.
