@@ -12,9 +12,9 @@ partitions (`ifp_partition`), with 22 SRAMs.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized, placed and
-routed at full size; the sign-off runs, and the misses listed in
-`signoff/pending` and `tb/pending`, are in the table below and in `runs/`.
+The design is **not signed off**. Both levels are synthesized and placed at
+full size. The misses known so far are listed in `signoff/pending` and
+`tb/pending`, and the runs behind the figures are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
