@@ -401,8 +401,9 @@ module ifp_fft_engine (
     .product_word (product_word)
   );
 
-  // schedule checks
-  always_ff @(posedge clk) begin
+  // schedule checks, on the falling edge so that they see the reset of the
+  // first rising edge, before which rst_n and the state can both be random
+  always_ff @(negedge clk) begin
     if (rst_n) begin
       if (access_valid) begin
         no_bank_conflict: assert (first_parity != (^second_address));

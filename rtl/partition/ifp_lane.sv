@@ -42,9 +42,12 @@ module ifp_lane (
   logic pipe_busy;
   logic tick;
 
+  // both gates stay open in reset, because a simulation from a random start
+  // can hold rst_n low with no falling edge, and a flop behind a stopped gate
+  // would then keep its random state
   ifp_clock_gate u_load_gate (
     .clk         (clk),
-    .enable      (load_start | (state == LOAD)),
+    .enable      (load_start | (state == LOAD) | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (load_clk)
   );
@@ -54,7 +57,7 @@ module ifp_lane (
 
   ifp_clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (tick),
+    .enable      (tick | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (pipe_clk)
   );
