@@ -102,13 +102,17 @@ while ``reg_ack`` is high. The requester then lowers ``reg_req``, and the
 block lowers ``reg_ack``. A new access may start once ``reg_ack`` is low.
 ``reg_ack`` rises at most 12 reg_clk cycles after ``reg_req`` and falls at most
 12 reg_clk cycles after ``reg_req`` falls, with both clocks running at their
-nominal periods. While the core is in reset, ``reg_ack`` does not rise.
+nominal periods. The first access after a register-port reset that abandoned
+an access may take up to 24 reg_clk cycles, since the core's acknowledge of
+the abandoned access must fall first. While the core is in reset, ``reg_ack``
+does not rise.
 
 Registers
 ^^^^^^^^^
 
 Addresses are byte addresses of 32-bit registers. Bits 1:0 of ``reg_addr`` are
-ignored. Fields not listed read 0 and ignore writes. An address not listed
+ignored. Fields not listed read 0 and ignore writes, and the write-only
+registers (CTRL and the tables) read 0. An address not listed
 reads 0 and ignores writes without setting any status bit.
 
 ===========  ============  ======  ===========  ===============================================
@@ -121,7 +125,7 @@ address      name          access  reset        fields
 0x0010       ROW_COUNT     R/W     0            15:0 rows in the scene
 0x0014       ZPD_STEP      R/W     128          7:0 zero-path step z
 0x0018       BIN_SHIFT     R/W     4            3:0 output scale S (bin = DFT / 2^S)
-0x001C       ROW           R       0            15:0 row being gathered
+0x001C       ROW           R       0            15:0 row being gathered, the last row after a scene
 0x0020       ERR_COUNT     R       0            15:0 error responses, saturating
 0x0024       ERR_FIRST     R       0            5:0 ID, 15:8 step, 31:16 row of the first error
 0x0400+4s    REG_TABLE[s]  W                    15:0 frame offset of step s (s = 0..255)
@@ -183,7 +187,8 @@ core_rst_n     160 ns          Every core register returns to its reset value: t
                                The contents of both tables become undefined, and the loaded bits
                                clear, so a START is refused until both tables are loaded again.
                                m_axi_arvalid, m_axi_rready and m_axis_tvalid are low from the
-                               assertion until two core_clk edges after the release. The
+                               assertion until two core_clk edges after the release, and
+                               m_axi_rready is high from the fourth edge after it. The
                                register port's own side is not reset. An access in flight waits
                                and is served after the core leaves reset. A write that meets a
                                core reset may or may not take effect. The sensor bus runs on.
