@@ -53,10 +53,12 @@ The gather starts a group on a partition only when both hold:
 * every beat of the previous group sent to that partition has been written
   into its corner-turn bank, and at least ``FILL_READY_WAIT`` core cycles
   have passed since the last of those writes, so that ``fill_ready`` as seen at
-  the top already reflects that group. ``FILL_READY_WAIT`` is 1, counted from
-  the cycle of the last bank write, with ``fill_ready`` registered in the
-  partition and again at the top (Veronica-IFP read ID and corner-turn
-  handover gives the model that fixes it).
+  the top already reflects that group. With the last bank write in cycle *t*,
+  the next group can start in cycle ``t + 1 + FILL_READY_WAIT`` at the
+  earliest, and ``FILL_READY_WAIT`` is 1. The partition registers
+  ``fill_ready`` from its next state, and the top registers it again
+  (Veronica-IFP read ID and corner-turn handover gives the models that fix
+  the value).
 
 At most one group therefore fills a partition at a time, and a beat needs no
 buffer select. A started group is pushed with its row into a three-entry queue

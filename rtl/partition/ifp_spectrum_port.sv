@@ -16,6 +16,7 @@ module ifp_spectrum_port #(
 );
 
   logic        current;
+  logic        selected;
   logic        take;
   logic [LANES-1:0] head_valid;
   logic [31:0] head_data [LANES];
@@ -33,7 +34,7 @@ module ifp_spectrum_port #(
 
     assign lane_ready[lane] = ~count[1];
     assign push = lane_valid[lane] & ~count[1];
-    assign pop = take & (current == 1'(lane));
+    assign pop = take & (selected == 1'(lane));
     assign head_valid[lane] = count != 2'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -62,17 +63,24 @@ module ifp_spectrum_port #(
     end
   end
 
+  // a single lane is always selected, so no index can leave the arrays
+  if (LANES == 1) begin : g_one_lane
+    assign selected = 1'b0;
+  end else begin : g_two_lanes
+    assign selected = current;
+  end
+
   // even and odd word of one lane, then the next lane
-  assign spec_valid = head_valid[current];
-  assign spec_data = head_data[current];
-  assign spec_tag = {1'b0, head_tag[current]};
-  assign spec_last = head_last[current] & (current == 1'(LANES - 1));
+  assign spec_valid = head_valid[selected];
+  assign spec_data = head_data[selected];
+  assign spec_tag = {1'b0, head_tag[selected]};
+  assign spec_last = head_last[selected] & (selected == 1'(LANES - 1));
   assign take = spec_valid & spec_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current <= 1'b0;
-    end else if (take && head_tag[current][0]) begin
+    end else if (take && head_tag[selected][0]) begin
       current <= (current == 1'(LANES - 1)) ? 1'b0 : ~current;
     end
   end
