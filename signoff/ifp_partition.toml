@@ -2,9 +2,9 @@ include = "signoff/ifp_partition.limits.toml"
 design = "designs/ifp_partition.json"
 
 [files]
-synth = "build/ifp_partition/1_synth.v"
-def = "build/ifp_partition/6_final.def"
-gds = "build/ifp_partition/6_final.gds"
+synth = "build/ifp_partition/synth/synth.v"
+def = "build/ifp_partition/eco.def"
+gds = "build/ifp_partition/eco.gds"
 
 [[mode]]
 name = "func"
@@ -22,6 +22,10 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# the top's bench, which tests the partition in place, holds the merge buffer
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 # budgets from the top's return path and its registered partition ports
 [[timing.port]]
@@ -52,3 +56,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["spec_tag[3]"]
+reason = "bit 3 of the spectrum tag is specified as 0; the tag names one of eight pixels"
+
+# the equivalence proof of the final netlist (tools/equiv) covers these registers
+[[retimed]]
+registers = ["g_lane[0].u_lane.u_cordic.*", "g_lane[0].u_lane.u_reader.*", "g_lane[0].u_lane.u_scale.*"]
+reason = "synthesis merges and recodes the valid and hold registers behind the lane's gated pipeline clock; the equivalence checker proves the final netlist equal to the RTL, but the register-by-register check cannot pair them"

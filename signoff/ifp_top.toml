@@ -2,9 +2,9 @@ include = "signoff/ifp_top.limits.toml"
 design = "designs/ifp_top.json"
 
 [files]
-synth = "build/ifp_top/1_synth.v"
-def = "build/ifp_top/6_final.def"
-gds = "build/ifp_top/6_final.gds"
+synth = "build/ifp_top/synth/synth.v"
+def = "build/ifp_top/eco.def"
+gds = "build/ifp_top/eco.gds"
 
 [[mode]]
 name = "func"
@@ -28,9 +28,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "ifp_partition"
-lef = "build/ifp_partition/abstract/ifp_partition.lef"
-gds = "build/ifp_partition/6_final.gds"
-lib = { slow = "build/ifp_partition/abstract/ifp_partition_slow.lib", typical = "build/ifp_partition/abstract/ifp_partition_typ.lib", fast = "build/ifp_partition/abstract/ifp_partition_fast.lib" }
+lef = "build/ifp_partition/views/ifp_partition.lef"
+gds = "build/ifp_partition/eco.gds"
+lib = { slow = "build/ifp_partition/views/ifp_partition_slow.lib", typical = "build/ifp_partition/views/ifp_partition_typ.lib", fast = "build/ifp_partition/views/ifp_partition_fast.lib" }
 
 [[crossing]]
 scheme = "reset"
