@@ -62,16 +62,16 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 35,
     "timescale": "1ns/1ps",
     "instance": "dut.u_partition0",
     "plusargs": [
       "+test=workload +seed=1",
       "+test=registers +seed=2",
-      "+test=errors +seed=3",
-      "+test=ordering +seed=4",
-      "+test=resets +seed=5",
-      "+test=special +seed=6"
+      "+test=traffic +seed=3",
+      "+test=resets +seed=4",
+      "+test=random_start +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=handover +seed=6"
     ]
   },
   "spec": "doc/spec.rst",

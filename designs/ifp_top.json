@@ -86,7 +86,8 @@
       "+test=registers +seed=2",
       "+test=traffic +seed=3",
       "+test=resets +seed=4",
-      "+test=random_start +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=random_start +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=handover +seed=6"
     ]
   },
   "spec": "doc/spec.rst",

@@ -38,6 +38,7 @@ module ifp_frame_store
   int arready_percent = 100;
   int burst_size = IDS;
   int hold_interval = 2000;
+  longint issue_limit = -1;
   int unsigned seed = 32'h1234_5678;
 
   // error injection by return number
@@ -66,6 +67,7 @@ module ifp_frame_store
   int bursts_done = 0;
   int max_outstanding = 0;
   longint closest_start = 1000000;
+  int landed_groups [4];
 
   // outstanding reads by ID
   bit          busy [IDS];
@@ -137,6 +139,7 @@ module ifp_frame_store
     return_number = 0;
     returns_since_hold = longint'(hold_interval);
     group_started = 0;
+    for (int part = 0; part < 4; part++) landed_groups[part] = 0;
     for (int slot = 0; slot < 8; slot++) begin
       landed[slot] = STEPS;
       landed_cycle[slot] = 0;
@@ -217,7 +220,7 @@ module ifp_frame_store
     end
 
     // a group starts only after every beat of the previous group of its partition was
-    // written, four cycles after its handshake, and one more cycle has passed
+    // written, four cycles after its handshake, and the start wait of one cycle has passed
     if (expected_step == 0) begin
       global_group = int'(expected_row) * GROUPS + int'(expected_group);
       if (global_group >= 4) begin
@@ -226,7 +229,7 @@ module ifp_frame_store
         if (landed[previous] != STEPS) begin
           fail($sformatf("group %0d started with %0d of 256 beats of group %0d landed",
                          global_group, landed[previous], global_group - 4));
-        end else if (core_cycle < landed_cycle[previous] + 5) begin
+        end else if (core_cycle < landed_cycle[previous] + 6) begin
           fail($sformatf("group %0d started %0d cycles after the last beat of group %0d",
                          global_group, core_cycle - landed_cycle[previous], global_group - 4));
         end
@@ -256,6 +259,7 @@ module ifp_frame_store
     global_group = entry_row[rid] * GROUPS + entry_group[rid];
     landed[global_group % 8]++;
     landed_cycle[global_group % 8] = core_cycle;
+    if (landed[global_group % 8] == STEPS) landed_groups[global_group % 4]++;
     busy[rid] = 0;
     sent[rid] = 0;
     in_burst[rid] = 0;
@@ -413,7 +417,7 @@ module ifp_frame_store
         end
       end
 
-      arready <= (draw(100) < arready_percent);
+      arready <= (draw(100) < arready_percent) && (issue_limit < 0 || issued < issue_limit);
     end
   end
 

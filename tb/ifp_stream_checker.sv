@@ -36,6 +36,8 @@ module ifp_stream_checker
   int ready_percent = 100;
   longint stall_from = -1;
   longint stall_to = -1;
+  int stall_on_tag = -1;
+  int stall_length = 0;
   int unsigned seed = 32'h0BAD_5EED;
 
   // results
@@ -54,6 +56,9 @@ module ifp_stream_checker
   longint beats = 0;
   longint first_cycle = -1;
   longint last_cycle = -1;
+  int complete_groups [4];
+  int burst_log [$];
+  longint burst_log_cycle [$];
 
   int          beat = 0;
   logic [15:0] packet_user = '0;
@@ -78,6 +83,9 @@ module ifp_stream_checker
     beats = 0;
     first_cycle = -1;
     last_cycle = -1;
+    for (int part = 0; part < 4; part++) complete_groups[part] = 0;
+    burst_log.delete();
+    burst_log_cycle.delete();
     for (int index = 0; index < MAX_ROWS * PIXELS; index++) seen[index] = 0;
     for (int index = 0; index < MAX_ROWS * GROUPS; index++) group_last_tag[index] = -1;
     for (int row = 0; row < MAX_ROWS; row++) begin
@@ -146,6 +154,11 @@ module ifp_stream_checker
       fail($sformatf("packet with TUSER 0x%04x names row %0d outside the scene", packet_user, row));
       packet_bad = 1;
     end
+    if (beat == 0 && tag == stall_on_tag) begin
+      stall_from = core_cycle;
+      stall_to = core_cycle + stall_length;
+      stall_on_tag = -1;
+    end
 
     // four bins a beat, the lowest in bits 15:0
     pair = model_pair(row, group, tag / 2);
@@ -180,6 +193,12 @@ module ifp_stream_checker
                          group_last_tag[row * GROUPS + group]));
         end
         group_last_tag[row * GROUPS + group] = tag;
+        if (group_complete(row, group)) complete_groups[group % 4]++;
+        // with one lane a burst is the two spectra of one pair
+        if (tag % 2 == 0) begin
+          burst_log.push_back((row * GROUPS + group) * 4 + tag / 2);
+          burst_log_cycle.push_back(core_cycle);
+        end
         row_packets[row]++;
         if (row_first_cycle[row] < 0) row_first_cycle[row] = core_cycle;
         row_last_cycle[row] = core_cycle;

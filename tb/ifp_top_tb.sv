@@ -503,7 +503,7 @@ module ifp_top_tb;
 
 
   task automatic run_traffic();
-    longint stall_issued;
+    longint burst_end;
 
     power_up();
     load_tables(SET_Z128_S4);
@@ -552,27 +552,16 @@ module ifp_top_tb;
 
     // back-to-back returns, one partition at a time, while its lanes load
     u_store.mode = MODE_BURST;
-    stall_issued = u_store.issued + 6 * STEPS;
-    while (u_store.issued < stall_issued) @(posedge core_clk);
+    burst_end = u_store.issued + 6 * STEPS;
+    while (u_store.issued < burst_end) @(posedge core_clk);
     if (u_store.bursts_done == 0) fail("no burst of back-to-back returns");
     $display("frame store: %0d bursts of back-to-back returns", u_store.bursts_done);
 
-    // random and long back-pressure on the stream
+    // random back-pressure on the stream
     u_store.mode = MODE_RANDOM;
     u_stream.ready_mode = READY_RANDOM;
     u_stream.ready_percent = 40;
-    wait_groups(0, 8, 80000);
-    u_stream.stall_from = core_cycle + 1;
-    u_stream.stall_to = core_cycle + 12001;
-    repeat (6000) @(posedge core_clk);
-    stall_issued = u_store.issued;
-    repeat (6000) @(posedge core_clk);
-    if (u_store.issued != stall_issued) begin
-      fail($sformatf("%0d reads issued in the second half of a 12,000-cycle stall of the stream",
-                     u_store.issued - stall_issued));
-    end
-    $display("stream stalled for 12000 cycles, reads stopped at %0d", u_store.issued);
-    wait_groups(0, 16, 100000);
+    wait_groups(0, 24, 120000);
     if (u_stream.bad_packets != 0) fail($sformatf("%0d packets differ", u_stream.bad_packets));
     expect_status(32'd1 << STATUS_RUNNING, 32'd1 << STATUS_RUNNING, "after the error responses");
     pulse_core_reset(160.0);
@@ -680,8 +669,11 @@ module ifp_top_tb;
     wait_groups(0, 4, 40000);
     if (u_stream.bad_packets != 0) fail("packets differ after the sensor and port resets");
 
-    // core reset alone with beats and packets in flight
+    // core reset alone with beats in flight, in the middle of a packet
+    while (u_stream.beat != 16) @(posedge core_clk);
+    #1.9;
     pulse_core_reset(160.0);
+    if (u_stream.aborted != 1) fail($sformatf("%0d packets cut by the core reset, expected 1", u_stream.aborted));
     expect_reset_values("in the first access after a core reset in a scene");
     write_register(ADDR_ROW_COUNT, 32'd1);
     write_register(ADDR_CTRL, 32'd1);
@@ -744,6 +736,121 @@ module ifp_top_tb;
     if (u_stream.bad_packets != 0) fail($sformatf("%0d packets differ", u_stream.bad_packets));
   endtask
 
+  // the packet of a tag has left for each of the first groups of row 0
+  function automatic bit tag_sent(input int groups, input int tag);
+    for (int group = 0; group < groups; group++) begin
+      if (!u_stream.seen[8 * group + tag]) return 0;
+    end
+    return 1;
+  endfunction
+
+  // every partition holds landed groups whose spectra have not left
+  function automatic int fewest_held();
+    int fewest, held;
+    fewest = 1000;
+    for (int part = 0; part < 4; part++) begin
+      held = u_store.landed_groups[part] - u_stream.complete_groups[part];
+      if (held < fewest) fewest = held;
+    end
+    return fewest;
+  endfunction
+
+  // bursts granted after the release, while every partition has one waiting, follow
+  // the partition of the last burst granted before it in rotation
+  task automatic expect_rotation(input longint release_cycle);
+    int first, part, previous;
+    string order;
+    first = -1;
+    foreach (u_stream.burst_log_cycle[index]) begin
+      if (first < 0 && u_stream.burst_log_cycle[index] >= release_cycle) first = index;
+    end
+    if (first < 0 || u_stream.burst_log.size() < first + 6) begin
+      fail("fewer than six bursts after the stall");
+      return;
+    end
+    order = "";
+    for (int index = first; index < first + 6; index++) begin
+      order = {order, $sformatf(" %0d", (u_stream.burst_log[index] / 4) % 4)};
+    end
+    $display("partitions of the first six bursts after the stall:%s", order);
+    for (int index = first + 2; index < first + 6; index++) begin
+      previous = (u_stream.burst_log[index - 1] / 4) % 4;
+      part = (u_stream.burst_log[index] / 4) % 4;
+      if (part != (previous + 1) % 4) begin
+        fail($sformatf("burst %0d after the stall from partition %0d, expected partition %0d", index - first,
+                       part, (previous + 1) % 4));
+      end
+    end
+  endtask
+
+  task automatic run_handover();
+    longint stall_issued, busy_read_end, latest;
+    int held, slow_groups;
+
+    power_up();
+    load_tables(SET_Z128_S4);
+    configure(32'h0800_0000, 1, 128, 4);
+
+    // the address channel stops after groups 0 to 3, so each partition must send
+    // its one group without a next one behind it, and then report idle
+    u_store.issue_limit = 4 * STEPS;
+    start_scene(SET_Z128_S4, 32'h0800_0000, 1);
+
+    // in the last pair period no half is held, so BUSY rests on the open bursts alone
+    while (!tag_sent(4, 5)) @(posedge core_clk);
+    repeat (400) @(posedge core_clk);
+    expect_status(32'd1 << STATUS_RUNNING | 32'd1 << STATUS_BUSY, 32'd1 << STATUS_RUNNING | 32'd1 << STATUS_BUSY,
+                  "in the last pair period of groups 0 to 3");
+    busy_read_end = core_cycle;
+    wait_groups(0, 4, 40000);
+    latest = 0;
+    for (int group = 0; group < 4; group++) begin
+      if (u_stream.group_last_cycle[group] > latest) latest = u_stream.group_last_cycle[group];
+    end
+    $display("STATUS read ended at cycle %0d, the last packet of groups 0 to 3 left at %0d", busy_read_end, latest);
+    if (latest < busy_read_end + 100) begin
+      fail($sformatf("groups 0 to 3 ended at cycle %0d, too soon after the STATUS read at %0d", latest, busy_read_end));
+    end
+    if (u_stream.bad_packets != 0) fail($sformatf("%0d packets of groups 0 to 3 differ", u_stream.bad_packets));
+    expect_status(32'd1 << STATUS_RUNNING, 32'd1 << STATUS_RUNNING | 32'd1 << STATUS_BUSY,
+                  "after groups 0 to 3 with the read address channel held");
+    if (m_axi_arvalid !== 1'b1 || u_store.issued != 4 * STEPS) begin
+      fail($sformatf("ARVALID %b with %0d reads issued while the channel is held", m_axi_arvalid, u_store.issued));
+    end
+    u_store.issue_limit = -1;
+
+    // the stream stops at the first beat of a group's last burst, which stays in the
+    // merge buffer after its partition has popped the group and gone on
+    u_stream.stall_length = 12000;
+    u_stream.stall_on_tag = 6;
+    while (u_stream.stall_on_tag >= 0) @(posedge core_clk);
+    $display("stream stalled at cycle %0d for the last burst of group %0d", u_stream.stall_from,
+             (u_stream.packet_user[9:0]) / 8);
+    repeat (6000) @(posedge core_clk);
+    stall_issued = u_store.issued;
+    while (core_cycle < u_stream.stall_to - 2) @(posedge core_clk);
+    if (u_store.issued != stall_issued) begin
+      fail($sformatf("%0d reads issued in the second half of a 12,000-cycle stall of the stream",
+                     u_store.issued - stall_issued));
+    end
+    held = fewest_held();
+    $display("stream stalled for 12000 cycles, reads stopped at %0d, at least %0d landed groups held in each partition",
+             u_store.issued, held);
+    if (held < 2) fail($sformatf("a partition held only %0d landed groups at the end of the stall", held));
+
+    // every group started so far must still come out right
+    wait_groups(0, int'(u_store.issued / STEPS), 120000);
+    if (u_stream.bad_packets != 0) fail($sformatf("%0d packets differ after the stall", u_stream.bad_packets));
+    expect_rotation(u_stream.stall_to);
+
+    // a slow stream makes most bursts wait for the merge, for stalls of many lengths
+    u_stream.ready_mode = READY_RANDOM;
+    u_stream.ready_percent = 10;
+    slow_groups = int'(u_store.issued / STEPS) + 8;
+    wait_groups(0, slow_groups, 150000);
+    if (u_stream.bad_packets != 0) fail($sformatf("%0d packets differ on the slow stream", u_stream.bad_packets));
+  endtask
+
   // run selection, watchdog and verdict
   string test_name;
   int unsigned seed;
@@ -782,6 +889,7 @@ module ifp_top_tb;
       "traffic":   run_traffic();
       "resets":    run_resets();
       "random_start": run_random_start();
+      "handover":  run_handover();
       default:     fail({"unknown test ", test_name});
     endcase
     $display("%0d packets checked in the last scene, %0d register accesses (acknowledge within %0d reg_clk cycles), %0d sensor words checked",
