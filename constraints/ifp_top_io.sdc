@@ -105,11 +105,17 @@ if {$mode eq "shift"} {
 }
 
 # register port crossing
+# in shift mode the bound is the shift period, since the reset pins then reach both sides as plain inputs
+if {$mode eq "shift"} {
+  set crossing_bound 40.0
+} else {
+  set crossing_bound 7.692
+}
 # the held request fields are stable for two synchronizer cycles before the core samples them, so one core period bounds the path
-set_max_delay 7.692 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # those fields cannot change near the sampling edge, so hold is not checked
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # the acknowledge and the core's read data cross the other way under the same handshake
-set_max_delay 7.692 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # held read data cannot change near the sampling edge, so hold is not checked
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

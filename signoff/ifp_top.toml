@@ -49,3 +49,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow after synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.request", "u_regport.u_core.acknowledge"]
+reason = "the four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.second_stage"]
+reason = "the synchronized core reset also clears the register side's acknowledge synchronizer, through a synchronizer of its own on reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.hold_address", "u_regport.hold_data", "u_regport.hold_write"]
+reason = "request fields held from the request's rise until the acknowledge is seen low; the core samples them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.u_core.read_data"]
+to = ["u_regport.reg_rdata"]
+reason = "the core's read data is held until the acknowledge is seen low; the register side loads it on the synchronized acknowledge"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arburst", "m_axi_arlen", "m_axi_arsize"]
+reason = "every read is one beat of 16 bytes in an INCR burst, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast", "reg_addr[0]", "reg_addr[1]"]
+reason = "reads are single beats, so RLAST carries nothing, and register addresses are word aligned with bits 1:0 ignored"
