@@ -252,3 +252,114 @@ Metal5 (``CASE=high``) it meets the clock rule, but its pin access then puts
 Metal4 on reserved tracks, so it fails the track rule. The router used here
 takes no notice of the clock layer range, which is why the clock rule's good
 case is routed that way.
+
+Equivalence
+-----------
+
+The last netlist of each level is proved equal to its RTL by ``make equiv``,
+which runs ``equiv-ifp_partition`` and ``equiv-ifp_top``
+(``tools/equiv/equiv.mk``). The targets read what the flow left and do not run
+it. The last netlist is that of the latest stage, in the flow's order
+(synthesis, floorplan, power, place, clock, groute, route, eco), whose netlist
+was written after the one chosen before it. A netlist older than that is left
+over from an earlier run and is skipped. ``EQUIV_NETLIST`` names another
+netlist for one level. The target passes only on a proof. A difference, an
+open proof, a run past its time budget and a missing netlist, library or
+reference all fail it.
+
+The reference is written from the level's RTL files. The SRAM macros are
+compared at their pins, and the kit's clock-gate cells that the RTL
+instantiates are read from the Liberty in both designs. At the top,
+``ifp_partition`` is a black box and each of its four instances is compared at
+its pins, since the partition is proved at its own level. Synthesis is run
+once more with its intermediate stages written, to guide the proof, and they
+are given to it only when that run reproduces the flow's synthesized netlist
+byte for byte. The proof takes nothing in them on trust.
+
+=========================  ================  ==================================
+setting                    ifp_partition     ifp_top
+=========================  ================  ==================================
+clocks                     core_clk          core_clk, sensor_clk, reg_clk
+input held                 scan_en at 0      scan_en at 0
+ports taken off            scan_out[3:0]     scan_out[19:0]
+unknowns of the RTL        match any value   must be matched exactly
+time budget                300 s             300 s
+=========================  ================  ==================================
+
+Registers are not paired by name. The proof is sequential and one way: for
+every power-up state of the netlist there is a state of the RTL that gives the
+same values at every output and every macro or partition pin, for every input
+sequence with scan_en low. test_mode is left free, so the clock gates' test
+enable and the reset bypass are compared as well. Fill and decap cells are
+dropped, and antenna diodes, which only load a net, are let off. The run is
+pinned to four CPUs (``EQUIV_CPUS``, default 8 to 11) with four threads.
+
+What is not checked
+^^^^^^^^^^^^^^^^^^^
+
+Scan shift is not compared. With scan_en held low the scan data pins are
+never selected, and the scan outputs are taken off both sides because the RTL
+ties them to 0 while the layout stitches the chains onto them. The chains are
+covered by the scan shift simulation.
+
+Glitches on clocks and resets are not looked for at either level. At the top
+the rule cannot be applied to three asynchronous clocks with registers that
+are not paired. Pulses on the clocks and clears therefore go unchecked, and
+the crossings are left to the sign-off command's clock-domain crossing check.
+In the partition the rule fails on three registers that the RTL presets
+(``g_lane[0].u_lane.u_fft`` ``fits_13`` to ``fits_15``). Synthesis builds them
+as reset flops that hold the complement, because the kit's only flop with a
+preset is a scan flop (sg13g2_sdfbbp_1), which synthesis may not use since the
+layout swaps in the scan flops, and a register held inverted has no partner
+for the rule.
+
+In the partition an unknown value of the RTL may match any value of the
+netlist. With one lane, ``ifp_spectrum_port`` still selects among its
+one-entry arrays (head_valid, head_data, head_tag, head_last) by the one-bit
+pointer ``current``. Only the reset holds that pointer at 0, and from any
+other state the RTL reads past the end and gives an unknown at spec_valid,
+spec_data and spec_tag, where synthesis may put any value. With unknowns held
+strict the proof stayed open, and with the registers paired by name it listed
+51 points that differ, led by spec_data. The setting also lets off the unknown
+defaults of the case statements in the lane reader (``ifp_lane_reader.sv``).
+It can return to strict once the pointer is removed for one lane.
+
+Results
+^^^^^^^
+
+==============  ===========================  ==========  ======  =================  ===============
+level           netlist                      result      time    outputs, pins      registers RTL,
+                                                                 compared           netlist
+==============  ===========================  ==========  ======  =================  ===============
+ifp_partition   build/ifp_partition/eco.v    equivalent  6 s     40, 966            3,452, 3,410
+ifp_top         build/ifp_top/eco.v          equivalent  2 s     300, 1,134         2,711, 2,708
+==============  ===========================  ==========  ======  =================  ===============
+
+The whole of ``make equiv``, with both references and both synthesis runs,
+took about 14 s. Each proof is given 300 s and is stopped 60 s later, so both
+levels end within 13 minutes at worst.
+
+The check was seen to fail on a copy of each routed netlist with one
+sg13g2_nand2_1 turned into sg13g2_nor2_1. In the partition the proof found the
+difference at 46 points (SRAM address pins among them) and named the changed
+gate as the one change that mends all of them, and the target exited non-zero.
+The top failed in the same way, with the changed gate named. ``make
+equiv-selftest`` repeats the partition's case and passes only when the proof
+finds the difference.
+
+Flow gate
+---------
+
+``scripts/flow_gate.tcl`` runs in CI on the routed DEF of each level and the
+router's own reports. It fails on any marker in the router's DRC report, on a
+signal net of two or more pins that carries no wire, on a supply pin of an
+instance that is not on a supply net of its kind, and on negative setup or
+hold slack in the flow's timing report after routing. An unreadable input or
+a timing report without its slack lines fails it too. In CI each failed item
+passes only where ``signoff/pending`` lists it as ``flow/LEVEL/ITEM``.
+Unconstrained endpoints and constraints that match nothing are judged by the
+early sign-off run in the same CI job.
+
+It was seen to fail on a copy of the partition's reports with one router
+marker and a setup slack of -0.12 ns written in (exit 1, items drc and
+setup).

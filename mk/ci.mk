@@ -1,10 +1,12 @@
+include mk/checks.mk
+
 CI_DIR := $(BUILD)/ci
 SIGNOFF := signoff run
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-targets ci-equiv
+.PHONY: ci ci-model ci-function ci-flow ci-gate ci-early ci-targets ci-equiv
 
-ci: ci-model ci-function ci-flow ci-early ci-targets ci-equiv
+ci: ci-model ci-function ci-flow ci-gate ci-early ci-targets ci-equiv
 
 ci-model:
 	$(PYTHON) model/selfcheck.py
@@ -14,7 +16,7 @@ ci-function:
 	$(SIGNOFF) signoff/ifp_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_top.function
 
 ci-flow:
-	$(MAKE) place-all
+	$(MAKE) route-all
 
 ci-early: ci-flow
 	$(SIGNOFF) signoff/ifp_partition.toml --early $(BUILD)/ifp_partition/place.def -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_partition.early
@@ -23,3 +25,10 @@ ci-early: ci-flow
 ci-targets: ci-flow
 	sh scripts/listed.sh check_targets/ifp_partition -- env LEVEL=ifp_partition STAGE=place $(VIEWER) scripts/check_targets.tcl
 	sh scripts/listed.sh check_targets/ifp_top -- env LEVEL=ifp_top STAGE=place $(VIEWER) scripts/check_targets.tcl
+
+ci-equiv: ci-flow
+	$(MAKE) equiv
+
+ci-gate: ci-flow
+	sh scripts/listed.sh flow/ifp_partition -- env LEVEL=ifp_partition STAGE=route $(VIEWER) scripts/flow_gate.tcl
+	sh scripts/listed.sh flow/ifp_top -- env LEVEL=ifp_top STAGE=route $(VIEWER) scripts/flow_gate.tcl
