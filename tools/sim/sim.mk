@@ -34,7 +34,8 @@ fourstate:
 	  $(call sim_run,$(SIM_DIR)/fourstate_netlist.log,^four-state: every,--top fourstate_tb -nospecify tools/sim/fourstate_tb.sv \
 	    $(SIM_LIBRARY) $(SYNTH_NETLIST_ifp_top) $(SYNTH_NETLIST_ifp_partition)); \
 	else \
-	  echo "four-state: netlist run not done, no synthesized netlist at $(SYNTH_NETLIST_ifp_top) and $(SYNTH_NETLIST_ifp_partition)"; \
+	  echo "four-state: no synthesized netlist at $(SYNTH_NETLIST_ifp_top) and $(SYNTH_NETLIST_ifp_partition)"; \
+	  exit 1; \
 	fi
 
 # a reset left out must leave the outputs unknown
