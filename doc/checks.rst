@@ -27,7 +27,7 @@ from ``STAGE`` (``DEF``, ``REPORT`` and ``REPORTS`` override the paths). The
 simulations are the make targets ``fourstate`` and ``scan-shift``, and their
 bad inputs run under ``fourstate-selftest`` and ``scan-shift-selftest``.
 
-The whole sign-off run (``make signoff``) runs each check through its make
+The Makefile's sign-off target runs each check through its make
 target after the sign-off command:
 
 * ``make check-targets``
