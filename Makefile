@@ -1,27 +1,52 @@
 LEVEL ?= ifp_partition
+STAGE ?= eco
 
 include mk/config.mk
 include tools/tools.mk
 include mk/kit.mk
 include mk/stages.mk
+include mk/signoff.mk
+-include mk/ci.mk
 
-.PHONY: all kit synth floorplan power place abstract picture utilization place-all clean
-.DEFAULT_GOAL := place-all
+.PHONY: all kit synth floorplan power place clock groute route eco gds partition-views handoff picture utilization \
+  place-all route-all gds-all views run-pictures signoff clean
+.DEFAULT_GOAL := route-all
 
-all: place-all
+all: gds-all
 
 kit: $(KIT)/kit.tcl
 synth: $(BUILD)/$(LEVEL)/synth/synth.v
 floorplan: $(BUILD)/$(LEVEL)/floorplan.odb
 power: $(BUILD)/$(LEVEL)/power.odb
 place: $(BUILD)/$(LEVEL)/place.odb
-abstract: $(BUILD)/ifp_partition/abstract/ifp_partition.lef
-picture: $(BUILD)/$(LEVEL)/pictures/place.png
-utilization: $(BUILD)/$(LEVEL)/reports/utilization.rpt
+clock: $(BUILD)/$(LEVEL)/clock.odb
+groute: $(BUILD)/$(LEVEL)/groute.odb
+route: $(BUILD)/$(LEVEL)/route.odb
+eco: $(BUILD)/$(LEVEL)/eco.odb
+gds: $(BUILD)/$(LEVEL)/eco.gds
+partition-views: $(PARTITION_VIEWS)/ifp_partition.lef
+handoff: $(HANDOFF)/$(LEVEL)/$(LEVEL).gds
+picture: $(BUILD)/$(LEVEL)/pictures/$(STAGE).png
+utilization: $(BUILD)/$(LEVEL)/reports/utilization_$(STAGE).rpt
 
+# the top reads the routed partition's views, so its placement waits for them
 place-all:
-	$(MAKE) place picture utilization abstract LEVEL=ifp_partition
-	$(MAKE) place picture utilization LEVEL=ifp_top
+	$(MAKE) place picture utilization LEVEL=ifp_partition STAGE=place
+	$(MAKE) place picture utilization LEVEL=ifp_top STAGE=place
+
+route-all:
+	$(MAKE) route picture utilization LEVEL=ifp_partition STAGE=route
+	$(MAKE) route picture utilization LEVEL=ifp_top STAGE=route
+
+gds-all:
+	$(MAKE) gds picture utilization LEVEL=ifp_partition STAGE=eco
+	$(MAKE) gds picture utilization LEVEL=ifp_top STAGE=eco
+
+views:
+	$(MAKE) handoff LEVEL=ifp_partition
+	$(MAKE) handoff LEVEL=ifp_top
+
+run-pictures: runs/ifp_partition.png runs/ifp_top.png
 
 clean:
-	rm -rf $(BUILD)/ifp_partition $(BUILD)/ifp_top $(KIT)
+	rm -rf $(BUILD)/ifp_partition $(BUILD)/ifp_top $(KIT) $(HANDOFF)

@@ -11,6 +11,7 @@ PDK_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 PYTHON ?= python3
+GDS_MERGE := taskset -c $(CPUS) $(or $(PYTHON_EXE),python3)
 STAMP := sh scripts/stamp.sh
 VIEWER := QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -exit -no_splash -no_init -threads $(THREADS)
 

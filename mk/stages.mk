@@ -9,9 +9,11 @@ sdc_files = $(SDC_$(1)) $(wildcard constraints/$(1)_io.sdc)
 
 SYNTH_BLACKBOX_ifp_partition :=
 SYNTH_BLACKBOX_ifp_top := ifp_partition
-ABSTRACT := $(BUILD)/ifp_partition/abstract
+PARTITION_VIEWS := $(BUILD)/ifp_partition/views
 VIEWS_ifp_partition :=
-VIEWS_ifp_top := $(ABSTRACT)/ifp_partition.lef $(ABSTRACT)/ifp_partition_slow.lib
+VIEWS_ifp_top := $(PARTITION_VIEWS)/ifp_partition.lef $(PARTITION_VIEWS)/ifp_partition_slow.lib
+GDS_ifp_partition :=
+GDS_ifp_top := $(BUILD)/ifp_partition/eco.gds
 
 synth_inputs = $(DESIGN_FILES_$(1)) $(call sdc_files,$(1)) $(SYNTH_INPUTS) $(KIT)/kit.tcl
 floorplan_inputs = $(BUILD)/$(1)/synth/synth.v $(COMMON_TCL) $(call level_tcl,$(1)) flow/$(1)/floorplan.tcl \
@@ -28,14 +30,32 @@ $(BUILD)/%/stamps/power.sum: $$(call power_inputs,$$*) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/%/stamps/place.sum: $$(call place_inputs,$$*) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
-$(BUILD)/ifp_partition/stamps/abstract.sum: $(BUILD)/ifp_partition/place.odb $(COMMON_TCL) flow/lib/abstract.tcl $(call sdc_files,ifp_partition) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
+clock_inputs = $(BUILD)/$(1)/place.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/clock.tcl flow/$(1)/clock.tcl \
+  flow/lib/scan.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
+groute_inputs = $(BUILD)/$(1)/clock.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/groute.tcl flow/$(1)/route.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
+route_inputs = $(BUILD)/$(1)/groute.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/route.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
+eco_inputs = $(BUILD)/$(1)/route.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/eco.tcl flow/$(1)/eco.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
+gds_inputs = $(BUILD)/$(1)/eco.def flow/lib/gds.py $(GDS_$(1)) $(VIEWS_$(1))
 
 $(BUILD)/%/synth/synth.v: $(BUILD)/%/stamps/synth.sum
 	mkdir -p $(@D) $(BUILD)/$*/logs $(BUILD)/$*/reports
 	SYNTH_TOP=$* SYNTH_DIR=$(abspath $(@D)) SYNTH_FILES="$(DESIGN_FILES_$*)" SYNTH_SDC=$(SDC_$*) \
 	SYNTH_BLACKBOX="$(SYNTH_BLACKBOX_$*)" $(call synthesize,$(BUILD)/$*/logs/synth.log)
 	$(PYTHON) scripts/cell_count.py $@ $* > $(BUILD)/$*/reports/cell_count.rpt
+
+$(BUILD)/%/stamps/clock.sum: $$(call clock_inputs,$$*) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(BUILD)/%/stamps/groute.sum: $$(call groute_inputs,$$*) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(BUILD)/%/stamps/route.sum: $$(call route_inputs,$$*) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(BUILD)/%/stamps/eco.sum: $$(call eco_inputs,$$*) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(BUILD)/%/stamps/gds.sum: $$(call gds_inputs,$$*) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(BUILD)/ifp_partition/stamps/views.sum: $(BUILD)/ifp_partition/eco.odb $(COMMON_TCL) flow/lib/abstract.tcl \
+  $(call sdc_files,ifp_partition) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/stamps/floorplan.sum
 	mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports
@@ -47,19 +67,43 @@ $(BUILD)/%/power.odb: $(BUILD)/%/stamps/power.sum
 $(BUILD)/%/place.odb: $(BUILD)/%/stamps/place.sum
 	LEVEL=$* SDC=$(SDC_$*) $(call layout,flow/lib/place.tcl,$(BUILD)/$*/logs/place.log)
 
-# one session for the abstract and one for each corner's timing view
-$(ABSTRACT)/ifp_partition.lef $(ABSTRACT)/ifp_partition_slow.lib: $(BUILD)/ifp_partition/stamps/abstract.sum
-	mkdir -p $(ABSTRACT)
-	grep -v set_driving_cell $(SDC_ifp_partition) > $(ABSTRACT)/views.sdc
+$(BUILD)/%/clock.odb: $(BUILD)/%/stamps/clock.sum
+	LEVEL=$* SDC=$(SDC_$*) $(call layout,flow/lib/clock.tcl,$(BUILD)/$*/logs/clock.log)
+
+$(BUILD)/%/groute.odb: $(BUILD)/%/stamps/groute.sum
+	LEVEL=$* SDC=$(SDC_$*) $(call layout,flow/lib/groute.tcl,$(BUILD)/$*/logs/groute.log)
+
+$(BUILD)/%/route.odb: $(BUILD)/%/stamps/route.sum
+	LEVEL=$* SDC=$(SDC_$*) $(call layout,flow/lib/route.tcl,$(BUILD)/$*/logs/route.log)
+
+# the last stage's database and DEF, with the scripted ECOs applied
+$(BUILD)/%/eco.odb $(BUILD)/%/eco.def: $(BUILD)/%/stamps/eco.sum
+	LEVEL=$* SDC=$(SDC_$*) $(call layout,flow/lib/eco.tcl,$(BUILD)/$*/logs/eco.log)
+
+$(BUILD)/%/eco.gds: $(BUILD)/%/stamps/gds.sum
+	LEVEL=$* DEF=$(abspath $(BUILD)/$*/eco.def) GDS=$(abspath $@) EXTRA_GDS="$(abspath $(GDS_$*))" \
+	EXTRA_LEFS="$(abspath $(filter %.lef,$(VIEWS_$*)))" \
+	  $(GDS_MERGE) flow/lib/gds.py > $(BUILD)/$*/logs/gds.log 2>&1
+
+# The partition's views come from its final layout. Each corner's timing
+# view is written in a session of its own, from constraints without a
+# driving cell on the clock port, since that cell would count into every arc.
+$(PARTITION_VIEWS)/ifp_partition.lef $(PARTITION_VIEWS)/ifp_partition_slow.lib: $(BUILD)/ifp_partition/stamps/views.sum
+	mkdir -p $(PARTITION_VIEWS)
+	printf 'set driving_cell 0\nsource %s\n' $(SDC_ifp_partition) > $(PARTITION_VIEWS)/views.sdc
 	for corner in slow typ fast; do \
-	  LEVEL=ifp_partition SDC=$(abspath $(ABSTRACT))/views.sdc CORNER=$$corner \
-	  $(call layout,flow/lib/abstract.tcl,$(ABSTRACT)/$$corner.log) || exit 1; \
+	  LEVEL=ifp_partition SDC=$(abspath $(PARTITION_VIEWS))/views.sdc CORNER=$$corner \
+	  $(call layout,flow/lib/abstract.tcl,$(PARTITION_VIEWS)/$$corner.log) || exit 1; \
 	done
 
-$(BUILD)/%/pictures/place.png: $(BUILD)/%/place.odb scripts/picture.tcl
+$(BUILD)/%/pictures/$(STAGE).png: $(BUILD)/%/$(STAGE).def scripts/picture.tcl
 	mkdir -p $(@D)
-	LEVEL=$* STAGE=place $(VIEWER) scripts/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+	LEVEL=$* STAGE=$(STAGE) $(VIEWER) scripts/picture.tcl > $(BUILD)/$*/logs/picture_$(STAGE).log 2>&1
 
-$(BUILD)/%/reports/utilization.rpt: $(BUILD)/%/place.odb scripts/utilization.tcl
-	LEVEL=$* STAGE=place $(VIEWER) scripts/utilization.tcl > $(BUILD)/$*/logs/utilization.log 2>&1
-	grep -A40 '^utilization' $(BUILD)/$*/logs/utilization.log > $@
+$(BUILD)/%/reports/utilization_$(STAGE).rpt: $(BUILD)/%/$(STAGE).def scripts/utilization.tcl
+	LEVEL=$* STAGE=$(STAGE) $(VIEWER) scripts/utilization.tcl > $(BUILD)/$*/logs/utilization_$(STAGE).log 2>&1
+	grep -A40 '^utilization' $(BUILD)/$*/logs/utilization_$(STAGE).log > $@
+
+# pictures of the final layouts for runs/, reduced to 32 colours to stay small
+runs/%.png: $(BUILD)/%/pictures/eco.png
+	convert $< -colors 32 $@

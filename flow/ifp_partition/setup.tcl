@@ -24,9 +24,11 @@ set design(pin_field) 260.0
 set design(clock_port) core_clk
 
 set design(place_density) 0.70
+set design(bands) {}
 set design(port_buffer) sg13g2_buf_4
 set design(scan_enable) scan_en
 set design(scan_chains) {0 core_clk 1 core_clk 2 core_clk 3 core_clk}
+set design(partition_chains) {}
 
 # power grid
 set design(rail_width) 0.44

@@ -1,17 +1,65 @@
-set clock(ports) {core_clk sensor_clk reg_clk}
-set clock(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock(root_buffer) sg13g2_buf_16
-
-# Liberty's fanout limit of 8 binds the tree as well
-set clock(sink_cluster_size) 8
-set clock(sink_cluster_diameter) 60
-set clock(max_skew) 0.35
-
-# The core_clk trunk reaches the four partition clock pins at equal length;
-# the top's own registers are balanced to the partitions' insertion delay,
-# read from their timing views.
-set clock(partitions) {u_partition0 u_partition1 u_partition2 u_partition3}
-set clock(memory_advance) 0.5
 set clock(memories) {RM_IHPSG13_*}
-
+set clock(memory_advance) 0.4
 set clock(hold_margin) 0.1
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+
+proc clock_buffer {name input_net x y} {
+  global block buffer_master dbu
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# The core_clk trunk is an H from the port at the south-edge centre: one
+# buffer at the port, one between each pair of partitions, and one under each
+# partition's clock pin, so that all four branches have the same length.
+set port_net [[$block findBTerm core_clk] getNet]
+lassign [[$block findBTerm core_clk] getFirstPinLocation] found port_x port_y
+set root_y 0.0
+set branch_y [expr {$design(strip_height) / 2}]
+set leaf_y [expr {$design(strip_height) - $design(halo) - 2 * $design(row_height)}]
+set trunk [clock_buffer clock_trunk_root $port_net [expr {double($port_x) / $dbu}] $root_y]
+
+set pins {}
+foreach partition [find_macros ifp_partition u_partition*] {
+  set pin [$partition findITerm core_clk]
+  lassign [$pin getAvgXY] found x y
+  lappend pins [list [expr {double($x) / $dbu}] $pin [$partition getName]]
+}
+set pins [lsort -real -index 0 $pins]
+foreach {side first second} {west 0 1 east 2 3} {
+  set first_x [lindex $pins $first 0]
+  set second_x [lindex $pins $second 0]
+  set branch [clock_buffer clock_trunk_$side $trunk [expr {($first_x + $second_x) / 2}] $branch_y]
+  foreach index [list $first $second] {
+    lassign [lindex $pins $index] x pin name
+    set leaf [clock_buffer clock_trunk_$name $branch $x $leaf_y]
+    $pin disconnect
+    $pin connect $leaf
+  }
+}
+detailed_placement
+puts "clock: core_clk trunk of seven buffers to [llength $pins] partition clock pins"
+
+# The top's own registers hang on the port net beside the trunk. The tree
+# builder sees the trunk root as a sink with the partitions' insertion delay
+# from their timing views and balances the registers against it. The trunk
+# is kept out of its reach.
+set trunk_names {clock_trunk_root clock_trunk_west clock_trunk_east}
+foreach partition [find_macros ifp_partition u_partition*] {
+  lappend trunk_names clock_trunk_[$partition getName]
+}
+foreach name $trunk_names {
+  set_dont_touch [get_cells ${name}_buffer]
+  set_dont_touch [get_nets $name]
+}
+clock_tree_synthesis -buf_list $kit(clock_buffers) -root_buf sg13g2_buf_16 \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.35

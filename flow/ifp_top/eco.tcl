@@ -1,2 +1,1 @@
-# scripts run in this order on the routed database, none so far
-set eco(scripts) {}
+# nothing to change on the routed top

@@ -1,12 +1,6 @@
-set period [expr {0.48 * $kit(reserved_every)}]
-set reserved_x [expr {0.48 * $kit(reserved_phase)}]
-
 # TopMetal1 straps in the strip sit halfway between two reserved Metal4
-# tracks with narrow via stacks, as in the partitions; pdngen centres the
-# first half a pitch in
-set strap_centre [expr {$reserved_x + $period / 2}]
-set first [expr {$design(margin_x) + $design(strap_pitch) / 2}]
-set offset [expr {fmod($strap_centre - $first + 100 * $period, $period)}]
+# tracks with narrow via stacks, as in the partitions (design(strap_offset))
+set offset $design(strap_offset)
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $design(rail_width) -followpins
@@ -20,9 +14,10 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partitions -macro -cells {ifp_partition} -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
-# Merge buffer: Metal5 straps across its supply pin band on the north side,
-# and two near the south edge for VDDARRAY!, which stops short of that band.
-# The 140 um between them stay free for the buses that cross the macro.
+# Merge buffer: two groups of Metal5 straps near its south and north edges.
+# VDDARRAY! covers only the upper three quarters of the macro, so the upper
+# group joins it. The 140 um between them stay free for the buses that cross
+# the macro.
 define_pdn_grid -name buffer -macro -cells {RM_IHPSG13_2P_*} -halo {2 2} -voltage_domains CORE
 add_pdn_stripe -grid buffer -layer Metal5 -width $design(memory_strap_width) -pitch 10.0 -offset 180.0 -number_of_straps 4
 add_pdn_stripe -grid buffer -layer Metal5 -width $design(memory_strap_width) -pitch 10.0 -offset 20.0 -number_of_straps 2

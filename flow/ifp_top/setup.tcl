@@ -1,27 +1,40 @@
 set design(top) ifp_top
-set abstract $::env(BUILD_DIR)/ifp_partition/abstract
-set design(extra_lefs) [list $abstract/ifp_partition.lef]
+set views $::env(BUILD_DIR)/ifp_partition/views
+set design(extra_lefs) [list $views/ifp_partition.lef]
 foreach corner {slow typ fast} {
-  set design(extra_libs,$corner) [list $abstract/ifp_partition_$corner.lib]
+  set design(extra_libs,$corner) [list $views/ifp_partition_$corner.lib]
 }
 
 set design(site_width) 0.48
 set design(row_height) 3.78
 
-# Outline: four abutted partitions of 955.2 x 1292.76 um along the north edge
-# and a strip of 66 rows along the south, which gives 5:2. Partitions start on
-# multiples of 2.4 um, so that their reserved Metal4 tracks meet the top's.
+# Outline: four partitions of 955.2 x 1292.76 um along the north edge with
+# channels of 38.4 um, and a strip of 84 rows along the south. Partitions
+# start on multiples of 2.4 um, so that their reserved Metal4 tracks meet the
+# top's. The strip is ten rows taller than 5:2 would allow (2.44:1), because
+# the merge buffer's pin side needs the room: at 74 rows global routing found
+# 491 nets for 398 tracks below the buffer.
 set design(partition_width) 955.2
 set design(partition_height) 1292.76
-set design(partition_channel) 0.0
-set design(strip_height) [expr {66 * $design(row_height)}]
+set design(partition_channel) 38.4
+set design(strip_height) [expr {84 * $design(row_height)}]
 set design(width) [expr {4 * $design(partition_width) + 3 * $design(partition_channel)}]
 set design(height) [expr {$design(strip_height) + $design(partition_height)}]
 set design(margin_x) 0.0
 set design(margin_y) 0.0
 
 set design(halo) 8.0
-set design(buffer_channel) 14.0
+set design(buffer_channel) 20.0
+set design(buffer_gap) 16.0
+
+# The stream pins run from under the merge buffer to this far past its east
+# end, so that part of the stream leaves beside the macro rather than under it.
+set design(stream_overhang) 300.0
+
+# Both sensor pipeline stages stay in the west 300 um of the strip, so that
+# the first stage's 132 nets stay short and the sensor_clk tree local. The
+# placer ignores regions, so the cells are moved there after it.
+set design(bands) [list {u_sensor_pipe.* u_sensor_reset_sync.*} 0.0 300.0]
 
 set design(clock_port) core_clk
 
@@ -29,11 +42,18 @@ set design(place_density) 0.70
 set design(port_buffer) sg13g2_buf_4
 set design(scan_enable) scan_en
 set design(scan_chains) {16 core_clk 17 core_clk 18 sensor_clk 19 reg_clk}
+set design(partition_chains) {u_partition0 0 u_partition1 4 u_partition2 8 u_partition3 12}
 
 # power grid
 set design(rail_width) 0.44
 set design(strap_width) 3.2
 set design(strap_pitch) 48.0
+
+# pdngen centres the first TopMetal1 strap half a pitch into the core, and the
+# offset moves it to halfway between two reserved Metal4 tracks
+set reserved_period [expr {0.48 * $kit(reserved_every)}]
+set strap_centre [expr {0.48 * $kit(reserved_phase) + $reserved_period / 2}]
+set design(strap_offset) [expr {fmod($strap_centre - $design(margin_x) - $design(strap_pitch) / 2 + 100 * $reserved_period, $reserved_period)}]
 set design(top_strap_width) 10.0
 set design(top_strap_pitch) 100.0
 set design(memory_strap_width) 3.0

@@ -14,29 +14,38 @@ proc read_physical_views {} {
   }
 }
 
-proc read_timing_views {corner} {
+# one corner, or several as scenes of one session
+proc read_timing_views {corners} {
   global kit design
-  foreach lib $kit(libs,$corner) {
-    read_liberty $lib
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach lib $design(extra_libs,$corner) {
-    read_liberty $lib
+  foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach lib [concat $kit(libs,$corner) $design(extra_libs,$corner)] {
+      read_liberty {*}$scene $lib
+    }
   }
 }
 
 proc read_constraints {} {
   global kit
   read_sdc $::env(SDC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $kit(setrc)
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
 }
 
-proc load_stage {stage corner} {
-  global build
-  read_timing_views $corner
+proc load_stage {stage corners} {
+  global build kit
+  read_timing_views $corners
   read_db $build/$stage.odb
   read_constraints
+  apply_kit_rules
+  set_dont_use $kit(dont_use)
 }
 
 proc save_stage {stage} {
@@ -166,4 +175,145 @@ proc capture_cells {net memory {depth 2}} {
     }
   }
   return [lsort -unique $cells]
+}
+
+proc pin_of {iterm} {
+  return [get_pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+proc late_arrival {iterm} {
+  return [get_property [pin_of $iterm] arrival_max_rise]
+}
+
+# clock pins of the flops that capture the read data of one memory port (A or B)
+proc capture_clock_pins {memory port} {
+  set pins {}
+  foreach iterm [$memory getITerms] {
+    if {![string match "${port}_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach inst [capture_cells [$iterm getNet] $memory] {
+      set clock [$inst findITerm CLK]
+      if {$clock ne "NULL"} {
+        lappend pins $clock
+      }
+    }
+  }
+  return $pins
+}
+
+proc earliest_arrival {iterms} {
+  set earliest {}
+  foreach iterm $iterms {
+    set arrival [late_arrival $iterm]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  return $earliest
+}
+
+# A memory's clock pin moves up its tree, one buffer level at a time, while
+# it stays at most limit ns ahead of the earliest of its capture registers.
+proc advance_memory_clock {memory limit} {
+  foreach clock_pin [$memory getITerms] {
+    set name [[$clock_pin getMTerm] getName]
+    if {![regexp {^([AB])_CLK$} $name -> port] || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set captures [capture_clock_pins $memory $port]
+    if {[llength $captures] == 0} {
+      continue
+    }
+    set capture [earliest_arrival $captures]
+    set start [late_arrival $clock_pin]
+    while 1 {
+      set net [$clock_pin getNet]
+      set driver [driver_of $net]
+      if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+        break
+      }
+      set upstream [[[$driver getInst] findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $upstream
+      estimate_parasitics -placement
+      if {$capture - [late_arrival $clock_pin] > $limit} {
+        $clock_pin disconnect
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        break
+      }
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+      }
+    }
+    puts [format "clock: %s/%s from %.3f to %.3f ns ahead of its capture registers" [$memory getName] $name \
+      [expr {$capture - $start}] [expr {$capture - [late_arrival $clock_pin]}]]
+  }
+}
+
+proc report_memory_clocks {file_name} {
+  set out [open $file_name w]
+  foreach memory [find_macros RM_IHPSG13_*] {
+    foreach clock_pin [$memory getITerms] {
+      if {![regexp {^([AB])_CLK$} [[$clock_pin getMTerm] getName] -> port] || [$clock_pin getNet] eq "NULL"} {
+        continue
+      }
+      set captures [capture_clock_pins $memory $port]
+      if {[llength $captures] > 0} {
+        puts $out [format "%s/%s_CLK arrival %.3f ns, earliest capture register %.3f ns" [$memory getName] $port \
+          [late_arrival $clock_pin] [earliest_arrival $captures]]
+      }
+    }
+  }
+  close $out
+}
+
+# bands: a list of {patterns x_min x_max}; cells whose names match are moved
+# across into their band, at the height where the placer left them
+proc keep_in_bands {bands} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {patterns x_min x_max} $bands {
+    set low [expr {round($x_min * $dbu)}]
+    set moved 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set high [expr {round($x_max * $dbu) - [[$inst getMaster] getWidth]}]
+          lassign [$inst getLocation] x y
+          if {$x < $low || $x > $high} {
+            $inst setLocation [expr {min(max($x, $low), $high)}] $y
+            incr moved
+          }
+          break
+        }
+      }
+    }
+    puts "place: $moved cells of $patterns moved into x $x_min to $x_max um"
+  }
+}
+
+# Timing repair removes buffers that gain it nothing, port buffers on paths
+# that case analysis turns off among them, so the buffer on every port stays
+# by dont_touch.
+proc keep_port_buffers {} {
+  global design
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $design(port_buffer)} {
+        set_dont_touch [get_cells [list [$inst getName]]]
+        incr kept
+      }
+    }
+  }
+  puts "place: $kept port buffers kept"
 }

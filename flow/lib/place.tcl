@@ -1,16 +1,17 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $flow/lib/scan.tcl
 load_stage power slow
-apply_kit_rules
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # every switching port gets a buffer of its own, which also gives the
 # partition's outputs the drive for the top's long nets
 buffer_ports -inputs -outputs -buffer_cell $design(port_buffer)
+keep_port_buffers
 
 global_placement -timing_driven -density $design(place_density)
 scan_stitch $design(scan_chains)
+join_partition_chains $design(partition_chains)
 place_capture_registers
+keep_in_bands $design(bands)
 
 estimate_parasitics -placement
 repair_design

@@ -83,23 +83,30 @@ proc clock_source {iterm} {
 }
 
 # A flop is a first synchronizer stage when its data comes from a port, a
-# tie cell or a flop of another clock. A chain must not end on one.
+# tie cell or a flop of another clock, through buffers and inverters too.
+# A chain must not end on one.
 proc first_stage {inst clock} {
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    return 1
-  }
-  set driver [driver_of $net]
-  if {$driver eq ""} {
-    return 1
-  }
-  set source [$driver getInst]
-  set master [[$source getMaster] getName]
-  if {[string match sg13g2_tie* $master]} {
-    return 1
-  }
-  if {[string match sg13g2_*df* $master]} {
-    return [expr {[clock_source [$source findITerm CLK]] ne $clock}]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 1
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 1
+    }
+    if {[string match sg13g2_*df* $master]} {
+      return [expr {[clock_source [$source findITerm CLK]] ne $clock}]
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
   }
   return 0
 }
@@ -168,7 +175,17 @@ proc stitch_chain {index clock members} {
     set members [linsert [lreplace $members $i $i] end $tail]
   }
 
-  set previous [port_net "scan_in\[$index\]"]
+  # The RTL leaves the scan input open, so the port buffers passed it by. It
+  # gets a buffer of its own here, as every other input has one.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::design(port_buffer)] "scan_in_buffer_$index"]
+  set previous [odb::dbNet_create $block "scan_in_chain_$index"]
+  [$buffer findITerm A] connect [port_net "scan_in\[$index\]"]
+  [$buffer findITerm X] connect $previous
+  lassign [[lindex $members 0] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells scan_in_buffer_$index]
+
   foreach inst $members {
     [$inst findITerm SCD] connect $previous
     set q [$inst findITerm Q]
@@ -179,26 +196,76 @@ proc stitch_chain {index clock members} {
     }
   }
 
-  # The RTL ties the scan output, and synthesis may share that tie with other
-  # constant outputs, so the port leaves its net for one of its own. A tie
-  # left without loads goes.
-  set port [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
+  lassign [[lindex $members end] getLocation] x y
+  drive_scan_out $index $previous $x $y
+  puts "scan: chain $index on $clock, [llength $members] flops"
+}
+
+# The RTL ties the scan output, and synthesis may share that tie with other
+# constant outputs, so the port leaves its net for one of its own, driven by
+# a buffer at x y. A port buffer or tie left without loads goes.
+proc drive_scan_out {index from x y} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm "scan_out\[$index\]"]
   set old [$port getNet]
-  set out [odb::dbNet_create $block "scan_out_chain_$index"]
   if {$old ne "NULL"} {
     $port disconnect
-    set driver [driver_of $old]
-    if {$driver ne "" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-      odb::dbInst_destroy [$driver getInst]
-      odb::dbNet_destroy $old
-    }
+    remove_unloaded $old
   }
+  set out [odb::dbNet_create $block "scan_out_chain_$index"]
   $port connect $out
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::design(port_buffer)] "scan_out_buffer_$index"]
-  [$buffer findITerm A] connect $previous
+  [$buffer findITerm A] connect $from
   [$buffer findITerm X] connect $out
-  lassign [[lindex $members end] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "scan: chain $index on $clock, [llength $members] flops"
+  set_dont_touch [get_cells scan_out_buffer_$index]
+}
+
+proc remove_unloaded {net} {
+  if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
+    return
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return
+  }
+  set inst [$driver getInst]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_unloaded $input
+  }
+}
+
+# Chains through a partition: the top's scan output k takes the partition's
+# scan output k - first, for each partition and the first chain it carries.
+proc join_partition_chains {partitions} {
+  set block [ord::get_db_block]
+  foreach {name first} $partitions {
+    set partition [$block findInst $name]
+    if {$partition eq "NULL"} {
+      error "scan: no partition $name"
+    }
+    foreach iterm [$partition getITerms] {
+      if {![regexp {^scan_out\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+        continue
+      }
+      set index [expr {$first + $bit}]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${name}_scan_out_$bit"]
+        $iterm connect $net
+      }
+      lassign [$iterm getAvgXY] found x y
+      drive_scan_out $index $net $x [expr {[[$partition getBBox] yMin] - round(2 * $::design(row_height) * [$block getDbUnitsPerMicron])}]
+      puts "scan: chain $index through $name"
+    }
+  }
 }

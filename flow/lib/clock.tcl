@@ -1,0 +1,34 @@
+source $::env(FLOW_DIR)/lib/common.tcl
+source $flow/lib/scan.tcl
+load_stage place {slow fast}
+
+# the level's own trees
+source $flow/$level/clock.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $build/reports/clock_skew_tree.rpt
+
+# memories ahead of their capture registers
+foreach memory [find_macros $clock(memories)] {
+  advance_memory_clock $memory $clock(memory_advance)
+}
+detailed_placement
+
+# Port delays count from the mean arrival of the built tree, so the
+# constraints are read again now that it stands.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -skip_pin_swap -skip_last_gasp
+repair_timing -hold -hold_margin $clock(hold_margin)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew > $build/reports/clock_skew.rpt
+report_memory_clocks $build/reports/memory_clocks.rpt
+report_stage_timing clock
+save_stage clock

@@ -1,0 +1,19 @@
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/lib/common.tcl
+load_stage groute {slow fast}
+
+# fillers go in before detailed routing; decap cells are left out, because
+# they break the kit's Metal1 spacing beside routed wires
+filler_placement $kit(fillers)
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+check_antennas -report_file $build/reports/route_antenna.rpt
+save_stage route
+
+# extraction drops the router's patches, so it follows the save
+extract_parasitics -ext_model_file $kit(rcx_rules)
+write_spef $build/route.spef
+read_spef $build/route.spef
+report_stage_timing route
