@@ -1,0 +1,42 @@
+Runs
+====
+
+Every run below was made with ``make`` on 8 threads pinned to CPUs 0-7 (the
+trials marked as such on 7 threads, CPUs 8-14, in a scratch build folder).
+Setup and hold are the worst slack at the slow and fast corners with 5% OCV,
+from the flow's own timing unless the stage is a sign-off run. Placement is
+timed with ideal clocks. Overflow is the global router's count of tracks
+over capacity, DRC the detailed router's violations or sign-off's DRC items,
+and area the utilization of the standard cells (percent of the core less
+macros and halos) at the last stage reached. Each row that decided something
+has its record, named in the last column.
+
+==================  ===============  ========  =======  ========  ==========  ==========  =====  =========================
+level               stage reached    WNS (ns)  TNS      hold WNS  overflow    DRC         area   record
+                                               (ns)     (ns)
+==================  ===============  ========  =======  ========  ==========  ==========  =====  =========================
+ifp_partition, two  placement        +0.357    0        -0.384    not routed  not routed  62.2   Lane count
+lanes
+ifp_partition, one  placement        +0.37     0        not       not routed  not routed  61.8   Lane count
+lane                                                    timed
+ifp_top             placement        -0.126    -0.508   -0.565    not routed  not routed  26.7   ifp_top placement
+ifp_partition       global route     +0.421    0        +0.088    2,524       not routed  not    ifp_partition routing
+                    (adjusted                                                             counted
+                    layers)
+ifp_partition       detailed route   +0.388    0        +0.058    0           0           59.3   ifp_partition routing
+ifp_top, 66 rows,   global route     not       not      not       608 nets,   not routed  not    ifp_top routing
+abutted             (fails)          timed     timed    timed     554 tracks              counted
+ifp_top, 84 rows,   detailed route   not       not      not       0           6,957       not    ifp_top routing
+north-facing        (stopped)        timed     timed    timed                             counted
+buffer
+ifp_top, no         detailed route   not       not      not       0           1,368       not    ifp_top routing
+diodes              (stopped)        timed     timed    timed                             counted
+ifp_top, buffer     global route     not       not      not       281 nets,   not routed  not    ifp_top routing
+facing south        (fails)          timed     timed    timed     126 tracks              counted
+ifp_top, pins off   detailed route   +0.316    0        +0.045    0           0           23.9   ifp_top routing
+the straps
+ifp_top, 74 rows,   global route     not       not      not       491 nets,   not routed  not    ifp_top routing
+trial               (fails)          timed     timed    timed     398 tracks              counted
+ifp_partition       sign-off         +0.450    0        +0.074    0           0           59.3   Sign-off, first run
+ifp_top             sign-off         -0.413    -1.349   +0.059    0           41          23.9   Sign-off, first run
+==================  ===============  ========  =======  ========  ==========  ==========  =====  =========================
