@@ -4,7 +4,9 @@ Runs
 Every run below was made with ``make`` on 8 threads pinned to CPUs 0-7 (the
 trials marked as such on 7 threads, CPUs 8-14, in a scratch build folder).
 Setup and hold are the worst slack at the slow and fast corners with 5% OCV,
-from the flow's own timing unless the stage is a sign-off run. Placement is
+from the flow's own timing unless the stage is a sign-off run, where setup is
+that of the functional mode (the top's recovery misses in the shift mode are
+listed in the records). Placement is
 timed with ideal clocks. Overflow is the global router's count of tracks
 over capacity, DRC the detailed router's violations or sign-off's DRC items,
 and area the utilization of the standard cells (percent of the core less
@@ -39,4 +41,14 @@ ifp_top, 74 rows,   global route     not       not      not       491 nets,   no
 trial               (fails)          timed     timed    timed     398 tracks              counted
 ifp_partition       sign-off         +0.450    0        +0.074    0           0           59.3   Sign-off, first run
 ifp_top             sign-off         -0.413    -1.349   +0.059    0           41          23.9   Sign-off, first run
+ifp_partition       sign-off (PASS)  +0.374    0        +0.083    0           0           not    Sign-off, later runs
+                                                                                          counted
+ifp_top             sign-off         -0.038    -0.038   +0.061    0           0           not    Sign-off, later runs
+                                                                                          counted
+ifp_partition,      detailed route   +0.214    0        +0.047    0           0           59.8   ifp_partition routing
+final
+ifp_top, final      detailed route   +0.591    0        +0.032    0           0           25.7   ifp_top routing
+ifp_partition,      sign-off (PASS)  +0.276    0        +0.057    0           0           59.8   Sign-off, later runs
+final
+ifp_top, final      sign-off (OPEN)  +0.337    0        +0.029    0           0           25.7   Sign-off, later runs
 ==================  ===============  ========  =======  ========  ==========  ==========  =====  =========================

@@ -42,17 +42,58 @@ through its port buffer, so the search for a first stage now follows buffers
 and inverters. That moved a chain end in the partition as well, so both
 levels were judged again.
 
-Open for other owners
----------------------
+Last run
+--------
 
-=====================================  ======================================  ================================
-key                                    figure                                  owner's cause
-=====================================  ======================================  ================================
-ifp_top:slack:recovery/shift/*         -5.56 ns slow, 4 endpoints              in shift, the 7.692 ns bound from
-                                                                               core_clk to reg_clk also covers
-                                                                               core_rst_n (10 ns input delay)
-ifp_top:structure:constant_output      29 outputs (m_axi_arburst, arlen ...)   needs [[allow]] entries
-ifp_top:structure:unread_input         m_axi_rlast, reg_addr[1:0]              needs [[allow]] entries
-ifp_top:crossings:unlisted/func        2,713 crossings                         needs [[crossing]] entries
-ifp_top:goals:bench_frames_per_s       505 against 790                         one lane (Lane count)
-=====================================  ======================================  ================================
+The last run judged the layouts of ``make gds-all`` with the commands of
+``make signoff`` (``signoff run signoff/NAME.toml -j 8 --record --out
+build/signoff_runs/NAME``), the partition first. The partition passed, and
+the top passed every check but the goal on frames per second, which stands
+on the pending list with its reason::
+
+  SIGNOFF PASS ifp_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+  SIGNOFF OPEN ifp_top (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+The top's recovery misses in the shift mode, its structure and its crossing
+entries were mended by their owners between the third run and this one.
+
+==========================  ===============  ===============
+figure                      ifp_partition    ifp_top
+==========================  ===============  ===============
+setup slack (ns)            +0.276           +0.337
+hold slack (ns)             +0.057           +0.029
+clock skew (ns)             0.215            0.215
+clock latency, slow (ns)    1.505            2.254
+clock slew at typical (ps)  55               53
+port skew (ns)              0.155            0.103
+power (mW)                  20.6             104.5
+static IR drop (%)          0.095            0.157
+router violations           0                0
+DRC, LVS, antennas          pass             pass
+die area (mm2)              1.235            6.338
+==========================  ===============  ===============
+
+Not checked by these runs: the IR drop is fed over the whole length of each
+level's top supply pins, the default, and not at the points where the top's
+TopMetal2 straps meet the partitions' TopMetal1 pins, so both figures are
+low estimates.
+
+The project's own checks were run by hand on the same layouts after the last
+run, each by its make target (``make signoff`` runs them now that the checks
+document names them):
+
+=====================  ======  ================================================
+target                 result  what failed
+=====================  ======  ================================================
+check-targets          fail    top utilization 23.6% against 62%; the wires
+                               item is not checked on the placed layouts
+check-rules            fail    clock rule: 336 shapes of 141 upper clock nets
+                               in the partition and 1,332 of 184 at the top on
+                               Metal2 and Metal3, beyond the 1 um pin stubs
+check-skew             fail    the script finds no instance u_partition0 in
+                               the top's netlist as it links it
+check-flat-timing      fail    the same
+scan-shift             pass    4 chains in the partition, 20 at the top
+fourstate              pass
+equiv                  pass    both levels
+=====================  ======  ================================================
