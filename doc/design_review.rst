@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Every fault that could be shown with a
 failing case is listed here with its fix and the test or run that covers it.
 Rows P1 to P6 come from a second reading of the plan, made after the first
-specification existed and before the lane RTL was written. Rows P7 and P8
-were found at the first synthesis and placement.
+specification existed and before the lane RTL was written. Rows P7 to P9
+were found at the first synthesis, placement and routing.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,14 @@ were found at the first synthesis and placement.
        rows/s is listed as open.
      - Runs record "Lane count". FIGURE frames_per_s of the workload run
        (505) against the specification's 480.
+   * - P9
+     - With the merge buffer's pins facing north, the band between the
+       buffer and the partitions' pin fields needed 921 nets across 437
+       tracks at global routing, and the strip could not be routed.
+     - serious
+     - The buffer is turned to face south (R0) and placed against the
+       partitions, and hard placement blockages close the channels between
+       partitions. The strip is 84 rows, so the outline is 2.44:1 rather
+       than 5:2 (74 rows failed global routing under the buffer).
+     - Runs record "ifp_top routing". Detailed routing of the top with no
+       router violation.

@@ -8,7 +8,9 @@ function in the Veronica-IFP specification.
 Hand-off views
 --------------
 
-``make views`` builds the views of both levels from a clean checkout.
+``make views`` builds the views of both levels into ``build/views/`` from a
+clean checkout. The timing views rest on the kit's SRAM Liberty and on one
+extraction model, so the SPEF is the same at every corner.
 
 ===================  ==================================================
 view                 contents
@@ -56,4 +58,15 @@ Every fifth Metal4 track across the die is left free for the chip's own
 sensor-head routes. The flow draws no wire, via or supply shape on them. The
 kit's SRAMs carry their own Metal4 over part of their footprint, and those
 shapes cover some reserved tracks inside the macro outlines. The chip's routes
-must avoid the macro outlines listed in the layout report of the final run.
+must avoid the macro outlines. ``make check-rules`` lists those spans for each
+level in ``build/LEVEL/reports/reserved_tracks_sram.rpt``.
+
+Outline and pins
+----------------
+
+The routed top measures 3936 x 1610.28 um (6.34 mm2). The four partitions
+(955.2 x 1292.76 um each) stand in a row along the north edge, and the strip
+of 84 rows below them holds the top's logic and its two SRAMs. The merge
+buffer's pins face south, against the plan's north, because the band between
+the buffer and the partitions' pin fields could not be routed with them facing
+north. Pins are on the edges that the interface specification gives.
