@@ -12,8 +12,8 @@ ci-model:
 	$(PYTHON) model/selfcheck.py
 
 ci-function:
-	$(SIGNOFF) signoff/ifp_partition.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_partition.function
-	$(SIGNOFF) signoff/ifp_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_top.function
+	$(SIGNOFF) signoff/ifp_partition.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_partition.function
+	$(SIGNOFF) signoff/ifp_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_top.function
 
 ci-flow:
 	$(MAKE) route-all
