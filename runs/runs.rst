@@ -51,4 +51,7 @@ ifp_top, final      detailed route   +0.591    0        +0.032    0           0 
 ifp_partition,      sign-off (PASS)  +0.276    0        +0.057    0           0           59.8   Sign-off, later runs
 final
 ifp_top, final      sign-off (OPEN)  +0.337    0        +0.029    0           0           25.7   Sign-off, later runs
+ifp_partition, 334  detailed route   +0.389    0        +0.064    0           0           61.9   Outline at 5:2
+rows
+ifp_top, 5:2        detailed route   +0.559    0        +0.044    9 edges     0           25.1   Outline at 5:2
 ==================  ===============  ========  =======  ========  ==========  ==========  =====  =========================

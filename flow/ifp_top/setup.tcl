@@ -8,20 +8,22 @@ foreach corner {slow typ fast} {
 set design(site_width) 0.48
 set design(row_height) 3.78
 
-# Outline: four partitions of 955.2 x 1292.76 um along the north edge with
+# Outline: four partitions of 955.2 x 1262.52 um along the north edge with
 # channels of 38.4 um, and a strip of 84 rows along the south. Partitions
 # start on multiples of 2.4 um, so that their reserved Metal4 tracks meet the
-# top's. The strip is ten rows taller than 5:2 would allow (2.44:1), because
-# the merge buffer's pin side needs the room: at 74 rows global routing found
-# 491 nets for 398 tracks below the buffer.
+# top's. A margin of 14.4 um at the east edge brings the outline to 5:2. It
+# stays at the east, because the TopMetal1 straps are set from the die's
+# origin, and partitions moved east would put their via stacks in the
+# channels on reserved tracks.
 set design(partition_width) 955.2
-set design(partition_height) 1292.76
+set design(partition_height) 1262.52
 set design(partition_channel) 38.4
 set design(strip_height) [expr {84 * $design(row_height)}]
-set design(width) [expr {4 * $design(partition_width) + 3 * $design(partition_channel)}]
-set design(height) [expr {$design(strip_height) + $design(partition_height)}]
 set design(margin_x) 0.0
 set design(margin_y) 0.0
+set design(margin_east) 14.4
+set design(width) [expr {4 * $design(partition_width) + 3 * $design(partition_channel) + $design(margin_east)}]
+set design(height) [expr {$design(strip_height) + $design(partition_height)}]
 
 set design(halo) 8.0
 set design(buffer_channel) 20.0

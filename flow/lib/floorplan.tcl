@@ -8,7 +8,8 @@ link_design $design(top)
 read_constraints
 
 set die [list 0 0 $design(width) $design(height)]
-set core [list $design(margin_x) $design(margin_y) [expr {$design(width) - $design(margin_x)}] [expr {$design(height) - $design(margin_y)}]]
+set margin_east [expr {[info exists design(margin_east)] ? $design(margin_east) : $design(margin_x)}]
+set core [list $design(margin_x) $design(margin_y) [expr {$design(width) - $margin_east}] [expr {$design(height) - $design(margin_y)}]]
 initialize_floorplan -die_area $die -core_area $core -site $kit(site)
 source $flow/lib/tracks.tcl
 source $flow/$level/floorplan.tcl
