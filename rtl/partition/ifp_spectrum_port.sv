@@ -15,7 +15,6 @@ module ifp_spectrum_port #(
   output logic [3:0]             spec_tag
 );
 
-  logic        current;
   logic        selected;
   logic        take;
   logic [LANES-1:0] head_valid;
@@ -67,6 +66,16 @@ module ifp_spectrum_port #(
   if (LANES == 1) begin : g_one_lane
     assign selected = 1'b0;
   end else begin : g_two_lanes
+    logic current;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        current <= 1'b0;
+      end else if (take && head_tag[current][0]) begin
+        current <= ~current;
+      end
+    end
+
     assign selected = current;
   end
 
@@ -76,13 +85,5 @@ module ifp_spectrum_port #(
   assign spec_tag = {1'b0, head_tag[selected]};
   assign spec_last = head_last[selected] & (selected == 1'(LANES - 1));
   assign take = spec_valid & spec_ready;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      current <= 1'b0;
-    end else if (take && head_tag[selected][0]) begin
-      current <= (current == 1'(LANES - 1)) ? 1'b0 : ~current;
-    end
-  end
 
 endmodule
