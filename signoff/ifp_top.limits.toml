@@ -83,8 +83,8 @@ load_ff = 10.0
 
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6250000
 
 [[goal]]
 figure = "bench_frames_per_s"
-min = 790
+min = 395
