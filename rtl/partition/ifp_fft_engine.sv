@@ -67,9 +67,12 @@ module ifp_fft_engine (
   logic [3:0] stage_valid;
   logic [5:0] stage_group [4];
   logic [1:0] pass_shift;
-  logic fits_13;
-  logic fits_14;
-  logic fits_15;
+
+  // word range of the pass, held inverted so that reset clears it, because
+  // the kit's only flop with a preset is a scan flop
+  logic exceeds_13;
+  logic exceeds_14;
+  logic exceeds_15;
 
   assign group_count = (region == 1'b0) ? 7'd64 : 7'd16;
 
@@ -121,9 +124,9 @@ module ifp_fft_engine (
     end
   end
 
-  assign all_13 = fits_13 && written_13;
-  assign all_14 = fits_14 && written_14;
-  assign all_15 = fits_15 && written_15;
+  assign all_13 = !exceeds_13 && written_13;
+  assign all_14 = !exceeds_14 && written_14;
+  assign all_15 = !exceeds_15 && written_15;
 
   always_comb begin
     if (all_13) begin
@@ -149,9 +152,9 @@ module ifp_fft_engine (
       stage_valid <= 4'b0000;
       pass_shift <= 2'd0;
       exponent <= 4'd0;
-      fits_13 <= 1'b1;
-      fits_14 <= 1'b1;
-      fits_15 <= 1'b1;
+      exceeds_13 <= 1'b0;
+      exceeds_14 <= 1'b0;
+      exceeds_15 <= 1'b0;
     end else begin
       done <= 1'b0;
       if (start) begin
@@ -163,14 +166,14 @@ module ifp_fft_engine (
         stage_valid <= 4'b0001;
         pass_shift <= first_shift;
         exponent <= {2'b00, first_shift};
-        fits_13 <= 1'b1;
-        fits_14 <= 1'b1;
-        fits_15 <= 1'b1;
+        exceeds_13 <= 1'b0;
+        exceeds_14 <= 1'b0;
+        exceeds_15 <= 1'b0;
       end else if (busy) begin
         slot <= slot + 2'd1;
-        fits_13 <= all_13;
-        fits_14 <= all_14;
-        fits_15 <= all_15;
+        exceeds_13 <= !all_13;
+        exceeds_14 <= !all_14;
+        exceeds_15 <= !all_15;
         if (slot == 2'd3) begin
           stage_valid <= {stage_valid[2:0], entering_valid};
           if (pass_end) begin
@@ -187,9 +190,9 @@ module ifp_fft_engine (
           span_code <= entering_code;
           pass_shift <= next_shift;
           exponent <= exponent + {2'b00, next_shift};
-          fits_13 <= 1'b1;
-          fits_14 <= 1'b1;
-          fits_15 <= 1'b1;
+          exceeds_13 <= 1'b0;
+          exceeds_14 <= 1'b0;
+          exceeds_15 <= 1'b0;
         end
       end
     end
