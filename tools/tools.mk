@@ -9,4 +9,7 @@ synthesize = $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1) 2>&1
 # $(call layout,SCRIPT,LOG)
 layout = $(LAYOUT_TOOL) $(1) > $(2) 2>&1
 
+# timer of the flat view across both levels
+FLAT_TIMER := $(LAYOUT_TOOL)
+
 SYNTH_INPUTS := $(SYNTH_SCRIPT) tools/tools.mk
