@@ -3,6 +3,8 @@ include tools/equiv/equiv.mk
 
 LEVELS := ifp_partition ifp_top
 check_layout = env LEVEL=$(1) STAGE=$(2) $(3) $(VIEWER) scripts/$(4).tcl
+FLAT_REPORTS ?= $(BUILD)/ifp_top/reports
+check_flat = env STAGE=eco $(1) $(FLAT_TIMER) scripts/$(2).tcl
 
 .PHONY: check-targets check-rules check-skew check-flat-timing
 
@@ -13,9 +15,11 @@ check-rules:
 	for level in $(LEVELS); do $(call check_layout,$$level,eco,,check_rules) || exit 1; done
 
 check-skew:
-	for corner in slow fast; do $(call check_layout,ifp_top,eco,CORNER=$$corner,check_skew) || exit 1; done
+	failed=0; for corner in slow fast; do \
+	  $(call check_flat,CORNER=$$corner REPORT=$(FLAT_REPORTS)/skew_$$corner.rpt,check_skew) || failed=1; \
+	done; exit $$failed
 
 check-flat-timing:
-	for mode in func shift; do for corner in slow fast; do \
-	  $(call check_layout,ifp_top,eco,MODE=$$mode CORNER=$$corner,check_flat_timing) || exit 1; \
-	done; done
+	failed=0; for mode in func shift; do for corner in slow fast; do \
+	  $(call check_flat,MODE=$$mode CORNER=$$corner REPORT=$(FLAT_REPORTS)/flat_timing_$${mode}_$$corner.rpt,check_flat_timing) || failed=1; \
+	done; done; exit $$failed

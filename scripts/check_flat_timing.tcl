@@ -1,98 +1,148 @@
-set root [pwd]
-set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "ifp_top"}]
-set kit_dir [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "$root/build/kit"}]
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "eco"}]
+set check "flat timing"
+source [file join [file dirname [info script]] flat_view.tcl]
+set report_file [setting REPORT $build/$top/reports/flat_timing_${mode}_$corner.rpt]
 
-# One extraction for both corners is taken when the flow wrote no file per
-# corner; the report says which file was read.
-proc parasitics_of {level} {
-  global root stage corner
-  set file $root/build/$level/${stage}_$corner.spef
-  return [expr {[file exists $file] ? $file : "$root/build/$level/$stage.spef"}]
-}
-set top_netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "$root/build/ifp_top/$stage.v"}]
-set top_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : [parasitics_of ifp_top]}]
-set partition_netlist [expr {[info exists ::env(PARTITION_NETLIST)] ? $::env(PARTITION_NETLIST) : "$root/build/ifp_partition/$stage.v"}]
-set partition_spef [expr {[info exists ::env(PARTITION_SPEF)] ? $::env(PARTITION_SPEF) : [parasitics_of ifp_partition]}]
-set partitions [expr {[info exists ::env(PARTITIONS)] ? $::env(PARTITIONS) : "u_partition0 u_partition1 u_partition2 u_partition3"}]
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/constraints/${top}_$mode.sdc"}]
-set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$root/build/$top/reports/flat_timing_${mode}_$corner.rpt"}]
-
-proc fail {text} {
-  puts "flat timing: FAIL $text"
-  exit 1
+# partition pins by interface
+set groups {
+  "beat bus" {beat_valid beat_data[*] beat_step[*]}
+  "fill_ready" {fill_ready}
+  "spectrum port" {spec_valid spec_data[*] spec_last spec_tag[*] spec_ready}
+  "table and configuration writes" {tbl_write tbl_addr[*] tbl_data[*] cfg_zpd_step[*] cfg_bin_shift[*]}
+  "scan chains" {scan_in[*] scan_out[*]}
+  "reset and status" {core_rst_n busy}
 }
 
-# inputs
-set needed [list $kit_dir/kit.tcl $top_netlist $top_spef $sdc]
-if {[llength $partitions]} {
-  lappend needed $partition_netlist $partition_spef
-}
-foreach file $needed {
-  if {![file readable $file]} {
-    fail "cannot read $file, so $mode at $corner was not timed"
-  }
-}
-source $kit_dir/kit.tcl
-if {![info exists kit(libs,$corner)]} {
-  fail "the kit has no corner $corner"
-}
+# The clock is timed as the clock, and scan_en and test_mode are constant in
+# both modes.
+set untimed {core_clk scan_en test_mode}
 
-read_lef $kit(tech_lef)
-read_lef $kit(cell_lef)
-foreach lef $kit(macro_lefs) {
-  read_lef $lef
-}
-foreach lib $kit(libs,$corner) {
-  read_liberty $lib
-}
-if {[llength $partitions]} {
-  read_verilog $partition_netlist
-}
-read_verilog $top_netlist
-link_design $top
+# every partition pin in one group
 foreach instance $partitions {
-  if {[get_cells -quiet $instance] eq ""} {
-    fail "no instance $instance in $top"
+  foreach pin [get_pins $instance/*] {
+    set name [get_property $pin name]
+    set matches 0
+    foreach pattern [concat $untimed {*}[dict values $groups]] {
+      incr matches [string match [string map {\[ \\[ \] \\]} $pattern] $name]
+    }
+    if {$matches != 1} {
+      fail "partition pin $name is in $matches groups"
+    }
   }
 }
 
-# The port budgets are set at the mean clock arrival, which needs the
-# parasitics, and the SDC's loads need them read again afterwards.
-proc read_parasitics {} {
-  global top_spef partition_spef partitions
-  read_spef $top_spef
+proc group_pins {patterns} {
+  global partitions
+  set pins {}
   foreach instance $partitions {
-    read_spef -path $instance $partition_spef
+    foreach pattern $patterns {
+      lappend pins {*}[get_pins $instance/$pattern]
+    }
   }
+  return $pins
 }
-read_parasitics
-set clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-read_parasitics
 
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set summary [format "%s at %s: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns (%s with %d partitions)" \
-  $mode $corner $setup $tns $hold $top [llength $partitions]]
+proc path_ends {pins delay} {
+  return [find_timing_paths -through $pins -path_delay $delay -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+}
+
+# worst slack and endpoints of each group
+set rows {}
+set faults {}
+foreach {group patterns} $groups {
+  set pins [group_pins $patterns]
+  set row [list $group]
+  foreach delay {max min} kind {setup hold} {
+    set endpoints [dict create]
+    set worst ""
+    foreach end [path_ends $pins $delay] {
+      dict set endpoints [get_full_name [get_property $end endpoint]] 1
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    set count [dict size $endpoints]
+    if {$count == 0} {
+      lappend faults "$group has no $kind path"
+      lappend row "-" 0
+      continue
+    }
+    if {$worst < 0} {
+      lappend faults [format "%s %s slack %.3f ns" $group $kind $worst]
+    }
+    lappend row [format %.3f $worst] $count
+  }
+  lappend rows $row
+}
+
+proc worst_slack {delay args} {
+  set worst ""
+  foreach end [find_timing_paths {*}$args -path_delay $delay -group_path_count 1] {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers. Flat, that mean takes in the partitions' registers, which the
+# tree reaches later, so paths at the top's ports are shown here but judged by
+# sign-off at the top.
+set registers [all_registers]
+set whole {}
+foreach delay {max min} kind {setup hold} {
+  set register_slack [worst_slack $delay -from $registers -to $registers]
+  set port_slack [concat [worst_slack $delay -from [all_inputs]] [worst_slack $delay -to [all_outputs]]]
+  if {$register_slack eq "" || [llength $port_slack] != 2} {
+    fail "the flat view has no $kind path between registers or at the ports"
+  }
+  if {$register_slack < 0} {
+    lappend faults [format "%s slack %.3f ns between registers" $kind $register_slack]
+  }
+  set port_slack [tcl::mathfunc::min {*}$port_slack]
+  lappend whole [format "%s: %.3f ns between registers, %.3f ns at the top's ports" $kind $register_slack $port_slack]
+  set figure($kind) $register_slack
+}
 
 file mkdir [file dirname $report_file]
 set out [open $report_file w]
-puts $out "flat timing of $top, $mode at $corner"
-puts $out "netlists: $top_netlist $partition_netlist"
-puts $out "parasitics: $top_spef, $partition_spef on $partitions"
-puts $out $summary
+puts $out "flat timing of $top, $mode mode at the $corner corner"
+write_inputs $out
+puts $out ""
+puts $out [format "%-32s %9s %9s %9s %9s" "paths through partition pins" "setup ns" endpoints "hold ns" endpoints]
+foreach row $rows {
+  puts $out [format "%-32s %9s %9s %9s %9s" {*}$row]
+}
+puts $out ""
+puts $out "whole view, worst slack"
+foreach line $whole {
+  puts $out "  $line"
+}
 close $out
-report_checks -path_delay max -group_path_count 5 -fields {slew cap} -format end >> $report_file
+
+foreach {group patterns} $groups {
+  set pins [group_pins $patterns]
+  set out [open $report_file a]
+  puts $out "\nworst paths through the $group"
+  close $out
+  report_checks -through $pins -path_delay max >> $report_file
+  report_checks -through $pins -path_delay min >> $report_file
+}
 report_checks -path_delay max -group_path_count 3 >> $report_file
 report_checks -path_delay min -group_path_count 3 >> $report_file
 check_setup -verbose >> $report_file
 
-if {$setup < 0 || $hold < 0} {
-  fail $summary
+foreach row $rows {
+  puts "$check: [format "%-32s setup %7s ns %5d ends, hold %7s ns %5d ends" {*}$row]"
 }
-puts "flat timing: PASS $summary"
+foreach line $whole {
+  puts "$check: whole view $line"
+}
+set summary [format "%s at %s, setup %.3f ns, hold %.3f ns between registers" $mode $corner $figure(setup) $figure(hold)]
+if {[llength $faults]} {
+  fail "$summary: [join $faults {, }]"
+}
+puts "$check: PASS $summary"

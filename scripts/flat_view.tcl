@@ -1,0 +1,107 @@
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
+proc fail {text} {
+  puts "$::check: FAIL $text"
+  exit 1
+}
+
+set root [pwd]
+set build [setting BUILD_DIR $root/build]
+set kit_dir [setting KIT_DIR $build/kit]
+set signoff_dir [setting SIGNOFF_DIR $build/signoff_runs]
+set stage [setting STAGE eco]
+set mode [setting MODE func]
+set corner [setting CORNER slow]
+set top ifp_top
+set partition ifp_partition
+set partitions [setting PARTITIONS "u_partition0 u_partition1 u_partition2 u_partition3"]
+set sdc [setting SDC $root/constraints/${top}_$mode.sdc]
+
+# Sign-off extracts each level once and writes a SPEF for every corner, with
+# the capacitance scaled for that corner. Those files are read when they are
+# at least as new as the level's netlist. Otherwise the flow's one extraction
+# is read at both corners, and the report says so.
+proc parasitics_of {level netlist} {
+  global signoff_dir corner build stage
+  set found [glob -nocomplain $signoff_dir/$level/parasitics/${corner}_*.spef]
+  if {[llength $found] == 1 && [file exists $netlist]
+      && [file mtime [lindex $found 0]] >= [file mtime $netlist]} {
+    return [list [lindex $found 0] "sign-off's extraction for the $corner corner"]
+  }
+  return [list $build/$level/$stage.spef "the flow's extraction, since sign-off wrote none for $corner after the netlist"]
+}
+
+set top_netlist [setting TOP_NETLIST $build/$top/$stage.v]
+set partition_netlist [setting PARTITION_NETLIST $build/$partition/$stage.v]
+if {[info exists ::env(TOP_SPEF)]} {
+  set top_parasitics [list $::env(TOP_SPEF) "given in TOP_SPEF"]
+} else {
+  set top_parasitics [parasitics_of $top $top_netlist]
+}
+if {[info exists ::env(PARTITION_SPEF)]} {
+  set partition_parasitics [list $::env(PARTITION_SPEF) "given in PARTITION_SPEF"]
+} else {
+  set partition_parasitics [parasitics_of $partition $partition_netlist]
+}
+set top_spef [lindex $top_parasitics 0]
+set partition_spef [lindex $partition_parasitics 0]
+
+# inputs
+foreach file [list $kit_dir/kit.tcl $top_netlist $partition_netlist $top_spef $partition_spef $sdc] {
+  if {![file readable $file]} {
+    fail "cannot read $file, so the flat view of $mode at $corner was not built"
+  }
+}
+source $kit_dir/kit.tcl
+if {![info exists kit(libs,$corner)]} {
+  fail "the kit has no corner $corner"
+}
+
+# One corner a session, because with several loaded the clock latencies of
+# the corners mix.
+read_lef $kit(tech_lef)
+read_lef $kit(cell_lef)
+foreach lef $kit(macro_lefs) {
+  read_lef $lef
+}
+foreach lib $kit(libs,$corner) {
+  read_liberty $lib
+}
+read_verilog $partition_netlist
+read_verilog $top_netlist
+
+# The partitions must stay hierarchical instances, since read_spef -path
+# annotates one instance and needs its ports.
+link_design -hier $top
+
+# partition instances
+set instances {}
+foreach cell [get_cells -quiet -filter "is_hierarchical == 1" *] {
+  set module [get_property $cell ref_name]
+  if {$module ne $partition && ![string match ${partition}_* $module]} {
+    fail "[get_full_name $cell] in $top is a $module, not a $partition"
+  }
+  lappend instances [get_full_name $cell]
+}
+if {[lsort $instances] ne [lsort $partitions]} {
+  fail "$top holds the partitions \{[lsort $instances]\}, but PARTITIONS names \{$partitions\}"
+}
+
+# parasitics, then the constraints, whose port budgets use the clock arrival
+read_spef $top_spef
+foreach instance $partitions {
+  read_spef -path $instance $partition_spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+proc write_inputs {out} {
+  global top_netlist partition_netlist top_parasitics partition_parasitics partitions sdc
+  puts $out "netlists: $top_netlist, $partition_netlist for $partitions"
+  puts $out "parasitics of the top: [lindex $top_parasitics 0] ([lindex $top_parasitics 1])"
+  puts $out "parasitics of each partition: [lindex $partition_parasitics 0] ([lindex $partition_parasitics 1])"
+  puts $out "constraints: $sdc"
+}
