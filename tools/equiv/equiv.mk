@@ -8,11 +8,12 @@ EQUIV_LIBS = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(KIT
 EQUIV_CLOCKS_ifp_partition := core_clk
 EQUIV_CLOCKS_ifp_top := core_clk sensor_clk reg_clk
 
-# With one lane the spectrum port still indexes its one-entry arrays by a
-# one-bit pointer that only the reset holds at 0. The reference reads x past
-# the end, which the netlist may fill with any value.
-EQUIV_GOLDEN_X_ifp_partition := dont_care
-EQUIV_GOLDEN_X_ifp_top := free
+# The partition is proved a second time with the rule against pulses on
+# clocks and clears, with test_mode held at 0, because the reset bypass mux may
+# pulse while test_mode changes. At the top the rule does not apply to three
+# asynchronous clocks with free registers.
+EQUIV_PULSE_CONSTANTS_ifp_partition := test_mode=0
+EQUIV_PULSE_CONSTANTS_ifp_top :=
 
 EQUIV := taskset -c $(EQUIV_CPUS) eqcheck
 EQUIV_SYNTH := taskset -c $(EQUIV_CPUS) gatesyn
@@ -44,14 +45,18 @@ define equiv_run
 	  $(DESIGN_FILES_$(1)) > $(2)/out/ref.log 2>&1 || { tail -20 $(2)/out/ref.log; exit 1; }
 	$(PYTHON) tools/equiv/prepare.py --level-dir $(BUILD)/$(1) --stages $(EQUIV_STAGES) --work $(2) --top $(1) \
 	  --drop-ports scan_out --libs $(EQUIV_LIBS) --clocks $(EQUIV_CLOCKS_$(1)) --constants scan_en=0 \
-	  --golden-x $(EQUIV_GOLDEN_X_$(1)) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S) \
-	  $$(test -e $(2)/hints && echo --hints) $(3)
-	cd $$(realpath $(2)) && start=$$(date +%s) && \
-	timeout $$(( $(EQUIV_BUDGET_S) + 60 )) $(EQUIV) --config job.yaml > out/eqcheck.txt 2>&1; \
-	status=$$?; end=$$(date +%s); \
-	grep -E 'Verdict|diagnosis' out/eqcheck.txt | cut -c1-600; \
-	echo "equiv $(1): exit $$status in $$(( end - start )) s, netlist $$(cat out/netlist.txt)"; \
-	test $$status -eq $(4)
+	  $(if $(EQUIV_PULSE_CONSTANTS_$(1)),--pulse-constants $(EQUIV_PULSE_CONSTANTS_$(1))) \
+	  --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S) $$(test -e $(2)/hints && echo --hints) $(3)
+	cd $$(realpath $(2)) && failed=0 && \
+	for job in function $(if $(EQUIV_PULSE_CONSTANTS_$(1)),pulses); do \
+	  start=$$(date +%s); \
+	  timeout $$(( $(EQUIV_BUDGET_S) + 60 )) $(EQUIV) --config $$job.yaml > out/$$job.txt 2>&1; \
+	  status=$$?; end=$$(date +%s); \
+	  grep -E 'Verdict|diagnosis' out/$$job.txt | cut -c1-600; \
+	  echo "equiv $(1) $$job: exit $$status in $$(( end - start )) s, netlist $$(cat out/netlist.txt)"; \
+	  test $$status -eq $(4) || failed=1; \
+	done; \
+	test $$failed -eq 0
 endef
 
 equiv-ifp_partition equiv-ifp_top: equiv-%:

@@ -52,13 +52,13 @@ def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
-def write_job(path, args):
+def write_job(work, name, args, constants, control_rule):
     liberty = [os.path.realpath(lib) for lib in args.libs]
     for lib in liberty:
         if not os.path.isfile(lib):
             sys.exit(f"equiv: no library {lib}")
-    constants = ", ".join(f"{name}: {value}" for name, value in
-                          (item.split("=") for item in args.constants))
+    held = ", ".join(f"{port}: {value}" for port, value in
+                     (item.split("=") for item in constants))
     lines = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
@@ -68,20 +68,21 @@ def write_job(path, args):
         f"liberty_files: {quoted(liberty)}",
         "mode: replace",
         "coarse_cells: true",
-        f"golden_x: {args.golden_x}",
+        # the netlist must match every value of an unknown of the RTL
+        "golden_x: free",
         f"clock: {quoted(args.clocks)}",
-        f"constants: {{{constants}}}",
-        "control_rule: off",
+        f"constants: {{{held}}}",
+        f"control_rule: {control_rule}",
     ]
     if args.hints:
         lines.append("hints: ['in/stages']")
     lines += [
         f"threads: {args.threads}",
         f"budget_wall_s: {args.budget}",
-        "report_json: out/report.json",
-        "log_file: out/eqcheck.log",
+        f"report_json: out/{name}.json",
+        f"log_file: out/{name}.log",
     ]
-    with open(path, "w") as job:
+    with open(os.path.join(work, name + ".yaml"), "w") as job:
         job.write("\n".join(lines) + "\n")
 
 
@@ -96,7 +97,7 @@ def main():
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--constants", nargs="*", default=[])
-    parser.add_argument("--golden-x", choices=["free", "dont_care"], default="free")
+    parser.add_argument("--pulse-constants", nargs="*", default=[])
     parser.add_argument("--hints", action="store_true")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, required=True)
@@ -117,7 +118,11 @@ def main():
         record.write(netlist + "\n")
     print(f"equiv: {args.top} netlist {netlist}")
 
-    write_job(os.path.join(args.work, "job.yaml"), args)
+    write_job(args.work, "function", args, args.constants, "off")
+
+    # the rule against pulses runs as a second proof, with its own inputs held
+    if args.pulse_constants:
+        write_job(args.work, "pulses", args, args.constants + args.pulse_constants, "on")
 
 
 if __name__ == "__main__":
