@@ -2,16 +2,46 @@ HANDOFF := $(BUILD)/views
 SIGNOFF_OUT := $(BUILD)/signoff_runs
 SIGNOFF_JOBS ?= 8
 
-# hand-off views of one level: GDS, LEF, netlist, constraints, and Liberty and
-# SPEF for each corner, each corner from a session of its own
-$(HANDOFF)/$(LEVEL)/$(LEVEL).gds: $(BUILD)/$(LEVEL)/eco.gds $(BUILD)/$(LEVEL)/eco.odb flow/lib/handoff.tcl $(VIEWS_$(LEVEL))
-	mkdir -p $(@D)
+# Hand-off views of one level, from its final layout. Each corner's timing
+# view is written in a session of its own, and the manifest gives every
+# file's size, the command that wrote it and the checkout's commit.
+HANDOFF_INPUTS := $(COMMON_TCL) flow/lib/handoff.tcl flow/lib/abstract.tcl scripts/pin_order.tcl scripts/check_rules.tcl \
+  scripts/check_gds.py constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc
+HANDOFF_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- 2>/dev/null || echo ' with local changes')
+handoff_env = LEVEL=$(LEVEL) OUT=$(abspath $(@D))
+
+$(HANDOFF)/$(LEVEL)/$(LEVEL).gds: $(BUILD)/$(LEVEL)/eco.gds $(BUILD)/$(LEVEL)/eco.odb $(BUILD)/$(LEVEL)/eco.def $(HANDOFF_INPUTS) $(VIEWS_$(LEVEL))
+	rm -rf $(@D) && mkdir -p $(@D)/logs
+	set -e; \
+	manifest=$(@D)/manifest.txt; \
+	record() { command=$$1; shift; for file in "$$@"; do \
+	  printf '%-30s %11s  %s\n' $$file $$(stat -c %s $(@D)/$$file) "$$command" >> $$manifest; done; }; \
+	printf 'hand-off views of %s from %s, commit %s\n\n' $(LEVEL) $(BUILD)/$(LEVEL)/eco.odb "$(HANDOFF_COMMIT)" > $$manifest; \
+	printf '%-30s %11s  %s\n' file bytes command >> $$manifest; \
+	for mode in func shift; do \
+	  $(handoff_env) SDC=constraints/$(LEVEL)_$$mode.sdc MODE=$$mode $(call layout,flow/lib/handoff.tcl,$(@D)/logs/$$mode.log); \
+	  record "MODE=$$mode SDC=constraints/$(LEVEL)_$$mode.sdc flow/lib/handoff.tcl" $(LEVEL)_$$mode.sdc; \
+	done; \
+	record "MODE=func flow/lib/handoff.tcl" $(LEVEL).v $(LEVEL)_supply.v $(LEVEL)_slow.spef $(LEVEL)_typ.spef $(LEVEL)_fast.spef; \
 	for corner in slow typ fast; do \
-	  LEVEL=$(LEVEL) SDC=$(SDC_$(LEVEL)) CORNER=$$corner OUT=$(abspath $(@D)) \
-	  $(call layout,flow/lib/handoff.tcl,$(@D)/$$corner.log) || exit 1; \
-	done
-	if test $(LEVEL) = ifp_partition; then cp $(PARTITION_VIEWS)/ifp_partition.lef $(@D)/; fi
-	cp $(BUILD)/$(LEVEL)/eco.gds $@
+	  $(handoff_env) SDC=$(SDC_$(LEVEL)) CORNER=$$corner $(call layout,flow/lib/abstract.tcl,$(@D)/logs/$$corner.log); \
+	  record "CORNER=$$corner flow/lib/abstract.tcl" $(LEVEL)_$$corner.lib; \
+	done; \
+	record "CORNER=slow flow/lib/abstract.tcl" $(LEVEL).lef; \
+	LEVEL=$(LEVEL) VIEWS=$(abspath $(@D)) $(VIEWER) scripts/pin_order.tcl > $(@D)/logs/pin_order.log 2>&1 \
+	  || { tail -1 $(@D)/logs/pin_order.log; exit 1; }; \
+	record "VIEWS=$(@D) scripts/pin_order.tcl" $(LEVEL)_pin_order.txt; \
+	LEVEL=$(LEVEL) STAGE=eco REPORTS=$(abspath $(@D)) $(VIEWER) scripts/check_rules.tcl > $(@D)/logs/conformance.log 2>&1 \
+	  || { grep '^conformance: ' $(@D)/conformance.rpt && ! grep -q '^FAIL   inputs' $(@D)/conformance.rpt; }; \
+	record "STAGE=eco REPORTS=$(@D) scripts/check_rules.tcl" conformance.rpt reserved_tracks_sram.rpt; \
+	cp $(BUILD)/$(LEVEL)/eco.odb $(@D)/$(LEVEL).odb; \
+	cp $(BUILD)/$(LEVEL)/eco.def $(@D)/$(LEVEL).def; \
+	record "flow stage eco" $(LEVEL).odb $(LEVEL).def; \
+	$(GDS_MERGE) scripts/check_gds.py $(LEVEL) $(BUILD)/$(LEVEL)/eco.gds $(BUILD)/$(LEVEL)/eco.def > $(@D)/logs/gds.log 2>&1 \
+	  || { cat $(@D)/logs/gds.log; exit 1; }; \
+	cp $(BUILD)/$(LEVEL)/eco.gds $@.new; \
+	printf '%-30s %11s  %s\n' $(LEVEL).gds $$(stat -c %s $@.new) "flow stage gds, merged, scripts/check_gds.py" >> $$manifest; \
+	mv $@.new $@
 
 # The project's own checks are the make targets that doc/checks.rst lists as
 # ``make NAME``. Both levels are rebuilt from nothing and judged, the

@@ -1,19 +1,27 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/lib/common.tcl
-set corner $::env(CORNER)
+set mode $::env(MODE)
 set out $::env(OUT)
-load_stage eco $corner
+read_timing_views slow
+read_db $build/eco.odb
 
 # The kit's extraction rules hold one model, so every corner's SPEF carries
-# the same wires and differs from the others only in its cells' timing.
-extract_parasitics -ext_model_file $kit(rcx_rules)
-write_spef $out/${level}_$corner.spef
-read_spef $out/${level}_$corner.spef
-write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
-
-if {$corner ne "slow"} {
-  exit
+# the same wires and the corners differ only in their cells' timing.
+if {$mode eq "func"} {
+  extract_parasitics -ext_model_file $kit(rcx_rules)
+  foreach corner {slow typ fast} {
+    write_spef $out/${level}_$corner.spef
+  }
 }
-write_verilog $out/$level.v
-write_sdc -map_hpins $out/${level}_func.sdc
-write_abstract_lef -bloat_occupied_layers $out/$level.lef
+read_spef $out/${level}_slow.spef
+
+# The constraints place each port budget against the register nearest the
+# mean clock arrival, so they are read once the wires are known. The written
+# file names that register instead of the helper that found it.
+read_constraints
+write_sdc -map_hpins $out/${level}_$mode.sdc
+
+if {$mode eq "func"} {
+  write_verilog $out/$level.v
+  write_verilog -include_pwr_gnd $out/${level}_supply.v
+}
