@@ -275,6 +275,102 @@ proc pin_centre {bterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The specification's pin table under a section title gives each port's edge
+# and order, the place of its group along the edge. A table row names a bus
+# as name[high:low]; a row that starts blank continues the one above.
+proc pin_table {file title} {
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set start [lsearch -exact $lines $title]
+  if {$start < 0} {
+    error "no section '$title' in $file"
+  }
+  set borders {}
+  for {set i $start} {$i < [llength $lines] && [llength $borders] < 3} {incr i} {
+    if {[regexp {^=+( +=+)+ *$} [lindex $lines $i]]} {
+      lappend borders $i
+    }
+  }
+  if {[llength $borders] < 3} {
+    error "no table under '$title' in $file"
+  }
+  lassign $borders top middle bottom
+  set starts [lmap run [regexp -all -indices -inline {=+} [lindex $lines $top]] {lindex $run 0}]
+  set fields {}
+  for {set i 0} {$i < [llength $starts]} {incr i} {
+    set end [expr {$i + 1 < [llength $starts] ? [lindex $starts [expr {$i + 1}]] - 1 : "end"}]
+    lappend fields [list [lindex $starts $i] $end]
+  }
+  set columns [lmap field $fields {string trim [string range [lindex $lines [expr {$top + 1}]] {*}$field]}]
+  foreach column {port edge order} {
+    if {[lsearch -exact $columns $column] < 0} {
+      error "the table under '$title' has no $column column"
+    }
+  }
+  set table {}
+  for {set i [expr {$middle + 1}]} {$i < $bottom} {incr i} {
+    set row [lmap field $fields {string trim [string range [lindex $lines $i] {*}$field]}]
+    set port [lindex $row [lsearch -exact $columns port]]
+    if {$port eq ""} {
+      continue
+    }
+    set place [list [lindex $row [lsearch -exact $columns edge]] [lindex $row [lsearch -exact $columns order]]]
+    if {[lindex $place 0] ni {south north west east} || ![string is integer -strict [lindex $place 1]]} {
+      error "row '$port' under '$title' has edge '[lindex $place 0]' and order '[lindex $place 1]'"
+    }
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $port -> base high low]} {
+      for {set bit $low} {$bit <= $high} {incr bit} {
+        dict set table "$base\[$bit\]" $place
+      }
+    } else {
+      dict set table $port $place
+    }
+  }
+  return $table
+}
+
+# Of pins sorted along an edge, as {offset order name}, those that break the
+# order: all but one longest run whose order never decreases, so that a
+# single moved pin is named rather than the group it moved across.
+proc out_of_order {pins} {
+  set tails {}
+  set tail_orders {}
+  set parents {}
+  for {set i 0} {$i < [llength $pins]} {incr i} {
+    set order [lindex $pins $i 1]
+    set low 0
+    set high [llength $tail_orders]
+    while {$low < $high} {
+      set middle [expr {($low + $high) / 2}]
+      if {[lindex $tail_orders $middle] > $order} {
+        set high $middle
+      } else {
+        set low [expr {$middle + 1}]
+      }
+    }
+    lappend parents [expr {$low > 0 ? [lindex $tails [expr {$low - 1}]] : -1}]
+    if {$low == [llength $tails]} {
+      lappend tails $i
+      lappend tail_orders $order
+    } else {
+      lset tails $low $i
+      lset tail_orders $low $order
+    }
+  }
+  set kept {}
+  for {set i [lindex $tails end]} {$i ne "" && $i >= 0} {set i [lindex $parents $i]} {
+    dict set kept $i 1
+  }
+  set moved {}
+  for {set i 0} {$i < [llength $pins]} {incr i} {
+    if {![dict exists $kept $i]} {
+      lappend moved [lindex $pins $i]
+    }
+  }
+  return $moved
+}
+
 set signal_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
@@ -288,64 +384,83 @@ foreach bterm $signal_pins {
     incr unplaced
   }
 }
+set interface [expr {[info exists ::env(INTERFACE)] ? $::env(INTERFACE) : "$root/doc/interface.rst"}]
+set title [expr {$level eq "ifp_top" ? "Top ports" : "Partition ports"}]
 if {$unplaced} {
   result FAIL pins "$unplaced of [llength $signal_pins] signal pins have no shape"
-} elseif {$level eq "ifp_partition"} {
-  set xs {}
-  foreach bterm $signal_pins {
-    if {[pin_edge $bterm] ne "south"} {
-      lappend misplaced "[$bterm getName] on the [pin_edge $bterm] edge"
-    }
-    lappend xs [lindex [pin_centre $bterm] 0]
-  }
-  set xs [lsort -integer $xs]
-  set west [lindex $xs 0]
-  set east [lindex $xs end]
-  set span [expr {$east - $west}]
-  set limit [expr {round($design(pin_field) * $dbu)}]
-  set die_centre [expr {([$die xMin] + [$die xMax]) / 2}]
-  if {$span > $limit} {
-    lappend misplaced "pin field [um $span] um wide, more than $design(pin_field) um"
-  }
-  if {abs(($west + $east) / 2 - $die_centre) > $limit / 20} {
-    lappend misplaced "pin field centred at [um [expr {($west + $east) / 2}]] um, die centre at [um $die_centre] um"
-  }
-  set clock [$block findBTerm $design(clock_port)]
-  if {$clock eq "NULL"} {
-    lappend misplaced "no port $design(clock_port)"
-  } elseif {abs([lindex [pin_centre $clock] 0] - ($west + $east) / 2) > $span / 20} {
-    lappend misplaced "$design(clock_port) at [um [lindex [pin_centre $clock] 0]] um, outside the middle tenth of the field"
-  }
-  if {[llength $misplaced]} {
-    result FAIL pins "[llength $misplaced] faults: [join [lrange $misplaced 0 4] {; }]"
-  } else {
-    result PASS pins "[llength $signal_pins] pins on the south edge from [um $west] to [um $east] um, $design(clock_port) in the middle"
-  }
+} elseif {[catch {pin_table $interface $title} table]} {
+  result FAIL pins "cannot read the pin table: $table"
 } else {
-  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
-  set counts {}
+
+  # edge and order against the table
+  set by_edge {}
   foreach bterm $signal_pins {
     set name [$bterm getName]
     set edge [pin_edge $bterm]
-    dict incr counts $edge
-    if {[string match sensor_in* $name] || $name in {sensor_clk sensor_rst_n}} {
-      set wanted west
-    } elseif {[string match sensor_out* $name] || [string match m_axi_* $name]} {
-      set wanted east
-      if {$edge eq "east" && [lindex [pin_centre $bterm] 1] > $middle} {
-        lappend misplaced "$name in the north half of the east edge"
-      }
-    } else {
-      set wanted south
+    if {![dict exists $table $name]} {
+      lappend misplaced "$name is not in the pin table"
+      continue
     }
+    lassign [dict get $table $name] wanted order
     if {$edge ne $wanted} {
       lappend misplaced "$name on the $edge edge, wanted $wanted"
+      continue
+    }
+    set offset [lindex [pin_centre $bterm] [expr {$edge in {south north} ? 0 : 1}]]
+    dict lappend by_edge $edge [list $offset $order $name]
+  }
+  foreach name [dict keys $table] {
+    if {[$block findBTerm $name] eq "NULL"} {
+      lappend misplaced "$name of the pin table is not in the layout"
+    }
+  }
+  set groups {}
+  dict for {edge pins} $by_edge {
+    set pins [lsort -integer -index 0 $pins]
+    foreach pin [out_of_order $pins] {
+      lassign $pin offset order name
+      lappend misplaced "$name (order $order) at [um $offset] um on the $edge edge is out of order"
+    }
+    set count [llength [lsort -unique [lmap pin $pins {lindex $pin 1}]]]
+    lappend groups "$edge [llength $pins] in $count group[expr {$count == 1 ? "" : "s"}]"
+  }
+
+  # the partition's one field, centred, with the clock in its middle
+  if {$level eq "ifp_partition"} {
+    set xs {}
+    foreach bterm $signal_pins {
+      lappend xs [lindex [pin_centre $bterm] 0]
+    }
+    set xs [lsort -integer $xs]
+    set west [lindex $xs 0]
+    set east [lindex $xs end]
+    set span [expr {$east - $west}]
+    set limit [expr {round($design(pin_field) * $dbu)}]
+    set die_centre [expr {([$die xMin] + [$die xMax]) / 2}]
+    if {$span > $limit} {
+      lappend misplaced "pin field [um $span] um wide, more than $design(pin_field) um"
+    }
+    if {abs(($west + $east) / 2 - $die_centre) > $limit / 20} {
+      lappend misplaced "pin field centred at [um [expr {($west + $east) / 2}]] um, die centre at [um $die_centre] um"
+    }
+    set clock [$block findBTerm $design(clock_port)]
+    if {$clock eq "NULL"} {
+      lappend misplaced "no port $design(clock_port)"
+    } elseif {abs([lindex [pin_centre $clock] 0] - ($west + $east) / 2) > $span / 20} {
+      lappend misplaced "$design(clock_port) at [um [lindex [pin_centre $clock] 0]] um, outside the middle tenth of the field"
+    }
+  } else {
+    set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+    foreach bterm $signal_pins {
+      if {[pin_edge $bterm] eq "east" && [lindex [pin_centre $bterm] 1] > $middle} {
+        lappend misplaced "[$bterm getName] in the north half of the east edge"
+      }
     }
   }
   if {[llength $misplaced]} {
     result FAIL pins "[llength $misplaced] faults: [join [lrange $misplaced 0 4] {; }]"
   } else {
-    result PASS pins "[llength $signal_pins] pins by edge: $counts"
+    result PASS pins "[llength $signal_pins] pins on the edges and in the order of the pin table: [join $groups {, }]"
   }
 }
 
