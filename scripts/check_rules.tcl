@@ -17,6 +17,7 @@ set stub_reach 1.0
 
 set failures 0
 set lines {}
+set spans {}
 
 proc result {status name text} {
   global failures lines
@@ -24,28 +25,111 @@ proc result {status name text} {
     incr failures
   }
   set line [format "%-6s %-10s %s" $status $name $text]
-  lappend lines $line
+  lappend lines [list result $name $line]
   puts $line
 }
 
 proc detail {text} {
   global lines
-  lappend lines "       $text"
+  lappend lines [list detail "" "       $text"]
+}
+
+# what each rule holds the layout to, for the report
+array set checked {
+  clock   "Every wire and via of the clock nets above the last buffer level, traced from the clock ports of the functional constraints, lies on Metal4 or Metal5 (a via by its lower metal), but for stubs within 1 um of a pin of the net."
+  padding "Every cell with five or more signal pins has at least one site free to its neighbours on both sides in its row. Fill and decap cells are not neighbours."
+  tracks  "No Metal4 wire, via, patch, supply shape or pin of the layout comes closer to a reserved track than half a wire width plus the spacing. The tracks are every fifth Metal4 track from the die origin, and a partition must sit on their grid."
+  sram    "The kit SRAMs carry Metal4 of their own over part of their outlines, which covers some reserved tracks. The rule cannot apply there, and those spans are listed below, not counted."
+}
+
+# the layout's identity: its file, checksum and date, the checkout, and
+# whether the last sign-off run read the same file
+proc layout_origin {} {
+  global def_file root level
+  set lines {}
+  if {[catch {exec sha256sum $def_file} sum]} {
+    return [list "layout: $def_file (unreadable)"]
+  }
+  set sum [lindex $sum 0]
+  set date [clock format [file mtime $def_file] -format "%Y-%m-%d %H:%M" -timezone :UTC]
+  lappend lines "layout: $def_file, [file size $def_file] bytes, written $date UTC"
+  lappend lines "sha256: $sum"
+  if {[catch {exec git -C $root rev-parse --short HEAD} commit]} {
+    set commit "unknown"
+  } elseif {![catch {exec git -C $root status --porcelain --untracked-files=no} changes] && $changes ne ""} {
+    append commit ", with local changes"
+  }
+  lappend lines "checkout: commit $commit"
+  set record [expr {[info exists ::env(SIGNOFF_REPORT)] ? $::env(SIGNOFF_REPORT) : "$::env(BUILD_DIR)/signoff_runs/$level/report.json"}]
+  if {[catch {
+    package require json
+    set channel [open $record]
+    set report [::json::json2dict [read $channel]]
+    close $channel
+  }]} {
+    lappend lines "sign-off: no record read from $record"
+    return $lines
+  }
+  set judged ""
+  dict for {path hash} [dict get $report inputs] {
+    if {[string match *.def $path]} {
+      set judged $hash
+    }
+  }
+  if {$judged eq $sum} {
+    lappend lines "sign-off: this layout, verdict [dict get $report verdict] ($record)"
+  } elseif {$judged eq ""} {
+    lappend lines "sign-off: $record names no DEF"
+  } else {
+    lappend lines "sign-off: not this layout; the last run read sha256 $judged ($record)"
+  }
+  return $lines
 }
 
 proc finish {} {
-  global failures lines reports level stage def_file
+  global failures lines reports level stage spans checked
   file mkdir $reports
   set out [open $reports/conformance.rpt w]
   puts $out "manufacturability rules, $level at $stage"
-  puts $out "layout: $def_file"
-  puts $out ""
-  foreach line $lines {
+  foreach line [layout_origin] {
     puts $out $line
+  }
+  puts $out ""
+  set held {}
+  foreach entry $lines {
+    lassign $entry kind name text
+    if {$kind eq "detail"} {
+      lappend held $text
+      continue
+    }
+    puts $out $text
+    if {[info exists checked($name)]} {
+      set line "       checked:"
+      foreach word $checked($name) {
+        if {[string length "$line $word"] > 100} {
+          puts $out $line
+          set line [string repeat " " 15]
+        }
+        append line " $word"
+      }
+      puts $out $line
+    }
+    foreach line $held {
+      puts $out $line
+    }
+    set held {}
   }
   puts $out ""
   set verdict [expr {$failures ? "conformance: $failures rules violated or not checked" : "conformance: zero violations"}]
   puts $out $verdict
+  if {[llength $spans]} {
+    puts $out ""
+    puts $out "kit SRAM Metal4 on reserved tracks (um)"
+    puts $out [format "%-48s %-34s %10s %10s %10s" instance master track y_from y_to]
+    foreach span $spans {
+      puts $out $span
+    }
+  }
   close $out
   puts $verdict
   exit [expr {$failures ? 1 : 0}]
@@ -592,6 +676,6 @@ foreach span $spans {
   puts $out $span
 }
 close $out
-result NOTE sram "[llength $spans] spans of kit SRAM Metal4 on reserved tracks, not counted, listed in reserved_tracks_sram.rpt"
+result NOTE sram "[llength $spans] spans of kit SRAM Metal4 on reserved tracks, not counted, listed in reserved_tracks_sram.rpt and at the end of conformance.rpt"
 
 finish
