@@ -54,12 +54,12 @@ utilization          cell area without fill, decap and tap cells over the core l
 keep-outs            no standard cell inside the halo that the flow set around a macro
                      or partition
 macros               R0 or MX only, inside the core, no two overlapping
-pins (partition)     every signal pin on the south edge in one field no wider than the
-                     flow's pin field and centred on the edge within a twentieth of
-                     that width, core_clk in the middle tenth of the field
-pins (top)           sensor_in, sensor_clk and sensor_rst_n on the west edge,
-                     sensor_out and m_axi_* on the south half of the east edge, all
-                     others on the south edge
+pins                 every signal pin on the edge and in the order that the pin table
+                     of the interface gives, and every port of the table in the layout
+pins (partition)     one field no wider than the flow's pin field and centred on the
+                     edge within a twentieth of that width, core_clk in the middle
+                     tenth of the field
+pins (top)           sensor_out and m_axi_* on the south half of the east edge
 channels (top)       four partitions, at most 40 um between neighbours
 chains               four chains in a partition, twenty at the top, chains 0 to 15
                      through partition i = chain / 4, chain k = chain mod 4; every flop
@@ -80,6 +80,31 @@ Before the flow stitches (floorplan and power stages), the chains are reported
 as not checked and do not fail, since the settings claim no chains yet. From
 placement on, an unstitched chain fails. The clock nets' wires are counted by
 the manufacturability check.
+
+The pin tables are those of the Veronica-IFP interface, sections "Top ports"
+and "Partition ports". Their order column numbers the groups of pins along
+each edge, as the floorplan scripts place them. Along an edge the order must
+never decrease, west to east on the south and north edges and south to north
+on the west and east edges. A pin that breaks it is found as one that lies
+outside the longest run of pins in order, so that a pin moved across a group
+is named rather than the group. A table without the edge or order column, or
+a row with an edge or order that cannot be read, fails the item.
+
+The pin item was seen to fail on two copies of the top's placed DEF, one with
+core_rst_n moved to the north edge by ``break_def.py ... pin-north`` and one
+with reg_ack moved along the south edge to x = 200 um, west of the scan
+group::
+
+  env LEVEL=ifp_top STAGE=place DEF=scratch/top_pin_north.def \
+    openroad -exit -no_init scripts/check_targets.tcl
+  FAIL         pins             1 faults: core_rst_n on the north edge, wanted south
+
+  env LEVEL=ifp_top STAGE=place DEF=scratch/top_reg_ack_west.def \
+    openroad -exit -no_init scripts/check_targets.tcl
+  FAIL         pins             1 faults: reg_ack (order 2) at 200.00 um on the south edge is out of order
+
+Both exited 1, and the unchanged DEF passed the item (670 pins, south 212 in
+3 groups, east 324 in 1 group, west 134 in 1 group).
 
 It was seen to fail on a copy of the partition's placed DEF with four faults
 put in by ``tests/cases/checks/break_def.py`` (``macro-turned pin-north
@@ -151,34 +176,145 @@ upper clock nets lay on Metal2 and Metal3.
 Skew per clock domain
 ---------------------
 
-``check_skew.tcl`` reads the top's and the partitions' final netlists with
-their SPEF (each partition's by ``read_spef -path``), links them flat and reads
-the top's functional SDC with the clocks propagated. It runs once per corner
-(``CORNER`` slow and fast). For each clock it takes the rise arrival at the
-clock pin of every flop, in the top and in all four partitions, and holds the
-spread between the latest and the earliest to the 0.7 ns target. sensor_clk
-and reg_clk reach top registers only. SRAM clock pins are left out because
-they may be clocked up to 0.5 ns early, and their range is printed beside.
-The spread from the latest late arrival to the earliest early arrival is
-reported as well, but not held to the target.
+``check_skew.tcl`` and ``check_flat_timing.tcl`` share one flat view of the
+top, which ``scripts/flat_view.tcl`` builds. Both run in the router
+(``FLAT_TIMER``, see ``tools/README.rst``), one session for each corner and
+mode. The top's final netlist and the partition's are linked with the
+hierarchy kept, because ``read_spef -path`` annotates a partition instance
+through its ports and a flat link has no such instance. The top must hold
+exactly the partition instances that ``PARTITIONS`` names (``u_partition0`` to
+``u_partition3`` by default), or the check stops. A session loads the
+libraries of one corner only, since with several corners loaded the clock
+latencies of the corners mix.
 
-It was seen to fail on the small routed case with 1 pF added to the net of
-its deepest clock buffer (``scan_tiny_heavy_clock.sdc``, skew 4.47 ns against
-0.13 ns without it), and it fails with a message naming the file when a
-netlist or SPEF is missing.
+Each level's parasitics are those of its last sign-off run
+(``signoff_runs/LEVEL/parasitics/CORNER_*.spef`` in the build folder). The
+sign-off command extracts a layout once and writes it for each corner with the
+capacitance scaled (by 1.12 at slow and 0.88 at fast), and it times the level
+with these files. A file that is missing, or older than the level's netlist,
+is replaced by the flow's ``eco.spef``, which is then read at both corners.
+The report names each file and the reason it was chosen. ``TOP_NETLIST``,
+``PARTITION_NETLIST``, ``TOP_SPEF``, ``PARTITION_SPEF`` and ``SIGNOFF_DIR``
+override the inputs, and ``FLAT_REPORTS`` the folder of the reports
+(``ifp_top/reports`` in the build folder).
+
+The skew check reads the functional SDC with the clocks propagated. For each
+clock it takes the late arrival of the active edge at the clock pin of every
+flop in the top and in the four partitions, and holds the spread between the
+latest and the earliest to the target of 0.7 ns per domain. It counts the
+flops of each level. core_clk must reach flops in the top and in every
+partition, and sensor_clk and reg_clk in the top, or the check fails. SRAM
+clock pins are left out because they are clocked early on purpose, and their
+range is printed beside. The spread from the latest late arrival to the
+earliest early arrival is reported but not held to the target.
+
+The netlists and parasitics of the last sign-off runs of both levels gave:
+
+======  ==========  =========  =====================================
+corner  clock       skew (ns)  flops counted
+======  ==========  =========  =====================================
+slow    core_clk    0.302      2,289 in the top, 3,404 in each partition
+slow    sensor_clk  0.014      266 in the top
+slow    reg_clk     0.011      88 in the top
+fast    core_clk    0.308      2,289 in the top, 3,404 in each partition
+fast    sensor_clk  0.010      266 in the top
+fast    reg_clk     0.009      88 in the top
+======  ==========  =========  =====================================
+
+At slow the 23 SRAM clock pins arrived between 1.945 and 2.170 ns, ahead of
+every flop (2.290 to 2.592 ns). The layouts that the flow rebuilt after those runs, read with the flow's SPEF,
+gave a core_clk skew of 0.218 ns at slow and 0.094 ns at fast.
+
+The check was seen to fail, at both corners and with make exiting non-zero,
+on three bad inputs. With a partition left out of the list::
+
+  make check-skew PARTITIONS="u_partition0 u_partition1 u_partition2"
+  skew: FAIL ifp_top holds the partitions {u_partition0 u_partition1 u_partition2 u_partition3}, but PARTITIONS names {u_partition0 u_partition1 u_partition2}
+
+With a missing SPEF::
+
+  make check-skew PARTITION_SPEF=build/ifp_partition/missing.spef
+  skew: FAIL cannot read build/ifp_partition/missing.spef, so the flat view of func at slow was not built
+
+With the clock buffers of one partition slowed, by an SDC (given in ``SDC``)
+that sources the functional one and adds ``set_timing_derate -late
+-cell_delay 2.0 [get_cells u_partition3/clkbuf_*]``::
+
+  skew: core_clk: skew 1.509 ns over 15905 registers, late arrivals 2.290 to 3.799 ns, 1.768 ns from the earliest early arrival, over 0.7 ns
+  skew: FAIL at slow: core_clk skew 1.509 ns
+  skew: FAIL at fast: core_clk skew 0.791 ns
 
 Flat timing
 -----------
 
-``check_flat_timing.tcl`` reads the same flat view for one mode (``MODE`` func
-or shift) and one corner, with the level's SDC and its derates, and fails on
-negative setup or hold slack. The report gives WNS, TNS, hold WNS, the worst
-paths and the timer's check of the constraints. When the flow wrote one SPEF
-per level rather than one per corner, that one extraction is read at both
-corners and the report names the file.
+``check_flat_timing.tcl`` reads the same flat view for one mode (``MODE``
+func or shift) and one corner, with the top's SDC of that mode and its 5%
+derates. It times every path through a partition pin, in these groups:
 
-It was seen to fail on the small routed case with its clock at 0.2 ns
-(``scan_tiny_fast_clock.sdc``, setup WNS -2.536 ns), and on missing inputs.
+==============================  ==============================================
+group                           partition pins
+==============================  ==============================================
+beat bus                        beat_valid, beat_data, beat_step
+fill_ready                      fill_ready
+spectrum port                   spec_valid, spec_data, spec_last, spec_tag,
+                                spec_ready
+table and configuration writes  tbl_write, tbl_addr, tbl_data, cfg_zpd_step,
+                                cfg_bin_shift
+scan chains                     scan_in, scan_out
+reset and status                core_rst_n, busy
+==============================  ==============================================
+
+core_clk is timed as the clock, and scan_en and test_mode are constant in
+both modes. A partition pin that is in no group, or in two, stops the check.
+For each group the report gives the worst setup and hold slack of the paths
+through its pins in all four partitions and the number of their endpoints.
+The check fails on negative slack and on a group without a setup or a hold
+path.
+
+The report also gives the worst slack of the whole view, and the check fails
+on negative slack between registers. Paths at the top's ports are reported
+but not judged, because their budgets count from the mean clock arrival at
+the registers. In the flat view that mean takes in the partitions' flops,
+which the tree reaches later than most of the top's, so a port path is held
+to another edge than the one the top is signed off against. At fast the worst
+such path, m_axi_rready, had a hold slack of -0.042 ns flat, where the top's
+sign-off run gave a worst hold slack of +0.029 ns.
+
+The netlists and parasitics of the last sign-off runs gave, in ns (worst setup
+and hold slack, with 548, 4, 432, 184, 32 and 9 endpoints in the groups, and
+829 for reset and status in shift):
+
+==============================  ============  ============  ============  ============
+paths                           func slow     func fast     shift slow    shift fast
+==============================  ============  ============  ============  ============
+beat bus                        0.420 0.979   4.952 0.200   31.76 0.979   36.29 0.200
+fill_ready                      4.945 0.883   6.296 0.473   36.28 0.883   37.64 0.473
+spectrum port                   0.895 1.400   4.674 0.370   32.23 1.400   36.01 0.370
+table and configuration writes  0.876 1.185   5.025 0.262   32.22 1.185   36.36 0.262
+scan chains                     1.690 0.588   4.007 0.148   24.95 0.588   27.27 0.148
+reset and status                0.988 1.274   5.056 0.579   16.85 1.274   24.16 0.611
+between registers               0.214 0.115   4.503 0.022   31.07 0.115   35.84 0.022
+top's ports, not judged         0.686 0.260   2.532 -0.042  16.85 0.243   24.16 -0.042
+==============================  ============  ============  ============  ============
+
+All four runs passed. The worst setup path through a partition pin is a beat
+bus bit, from the gather engine's beat register to the partition's input
+register (``u_partition0/beat_data_q[66]``), with 0.42 ns left at slow. The
+worst setup between registers at slow (0.214 ns) lies inside u_partition3's
+butterfly, 0.062 ns less than the partition's own sign-off run gave, since the
+flat view clocks the partition through the top's tree. The worst hold between
+registers at fast (0.022 ns) is the merge buffer's data input at the top. The
+layouts that the flow rebuilt after those runs, read with the flow's SPEF,
+also passed in all four, with at least 0.786 ns of setup and 0.172 ns of hold
+through the partition pins.
+
+The check was seen to fail in every mode and corner with ``PARTITIONS`` short
+of u_partition3 and with a missing SPEF, with the messages shown for the skew
+check (``flat timing: FAIL ...``). With the core clock at 6.9 ns, in a copy of
+the functional SDC given in ``SDC``, it failed on slack::
+
+  flat timing: beat bus                         setup  -0.372 ns   548 ends, hold   0.979 ns   548 ends
+  flat timing: FAIL func at slow, setup -0.578 ns, hold 0.115 ns between registers: beat bus setup slack -0.372 ns, setup slack -0.578 ns between registers
 
 Clock slew
 ----------
@@ -274,9 +410,9 @@ it. The last netlist is that of the latest stage, in the flow's order
 (synthesis, floorplan, power, place, clock, groute, route, eco), whose netlist
 was written after the one chosen before it. A netlist older than that is left
 over from an earlier run and is skipped. ``EQUIV_NETLIST`` names another
-netlist for one level. The target passes only on a proof. A difference, an
-open proof, a run past its time budget and a missing netlist, library or
-reference all fail it.
+netlist for one level. The target passes only when every proof of the level
+passes. A difference, an open proof, a run past its time budget and a missing
+netlist, library or reference all fail it.
 
 The reference is written from the level's RTL files. The SRAM macros are
 compared at their pins, and the kit's clock-gate cells that the RTL
@@ -287,15 +423,18 @@ once more with its intermediate stages written, to guide the proof, and they
 are given to it only when that run reproduces the flow's synthesized netlist
 byte for byte. The proof takes nothing in them on trust.
 
-=========================  ================  ==================================
-setting                    ifp_partition     ifp_top
-=========================  ================  ==================================
-clocks                     core_clk          core_clk, sensor_clk, reg_clk
-input held                 scan_en at 0      scan_en at 0
-ports taken off            scan_out[3:0]     scan_out[19:0]
-unknowns of the RTL        match any value   must be matched exactly
-time budget                300 s             300 s
-=========================  ================  ==================================
+=========================  ========================  ==========================
+setting                    ifp_partition             ifp_top
+=========================  ========================  ==========================
+clocks                     core_clk                  core_clk, sensor_clk,
+                                                     reg_clk
+input held                 scan_en at 0              scan_en at 0
+ports taken off            scan_out[3:0]             scan_out[19:0]
+unknowns of the RTL        must be matched exactly   must be matched exactly
+rule against pulses        second proof, with        not applied
+                           test_mode also at 0
+time budget                300 s for each proof      300 s
+=========================  ========================  ==========================
 
 Registers are not paired by name. The proof is sequential and one way: for
 every power-up state of the netlist there is a state of the RTL that gives the
@@ -305,6 +444,23 @@ enable and the reset bypass are compared as well. Fill and decap cells are
 dropped, and antenna diodes, which only load a net, are let off. The run is
 pinned to four CPUs (``EQUIV_CPUS``, default 8 to 11) with four threads.
 
+An unknown of the RTL must be matched exactly. The netlist has to give the
+same values whatever value the unknown takes, so a proof passes only where no
+unknown of the RTL is ever seen at an output or a macro or partition pin. The
+reference names no read past the end of an array at either level. The unknown
+constants left in it are the defaults of multiplexers built from if and case
+chains, and the proofs show that none of them is seen.
+
+In the partition a second proof also requires that the netlist puts no pulse
+on a clock, clear or preset where the RTL has none. test_mode is held at 0 in
+it, because the reset synchronizer's bypass is a multiplexer on test_mode,
+whose output in the netlist may pulse while test_mode changes. The first
+proof leaves test_mode free and does without that rule. At the top the rule
+is not applied. With it, the proof stops because three clocks drive registers
+that are not paired. With the crossings taken on a best-effort basis it stops
+at ``u_regport.u_core.bin_shift[2]``, which the RTL presets and synthesis
+builds as a cleared flop holding the complement.
+
 What is not checked
 ^^^^^^^^^^^^^^^^^^^
 
@@ -313,50 +469,42 @@ never selected, and the scan outputs are taken off both sides because the RTL
 ties them to 0 while the layout stitches the chains onto them. The chains are
 covered by the scan shift simulation.
 
-Glitches on clocks and resets are not looked for at either level. At the top
-the rule cannot be applied to three asynchronous clocks with registers that
-are not paired. Pulses on the clocks and clears therefore go unchecked, and
-the crossings are left to the sign-off command's clock-domain crossing check.
-In the partition the rule fails on three registers that the RTL presets
-(``g_lane[0].u_lane.u_fft`` ``fits_13`` to ``fits_15``). Synthesis builds them
-as reset flops that hold the complement, because the kit's only flop with a
-preset is a scan flop (sg13g2_sdfbbp_1), which synthesis may not use since the
-layout swaps in the scan flops, and a register held inverted has no partner
-for the rule.
-
-In the partition an unknown value of the RTL may match any value of the
-netlist. With one lane, ``ifp_spectrum_port`` still selects among its
-one-entry arrays (head_valid, head_data, head_tag, head_last) by the one-bit
-pointer ``current``. Only the reset holds that pointer at 0, and from any
-other state the RTL reads past the end and gives an unknown at spec_valid,
-spec_data and spec_tag, where synthesis may put any value. With unknowns held
-strict the proof stayed open, and with the registers paired by name it listed
-51 points that differ, led by spec_data. The setting also lets off the unknown
-defaults of the case statements in the lane reader (``ifp_lane_reader.sv``).
-It can return to strict once the pointer is removed for one lane.
+Pulses on clocks and clears are looked for only in the partition, and only
+with test_mode at 0. A pulse while test_mode changes is not looked for, and at
+the top none is. The crossings are left to the sign-off command's clock-domain
+crossing check.
 
 Results
 ^^^^^^^
 
-==============  ===========================  ==========  ======  =================  ===============
-level           netlist                      result      time    outputs, pins      registers RTL,
-                                                                 compared           netlist
-==============  ===========================  ==========  ======  =================  ===============
-ifp_partition   build/ifp_partition/eco.v    equivalent  6 s     40, 966            3,452, 3,410
-ifp_top         build/ifp_top/eco.v          equivalent  2 s     300, 1,134         2,711, 2,708
-==============  ===========================  ==========  ======  =================  ===============
+The layouts were built by ``make route-all`` from commit c75377e. The top's
+last netlist is that of routing. The partition's is that of the ECO stage,
+which the top's views need.
+
+==============  ========  =========  ==========  ====  ==============  ==============
+level           proof     netlist    result      time  outputs, pins   registers RTL,
+                                                       compared        netlist
+==============  ========  =========  ==========  ====  ==============  ==============
+ifp_partition   function  eco.v      equivalent  7 s   40, 966         3,451, 3,409
+ifp_partition   pulses    eco.v      equivalent  6 s   40, 966         3,451, 3,409
+ifp_top         function  route.v    equivalent  2 s   300, 1,134      2,711, 2,708
+==============  ========  =========  ==========  ====  ==============  ==============
 
 The whole of ``make equiv``, with both references and both synthesis runs,
-took about 14 s. Each proof is given 300 s and is stopped 60 s later, so both
-levels end within 13 minutes at worst.
+took 23 s and exited 0. Each proof is given 300 s and is stopped 60 s later,
+so the three proofs end within 18 minutes at worst.
 
 The check was seen to fail on a copy of each routed netlist with one
-sg13g2_nand2_1 turned into sg13g2_nor2_1. In the partition the proof found the
-difference at 46 points (SRAM address pins among them) and named the changed
-gate as the one change that mends all of them, and the target exited non-zero.
-The top failed in the same way, with the changed gate named. ``make
-equiv-selftest`` repeats the partition's case and passes only when the proof
-finds the difference.
+sg13g2_nand2_1 turned into sg13g2_nor2_1. ``make equiv-selftest`` repeats the
+partition's case and passes only when both proofs find the difference. On the
+layouts above it passed in 100 s. Each proof exited 1 (in 46 and 48 s), found
+45 points that differ (SRAM address and read enable pins among them) and named
+the changed gate as the one change that mends all of them.
+
+The rule for unknowns was seen to fail on a small module whose case statement
+gives an unknown for one of four select values, synthesized as it stands. The
+proof ended without an answer (exit 2) and named an unknown of the RTL as a
+possible cause. With unknowns let match any value the same case passed.
 
 Flow gate
 ---------

@@ -8,60 +8,64 @@ Veronica-IFP specification.
 Top ports
 ---------
 
+The order column counts the groups of pins along an edge, west to east on
+the south edge and south to north on the west and east edges. The pins of
+one group may come in any order.
+
 All budgets count from the mean clock arrival at the registers. Every input
 is driven by sg13g2_buf_4 and every output is loaded with 10 fF.
 
-=====================  =====  =========  ======  ======================================
-port                   dir    clock      edge    use
-=====================  =====  =========  ======  ======================================
-core_clk               in                south   core clock, 130 MHz
-core_rst_n             in                south   core reset, active low, asynchronous
-sensor_clk             in                west    sensor bus clock, 100 MHz
-sensor_rst_n           in                west    sensor bus reset, active low
-reg_clk                in                south   register port clock, 25 MHz
-reg_rst_n              in                south   register port reset, active low
-m_axi_araddr[31:0]     out    core_clk   east    read address
-m_axi_arid[5:0]        out    core_clk   east    read ID
-m_axi_arlen[7:0]       out    core_clk   east    always 0 (one beat)
-m_axi_arsize[2:0]      out    core_clk   east    always 4 (16 bytes)
-m_axi_arburst[1:0]     out    core_clk   east    always 1 (INCR)
-m_axi_arvalid          out    core_clk   east    read address valid
-m_axi_arready          in     core_clk   east    read address ready
-m_axi_rdata[127:0]     in     core_clk   east    read data, eight pixels
-m_axi_rid[5:0]         in     core_clk   east    read data ID
-m_axi_rresp[1:0]       in     core_clk   east    read response
-m_axi_rlast            in     core_clk   east    last beat (always 1 here, not used)
-m_axi_rvalid           in     core_clk   east    read data valid
-m_axi_rready           out    core_clk   east    high whenever the core is out of reset
-m_axis_tdata[63:0]     out    core_clk   south   four bins, lowest bin in bits 15:0
-m_axis_tuser[15:0]     out    core_clk   south   pixel (9:0), row bits 5:0 (15:10)
-m_axis_tlast           out    core_clk   south   last of the 32 beats of a spectrum
-m_axis_tvalid          out    core_clk   south   stream valid
-m_axis_tready          in     core_clk   south   stream ready
-reg_req                in     reg_clk    south   access request
-reg_write              in     reg_clk    south   1 write, 0 read
-reg_addr[15:0]         in     reg_clk    south   byte address
-reg_wdata[31:0]        in     reg_clk    south   write data
-reg_ack                out    reg_clk    south   access acknowledge
-reg_rdata[31:0]        out    reg_clk    south   read data, valid while reg_ack is high
-sensor_in[131:0]       in     sensor_clk west    pass-through bus in
-sensor_out[131:0]      out    sensor_clk east    pass-through bus out, two cycles later
-scan_en                in                south   scan shift enable
-test_mode              in                south   test mode
-scan_in[19:0]          in     per chain  south   scan chain inputs
-scan_out[19:0]         out    per chain  south   scan chain outputs
-=====================  =====  =========  ======  ======================================
+=====================  =====  ==========  ======  =====  ======================================
+port                   dir    clock       edge    order  use
+=====================  =====  ==========  ======  =====  ======================================
+core_clk               in                 south   3      core clock, 130 MHz
+core_rst_n             in                 south   1      core reset, active low, asynchronous
+sensor_clk             in                 west    1      sensor bus clock, 100 MHz
+sensor_rst_n           in                 west    1      sensor bus reset, active low
+reg_clk                in                 south   2      register port clock, 25 MHz
+reg_rst_n              in                 south   2      register port reset, active low
+m_axi_araddr[31:0]     out    core_clk    east    1      read address
+m_axi_arid[5:0]        out    core_clk    east    1      read ID
+m_axi_arlen[7:0]       out    core_clk    east    1      always 0 (one beat)
+m_axi_arsize[2:0]      out    core_clk    east    1      always 4 (16 bytes)
+m_axi_arburst[1:0]     out    core_clk    east    1      always 1 (INCR)
+m_axi_arvalid          out    core_clk    east    1      read address valid
+m_axi_arready          in     core_clk    east    1      read address ready
+m_axi_rdata[127:0]     in     core_clk    east    1      read data, eight pixels
+m_axi_rid[5:0]         in     core_clk    east    1      read data ID
+m_axi_rresp[1:0]       in     core_clk    east    1      read response
+m_axi_rlast            in     core_clk    east    1      last beat (always 1 here, not used)
+m_axi_rvalid           in     core_clk    east    1      read data valid
+m_axi_rready           out    core_clk    east    1      high whenever the core is out of reset
+m_axis_tdata[63:0]     out    core_clk    south   3      four bins, lowest bin in bits 15:0
+m_axis_tuser[15:0]     out    core_clk    south   3      pixel (9:0), row bits 5:0 (15:10)
+m_axis_tlast           out    core_clk    south   3      last of the 32 beats of a spectrum
+m_axis_tvalid          out    core_clk    south   3      stream valid
+m_axis_tready          in     core_clk    south   3      stream ready
+reg_req                in     reg_clk     south   2      access request
+reg_write              in     reg_clk     south   2      1 write, 0 read
+reg_addr[15:0]         in     reg_clk     south   2      byte address
+reg_wdata[31:0]        in     reg_clk     south   2      write data
+reg_ack                out    reg_clk     south   2      access acknowledge
+reg_rdata[31:0]        out    reg_clk     south   2      read data, valid while reg_ack is high
+sensor_in[131:0]       in     sensor_clk  west    1      pass-through bus in
+sensor_out[131:0]      out    sensor_clk  east    1      pass-through bus out, two cycles later
+scan_en                in                 south   1      scan shift enable
+test_mode              in                 south   1      test mode
+scan_in[19:0]          in     per chain   south   1      scan chain inputs
+scan_out[19:0]         out    per chain   south   1      scan chain outputs
+=====================  =====  ==========  ======  =====  ======================================
 
-=================  =========  ==============  ==============
-interface          clock      input budget    output budget
-=================  =========  ==============  ==============
-AXI4 read          core_clk   3.1 ns          3.1 ns
-AXI4-Stream        core_clk   3.5 ns          3.5 ns
-register port      reg_clk    20 ns           20 ns
-sensor_in          sensor_clk 4.0 ns
-sensor_out         sensor_clk                 4.5 ns
-scan               per chain  25% of period   25% of period
-=================  =========  ==============  ==============
+=================  ==========  ==============  ==============
+interface          clock       input budget    output budget
+=================  ==========  ==============  ==============
+AXI4 read          core_clk    3.1 ns          3.1 ns
+AXI4-Stream        core_clk    3.5 ns          3.5 ns
+register port      reg_clk     20 ns           20 ns
+sensor_in          sensor_clk  4.0 ns
+sensor_out         sensor_clk                  4.5 ns
+scan               per chain   25% of period   25% of period
+=================  ==========  ==============  ==============
 
 Scan chains 0 to 15 run through the partitions (chain 4i + k is chain k of
 partition i). Chains 16 and 17 hold the top's core_clk flops, chain 18 its
@@ -216,31 +220,31 @@ Partition ports
 All partition ports are on core_clk and sit on the south edge. The reset is
 already synchronized at the top.
 
-=====================  =====  =========================================================
-port                   dir    use
-=====================  =====  =========================================================
-core_clk               in     core clock
-core_rst_n             in     synchronized core reset, active low
-beat_valid             in     a returned beat this cycle
-beat_data[127:0]       in     eight pixels of one step, pixel k in bits 16k+15:16k
-beat_step[7:0]         in     the beat's step within the group being filled
-fill_ready             out    the fill half is free and holds no beat
-spec_valid             out    spectrum word valid
-spec_ready             in     spectrum word taken
-spec_data[31:0]        out    two adjacent bins, the even bin in bits 15:0
-spec_last              out    last word of a burst
-spec_tag[3:0]          out    pixel within the group (2:0); bit 3 is 0
-tbl_write              in     window table write
-tbl_addr[7:0]          in     window table entry
-tbl_data[15:0]         in     window weight
-cfg_zpd_step[7:0]      in     zero-path step, static while busy
-cfg_bin_shift[3:0]     in     output scale, static while busy
-busy                   out    the partition holds or processes a group
-scan_en                in     scan shift enable
-test_mode              in     test mode
-scan_in[3:0]           in     scan chain inputs
-scan_out[3:0]          out    scan chain outputs
-=====================  =====  =========================================================
+=====================  =====  ======  =====  =========================================================
+port                   dir    edge    order  use
+=====================  =====  ======  =====  =========================================================
+core_clk               in     south   1      core clock
+core_rst_n             in     south   1      synchronized core reset, active low
+beat_valid             in     south   1      a returned beat this cycle
+beat_data[127:0]       in     south   1      eight pixels of one step, pixel k in bits 16k+15:16k
+beat_step[7:0]         in     south   1      the beat's step within the group being filled
+fill_ready             out    south   1      the fill half is free and holds no beat
+spec_valid             out    south   1      spectrum word valid
+spec_ready             in     south   1      spectrum word taken
+spec_data[31:0]        out    south   1      two adjacent bins, the even bin in bits 15:0
+spec_last              out    south   1      last word of a burst
+spec_tag[3:0]          out    south   1      pixel within the group (2:0); bit 3 is 0
+tbl_write              in     south   1      window table write
+tbl_addr[7:0]          in     south   1      window table entry
+tbl_data[15:0]         in     south   1      window weight
+cfg_zpd_step[7:0]      in     south   1      zero-path step, static while busy
+cfg_bin_shift[3:0]     in     south   1      output scale, static while busy
+busy                   out    south   1      the partition holds or processes a group
+scan_en                in     south   1      scan shift enable
+test_mode              in     south   1      test mode
+scan_in[3:0]           in     south   1      scan chain inputs
+scan_out[3:0]          out    south   1      scan chain outputs
+=====================  =====  ======  =====  =========================================================
 
 A beat is taken in every cycle that beat_valid is high. spec_valid, once
 high, stays high with spec_data, spec_last and spec_tag stable until
