@@ -104,18 +104,57 @@ if {$mode eq "shift"} {
   set_false_path -hold -from [get_ports reg_rst_n]
 }
 
-# register port crossing
-# in shift mode the bound is the shift period, since the reset pins then reach both sides as plain inputs
+# register port crossings
+# Each exception names the registers on both sides of one crossing, so that
+# any other path between reg_clk and core_clk is timed and shows. In shift
+# mode every clock runs at the shift period, which then bounds the crossings.
 if {$mode eq "shift"} {
   set crossing_bound 40.0
 } else {
   set crossing_bound 7.692
 }
-# the held request fields are stable for two synchronizer cycles before the core samples them, so one core period bounds the path
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-# those fields cannot change near the sampling edge, so hold is not checked
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-# the acknowledge and the core's read data cross the other way under the same handshake
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
-# held read data cannot change near the sampling edge, so hold is not checked
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# request
+set request [get_cells u_regport.request*]
+set request_first_stage [get_cells u_regport.u_request_sync.first_stage*]
+# the request is a level that stays until the acknowledge returns, so one core period bounds its way to the synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -from $request -to $request_first_stage
+# the synchronizer's first stage takes any arrival time, so hold is not checked
+set_false_path -hold -from $request -to $request_first_stage
+
+# held request fields
+set held_fields [get_cells {u_regport.hold_address* u_regport.hold_data* u_regport.hold_write*}]
+set core_registers [get_cells u_regport.u_core.*]
+# the held fields are stable for two synchronizer cycles before the core samples them, so one core period bounds them
+set_max_delay $crossing_bound -ignore_clock_latency -from $held_fields -to $core_registers
+# the held fields cannot change near the core's sampling edge, so hold is not checked
+set_false_path -hold -from $held_fields -to $core_registers
+
+# acknowledge
+set acknowledge [get_cells u_regport.u_core.acknowledge*]
+set acknowledge_first_stage [get_cells u_regport.u_acknowledge_sync.first_stage*]
+# the acknowledge is a level that stays until the request falls, bounded as the request
+set_max_delay $crossing_bound -ignore_clock_latency -from $acknowledge -to $acknowledge_first_stage
+# the synchronizer's first stage takes any arrival time, so hold is not checked
+set_false_path -hold -from $acknowledge -to $acknowledge_first_stage
+
+# read data
+set core_read_data [get_cells u_regport.u_core.read_data*]
+set read_data [get_cells u_regport.reg_rdata*]
+# the core's read data is held until the acknowledge is seen low, so one core period bounds it
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_read_data -to $read_data
+# the read data cannot change near the register side's loading edge, so hold is not checked
+set_false_path -hold -from $core_read_data -to $read_data
+
+# core reset on reg_clk
+# In functional mode the synchronized core reset also resets the register
+# side's own core reset synchronizer. Test mode takes that path from the pin,
+# where it is timed as an input.
+if {$mode eq "func"} {
+  set core_reset [get_cells u_core_reset_sync.second_stage*]
+  set core_reset_on_reg_clk [get_cells u_regport.u_core_reset_on_reg_clk.*]
+  # reset assertion into a synchronizer, bounded to one core period as at the pins
+  set_max_delay $crossing_bound -ignore_clock_latency -from $core_reset -to $core_reset_on_reg_clk
+  # the synchronizer releases on its own clock, so removal is not checked
+  set_false_path -hold -from $core_reset -to $core_reset_on_reg_clk
+}
