@@ -195,6 +195,13 @@ module ifp_corner_turn #(
     .read_data  (bank_b_data)
   );
 
+  // a beat is written into the fill half in the cycle it arrives
+  always_ff @(negedge clk) begin
+    if (rst_n) begin
+      return_path_bank: assert (!beat_valid || bank_address == {fill_half, beat_step});
+    end
+  end
+
   assign window_read = issue;
   assign window_address = step;
 

@@ -56,6 +56,16 @@ module ifp_partition #(
     beat_step_q <= beat_step;
   end
 
+  // return path check, partition part: a beat at the port reaches the corner
+  // turn's bank ports in the next cycle
+  always_ff @(negedge core_clk) begin
+    if (rst_n) begin
+      return_path_partition: assert (!$past(beat_valid)
+                                     || (beat_valid_q && beat_data_q == $past(beat_data)
+                                         && beat_step_q == $past(beat_step)));
+    end
+  end
+
   // window table
   logic        window_read;
   logic [7:0]  window_address;

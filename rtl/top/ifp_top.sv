@@ -275,6 +275,17 @@ module ifp_top (
     .scan_out      (partition_scan_out[15:12])
   );
 
+  // Return path check, top part, on the falling edge like the other checks.
+  // The R handshake is cycle 1, and its beat must be at one partition's beat
+  // port in cycle 3. The partition checks its own part, so that the bank write
+  // is in cycle 4 (the limit is 5).
+  always_ff @(negedge core_clk) begin
+    if (core_rst_n_sync) begin
+      return_path_top: assert (!$past(m_axi_rvalid && m_axi_rready, 2)
+                               || ($onehot(beat_valid) && beat_data == $past(m_axi_rdata, 2)));
+    end
+  end
+
   // merge and stream
   ifp_merge u_merge (
     .clk           (core_clk),
