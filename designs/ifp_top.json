@@ -87,7 +87,8 @@
       "+test=traffic +seed=3",
       "+test=resets +seed=4",
       "+test=random_start +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=handover +seed=6"
+      "+test=handover +seed=6",
+      "+test=latency +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

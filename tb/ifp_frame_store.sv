@@ -68,6 +68,8 @@ module ifp_frame_store
   int max_outstanding = 0;
   longint closest_start = 1000000;
   int landed_groups [4];
+  longint return_checked = 0;
+  int most_ids_held = 0;
 
   // outstanding reads by ID
   bit          busy [IDS];
@@ -95,6 +97,11 @@ module ifp_frame_store
   longint      returns_since_hold = 0;
   bit          group_started = 0;
   int          return_number = 0;
+  longint      negedges = 0;
+  bit [2:0]    recent_returns = '0;
+
+  // handshakes of beats still on their way to the corner-turn banks
+  longint      landings [$];
 
   function automatic int unsigned draw(int unsigned range);
     seed = next_random(seed);
@@ -129,6 +136,8 @@ module ifp_frame_store
     holding = 0;
     burst_draining = 0;
     ar_waiting = 0;
+    recent_returns = '0;
+    landings.delete();
   endfunction
 
   function automatic void new_scene(logic [31:0] base, int rows);
@@ -256,6 +265,7 @@ module ifp_frame_store
 
   function automatic void land_beat();
     int global_group;
+    landings.push_back(negedges);
     global_group = entry_row[rid] * GROUPS + entry_group[rid];
     landed[global_group % 8]++;
     landed_cycle[global_group % 8] = core_cycle;
@@ -344,6 +354,7 @@ module ifp_frame_store
       rdata <= '0;
     end else begin
       int id;
+      int held;
       bit free;
       if (edges_out_of_reset < 1000) edges_out_of_reset++;
 
@@ -356,10 +367,19 @@ module ifp_frame_store
         fail("m_axi_rready low while the core is out of reset");
       end
 
+      // An ID is taken as its address is presented and stays with the block
+      // until cycle 4 of its R handshake, so the IDs held are the one on the
+      // AR channel, those outstanding here and those returned at the last
+      // three edges. With all 64 held, no read can be presented.
+      held = outstanding() + $countones(recent_returns) + ((arvalid === 1'b1) ? 1 : 0);
+      if (held > most_ids_held) most_ids_held = held;
+      recent_returns = recent_returns << 1;
+
       // read data handshake
       free = !rvalid;
       if (rvalid && rready === 1'b1) begin
         land_beat();
+        recent_returns[0] = 1'b1;
         free = 1;
       end
 
@@ -418,6 +438,16 @@ module ifp_frame_store
       end
 
       arready <= (draw(100) < arready_percent) && (issue_limit < 0 || issued < issue_limit);
+    end
+  end
+
+  // The return-path assertions of the RTL check every beat that reaches its
+  // bank write in cycle 4 with no core reset before it. Those are counted here.
+  always @(negedge clk) begin
+    negedges++;
+    while (landings.size() > 0 && negedges - landings[0] >= 4) begin
+      void'(landings.pop_front());
+      return_checked++;
     end
   end
 

@@ -8,6 +8,10 @@ package ifp_tb_pkg;
   localparam int MAX_ROWS = 64;
   localparam int IDS = 64;
 
+  // longest frame store latency, from the AR to the R handshake, that the
+  // read IDs cover at one read per cycle
+  localparam int COVERED_LATENCY = 58;
+
   // register map
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CTRL = 16'h0004;

@@ -851,6 +851,41 @@ module ifp_top_tb;
     if (u_stream.bad_packets != 0) fail($sformatf("%0d packets differ on the slow stream", u_stream.bad_packets));
   endtask
 
+  // At the longest frame store latency that the read IDs cover, the block
+  // never holds all 64 of them, and beyond it they run out.
+  task automatic run_latency();
+    int latency;
+
+    power_up();
+    load_tables(SET_Z128_S4);
+    configure(32'h0C00_0000, 1, 128, 4);
+    if (!$value$plusargs("latency=%d", latency)) latency = COVERED_LATENCY;
+
+    // the frame store raises RVALID at the edge its latency names, so the R
+    // handshake comes one cycle later
+    u_store.latency_min = latency - 1;
+    u_store.latency_max = latency - 1;
+    u_store.issue_limit = 8 * STEPS;
+    start_scene(SET_Z128_S4, 32'h0C00_0000, 1);
+    while (u_store.issued < 8 * STEPS) @(posedge core_clk);
+    repeat (latency + 8) @(posedge core_clk);
+    $display("frame store latency %0d cycles: at most %0d IDs held in groups 0 to 7", latency, u_store.most_ids_held);
+    if (u_store.most_ids_held >= IDS) fail($sformatf("all %0d IDs held at a frame store latency of %0d cycles", IDS, latency));
+
+    // twice the latency plus one, for groups 8 to 11
+    u_store.most_ids_held = 0;
+    u_store.latency_min = 2 * latency;
+    u_store.latency_max = 2 * latency;
+    u_store.issue_limit = 12 * STEPS;
+    while (u_store.issued < 12 * STEPS) @(posedge core_clk);
+    $display("frame store latency %0d cycles: at most %0d IDs held in groups 8 to 11", 2 * latency + 1,
+             u_store.most_ids_held);
+    if (u_store.most_ids_held != IDS) fail($sformatf("the IDs never ran out at a frame store latency of %0d cycles",
+                                                      2 * latency + 1));
+    wait_groups(0, 12, 60000);
+    if (u_stream.bad_packets != 0) fail($sformatf("%0d packets differ", u_stream.bad_packets));
+  endtask
+
   // run selection, watchdog and verdict
   string test_name;
   int unsigned seed;
@@ -890,12 +925,15 @@ module ifp_top_tb;
       "resets":    run_resets();
       "random_start": run_random_start();
       "handover":  run_handover();
+      "latency":   run_latency();
       default:     fail({"unknown test ", test_name});
     endcase
     $display("%0d packets checked in the last scene, %0d register accesses (acknowledge within %0d reg_clk cycles), %0d sensor words checked",
              u_stream.packets, u_reg.accesses, u_reg.longest_access + 1, u_sensor.checked);
     $display("core cycles %0d, closest group start %0d cycles after the last beat of the previous group",
              core_cycle, u_store.closest_start);
+    $display("return path: %0d beats reached their bank write in cycle 4 with no core reset between, each checked by the RTL's return-path assertions where the design is RTL",
+             u_store.return_checked);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
