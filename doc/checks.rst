@@ -18,10 +18,12 @@ flat timing            ``scripts/check_flat_timing.tcl``  final netlists and SPE
 clock slew             none                               does not apply
 four-state simulation  ``tools/sim/fourstate_tb.sv``      top RTL, synthesized netlists
 scan shift             ``tools/sim/scan_shift_tb.sv``     stitched final netlists
+antennas, strict deck  ``scripts/antenna_strict.sh``      final GDS of each level
 =====================  =================================  =======================================
 
 The layout scripts run in OpenROAD from the root of the checkout
-(``openroad -exit -no_init SCRIPT``). They read the LEF files of the kit's
+(``openroad -exit -no_init SCRIPT``), except the flat skew and timing checks,
+which run in the router's timer (see the tools' README). They read the LEF files of the kit's
 run-time copy and the DEF, and take the level from ``LEVEL`` and the stage
 from ``STAGE`` (``DEF``, ``REPORT`` and ``REPORTS`` override the paths). The
 simulations are the make targets ``fourstate`` and ``scan-shift``, and their
@@ -37,6 +39,7 @@ target after the sign-off command:
 * ``make fourstate``
 * ``make scan-shift``
 * ``make equiv``
+* ``make check-antenna``
 
 Floorplan and scan targets
 --------------------------
@@ -522,3 +525,30 @@ early sign-off run in the same CI job.
 It was seen to fail on a copy of the partition's reports with one router
 marker and a setup slack of -0.12 ns written in (exit 1, items drc and
 setup).
+
+Antennas with the strict deck
+-----------------------------
+
+The kit's antenna deck takes a gate as protected by any diode on its net,
+even one that only a higher metal joins, so it passes most of the nets that
+enter a hardened partition. ``scripts/antenna_strict.sh`` runs a copy of that
+deck, edited at run time so that only a diode reached at the layer being
+judged counts, on the final GDS of each level, and ``scripts/antenna_count.py``
+counts the markers by rule. A ratio of up to 220 against the rule's 200 may
+stand for this copy; any marker over 220, or without a value, fails the check.
+The copy is written into the report folder and is not committed. The edit is
+checked before the run, so a kit whose deck no longer takes it fails the
+check. ``make check-antenna`` runs both levels side by side, one core each
+(the partition about 10 minutes, the top about 25).
+
+The check was seen to fail on a copy of the top's GDS from which the 919
+diodes beside the partitions' inputs had been taken out::
+
+   antenna_strict: Ant.b_Metal3: 35 markers, worst value 378.0
+   antenna_strict: Ant.b_Metal4: 37 markers, worst value 384.5
+   antenna_strict: Ant.b_Metal5: 354 markers, worst value 1027.9
+   antenna_strict: Ant.b_TopMetal1: 354 markers, worst value 1027.9
+   antenna_strict: Ant.b_TopMetal2: 354 markers, worst value 1027.9
+   antenna_strict: 1134 markers, 1086 over 220 or without a value
+
+The layouts of commit 42bcd2e gave no marker at either level.

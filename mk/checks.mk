@@ -23,3 +23,12 @@ check-flat-timing:
 	failed=0; for mode in func shift; do for corner in slow fast; do \
 	  $(call check_flat,MODE=$$mode CORNER=$$corner REPORT=$(FLAT_REPORTS)/flat_timing_$${mode}_$$corner.rpt,check_flat_timing) || failed=1; \
 	done; done; exit $$failed
+
+# the stricter antenna deck, both levels side by side on a core each
+.PHONY: check-antenna check-antenna-ifp_partition check-antenna-ifp_top
+check-antenna:
+	$(MAKE) -j2 check-antenna-ifp_partition check-antenna-ifp_top
+
+check-antenna-ifp_partition check-antenna-ifp_top: check-antenna-%:
+	taskset -c $(word $(if $(filter ifp_top,$*),2,1),$(subst -, ,$(CPUS))) \
+	  sh scripts/antenna_strict.sh $(BUILD)/$*/eco.gds $* $(BUILD)/$*/reports/antenna_strict
