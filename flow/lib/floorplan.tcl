@@ -5,7 +5,6 @@ read_physical_views
 read_timing_views slow
 read_verilog $build/synth/synth.v
 link_design $design(top)
-read_constraints
 
 set die [list 0 0 $design(width) $design(height)]
 set margin_east [expr {[info exists design(margin_east)] ? $design(margin_east) : $design(margin_x)}]
@@ -15,6 +14,10 @@ source $flow/lib/tracks.tcl
 source $flow/$level/floorplan.tcl
 
 scan_replace $design(scan_enable)
+
+# the top's crossing exceptions name flops that the swap above replaces, so
+# the constraints are read after it
+read_constraints
 
 apply_kit_rules
 report_stage_timing floorplan
