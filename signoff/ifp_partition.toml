@@ -1,10 +1,15 @@
-include = "signoff/ifp_partition.limits.toml"
+# the static IR drop is fed at the points that scripts/ir_sources.tcl finds
+include = ["signoff/ifp_partition.limits.toml", "signoff/ifp_partition_sources.toml"]
 design = "designs/ifp_partition.json"
 
+# another build folder: -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/ifp_partition/synth/synth.v"
-def = "build/ifp_partition/eco.def"
-gds = "build/ifp_partition/eco.gds"
+synth = "$build/ifp_partition/synth/synth.v"
+def = "$build/ifp_partition/eco.def"
+gds = "$build/ifp_partition/eco.gds"
 
 [[mode]]
 name = "func"

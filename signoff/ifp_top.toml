@@ -1,10 +1,15 @@
-include = "signoff/ifp_top.limits.toml"
+# the static IR drop is fed at the points that scripts/ir_sources.tcl finds
+include = ["signoff/ifp_top.limits.toml", "signoff/ifp_top_sources.toml"]
 design = "designs/ifp_top.json"
 
+# another build folder: -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/ifp_top/synth/synth.v"
-def = "build/ifp_top/eco.def"
-gds = "build/ifp_top/eco.gds"
+synth = "$build/ifp_top/synth/synth.v"
+def = "$build/ifp_top/eco.def"
+gds = "$build/ifp_top/eco.gds"
 
 [[mode]]
 name = "func"
@@ -28,9 +33,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "ifp_partition"
-lef = "build/ifp_partition/views/ifp_partition.lef"
-gds = "build/ifp_partition/eco.gds"
-lib = { slow = "build/ifp_partition/views/ifp_partition_slow.lib", typical = "build/ifp_partition/views/ifp_partition_typ.lib", fast = "build/ifp_partition/views/ifp_partition_fast.lib" }
+lef = "$build/ifp_partition/views/ifp_partition.lef"
+gds = "$build/ifp_partition/eco.gds"
+lib = { slow = "$build/ifp_partition/views/ifp_partition_slow.lib", typical = "$build/ifp_partition/views/ifp_partition_typ.lib", fast = "$build/ifp_partition/views/ifp_partition_fast.lib" }
 
 [[crossing]]
 scheme = "reset"
