@@ -48,10 +48,21 @@ $(HANDOFF)/$(LEVEL)/$(LEVEL).gds: $(BUILD)/$(LEVEL)/eco.gds $(BUILD)/$(LEVEL)/ec
 # partition first, and the run fails at the end if any step failed.
 PROJECT_CHECKS = $(shell sed -n 's/.*``make \([a-z0-9_-]*\)``.*/\1/p' doc/checks.rst 2>/dev/null | sort -u)
 
+# The IR drop sources are committed point lists, since sign-off reads them
+# before any layout exists. They are found again in the routed top, and a
+# change of outline or grid fails here until the new lists are committed.
+.PHONY: ir-sources
+ir-sources: $(BUILD)/ifp_top/eco.def scripts/ir_sources.tcl
+	mkdir -p $(BUILD)/ir_sources
+	OUT=$(abspath $(BUILD))/ir_sources $(VIEWER) scripts/ir_sources.tcl > $(BUILD)/ifp_top/logs/ir_sources.log 2>&1
+	cmp $(BUILD)/ir_sources/ifp_partition_sources.toml signoff/ifp_partition_sources.toml
+	cmp $(BUILD)/ir_sources/ifp_top_sources.toml signoff/ifp_top_sources.toml
+
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds-all
 	failed=0; \
+	$(MAKE) ir-sources || failed=1; \
 	signoff run signoff/ifp_partition.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/ifp_partition || failed=1; \
 	signoff run signoff/ifp_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/ifp_top || failed=1; \
 	if test -z "$(PROJECT_CHECKS)"; then echo "signoff: doc/checks.rst lists no project checks"; failed=1; fi; \
