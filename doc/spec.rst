@@ -85,6 +85,16 @@ The ID is freed in cycle 4 and can be issued again from cycle 5. A partition
 never stalls a beat, so ``m_axi_rready`` is high whenever the core is out of
 reset.
 
+The frame store latency *F* is counted in core cycles from the AR handshake to
+the R handshake. An ID is taken one cycle before its AR handshake, with
+ARREADY high, and can be taken again in the cycle after it is freed, so it
+comes round every ``F + 5`` cycles. At one read per cycle the 64 IDs therefore
+cover a latency of 59 cycles, and 58 cycles with the bank write and the release
+at the limit of cycle 5. A longer latency only slows the fill, because the gather then waits for free IDs. The
+gather presents at most four reads in five cycles (its four request credits
+come back five cycles after use), so the IDs run out only from a latency of
+75 cycles.
+
 Error responses
 ^^^^^^^^^^^^^^^
 
@@ -362,6 +372,86 @@ The first synthesis at two lanes gave 47,748 cells for a partition (about
 42,000 cells and about 8.3 mm2. One lane gives 22,000 cells and a block of
 about 5.9 mm2, so ``LANES`` is 1. The rate goal for one lane is 395 rows/s,
 half the two-lane figure of 790 rows/s (runs record "Lane count").
+
+Floorplan
+---------
+
+The block is 3950.4 x 1580.04 um (5:2, 6.24 mm2). The four partitions stand
+in a row along the north edge, 38.4 um apart, and a strip of 84 rows along
+the south holds the top's logic, the merge buffer and the registration
+table. Utilization is the standard-cell area, without fill, decap and tap
+cells, over the core less the macros and their 8 um halos.
+
+Partition
+^^^^^^^^^
+
+The partition is 955.2 um wide, 398 periods of the reserved Metal4 grid
+(2.4 um), which leaves bands of about 85 um beside its 784 um corner-turn
+banks. Its height follows from the routed cell area of 438,326 um2 at 62%:
+
+=====================================  ============
+figure                                 value
+=====================================  ============
+core width (4.8 um margins)            945.6 um
+memories with halos                    482,638 um2
+free area for 62%                      706,977 um2
+core height                            1258.0 um
+die height (3.78 um margins), rows     1262.52 um, 334
+die area                               1,205,959 um2
+=====================================  ============
+
+The corner-turn banks sit at the south with the beat pins, since the beats
+arrive there, and the lane's two banks at the north with the lane's logic
+between them. The window table stands between the two groups.
+
+Top
+^^^
+
+Four partitions and three channels of 38.4 um give 3936 um. At 5:2 the
+block is then 1574.4 um high, which leaves 311.9 um for the strip. The strip
+has 84 rows (317.52 um), and a margin of 14.4 um at the east edge brings the
+outline to 5:2 (2.5002). The margin stays at the east because the TopMetal1
+straps are set from the die's origin, and moving the partitions would put
+their via stacks on reserved tracks in the channels.
+
+Strip utilization
+^^^^^^^^^^^^^^^^^
+
+The strip holds the merge buffer (RM_IHPSG13_2P_512x32, 685.49 x 219.77 um),
+which blocks Metal1 to Metal3 and part of Metal4 over its footprint. Its 376
+pins face south: 88 reach logic, 256 are tied and 32 are unused. The strip
+cannot be lower than the larger of two bounds.
+
+* The buffer with its cells. Above it, its halo and the partitions' may
+  overlap (8 um). Below it stand its tie cells and read data registers,
+  about 1,070 um of row, and the placer keeps no row in a gap of less than
+  14 um beside a halo, so the buffer stands at 22.68 um or higher. This
+  gives 250.45 um, 67 rows.
+* The tracks of the most crowded cut, the buffer's west edge. In a 72-row
+  placement 559 nets crossed it: the sensor bus with the scan enable tree
+  (147), the return path (137), the table and configuration bus (37),
+  partition control (22), the clock (19), the spectrum ports (4), merge,
+  gather and register logic (153) and the buffer's own nets (39). Metal3
+  and Metal5 give tracks at 0.42 um. Over the buffer only Metal5 is free,
+  less 53 tracks under its six supply straps, and the router found 91% of
+  the nominal tracks usable. A strip of height H offers
+  0.91 ((H - 219.77) / 0.42 + H / 0.42 - 53) tracks, so 559 nets need
+  250.0 um, again 67 rows.
+
+======  ============  ===============  ==============
+rows    strip (um)    free area (um2)  utilization
+======  ============  ===============  ==============
+67      253.26        851,260          32.6%
+74      279.72        955,406          29.0%
+84      317.52        1,104,187        25.1%
+======  ============  ===============  ==============
+
+The utilization is that of the routed cell area, 277,121 um2. The 62%
+target would need 446,969 um2 of free area, a strip of about 40 rows, which
+is lower than the buffer itself, so the top cannot reach 62% while the
+merge buffer stands in the strip. At 5:2 the strip is set by the partitions'
+width in any case. No strip below 84 rows has routed clean (runs record
+"Top strip height").
 
 Data formats
 ------------

@@ -54,4 +54,15 @@ ifp_top, final      sign-off (OPEN)  +0.337    0        +0.029    0           0 
 ifp_partition, 334  detailed route   +0.389    0        +0.064    0           0           61.9   Outline at 5:2
 rows
 ifp_top, 5:2        detailed route   +0.559    0        +0.044    9 edges     0           25.1   Outline at 5:2
+ifp_top, strip      global route     not       not      not       294 nets,   not routed  not    Top strip height
+66 rows, trial      (fails)          timed     timed    timed     118 tracks              counted
+ifp_top, strip      detailed route   +0.390    0        +0.065    11 edges    46          27.5   Top strip height
+74 rows, channel    (stopped)        (groute)           (groute)
+cleared
+ifp_top, strip      detailed route   +0.433    0        -0.014    1 edge      79          25.1   Top strip height
+80 rows, channel    (stopped)        (groute)           (groute)
+cleared
+ifp_top, strip      detailed route   +0.477    0        +0.019    0 edges     24,121      23.8   Top strip height
+84 rows, channel    (stopped)        (groute)           (groute)
+cleared
 ==================  ===============  ========  =======  ========  ==========  ==========  =====  =========================
