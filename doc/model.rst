@@ -106,10 +106,14 @@ pairs    content
 4        two lines of amplitude 12,000 at bin 32 and 2,400 at bin 36, at phases
          of +90 and -90 degrees. The expected bins are 32 times the amplitude
          over 2^BIN_SHIFT (24,000 and 4,800 at BIN_SHIFT 4).
-5 to 31  broadband sources with a random smooth instrument phase, some with
+5 to 30  broadband sources with a random smooth instrument phase, some with
          the centreburst shifted by up to three steps, narrow lines at random
          frequencies, weak scenes at a tenth of full scale, random noise and
          lines with noise, combined in turn
+31       both pixels at mid-scale except four samples of the copy pass (steps
+         100, 116, 132 and 148 at -8,192, +8,190, -8,192 and +8,190), which
+         the first pass of the 64-point transform grows to 23,167 at
+         ZPD_STEP 128, so that its second pass takes shift 3
 =======  ======================================================================
 
 Step 0 is 128 steps from the zero path and has no mirror sample, so the even

@@ -38,6 +38,16 @@ def pixel_of_kind(kind, seed):
     raise ValueError(kind)
 
 
+def widest_second_pass():
+    # Four samples of the copy pass, 13-bit after the mean is taken, that the
+    # first pass of the 64-point transform grows to 23,167, so that its second
+    # pass needs the largest shift. Both pixels are the same.
+    samples = scenes.constant(scenes.MID_SCALE)
+    for step, offset in ((100, -8192), (116, 8190), (132, -8192), (148, 8190)):
+        samples[step] += offset
+    return samples
+
+
 def interferogram_pairs():
     pairs = [
         (scenes.constant(0x0000), scenes.constant(0x8123)),
@@ -46,10 +56,11 @@ def interferogram_pairs():
         (scenes.strongest_zero_phase(60.0, 30.0), scenes.delta()),
         (scenes.two_lines(LINE_AMPLITUDE, math.pi / 2), scenes.two_lines(LINE_AMPLITUDE, -math.pi / 2)),
     ]
-    for pair in range(len(pairs), PAIRS):
+    for pair in range(len(pairs), PAIRS - 1):
         even_kind = KINDS[(pair - 5) % len(KINDS)]
         odd_kind = KINDS[(pair - 2) % len(KINDS)]
         pairs.append((pixel_of_kind(even_kind, 1000 * pair), pixel_of_kind(odd_kind, 1000 * pair + 1)))
+    pairs.append((widest_second_pass(), widest_second_pass()))
     return pairs
 
 
