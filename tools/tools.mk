@@ -6,6 +6,11 @@ export SYNTH_SDC_DIR := /opt/signoff
 # $(call synthesize,LOG)
 synthesize = $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1) 2>&1
 
+# The router ends a detailed route whose count of violations falls slowly.
+# Around the top's merge buffer it stopped so at 1,408 and closed when let
+# go on, so every detailed route may run up to 20 minutes.
+export ROUTE_OPTIONS := -droute_time_limit 1200
+
 # $(call layout,SCRIPT,LOG)
 layout = $(LAYOUT_TOOL) $(1) > $(2) 2>&1
 
