@@ -88,7 +88,9 @@
       "+test=resets +seed=4",
       "+test=random_start +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=handover +seed=6",
-      "+test=latency +seed=7"
+      "+test=latency +seed=7",
+      "+test=test_mode +seed=8",
+      "+test=busy +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

@@ -39,6 +39,8 @@ module ifp_frame_store
   int burst_size = IDS;
   int hold_interval = 2000;
   longint issue_limit = -1;
+  int release_budget = -1;
+  bit oldest_first = 0;
   int unsigned seed = 32'h1234_5678;
 
   // error injection by return number
@@ -59,6 +61,7 @@ module ifp_frame_store
   logic [5:0] first_error_id = '0;
   int first_error_step = 0;
   int first_error_row = 0;
+  logic [31:0] error_araddr = '0;
   logic [5:0] last_error_id = '0;
   int last_error_step = 0;
   int last_error_row = 0;
@@ -89,6 +92,8 @@ module ifp_frame_store
   logic [31:0] ar_waiting_addr = '0;
   logic [5:0]  ar_waiting_id = '0;
   int          edges_out_of_reset = 0;
+  realtime     released_at = -1.0;
+  bit          release_on_edge = 0;
   bit          burst_draining = 0;
   bit          holding = 0;
   logic [5:0]  held_id = '0;
@@ -186,6 +191,8 @@ module ifp_frame_store
   // outputs low from the assertion, as the frame store interconnect shares the core reset
   always @(negedge rst_n) begin
     reset_seen = 1;
+    release_on_edge = 0;
+    if (direct_resets) active = 1;
     if (active) begin
       #1;
       if (!rst_n && (arvalid !== 1'b0 || rready !== 1'b0)) begin
@@ -194,9 +201,18 @@ module ifp_frame_store
     end
   end
 
-  function automatic void take_address();
+  function automatic void decode(input logic [31:0] address, output int row, output int group, output int step);
     logic [31:0] offset;
-    int frame, step, group, row;
+    int frame;
+    offset = address - frame_base;
+    frame = int'(offset[31:19]);
+    step = int'(offset[18:11]);
+    group = int'(offset[10:4]);
+    row = int'((frame - int'(registration[step])) & 16'h1FFF);
+  endfunction
+
+  function automatic void take_address();
+    int step, group, row;
     longint expected_row, expected_group, expected_step;
     int global_group, previous;
 
@@ -207,13 +223,8 @@ module ifp_frame_store
       fail($sformatf("read ID %0d issued while outstanding", arid));
     end
 
-    // decode the frame store address
-    offset = araddr - frame_base;
-    frame = int'(offset[31:19]);
-    step = int'(offset[18:11]);
-    group = int'(offset[10:4]);
-    row = int'((frame - int'(registration[step])) & 16'h1FFF);
-    if (offset[3:0] != 4'd0) begin
+    decode(araddr, row, group, step);
+    if (araddr[3:0] != frame_base[3:0]) begin
       fail($sformatf("read address 0x%08x is not on a beat", araddr));
     end
 
@@ -266,6 +277,10 @@ module ifp_frame_store
   function automatic void land_beat();
     int global_group;
     landings.push_back(negedges);
+
+    // the address register as it stands at the handshake, which in test mode
+    // names the read whose fields every ID table entry holds
+    if (rresp != 2'b00) error_araddr = araddr;
     global_group = entry_row[rid] * GROUPS + entry_group[rid];
     landed[global_group % 8]++;
     landed_cycle[global_group % 8] = core_cycle;
@@ -314,8 +329,20 @@ module ifp_frame_store
 
   function automatic int pick();
     int start, count;
+    longint oldest;
     count = outstanding();
     start = int'(draw(IDS));
+    if (release_budget == 0) return -1;
+    if (oldest_first) begin
+      start = -1;
+      for (int id = 0; id < IDS; id++) begin
+        if (busy[id] && !sent[id] && (start < 0 || entry_order[id] < oldest)) begin
+          start = id;
+          oldest = entry_order[id];
+        end
+      end
+      return start;
+    end
     if (mode == MODE_BURST) begin
       if (!burst_draining && count > 0 && (count >= burst_size || core_cycle - last_ar_cycle >= 32)) begin
         burst_draining = 1;
@@ -342,7 +369,11 @@ module ifp_frame_store
     return -1;
   endfunction
 
+  // a release in the very step of an edge may count that edge or not
+  always @(posedge rst_n) released_at = $realtime;
+
   always @(posedge clk or negedge rst_n) begin
+    if (clk && $realtime == released_at) release_on_edge = 1;
     if (!rst_n) begin
       drop_all();
       edges_out_of_reset = 0;
@@ -358,13 +389,15 @@ module ifp_frame_store
       bit free;
       if (edges_out_of_reset < 1000) edges_out_of_reset++;
 
-      // valid and ready around the release
-      if (active && edges_out_of_reset <= 2 && (arvalid !== 1'b0 || rready !== 1'b0)) begin
+      // valid and ready around the release: the logic leaves reset on the
+      // second edge after it (at once in test mode), and RREADY rises on the next
+      if (active && edges_out_of_reset <= synchronizer_edges() + (release_on_edge ? 0 : 1)
+          && (arvalid !== 1'b0 || rready !== 1'b0)) begin
         fail($sformatf("m_axi_arvalid %b m_axi_rready %b at edge %0d after the core reset release",
                        arvalid, rready, edges_out_of_reset));
       end
-      if (active && edges_out_of_reset >= 4 && rready !== 1'b1) begin
-        fail("m_axi_rready low while the core is out of reset");
+      if (active && edges_out_of_reset >= synchronizer_edges() + (release_on_edge ? 3 : 2) && rready !== 1'b1) begin
+        fail($sformatf("m_axi_rready low at edge %0d after the core reset release", edges_out_of_reset));
       end
 
       // An ID is taken as its address is presented and stays with the block
@@ -426,6 +459,7 @@ module ifp_frame_store
             end
           end
           return_number++;
+          if (release_budget > 0) release_budget--;
           sent[id] = 1;
           rvalid <= 1'b1;
           rid <= 6'(id);

@@ -43,6 +43,7 @@ module ifp_reg_driver
   // reg_ack stays low while the port or the core is in reset
   always @(negedge reg_rst_n) begin
     reset_seen = 1;
+    if (direct_resets) active = 1;
     if (!hold_request_in_reset) reg_req = 1'b0;
     if (active) begin
       #1;

@@ -12,6 +12,8 @@ module ifp_sensor_checker
   int settle = 0;
   int unsigned seed = 32'h5E45_0001;
   int edges_out_of_reset = 0;
+  realtime released_at = -1.0;
+  bit release_on_edge = 0;
   longint checked = 0;
   logic [131:0] driven [3];
 
@@ -40,29 +42,33 @@ module ifp_sensor_checker
 
   always @(negedge sensor_rst_n) begin
     reset_seen = 1;
+    release_on_edge = 0;
+    if (direct_resets) active = 1;
     if (active) begin
       #1;
       if (!sensor_rst_n && sensor_out !== '0) fail("sensor_out not 0 while sensor_rst_n is low");
     end
   end
 
-  // a word driven after edge k is on sensor_out between edges k+2 and k+3; the
-  // pipeline leaves reset on the second edge after the release and fills on the
-  // third, so the output is judged exactly from the fifth edge on
+  // A word driven after edge k is on sensor_out between edges k+2 and k+3. The
+  // pipeline leaves reset on the second edge after the release (at once in
+  // test mode) and fills on the next two, so sensor_out is 0 up to the fourth
+  // edge and exact from the fifth. A release in the very step of an edge may
+  // count that edge or not.
+  always @(posedge sensor_rst_n) released_at = $realtime;
+
   always @(posedge sensor_clk) begin
     logic [131:0] word;
+    if ($realtime == released_at) release_on_edge = 1;
     if (!sensor_rst_n) begin
       edges_out_of_reset = 0;
       if (active && sensor_out !== '0) fail("sensor_out not 0 while sensor_rst_n is low");
     end else begin
       if (edges_out_of_reset < 1000) edges_out_of_reset++;
-      if (active && edges_out_of_reset <= 3 && sensor_out !== '0) begin
+      if (active && edges_out_of_reset <= synchronizer_edges() + (release_on_edge ? 1 : 2) && sensor_out !== '0) begin
         fail($sformatf("sensor_out not 0 at edge %0d after the release", edges_out_of_reset));
       end
-      if (active && edges_out_of_reset == 4 && sensor_out !== '0 && sensor_out !== driven[2]) begin
-        fail("sensor_out neither 0 nor the input two cycles before at the fourth edge after the release");
-      end
-      if (active && edges_out_of_reset >= 5) begin
+      if (active && edges_out_of_reset >= synchronizer_edges() + (release_on_edge ? 4 : 3)) begin
         if (sensor_out !== driven[2]) begin
           fail($sformatf("sensor_out 0x%033x, expected 0x%033x", sensor_out, driven[2]));
         end

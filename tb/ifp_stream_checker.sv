@@ -128,6 +128,7 @@ module ifp_stream_checker
 
   always @(negedge rst_n) begin
     reset_seen = 1;
+    if (direct_resets) active = 1;
     if (active) begin
       #1;
       if (!rst_n && tvalid !== 1'b0) fail("m_axis_tvalid high while core_rst_n is low");

@@ -53,6 +53,15 @@ package ifp_tb_pkg;
   int error_count = 0;
   longint core_cycle = 0;
 
+  // test mode: each reset pin acts on its domain directly, with no
+  // synchronizer edges, and the clocks may stand still through a reset
+  bit direct_resets = 0;
+
+  // edges from a reset release to the first edge out of reset
+  function automatic int synchronizer_edges();
+    return direct_resets ? 0 : 2;
+  endfunction
+
   // pair j of group g in row r is model pair (4g + j + 5(g / 8) + 13r) mod 32, so
   // groups 0 to 7 of any row hold every model pair and each partition sees all of them
   function automatic int model_pair(int row, int group, int pair);

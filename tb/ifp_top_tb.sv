@@ -1,25 +1,35 @@
 module ifp_top_tb;
   import ifp_tb_pkg::*;
 
-  // clocks
+  // clocks, which stop low while clocks_run is 0
   real core_period = 7.692;
   logic core_clk = 1'b0;
   logic sensor_clk = 1'b0;
   logic reg_clk = 1'b0;
+  bit clocks_run = 1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 7.692;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      if (clocks_run || core_clk) core_clk = ~core_clk;
+    end
   end
 
   initial begin
     #1.3;
-    forever #5.0 sensor_clk = ~sensor_clk;
+    forever begin
+      #5.0;
+      if (clocks_run || sensor_clk) sensor_clk = ~sensor_clk;
+    end
   end
 
   initial begin
     #2.9;
-    forever #20.0 reg_clk = ~reg_clk;
+    forever begin
+      #20.0;
+      if (clocks_run || reg_clk) reg_clk = ~reg_clk;
+    end
   end
 
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
@@ -58,6 +68,7 @@ module ifp_top_tb;
 
   logic [131:0] sensor_in;
   logic [131:0] sensor_out;
+  logic         test_mode = 1'b0;
   logic [19:0]  scan_out;
 
   ifp_top dut (
@@ -94,7 +105,7 @@ module ifp_top_tb;
     .sensor_in     (sensor_in),
     .sensor_out    (sensor_out),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (20'd0),
     .scan_out      (scan_out)
   );
@@ -886,6 +897,97 @@ module ifp_top_tb;
     if (u_stream.bad_packets != 0) fail($sformatf("%0d packets differ", u_stream.bad_packets));
   endtask
 
+  // Test mode with scan_en at 0 (interface specification, section "Test
+  // mode"). The resets act with every clock stopped, and every read ID table
+  // entry follows the newest read, which ERR_FIRST shows for each ID in turn.
+  task automatic run_test_mode();
+    logic [31:0] data, expected;
+    int row, group, step, differing;
+
+    // test_mode rises before the resets fall, so that every reset net falls
+    // with them and the simulator clears the flops with no clock edge
+    test_mode = 1'b1;
+    direct_resets = 1;
+    clocks_run = 0;
+    #1.0;
+    fork
+      pulse_core_reset(160.0);
+      pulse_reg_reset(80.0);
+      pulse_sensor_reset(20.0);
+    join
+    #10.0;
+    clocks_run = 1;
+    expect_register(ADDR_ID, ID_VALUE, "ID in the first access after the resets in test mode");
+    expect_reset_values("after the resets in test mode");
+
+    // all 64 IDs outstanding, then one response at a time, the oldest first
+    load_tables(SET_Z128_S4);
+    configure(32'h1000_0000, 1, 128, 4);
+    u_store.release_budget = 0;
+    u_store.oldest_first = 1;
+    u_store.new_scene(32'h1000_0000, 1);
+    write_register(ADDR_CTRL, 32'd1);
+    while (u_store.outstanding() < IDS) @(posedge core_clk);
+    repeat (20) @(posedge core_clk);
+    differing = 0;
+    for (int probe = 0; probe < IDS; probe++) begin
+      u_store.inject_from_cycle = core_cycle;
+      u_store.release_budget = 1;
+      while (u_store.release_budget != 0) @(posedge core_clk);
+      repeat (8) @(posedge core_clk);
+      u_store.decode(u_store.error_araddr, row, group, step);
+      if (step != u_store.last_error_step) differing++;
+      expected = {16'(row), 8'(step), 2'b00, u_store.last_error_id};
+      read_register(ADDR_ERR_FIRST, data);
+      if (data !== expected) begin
+        fail($sformatf("ERR_FIRST 0x%08x in test mode for ID %0d (own step %0d), expected 0x%08x from the newest read",
+                       data, u_store.last_error_id, u_store.last_error_step, expected));
+      end
+      write_register(ADDR_STATUS, 32'd1 << STATUS_AXI_ERROR);
+    end
+    $display("test mode: %0d error responses, ERR_FIRST named the newest read's step, which differed from the own step in %0d",
+             IDS, differing);
+    if (differing != IDS) fail($sformatf("the newest read's step differed from the own step in only %0d probes", differing));
+    pulse_core_reset(160.0);
+    expect_reset_values("after a core reset in test mode");
+  endtask
+
+  // BUSY stays high while a partition's last group is inside it. One group at
+  // a time goes to each partition alone, and the stream stops at its first
+  // packet, so that its next bursts wait in the partition while the lane loads
+  // the last pair and frees the half.
+  task automatic run_busy();
+    logic [31:0] status;
+    int reads;
+
+    power_up();
+    load_tables(SET_Z128_S4);
+    configure(32'h1400_0000, 1, 128, 4);
+    for (int part = 0; part < 4; part++) begin
+      u_store.issue_limit = (part + 1) * STEPS;
+      u_stream.stall_length = 6000;
+      u_stream.stall_on_tag = 0;
+      if (part == 0) start_scene(SET_Z128_S4, 32'h1400_0000, 1);
+      while (u_stream.stall_on_tag >= 0) @(posedge core_clk);
+      reads = 0;
+      while (core_cycle < u_stream.stall_to - 100) begin
+        read_register(ADDR_STATUS, status);
+        reads++;
+        if (!status[STATUS_BUSY]) begin
+          fail($sformatf("BUSY 0 with group %0d of partition %0d inside, %0d cycles into the stream stop",
+                         part, part, core_cycle - u_stream.stall_from));
+          break;
+        end
+      end
+      wait_groups(0, part + 1, 40000);
+      repeat (100) @(posedge core_clk);
+      expect_status(32'd1 << STATUS_RUNNING, 32'd1 << STATUS_RUNNING | 32'd1 << STATUS_BUSY,
+                    $sformatf("after group %0d left partition %0d", part, part));
+      $display("partition %0d: BUSY read %0d times during a stream stop of 6000 cycles", part, reads);
+    end
+    if (u_stream.bad_packets != 0) fail($sformatf("%0d packets differ", u_stream.bad_packets));
+  endtask
+
   // run selection, watchdog and verdict
   string test_name;
   int unsigned seed;
@@ -926,6 +1028,8 @@ module ifp_top_tb;
       "random_start": run_random_start();
       "handover":  run_handover();
       "latency":   run_latency();
+      "test_mode": run_test_mode();
+      "busy":      run_busy();
       default:     fail({"unknown test ", test_name});
     endcase
     $display("%0d packets checked in the last scene, %0d register accesses (acknowledge within %0d reg_clk cycles), %0d sensor words checked",
