@@ -214,6 +214,28 @@ synchronizer, so the logic leaves reset on the second edge of its own clock
 after the pin rises. An access in the first cycle after a release is served.
 No port accepts a transfer while the logic behind it is in reset.
 
+Test mode
+---------
+
+``test_mode`` at 1 sets the block up for scan test, and ``scan_en`` then
+shifts the chains. With ``test_mode`` at 1 and ``scan_en`` at 0 the register
+port and the read address channel work as in functional mode, with two
+differences:
+
+* Each reset pin acts on the registers of its domain directly, with no
+  synchronizer. The domain is in reset while the pin is low and leaves it at
+  the release, so ``m_axi_rready`` is high from the second core_clk edge after
+  the release, and ``sensor_out`` is 0 up to the second sensor_clk edge and
+  follows ``sensor_in`` from the third. A reset needs no clock edge. The
+  minimum lengths of section "Resets" still apply.
+* Every clock gate is open, so every register behind a gate loads in every
+  cycle. Each entry of the read ID table then holds the partition and step of
+  the newest read, the one in the AR address register. A response is steered
+  by them, and an error response records its own ID in ERR_FIRST with the
+  step and row of the read that was in the AR address register at its
+  handshake. The pixel sums and the lane pipelines also load in every cycle,
+  so spectra are not defined in test mode.
+
 Partition ports
 ---------------
 
