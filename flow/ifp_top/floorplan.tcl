@@ -25,6 +25,14 @@ set buffer_x [expr {$centre - $buffer_width / 2}]
 set buffer_y [expr {floor(($strip - $design(buffer_gap) - $buffer_height) / $design(row_height)) * $design(row_height)}]
 place_memory $buffer $buffer_x $buffer_y R0
 
+# The rows left between the buffer and the partitions can only be reached
+# round the buffer, and a register that legalizing put there drove 389 fF.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+odb::dbBlockage_create $block [expr {round(($buffer_x - $design(halo)) * $dbu)}] \
+  [expr {round(($buffer_y + $buffer_height) * $dbu)}] \
+  [expr {round(($buffer_x + $buffer_width + $design(halo)) * $dbu)}] [expr {round($strip * $dbu)}]
+
 # registration table at the east end beside the read port, pins facing north
 set table [find_macro RM_IHPSG13_1P_256x16* *u_gather*u_reg_table*]
 lassign [macro_size $table] table_width table_height
@@ -35,8 +43,6 @@ cut_rows -halo_width_x $design(halo) -halo_width_y $design(halo)
 
 # The channels between partitions carry wires only. Cells placed there are
 # reached from the strip alone, past the merge buffer.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 foreach partition [lrange $partitions 0 end-1] {
   set box [$partition getBBox]
   odb::dbBlockage_create $block [$box xMax] [$box yMin] \

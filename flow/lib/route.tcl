@@ -8,7 +8,7 @@ filler_placement $kit(fillers)
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1 {*}[expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : ""}]
 check_antennas -report_file $build/reports/route_antenna.rpt
 save_stage route
 
