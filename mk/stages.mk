@@ -32,8 +32,9 @@ $(BUILD)/%/stamps/place.sum: $$(call place_inputs,$$*) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 clock_inputs = $(BUILD)/$(1)/place.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/clock.tcl flow/$(1)/clock.tcl \
   flow/lib/scan.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
-groute_inputs = $(BUILD)/$(1)/clock.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/groute.tcl flow/$(1)/route.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
-route_inputs = $(BUILD)/$(1)/groute.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/route.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
+groute_inputs = $(BUILD)/$(1)/clock.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/groute.tcl flow/$(1)/route.tcl \
+  flow/lib/clock_layers.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
+route_inputs = $(BUILD)/$(1)/groute.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/route.tcl flow/lib/clock_layers.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
 eco_inputs = $(BUILD)/$(1)/route.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/eco.tcl flow/$(1)/eco.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
 gds_inputs = $(BUILD)/$(1)/eco.def flow/lib/gds.py $(GDS_$(1)) $(VIEWS_$(1))
 

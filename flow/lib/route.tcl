@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/lib/common.tcl
 load_stage groute {slow fast}
+source $flow/lib/clock_layers.tcl
 
 # fillers go in before detailed routing; decap cells are left out, because
 # they break the kit's Metal1 spacing beside routed wires
@@ -8,7 +9,7 @@ filler_placement $kit(fillers)
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1 {*}[expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : ""}]
+route_clock_first $build/reports/route_drc.rpt $build/reports/route_clock_drc.rpt 6
 check_antennas -report_file $build/reports/route_antenna.rpt
 save_stage route
 
