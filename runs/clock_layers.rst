@@ -170,14 +170,24 @@ and the routing stage of the top::
   route: wns 0.503 tns 0.000 hold 0.060
 
 The flow gate (``scripts/flow_gate.tcl``) passes at both levels on these
-layouts.
+layouts, and ``make equiv`` proves both final netlists equal to the RTL. The
+sign-off command was run on them for five checks only, ``signoff run
+signoff/LEVEL.toml -D build=build/h_clock --only
+slack,electrical,clocks,routing,antenna``:
+
+=============  ==================  ============  ===========
+level          checks passed       setup (ns)    hold (ns)
+=============  ==================  ============  ===========
+ifp_partition  5 of 5              +0.202        +0.090
+ifp_top        5 of 5              +0.542        +0.066
+=============  ==================  ============  ===========
 
 What is open
 ------------
 
-The sign-off command, the equivalence proof and the project's other checks
-were not run on these layouts. The memory clock buffers and the aligned
-cells are new to the netlists that they would read.
+The other checks of the sign-off command (DRC, LVS and IR drop among them)
+and the project's own checks other than the rule script and the flow gate
+were not run on these layouts.
 
 The clock nets that are held in a repeated second pass are fixed wire to the
 router, which then keeps only the default spacing beside their non-default
