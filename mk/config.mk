@@ -8,6 +8,7 @@ $(shell test -e $(BUILD) || mkdir -p $(BUILD))
 
 PDK_ROOT ?= /opt/pdk
 PDK_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 PYTHON ?= python3
