@@ -35,7 +35,8 @@ clock_inputs = $(BUILD)/$(1)/place.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow
 groute_inputs = $(BUILD)/$(1)/clock.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/groute.tcl flow/$(1)/route.tcl \
   flow/lib/clock_layers.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
 route_inputs = $(BUILD)/$(1)/groute.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/route.tcl flow/lib/clock_layers.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
-eco_inputs = $(BUILD)/$(1)/route.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/eco.tcl flow/$(1)/eco.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
+eco_inputs = $(BUILD)/$(1)/route.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/eco.tcl flow/$(1)/eco.tcl \
+  flow/lib/eco_timing.tcl flow/lib/clock_layers.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
 gds_inputs = $(BUILD)/$(1)/eco.def flow/lib/gds.py $(GDS_$(1)) $(VIEWS_$(1))
 
 $(BUILD)/%/synth/synth.v: $(BUILD)/%/stamps/synth.sum
