@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 8
 # Hand-off views of one level, from its final layout. Each corner's timing
 # view is written in a session of its own, and the manifest gives every
 # file's size, the command that wrote it and the checkout's commit.
-HANDOFF_INPUTS := $(COMMON_TCL) flow/lib/handoff.tcl flow/lib/abstract.tcl scripts/pin_order.tcl scripts/check_rules.tcl \
+HANDOFF_INPUTS := $(COMMON_TCL) flow/lib/handoff.tcl flow/lib/abstract.tcl flow/lib/corners.tcl scripts/pin_order.tcl scripts/check_rules.tcl \
   scripts/check_gds.py constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- 2>/dev/null || echo ' with local changes')
 handoff_env = LEVEL=$(LEVEL) OUT=$(abspath $(@D))

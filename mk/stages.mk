@@ -36,7 +36,7 @@ groute_inputs = $(BUILD)/$(1)/clock.odb $(COMMON_TCL) $(call level_tcl,$(1)) flo
   flow/lib/clock_layers.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
 route_inputs = $(BUILD)/$(1)/groute.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/route.tcl flow/lib/clock_layers.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
 eco_inputs = $(BUILD)/$(1)/route.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/eco.tcl flow/$(1)/eco.tcl \
-  flow/lib/eco_timing.tcl flow/lib/clock_layers.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
+  flow/lib/eco_timing.tcl flow/lib/corners.tcl flow/lib/clock_layers.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
 gds_inputs = $(BUILD)/$(1)/eco.def flow/lib/gds.py $(GDS_$(1)) $(VIEWS_$(1))
 
 $(BUILD)/%/synth/synth.v: $(BUILD)/%/stamps/synth.sum
@@ -55,7 +55,7 @@ $(BUILD)/%/stamps/eco.sum: $$(call eco_inputs,$$*) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/%/stamps/gds.sum: $$(call gds_inputs,$$*) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
-$(BUILD)/ifp_partition/stamps/views.sum: $(BUILD)/ifp_partition/eco.odb $(COMMON_TCL) flow/lib/abstract.tcl \
+$(BUILD)/ifp_partition/stamps/views.sum: $(BUILD)/ifp_partition/eco.odb $(COMMON_TCL) flow/lib/abstract.tcl flow/lib/corners.tcl \
   $(call sdc_files,ifp_partition) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 

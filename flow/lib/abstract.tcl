@@ -9,7 +9,8 @@ set views [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$build/views"}]
 rename set_driving_cell set_driving_cell_unused
 proc set_driving_cell {args} {}
 load_stage eco $corner
-read_spef $build/eco.spef
+source $flow/lib/corners.tcl
+read_spef [corner_spef $build/eco.spef $corner]
 
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 

@@ -1,9 +1,8 @@
 # Timing ECO on a routed database, with each corner's wires as sign-off
-# reads them.
+# reads them (flow/lib/corners.tcl).
 #
-# The kit's extraction rules hold one model. Sign-off times the slow corner
-# with the extracted capacitance times 1.12 and the fast corner with 0.88,
-# while the flow's stages time both corners with the nominal wires. Timed so,
+# The flow's stages before it time both corners with the nominal wires of
+# the kit's one extraction model. Timed so,
 # the partition's corner-turn sums met setup by 0.32 ns at routing, and the
 # flat view of both levels, on sign-off's slow-corner parasitics, missed by
 # 0.04 ns (runs record "Release 1.0"). This stage times each corner with its
@@ -13,20 +12,8 @@
 
 # the extracted wires of one file, read for each corner with its scale
 proc read_corner_parasitics {spef} {
-  global design
-  set in [open $spef]
-  set text [read $in]
-  close $in
   foreach corner {slow fast} {
-    set scaled $text
-    if {[regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $design(cap_scale,$corner) PF" scaled] != 1} {
-      error "eco: $spef has no capacitance unit of 1 PF to scale"
-    }
-    set name [file rootname $spef]_$corner.spef
-    set out [open $name w]
-    puts -nonewline $out $scaled
-    close $out
-    read_spef -corner $corner $name
+    read_spef -corner $corner [corner_spef $spef $corner]
   }
 }
 

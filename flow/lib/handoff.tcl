@@ -6,11 +6,14 @@ read_timing_views slow
 read_db $build/eco.odb
 
 # The kit's extraction rules hold one model, so every corner's SPEF carries
-# the same wires and the corners differ only in their cells' timing.
+# the same wires, with the corner's capacitance scale in its unit
+# (flow/lib/corners.tcl), as sign-off reads them.
+source $flow/lib/corners.tcl
 if {$mode eq "func"} {
   extract_parasitics -ext_model_file $kit(rcx_rules)
-  foreach corner {slow typ fast} {
-    write_spef $out/${level}_$corner.spef
+  write_spef $out/${level}_typ.spef
+  foreach corner {slow fast} {
+    file rename -force [corner_spef $out/${level}_typ.spef $corner] $out/${level}_$corner.spef
   }
 }
 read_spef $out/${level}_slow.spef
