@@ -9,7 +9,7 @@ include mk/signoff.mk
 -include mk/ci.mk
 
 .PHONY: all kit synth floorplan power place clock groute route eco gds partition-views handoff picture utilization \
-  place-all route-all gds-all views run-pictures signoff clean
+  place-all route-all gds-all views model-check run-pictures signoff clean
 .DEFAULT_GOAL := route-all
 
 all: gds-all
@@ -45,6 +45,7 @@ gds-all:
 views:
 	$(MAKE) handoff LEVEL=ifp_partition
 	$(MAKE) handoff LEVEL=ifp_top
+	$(MAKE) model-check
 
 run-pictures: runs/ifp_partition.png runs/ifp_top.png
 

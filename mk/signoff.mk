@@ -68,3 +68,15 @@ signoff:
 	if test -z "$(PROJECT_CHECKS)"; then echo "signoff: doc/checks.rst lists no project checks"; failed=1; fi; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || failed=1; done; \
 	exit $$failed
+
+# The hand-off models against the flat view of the same layouts, one session
+# for each mode and corner (scripts/model_check.tcl); a miss passes only if
+# signoff/pending lists it
+.PHONY: model-check
+model-check:
+	failed=0; for mode in func shift; do for corner in slow fast; do \
+	  sh scripts/listed.sh model_check/ifp_top -- env MODE=$$mode CORNER=$$corner VIEWS=$(abspath $(HANDOFF)) \
+	    FLAT_REPORT=$(abspath $(FLAT_REPORTS))/flat_timing_$${mode}_$$corner.rpt \
+	    REPORT=$(abspath $(HANDOFF))/ifp_top/model_check_$${mode}_$$corner.rpt \
+	    $(FLAT_TIMER) scripts/model_check.tcl || failed=1; \
+	done; done; exit $$failed
