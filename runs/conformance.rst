@@ -9,41 +9,40 @@ the last sign-off run read the same file. Each rule is given with what was
 checked and its count. The reserved Metal4 tracks under the kit SRAMs, where
 the track rule cannot apply, follow as spans (instance, track, y range).
 
-The excerpt below is from the layouts written at 02:59 UTC on 2026-12-24,
-after the outline was redrawn to 5:2. The reports were written at commit
-c75377e with local changes in the checkout. Neither layout is the one that
-the last sign-off runs judged, and each report says so.
+The excerpt below is from the release 1.0 run (runs record "Release 1.0"),
+written by ``make views`` at commit 710756d, whose only local change was the
+sign-off command's ``runs/signoff.csv``. Both reports read the layouts that
+the sign-off runs judged.
 
 =============  ================  =============================  ==========  =============  =================
 level          layout sha256     clock layers                   padding     reserved       SRAM spans, not
                                                                             tracks         counted
 =============  ================  =============================  ==========  =============  =================
-ifp_partition  08440816b138...   203 shapes on 140 upper nets   0 of 6,497  0 of 398       1,577 (5 SRAMs)
-ifp_top        f520f30f4180...   1,232 shapes on 175 upper      0 of 4,380  0 of 1,646     536 (2 SRAMs)
-                                 nets
+ifp_partition  2c0522fcbb2e...   0 shapes on 146 upper nets     0 of 6,543  0 of 398       1,577 (5 SRAMs)
+ifp_top        396457f99324...   0 shapes on 185 upper nets     0 of 4,380  0 of 1,646     536 (2 SRAMs)
 =============  ================  =============================  ==========  =============  =================
 
 .. code-block:: text
 
    manufacturability rules, ifp_partition at eco
-   layout: build/ifp_partition/eco.def, 29286625 bytes, written 2026-12-24 02:59 UTC
-   sha256: 08440816b13887361083d71f9ecbb11ff4ff0962af78c9862d1fc9bda15e334c
-   checkout: commit c75377e, with local changes
-   sign-off: not this layout; the last run read sha256 ac972a29bdb3...
-   FAIL   clock      140 upper clock nets of 740 from core_clk, 140 routed: 203 shapes off Metal4 and Metal5 beyond the pin stubs (9436 stub shapes)
-   PASS   padding    all 6497 cells with five or more signal pins have one site (0.480 um) free on each side
-   PASS   tracks     398 tracks every 2.400 um from x 0.960 um, keep-out 0.310 um each side, 43830 Metal4 shapes drawn, 3688 wholly on SRAM Metal4 and not counted: none on a reserved track
-   NOTE   sram       1577 spans of kit SRAM Metal4 on reserved tracks, not counted
+   layout: build/ifp_partition/eco.def, 29629757 bytes, written 2026-12-24 08:29 UTC
+   sha256: 2c0522fcbb2e7316872581b4d78f81d660b253cb42ffcdaa36aebe5aee4d066e
+   checkout: commit 710756d, with local changes
+   sign-off: this layout, verdict PASS (build/signoff_runs/ifp_partition/report.json)
+   PASS   clock      146 upper clock nets of 781 from core_clk, 146 routed: all on Metal4 and Metal5 but 10299 stub shapes within 1.000 um of their pins
+   PASS   padding    all 6543 cells with five or more signal pins have one site (0.480 um) free on each side
+   PASS   tracks     398 tracks every 2.400 um from x 0.960 um, keep-out 0.310 um each side, 47167 Metal4 shapes drawn, 3688 wholly on SRAM Metal4 and not counted: none on a reserved track
+   NOTE   sram       1577 spans of kit SRAM Metal4 on reserved tracks, not counted, listed in reserved_tracks_sram.rpt and at the end of conformance.rpt
 
    manufacturability rules, ifp_top at eco
-   layout: build/ifp_top/eco.def, 24757513 bytes, written 2026-12-24 02:59 UTC
-   sha256: f520f30f4180353f6266f35f2ae68a7084fe26a8c6fbde79b13c299707b43a10
-   checkout: commit c75377e, with local changes
-   sign-off: not this layout; the last run read sha256 db39634dd088...
-   FAIL   clock      175 upper clock nets of 677 from core_clk sensor_clk reg_clk, 175 routed: 1232 shapes off Metal4 and Metal5 beyond the pin stubs (8844 stub shapes)
+   layout: build/ifp_top/eco.def, 25678410 bytes, written 2026-12-24 08:30 UTC
+   sha256: 396457f99324998833fd6aedf23f12e3e08f768a42fa8627f7b26b007860679b
+   checkout: commit 710756d, with local changes
+   sign-off: this layout, verdict PASS (build/signoff_runs/ifp_top/report.json)
+   PASS   clock      185 upper clock nets of 680 from core_clk sensor_clk reg_clk, 185 routed: all on Metal4 and Metal5 but 10392 stub shapes within 1.000 um of their pins
    PASS   padding    all 4380 cells with five or more signal pins have one site (0.480 um) free on each side
-   PASS   tracks     1646 tracks every 2.400 um from x 0.960 um, keep-out 0.310 um each side, 63344 Metal4 shapes drawn, 720 wholly on SRAM Metal4 and not counted: none on a reserved track
-   NOTE   sram       536 spans of kit SRAM Metal4 on reserved tracks, not counted
+   PASS   tracks     1646 tracks every 2.400 um from x 0.960 um, keep-out 0.310 um each side, 70184 Metal4 shapes drawn, 720 wholly on SRAM Metal4 and not counted: none on a reserved track
+   NOTE   sram       536 spans of kit SRAM Metal4 on reserved tracks, not counted, listed in reserved_tracks_sram.rpt and at the end of conformance.rpt
 
 The SRAM spans lie inside each macro's outline. In x they run over these
 reserved tracks (level coordinates, um):
@@ -64,6 +63,5 @@ The top's report lists its own two SRAMs. The partitions' SRAMs are listed in
 the partition's report, in the partition's coordinates, and repeat in each of
 the four instances.
 
-The clock rule fails at both levels and stands in the open items. Padding and
-the reserved tracks are met. The counts are those of the rule script, whose
+Every rule is met at both levels. The counts are those of the rule script, whose
 rules were not changed for the report.

@@ -46,3 +46,20 @@ router DRC             0                      0                      0          
 
 The top's figures are the flow's own timing. Sign-off was not run on this
 layout; the clean run at the end of closure gives its figures.
+
+A later route of the top at 5:2
+-------------------------------
+
+After the outline change, a rebuild of the top at commit be556c5 stopped in
+detailed routing with 1,408 violations, most of them Metal5 shorts beside
+the merge buffer. The router ends a call whose count falls too slowly
+(2,675 to 1,577 in 16 passes), and the routing stage had given it no time
+limit. Given the time (``-droute_time_limit 1200``, the router options of
+the tools), the same route closed with none after about five more minutes,
+and every detailed route of the flow now takes those options. The top's
+electrical and clock checks then failed at sign-off on a register south of
+the merge buffer that the placer had put between the buffer and the
+partitions, reached only round the buffer: its net drove 389 fF and its
+clock pin saw 470 ps. The floorplan now keeps cells out of the rows between
+the buffer and the partitions (commit cd8e7eb), and the top routed clean at
+once, with setup +0.518 ns in the flow's timing.

@@ -13,56 +13,68 @@ and area the utilization of the standard cells (percent of the core less
 macros and halos) at the last stage reached. Each row that decided something
 has its record, named in the last column.
 
-==================  ===============  ========  =======  ========  ==========  ==========  =====  =========================
-level               stage reached    WNS (ns)  TNS      hold WNS  overflow    DRC         area   record
+==================  ===============  ========  =======  ========  ==========  ==========  ========  =========================
+level               stage reached    WNS (ns)  TNS      hold WNS  overflow    DRC         area      record
                                                (ns)     (ns)
-==================  ===============  ========  =======  ========  ==========  ==========  =====  =========================
-ifp_partition, two  placement        +0.357    0        -0.384    not routed  not routed  62.2   Lane count
+==================  ===============  ========  =======  ========  ==========  ==========  ========  =========================
+ifp_partition, two  placement        +0.357    0        -0.384    not routed  not routed  62.2      Lane count
 lanes
-ifp_partition, one  placement        +0.37     0        not       not routed  not routed  61.8   Lane count
+ifp_partition, one  placement        +0.37     0        not       not routed  not routed  61.8      Lane count
 lane                                                    timed
-ifp_top             placement        -0.126    -0.508   -0.565    not routed  not routed  26.7   ifp_top placement
-ifp_partition       global route     +0.421    0        +0.088    2,524       not routed  not    ifp_partition routing
+ifp_top             placement        -0.126    -0.508   -0.565    not routed  not routed  26.7      ifp_top placement
+ifp_partition       global route     +0.421    0        +0.088    2,524       not routed  not       ifp_partition routing
                     (adjusted                                                             counted
                     layers)
-ifp_partition       detailed route   +0.388    0        +0.058    0           0           59.3   ifp_partition routing
-ifp_top, 66 rows,   global route     not       not      not       608 nets,   not routed  not    ifp_top routing
+ifp_partition       detailed route   +0.388    0        +0.058    0           0           59.3      ifp_partition routing
+ifp_top, 66 rows,   global route     not       not      not       608 nets,   not routed  not       ifp_top routing
 abutted             (fails)          timed     timed    timed     554 tracks              counted
-ifp_top, 84 rows,   detailed route   not       not      not       0           6,957       not    ifp_top routing
+ifp_top, 84 rows,   detailed route   not       not      not       0           6,957       not       ifp_top routing
 north-facing        (stopped)        timed     timed    timed                             counted
 buffer
-ifp_top, no         detailed route   not       not      not       0           1,368       not    ifp_top routing
+ifp_top, no         detailed route   not       not      not       0           1,368       not       ifp_top routing
 diodes              (stopped)        timed     timed    timed                             counted
-ifp_top, buffer     global route     not       not      not       281 nets,   not routed  not    ifp_top routing
+ifp_top, buffer     global route     not       not      not       281 nets,   not routed  not       ifp_top routing
 facing south        (fails)          timed     timed    timed     126 tracks              counted
-ifp_top, pins off   detailed route   +0.316    0        +0.045    0           0           23.9   ifp_top routing
+ifp_top, pins off   detailed route   +0.316    0        +0.045    0           0           23.9      ifp_top routing
 the straps
-ifp_top, 74 rows,   global route     not       not      not       491 nets,   not routed  not    ifp_top routing
+ifp_top, 74 rows,   global route     not       not      not       491 nets,   not routed  not       ifp_top routing
 trial               (fails)          timed     timed    timed     398 tracks              counted
-ifp_partition       sign-off         +0.450    0        +0.074    0           0           59.3   Sign-off, first run
-ifp_top             sign-off         -0.413    -1.349   +0.059    0           41          23.9   Sign-off, first run
-ifp_partition       sign-off (PASS)  +0.374    0        +0.083    0           0           not    Sign-off, later runs
+ifp_partition       sign-off         +0.450    0        +0.074    0           0           59.3      Sign-off, first run
+ifp_top             sign-off         -0.413    -1.349   +0.059    0           41          23.9      Sign-off, first run
+ifp_partition       sign-off (PASS)  +0.374    0        +0.083    0           0           not       Sign-off, later runs
                                                                                           counted
-ifp_top             sign-off         -0.038    -0.038   +0.061    0           0           not    Sign-off, later runs
+ifp_top             sign-off         -0.038    -0.038   +0.061    0           0           not       Sign-off, later runs
                                                                                           counted
-ifp_partition,      detailed route   +0.214    0        +0.047    0           0           59.8   ifp_partition routing
+ifp_partition,      detailed route   +0.214    0        +0.047    0           0           59.8      ifp_partition routing
 final
-ifp_top, final      detailed route   +0.591    0        +0.032    0           0           25.7   ifp_top routing
-ifp_partition,      sign-off (PASS)  +0.276    0        +0.057    0           0           59.8   Sign-off, later runs
+ifp_top, final      detailed route   +0.591    0        +0.032    0           0           25.7      ifp_top routing
+ifp_partition,      sign-off (PASS)  +0.276    0        +0.057    0           0           59.8      Sign-off, later runs
 final
-ifp_top, final      sign-off (OPEN)  +0.337    0        +0.029    0           0           25.7   Sign-off, later runs
-ifp_partition, 334  detailed route   +0.389    0        +0.064    0           0           61.9   Outline at 5:2
+ifp_top, final      sign-off (OPEN)  +0.337    0        +0.029    0           0           25.7      Sign-off, later runs
+ifp_partition, 334  detailed route   +0.389    0        +0.064    0           0           61.9      Outline at 5:2
 rows
-ifp_top, 5:2        detailed route   +0.559    0        +0.044    9 edges     0           25.1   Outline at 5:2
-ifp_top, strip      global route     not       not      not       294 nets,   not routed  not    Top strip height
+ifp_top, 5:2        detailed route   +0.559    0        +0.044    9 edges     0           25.1      Outline at 5:2
+ifp_top, strip      global route     not       not      not       294 nets,   not routed  not       Top strip height
 66 rows, trial      (fails)          timed     timed    timed     118 tracks              counted
-ifp_top, strip      detailed route   +0.390    0        +0.065    11 edges    46          27.5   Top strip height
+ifp_top, strip      detailed route   +0.390    0        +0.065    11 edges    46          27.5      Top strip height
 74 rows, channel    (stopped)        (groute)           (groute)
 cleared
-ifp_top, strip      detailed route   +0.433    0        -0.014    1 edge      79          25.1   Top strip height
+ifp_top, strip      detailed route   +0.433    0        -0.014    1 edge      79          25.1      Top strip height
 80 rows, channel    (stopped)        (groute)           (groute)
 cleared
-ifp_top, strip      detailed route   +0.477    0        +0.019    0 edges     24,121      23.8   Top strip height
+ifp_top, strip      detailed route   +0.477    0        +0.019    0 edges     24,121      23.8      Top strip height
 84 rows, channel    (stopped)        (groute)           (groute)
 cleared
-==================  ===============  ========  =======  ========  ==========  ==========  =====  =========================
+ifp_partition,      detailed route   +0.321    0        +0.073    0           0           61.9      Clock nets on Metal4 and
+clock layers                                                                                        Metal5
+ifp_top, clock      detailed route   +0.503    0        +0.060    not read    0           not       Clock nets on Metal4 and
+layers                                                                                    counted   Metal5
+ifp_partition,      sign-off (PASS)  +0.202    0        +0.090    0           0           61.9      Release 1.0 (first
+0978286                                                                                             attempt)
+ifp_top, 0978286    sign-off (PASS)  +0.542    0        +0.066    not read    0           25.1      Release 1.0 (first
+                                                                                                    attempt)
+ifp_partition,      sign-off (PASS)  +0.319    0        +0.101    0           0           61.9      Release 1.0
+release 1.0
+ifp_top, release    sign-off (PASS)  +0.425    0        +0.060    9 edges     0           25.6      Release 1.0
+1.0
+==================  ===============  ========  =======  ========  ==========  ==========  ========  =========================
