@@ -211,22 +211,23 @@ clock pins are left out because they are clocked early on purpose, and their
 range is printed beside. The spread from the latest late arrival to the
 earliest early arrival is reported but not held to the target.
 
-The netlists and parasitics of the last sign-off runs of both levels gave:
+The netlists and parasitics of the release 1.0 run (runs record "Release
+1.0") gave:
 
 ======  ==========  =========  =====================================
 corner  clock       skew (ns)  flops counted
 ======  ==========  =========  =====================================
-slow    core_clk    0.302      2,289 in the top, 3,404 in each partition
-slow    sensor_clk  0.014      266 in the top
-slow    reg_clk     0.011      88 in the top
-fast    core_clk    0.308      2,289 in the top, 3,404 in each partition
-fast    sensor_clk  0.010      266 in the top
-fast    reg_clk     0.009      88 in the top
+slow    core_clk    0.394      2,289 in the top, 3,404 in each partition
+slow    sensor_clk  0.009      266 in the top
+slow    reg_clk     0.013      88 in the top
+fast    core_clk    0.170      2,289 in the top, 3,404 in each partition
+fast    sensor_clk  0.005      266 in the top
+fast    reg_clk     0.007      88 in the top
 ======  ==========  =========  =====================================
 
-At slow the 23 SRAM clock pins arrived between 1.945 and 2.170 ns, ahead of
-every flop (2.290 to 2.592 ns). The layouts that the flow rebuilt after those runs, read with the flow's SPEF,
-gave a core_clk skew of 0.218 ns at slow and 0.094 ns at fast.
+At slow the core_clk registers were reached between 2.257 and 2.650 ns, and
+at fast between 0.998 and 1.168 ns. The SRAM clock pins, ahead of them on
+purpose, are listed apart in the reports.
 
 The check was seen to fail, at both corners and with make exiting non-zero,
 on three bad inputs. With a partition left out of the list::
@@ -283,33 +284,34 @@ to another edge than the one the top is signed off against. At fast the worst
 such path, m_axi_rready, had a hold slack of -0.042 ns flat, where the top's
 sign-off run gave a worst hold slack of +0.029 ns.
 
-The netlists and parasitics of the last sign-off runs gave, in ns (worst setup
+The netlists and parasitics of the release 1.0 run gave, in ns (worst setup
 and hold slack, with 548, 4, 432, 184, 32 and 9 endpoints in the groups, and
 829 for reset and status in shift):
 
 ==============================  ============  ============  ============  ============
 paths                           func slow     func fast     shift slow    shift fast
 ==============================  ============  ============  ============  ============
-beat bus                        0.420 0.979   4.952 0.200   31.76 0.979   36.29 0.200
-fill_ready                      4.945 0.883   6.296 0.473   36.28 0.883   37.64 0.473
-spectrum port                   0.895 1.400   4.674 0.370   32.23 1.400   36.01 0.370
-table and configuration writes  0.876 1.185   5.025 0.262   32.22 1.185   36.36 0.262
-scan chains                     1.690 0.588   4.007 0.148   24.95 0.588   27.27 0.148
-reset and status                0.988 1.274   5.056 0.579   16.85 1.274   24.16 0.611
-between registers               0.214 0.115   4.503 0.022   31.07 0.115   35.84 0.022
-top's ports, not judged         0.686 0.260   2.532 -0.042  16.85 0.243   24.16 -0.042
+beat bus                        1.269 0.910   5.175 0.269   32.61 0.910   36.51 0.269
+fill_ready                      5.317 0.912   6.563 0.367   36.66 0.912   37.90 0.367
+spectrum port                   0.549 1.242   4.792 0.345   31.89 1.242   36.13 0.345
+table and configuration writes  0.944 1.274   4.932 0.440   32.28 1.274   36.27 0.440
+scan chains                     2.040 0.537   4.177 0.142   25.30 0.537   27.44 0.142
+reset and status                2.799 0.988   5.649 0.407   19.36 0.988   25.08 0.407
+between registers               0.084 0.274   4.457 0.071   31.42 0.274   35.80 0.071
+top's ports, not judged         1.201 0.250   2.768 0.020   19.36 0.217   25.08 0.020
 ==============================  ============  ============  ============  ============
 
-All four runs passed. The worst setup path through a partition pin is a beat
-bus bit, from the gather engine's beat register to the partition's input
-register (``u_partition0/beat_data_q[66]``), with 0.42 ns left at slow. The
-worst setup between registers at slow (0.214 ns) lies inside u_partition3's
-butterfly, 0.062 ns less than the partition's own sign-off run gave, since the
-flat view clocks the partition through the top's tree. The worst hold between
-registers at fast (0.022 ns) is the merge buffer's data input at the top. The
-layouts that the flow rebuilt after those runs, read with the flow's SPEF,
-also passed in all four, with at least 0.786 ns of setup and 0.172 ns of hold
-through the partition pins.
+All four runs passed. The worst setup through a partition pin is on the
+spectrum port at slow (0.549 ns), and the worst hold a scan input into a
+partition's first scan flop at fast (0.142 ns). The worst setup between
+registers at slow (0.084 ns) lies inside a partition's corner turn. The
+timer reads that path 0.23 ns later than the sign-off command does on the
+same netlist and the same slow-corner SPEF, whose capacitance is 1.12 times
+the extraction's: timed alone, the partition's worst path read -0.040 ns in
+the router's timer and +0.202 ns at sign-off on the layouts of commit
+0978286, and +0.32 ns in the router's timer on the nominal wires. The
+routed ECO of both levels (``flow/lib/eco_timing.tcl``) now repairs each
+level with each corner's capacitance, which gave the margin above.
 
 The check was seen to fail in every mode and corner with ``PARTITIONS`` short
 of u_partition3 and with a missing SPEF, with the messages shown for the skew
@@ -318,6 +320,37 @@ the functional SDC given in ``SDC``, it failed on slack::
 
   flat timing: beat bus                         setup  -0.372 ns   548 ends, hold   0.979 ns   548 ends
   flat timing: FAIL func at slow, setup -0.578 ns, hold 0.115 ns between registers: beat bus setup slack -0.372 ns, setup slack -0.578 ns between registers
+
+Model check of the hand-off views
+---------------------------------
+
+``scripts/model_check.tcl`` is not one of the checks of ``make signoff``,
+since it reads the hand-off views: the make target model-check runs it at the
+end of ``make views``, once for each mode and corner, in the router's timer
+(``FLAT_TIMER``). It times the top's hand-off netlist with the partition's
+hand-off Liberty model of the corner and its abstract, the top's hand-off
+SPEF of the corner and the top's hand-off SDC of the mode, as chip
+integration would, and reads the flat timing report of the same mode and
+corner. It compares the worst setup and hold slack of the paths through the
+partition pins, and reports the worst of the whole view beside the flat
+view's worst between registers, which are not alike (the model hides the
+partitions' inner paths).
+
+It fails, with no item named, on an input that it cannot read or a flat
+report without one of its figures. It fails the item ``slack`` on a negative
+slack in the model view, and the item ``hold`` when the model's hold slack
+through the partition pins is more than 0.020 ns (``LIMIT``) better than the
+flat view's, since such a model would hide hold misses at the top. A miss
+passes ``make views`` only where ``signoff/pending`` lists it as
+``model_check/ifp_top/ITEM`` (``scripts/listed.sh``). The item ``hold`` is
+listed: the figures of the release run are in the integration notes, section
+"Timing views".
+
+It was seen to fail on a views folder that held the partition's abstract but
+not its fast Liberty model, with ``scripts/listed.sh`` exiting 1::
+
+  model check: cannot check: cannot read /tmp/badviews/ifp_partition/ifp_partition_fast.lib, so func at fast was not checked
+  model_check/ifp_top: exit 1 with no failed item named
 
 Clock slew
 ----------
@@ -480,27 +513,28 @@ crossing check.
 Results
 ^^^^^^^
 
-The layouts were built by ``make route-all`` from commit c75377e. The top's
-last netlist is that of routing. The partition's is that of the ECO stage,
-which the top's views need.
+The release 1.0 run proved the final netlists of both levels (``eco.v``,
+after the routed ECO) equal to the RTL:
 
-==============  ========  =========  ==========  ====  ==============  ==============
-level           proof     netlist    result      time  outputs, pins   registers RTL,
-                                                       compared        netlist
-==============  ========  =========  ==========  ====  ==============  ==============
-ifp_partition   function  eco.v      equivalent  7 s   40, 966         3,451, 3,409
-ifp_partition   pulses    eco.v      equivalent  6 s   40, 966         3,451, 3,409
-ifp_top         function  route.v    equivalent  2 s   300, 1,134      2,711, 2,708
-==============  ========  =========  ==========  ====  ==============  ==============
+==============  ========  =========  ==========  ====
+level           proof     netlist    result      time
+==============  ========  =========  ==========  ====
+ifp_partition   function  eco.v      equivalent  6 s
+ifp_partition   pulses    eco.v      equivalent  5 s
+ifp_top         function  eco.v      equivalent  1 s
+==============  ========  =========  ==========  ====
 
-The whole of ``make equiv``, with both references and both synthesis runs,
-took 23 s and exited 0. Each proof is given 300 s and is stopped 60 s later,
+The self-test of that run (below) found the changed gate in both proofs
+(exit 1 in 40 and 38 s).
+
+On the layouts of commit c75377e the whole of ``make equiv``, with both
+references and both synthesis runs, took 23 s and exited 0. Each proof is given 300 s and is stopped 60 s later,
 so the three proofs end within 18 minutes at worst.
 
 The check was seen to fail on a copy of each routed netlist with one
 sg13g2_nand2_1 turned into sg13g2_nor2_1. ``make equiv-selftest`` repeats the
 partition's case and passes only when both proofs find the difference. On the
-layouts above it passed in 100 s. Each proof exited 1 (in 46 and 48 s), found
+layouts of commit c75377e it passed in 100 s. Each proof exited 1 (in 46 and 48 s), found
 45 points that differ (SRAM address and read enable pins among them) and named
 the changed gate as the one change that mends all of them.
 
@@ -551,4 +585,4 @@ diodes beside the partitions' inputs had been taken out::
    antenna_strict: Ant.b_TopMetal2: 354 markers, worst value 1027.9
    antenna_strict: 1134 markers, 1086 over 220 or without a value
 
-The layouts of commit 42bcd2e gave no marker at either level.
+The layouts of the release 1.0 run gave no marker at either level.

@@ -2,71 +2,270 @@ Veronica-IFP integration notes
 ==============================
 
 These notes are for the chip team that places ``ifp_top``. The ports,
-registers and resets are specified in the Veronica-IFP interface, and the
-function in the Veronica-IFP specification.
+registers, resets and test mode are specified in the Veronica-IFP interface,
+and the function in the Veronica-IFP specification. Every figure below comes
+from the release 1.0 run (runs record "Release 1.0"), unless another run is
+named.
 
 Hand-off views
 --------------
 
-``make views`` builds the views of both levels into ``build/views/`` from a
-clean checkout. The timing views rest on the kit's SRAM Liberty and on one
-extraction model, so the SPEF is the same at every corner.
+``make views`` builds the views of both levels from the final (ECO) layouts
+into ``build/views/ifp_top/`` and ``build/views/ifp_partition/``, and writes a
+``manifest.txt`` in each folder with every file's size, the command that
+wrote it and the commit of the checkout. Nothing that it builds is committed.
 
-===================  ==================================================
-view                 contents
-===================  ==================================================
-GDS                  the routed top with the four partitions merged
-LEF                  the top's abstract, pins on Metal1 to Metal5, power
-                     on TopMetal2
-Liberty              one view per corner (slow, typical, fast), each
-                     written in a session of its own
-netlist              the final Verilog netlist of each level
-SPEF                 extracted parasitics per corner
-SDC                  ``constraints/ifp_top_func.sdc`` and
-                     ``constraints/ifp_top_shift.sdc``
-===================  ==================================================
+=========================  ==============================================================
+file                       contents
+=========================  ==============================================================
+``LEVEL.odb``, ``.def``    the routed database and DEF of the final stage
+``LEVEL.gds``              the GDS with the kit's cells and memories merged in; the top's
+                           holds the four partitions as well
+``LEVEL.lef``              abstract: outline, signal pins, supply pins, obstructions that
+                           leave the reserved Metal4 tracks open
+``LEVEL_slow.lib``,        timing models at the slow (1.08 V, 125 C), typical (1.2 V,
+``_typ.lib``, ``_fast``    25 C) and fast (1.32 V, -40 C) corners, each written in a
+                           session of its own
+``LEVEL.v``,               final netlist, without and with supply pins
+``LEVEL_supply.v``
+``LEVEL_CORNER.spef``      parasitics of the level's own wires for each corner
+``LEVEL_func.sdc``,        constraints of each mode, written from the final database, so
+``LEVEL_shift.sdc``        that they need nothing of the sign-off installation
+``LEVEL_pin_order.txt``    the pin-order view (below)
+``conformance.rpt``        the manufacturability rules on the routed database, with
+                           ``reserved_tracks_sram.rpt``
+``model_check_*.rpt``      the top timed through the partition's models against the flat
+                           view (section "Timing views"), in the top's folder only
+=========================  ==============================================================
 
-Clocks and resets
------------------
+Outline and orientation
+-----------------------
 
-The three clocks are asynchronous to each other and need no phase relation.
-Each reset is asserted asynchronously and released inside the block through
-a two-flop synchronizer, so the chip may release it at any time. The minimum
-low times of the interface specification (core 160 ns, register port 80 ns,
-sensor bus 20 ns) must be met.
+=============  ======================  ===============  =========================
+level          die (um)                area (mm2)       placed at
+=============  ======================  ===============  =========================
+ifp_top        3950.40 x 1580.04       6.242            by the chip, R0 or MX
+ifp_partition  955.20 x 1262.52        1.206            inside the top, R0, at
+                                                        x = 0, 993.6, 1987.2,
+                                                        2980.8 um, y = 317.52 um
+=============  ======================  ===============  =========================
+
+The outline is 5:2 (2.5002). The four partitions stand in a row along the
+north edge, 38.4 um apart, and a strip of 84 rows (317.52 um) along the south
+edge holds the top's logic, the merge buffer and the registration table. The
+east 14.4 um of the die is an empty margin. The block may be placed in any
+orientation. Its reserved Metal4 tracks (section "Reserved Metal4 tracks")
+then lie 0.96 + 2.4 k um east of the placed block's west edge in R0 and MX,
+and 1.44 + 2.4 k um east of it in MY and R180; the chip's own grid of such
+tracks must meet them.
+
+Pins
+----
+
+Every signal pin is on the south, west or east edge; the north edge has
+none. ``LEVEL_pin_order.txt`` lists the pins of each edge in order, with
+name, direction, layer, offset along the edge, width, clock and the budget of
+each mode, written from the routed database by ``scripts/pin_order.tcl``. The
+groups and their order are those of the interface specification, sections
+"Top ports" and "Partition ports", and the floorplan and scan target check of
+CI fails when a pin stands on another edge or out of that order.
+
+=====  ======  =======================  ==============================================
+edge   pins    layers                   span of the pin centres along the edge (um)
+=====  ======  =======================  ==============================================
+south  212     Metal2                   437.76 to 1975.20: scan and test pins,
+                                        resets, register port, stream, core_clk
+west   134     Metal3 107, Metal5 27    31.92 to 198.24: sensor_in, sensor_clk,
+                                        sensor_rst_n
+east   324     Metal3 219, Metal5 105   1.68 to 307.44: AXI4 read channels,
+                                        sensor_out
+=====  ======  =======================  ==============================================
+
+Pins are 0.2 um wide (core_clk 0.26 um). The
+partition's 227 pins are all on its south edge, on Metal2, from 348.48 to
+606.72 um, with core_clk at 477.60 um; the top reaches them from its strip.
+
+Supply
+------
+
+The block has one supply, VDD and VSS. Its supply pins are the top's
+TopMetal2 straps, 10 um wide, which run from the west edge to the east edge
+at a pitch of 100 um for each net (VSS at y = 25 um, VDD at y = 75 um, and
+every 100 um above). The chip connects its supply ring to both ends of every
+strap, at the west and east edges: 32 ends for each net. Nothing is fed from
+above, because TopMetal2 is the kit's top metal and a chip wire over the
+block would cross the straps.
+
+Below the straps, the top's TopMetal1 straps (3.2 um at a 48 um pitch) carry
+the supply down to the Metal1 rails of the strip, and Metal5 straps feed its
+SRAMs. The supply pins of each partition are its own TopMetal1 straps. The
+top's TopMetal2 straps meet them in via arrays, 260 for each net in every
+partition, and these are the only way into a partition.
+
+The specification's static IR drop of 3% per rail is shared out evenly, 1.5%
+to each level. Each level is judged where its supply enters: the top at the
+32 strap ends of each net, and the partition at its 260 via arrays of each
+net. ``scripts/ir_sources.tcl`` finds both sets of points in the routed top,
+and the sign-off configurations include them from
+``signoff/ifp_top_sources.toml`` and ``signoff/ifp_partition_sources.toml``.
+``make signoff`` finds them again in the routed top and fails if they differ
+from the committed lists.
+
+The drop was computed by the sign-off command at the typical corner, with
+the power of the bench's workload. At the top, each partition draws the
+power of its own run at its pins. The figures rest on the kit's SRAM Liberty
+and are estimates.
+
+=========  ==========================  ================  ================
+level      fed at                      VDD               VSS
+=========  ==========================  ================  ================
+partition  260 via arrays per net      0.081% (0.98 mV)  0.156% (1.88 mV)
+top        32 strap ends per net       0.366% (4.39 mV)  0.353% (4.23 mV)
+sum        limit 3%                    0.448%            0.509%
+=========  ==========================  ================  ================
+
+The sum adds each level's worst point, although they lie in different
+places, so it bounds the drop at any cell of a partition. Power at the
+typical corner is 103.6 mW for the block, of which 20.63 mW for each
+partition.
+
+Clocks
+------
+
+==========  ========================  ========  ===================  ===================
+clock       pin                       period    insertion, slow      insertion, fast
+==========  ========================  ========  ===================  ===================
+core_clk    south, x = 1975.20 um     7.692 ns  2.257 to 2.650 ns    0.998 to 1.168 ns
+sensor_clk  west, y = 116.76 um       10 ns     0.549 to 0.557 ns    0.229 to 0.234 ns
+reg_clk     south, x = 1425.60 um     40 ns     0.508 to 0.521 ns    0.214 to 0.221 ns
+==========  ========================  ========  ===================  ===================
+
+The insertion delay is the range of late arrivals at the registers from the
+clock pin, over the top and the four partitions (15,905 registers on
+core_clk; skew 0.394 ns at slow and 0.170 ns at fast against the
+specification's 0.7 ns), read flat by
+``scripts/check_skew.tcl`` with sign-off's parasitics of each corner (the
+typical corner was not run). The three clocks are asynchronous to each other
+and need no phase relation. In the shift mode every clock runs at 25 MHz.
+The kit's SRAMs are clocked ahead of their capture registers on purpose; their
+clock pins are listed apart in the skew reports.
+
+Timing views
+------------
+
+The slow models and SPEF hold for setup, the fast ones for hold, and the
+typical ones for power and IR drop only. The kit's extraction rules hold one
+model; each corner's SPEF carries the same wires with the corner's
+capacitance scale in its unit (slow 1.12, typical 1, fast 0.88), as sign-off
+reads them. The SRAMs' timing rests on the kit's Liberty. All figures are
+estimates of what silicon does.
+
+Input and output budgets count from the mean clock arrival at the top's
+registers (interface specification, section "Top ports"). The written SDC
+names the register that stands nearest that mean as each budget's reference.
+
+The models were checked (``make views``, ``scripts/model_check.tcl``): the
+top's netlist was timed with the partition's Liberty model and abstract and
+with the top's hand-off SPEF, and set against the flat view of both levels'
+final netlists with sign-off's parasitics (``make check-flat-timing``). Worst
+slack of the paths through the partition pins, in ns:
+
+=====  ======  ==============  ==============  ==============  ==============
+mode   corner  setup, model    setup, flat     hold, model     hold, flat
+=====  ======  ==============  ==============  ==============  ==============
+func   slow    0.622           0.549           0.635           0.537
+func   fast    4.199           4.177           0.213           0.142
+shift  slow    23.896          19.356          0.635           0.537
+shift  fast    26.865          25.083          0.213           0.142
+=====  ======  ==============  ==============  ==============  ==============
+
+In the functional mode, setup through the models reads 0.073 ns better than
+flat at the slow corner and 0.022 ns better at the fast one. In the shift
+mode the flat view's worst setup through the partition pins is the reset
+into the partitions' registers (829 endpoints), with over 19 ns left either
+way. Hold through the models reads better than flat by 0.098 ns at the slow
+corner and 0.071 ns at the fast one, on the scan input into a partition's
+first scan flop: the model's hold requirement at that pin is 0.75 ns where
+the flat path's is 1.09 ns, and 0.05 ns of the gap is the input budget, whose
+reference in the flat view averages the partitions' registers in. This is
+open (signoff/pending, ``model_check/ifp_top/hold``). Time hold at the
+partitions' pins flat, with the partitions' netlists and SPEF, or keep 0.1 ns
+of hold margin there.
+
+Reserved Metal4 tracks
+----------------------
+
+One Metal4 track in five is left free for the chip's own sensor-head routes:
+vertical tracks at x = 0.96 + 2.4 k um from the top's west edge, unplaced
+(the partitions' own grid starts at 0.96 um too, and they stand on multiples
+of 2.4 um). The flow draws no wire, via or supply shape on them at either
+level; ``conformance.rpt`` counts them (1,646 tracks at the top, 398 in a
+partition). The kit's SRAMs carry their own Metal4 over part of their
+footprint, and those shapes cover some reserved tracks inside the macro
+outlines. The chip's routes must avoid the macro outlines there;
+``reserved_tracks_sram.rpt`` lists the spans for each level.
+
+Scan
+----
+
+Full scan with muxed scan flops, twenty chains, no chain mixing clocks. The
+ports are ``scan_in[19:0]``, ``scan_out[19:0]``, ``scan_en`` and
+``test_mode``, all on the south edge. Shift with ``test_mode`` and
+``scan_en`` at 1 and every clock at 25 MHz (40 ns); ``test_mode`` bypasses
+the reset synchronizers and opens the clock gates (interface specification,
+section "Test mode").
+
+=========  ===================================  ==========  =============
+chains     contents                             clock       length
+=========  ===================================  ==========  =============
+0 to 15    chain k of partition i is chain      core_clk    851 flops each
+           4i + k
+16, 17     the top's core_clk flops             core_clk    1144, 1145
+18         the top's sensor_clk flops           sensor_clk  266
+19         the top's reg_clk flops              reg_clk     88
+=========  ===================================  ==========  =============
+
+The chains hold 16,259 flops; a full load takes 1,145 shift cycles. ``make
+scan-shift`` shifts patterns through every chain of the final netlists of
+both levels in simulation (runs record "Release 1.0").
+
+Resets
+------
+
+``core_rst_n``, ``reg_rst_n`` and ``sensor_rst_n`` are active low, asserted
+asynchronously and released through a two-flop synchronizer in their own
+domain, so the chip may release them at any time, in any order; the
+interface specification gives the effect of each alone and their minimum low
+times: core 160 ns, register port 80 ns, sensor bus 20 ns. The logic leaves
+reset on the second edge of its own clock after the pin rises. In test mode
+the synchronizers are bypassed.
 
 The frame store interconnect must be reset together with ``core_rst_n``. A
 response to a read issued before a core reset cannot be told from a later one
-and would be written into a corner-turn bank.
-
-After a core reset the registration and window tables are undefined and must
-be loaded again before the next START.
+and would be written into a corner-turn bank. After a core reset the
+registration and window tables are undefined and must be loaded again before
+the next START.
 
 Pass-through sensor bus
 -----------------------
 
 ``sensor_in`` enters on the west edge and ``sensor_out`` leaves on the east
-edge two sensor_clk cycles later. The bus owner's latency is exactly those
-two cycles. From the second pipeline stage the bus runs unregistered along the
-south strip, so the chip must leave the output budget of 4.5 ns to the
-receiver.
+edge two sensor_clk cycles later. From the second pipeline stage the bus runs
+unregistered along the south strip, so the chip must leave the output budget
+of 4.5 ns to the receiver.
 
-Reserved Metal4 tracks
-----------------------
+Open items
+----------
 
-Every fifth Metal4 track across the die is left free for the chip's own
-sensor-head routes. The flow draws no wire, via or supply shape on them. The
-kit's SRAMs carry their own Metal4 over part of their footprint, and those
-shapes cover some reserved tracks inside the macro outlines. The chip's routes
-must avoid the macro outlines. ``make check-rules`` lists those spans for each
-level in ``build/LEVEL/reports/reserved_tracks_sram.rpt``.
+Every open item stands in ``signoff/pending`` with its figure and cause.
 
-Outline and pins
-----------------
-
-The routed top measures 3936 x 1610.28 um (6.34 mm2). The four partitions
-(955.2 x 1292.76 um each) stand in a row along the north edge, and the strip
-of 84 rows below them holds the top's logic and its two SRAMs. The merge
-buffer's pins face south, against the plan's north, because the band between
-the buffer and the partitions' pin fields could not be routed with them facing
-north. Pins are on the edges that the interface specification gives.
+* The top's strip is at 23.3% placed (25.6% routed) utilization against the specification's
+  62%: the merge buffer and the tracks across its west edge bound the strip
+  to 67 rows (32.6% at best), and 5:2 with the partitions at 62% sets 84 rows
+  (specification, section "Floorplan").
+* The kit's density rules are not met at the partition, which draws no metal
+  fill; the chip adds fill and keeps the reserved Metal4 tracks free.
+* The hand-off models read hold at the partitions' pins up to
+  0.071 ns better than flat timing (section "Timing views").
+* Eight drawn mutants survive every test run without a proof that they are
+  harmless, one of them with an undecided equivalence proof.
