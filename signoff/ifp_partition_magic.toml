@@ -1,0 +1,5 @@
+include = "signoff/ifp_partition.toml"
+name = "ifp_partition"
+
+[decks]
+magic = true
