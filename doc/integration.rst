@@ -44,7 +44,7 @@ Outline and orientation
 =============  ======================  ===============  =========================
 level          die (um)                area (mm2)       placed at
 =============  ======================  ===============  =========================
-ifp_top        3950.40 x 1580.04       6.242            by the chip, R0 or MX
+ifp_top        3950.40 x 1580.04       6.242            by the chip, any$
 ifp_partition  955.20 x 1262.52        1.206            inside the top, R0, at
                                                         x = 0, 993.6, 1987.2,
                                                         2980.8 um, y = 317.52 um
@@ -81,8 +81,7 @@ east   324     Metal3 219, Metal5 105   1.68 to 307.44: AXI4 read channels,
                                         sensor_out
 =====  ======  =======================  ==============================================
 
-Pins are 0.2 um wide (core_clk 0.26 um). The
-partition's 227 pins are all on its south edge, on Metal2, from 348.48 to
+Pins are 0.2 um wide, core_clk 0.26 um. The partition's 227 pins are all on its south edge, on Metal2, from 348.48 to
 606.72 um, with core_clk at 477.60 um; the top reaches them from its strip.
 
 Supply
@@ -265,6 +264,9 @@ Every open item stands in ``signoff/pending`` with its figure and cause.
   (specification, section "Floorplan").
 * The kit's density rules are not met at the partition, which draws no metal
   fill; the chip adds fill and keeps the reserved Metal4 tracks free.
+* Magic's full DRC rules did not finish on the partition within the sign-off
+  command's 60 minutes and are not decided; the kit's KLayout main and extra
+  rules passed at both levels.
 * The hand-off models read hold at the partitions' pins up to
   0.071 ns better than flat timing (section "Timing views").
 * Eight drawn mutants survive every test run without a proof that they are
