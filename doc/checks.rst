@@ -324,9 +324,9 @@ the functional SDC given in ``SDC``, it failed on slack::
 Model check of the hand-off views
 ---------------------------------
 
-``scripts/model_check.tcl`` is not one of the checks of ``make signoff``,
+``scripts/model_check.tcl`` is not one of the checks of the sign-off target,
 since it reads the hand-off views: the make target model-check runs it at the
-end of ``make views``, once for each mode and corner, in the router's timer
+end of the views target, once for each mode and corner, in the router's timer
 (``FLAT_TIMER``). It times the top's hand-off netlist with the partition's
 hand-off Liberty model of the corner and its abstract, the top's hand-off
 SPEF of the corner and the top's hand-off SDC of the mode, as chip
@@ -341,7 +341,7 @@ report without one of its figures. It fails the item ``slack`` on a negative
 slack in the model view, and the item ``hold`` when the model's hold slack
 through the partition pins is more than 0.020 ns (``LIMIT``) better than the
 flat view's, since such a model would hide hold misses at the top. A miss
-passes ``make views`` only where ``signoff/pending`` lists it as
+passes the views target only where ``signoff/pending`` lists it as
 ``model_check/ifp_top/ITEM`` (``scripts/listed.sh``). The item ``hold`` is
 listed: the figures of the release run are in the integration notes, section
 "Timing views".
@@ -513,8 +513,9 @@ crossing check.
 Results
 ^^^^^^^
 
-The release 1.0 run proved the final netlists of both levels (``eco.v``,
-after the routed ECO) equal to the RTL:
+The release 1.0 run, which built the layouts as ``make route-all`` and the
+later stages do, proved the final netlists of both levels (``eco.v``, after
+the routed ECO) equal to the RTL:
 
 ==============  ========  =========  ==========  ====
 level           proof     netlist    result      time

@@ -46,7 +46,9 @@ $(HANDOFF)/$(LEVEL)/$(LEVEL).gds: $(BUILD)/$(LEVEL)/eco.gds $(BUILD)/$(LEVEL)/ec
 # The project's own checks are the make targets that doc/checks.rst lists as
 # ``make NAME``. Both levels are rebuilt from nothing and judged, the
 # partition first, and the run fails at the end if any step failed.
-PROJECT_CHECKS = $(shell sed -n 's/.*``make \([a-z0-9_-]*\)``.*/\1/p' doc/checks.rst 2>/dev/null | sort -u)
+# A target that is no check (the sign-off target itself, the views) is left
+# out, should the text name it so.
+PROJECT_CHECKS = $(filter-out signoff views handoff clean,$(shell sed -n 's/.*``make \([a-z0-9_-]*\)``.*/\1/p' doc/checks.rst 2>/dev/null | sort -u))
 
 # The IR drop sources are committed point lists, since sign-off reads them
 # before any layout exists. They are found again in the routed top, and a
