@@ -37,8 +37,11 @@ with its figure and cause:
 * eight drawn mutants that no test catches, one with an undecided
   equivalence proof (`tb/README.rst`).
 
-Every figure below is from the release 1.0 run at commit 710756d, unless the
-row names another run.
+The commits after 710756d add the run's records and documents, the open
+items found since, a deck variant of the sign-off configuration and a guard
+on the sign-off target's list of checks; no RTL, constraint, flow or check
+script changed. Every figure below is from the release 1.0 run at commit
+710756d, unless the row names another run.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
