@@ -48,6 +48,41 @@ proc load_stage {stage corners} {
   set_dont_use $kit(dont_use)
 }
 
+# The kit's estimate rules store a tenth of the technology LEF's via
+# resistance in the database, which the extractor would take. Each cut layer
+# gets the LEF's value back first, as sign-off's extraction reads it.
+proc extract_wires {} {
+  global kit
+  set tech [ord::get_db_tech]
+  set file [open $kit(tech_lef)]
+  set layer ""
+  set cut 0
+  set restored {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      [$tech findLayer $layer] setResistance $ohms
+      dict set restored $layer $ohms
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    }
+  }
+  close $file
+  if {[dict size $restored] == 0} {
+    error "extract_wires: $kit(tech_lef) gives no cut layer resistance"
+  }
+  set text {}
+  dict for {name ohms} $restored {
+    lappend text "$name $ohms"
+  }
+  puts "extract_wires: cut layer resistance [join $text {, }] ohm"
+  extract_parasitics -ext_model_file $kit(rcx_rules)
+}
+
 proc save_stage {stage} {
   global build
   write_db $build/$stage.odb

@@ -5,7 +5,7 @@ load_stage route {slow fast}
 source $flow/$level/eco.tcl
 save_stage eco
 
-extract_parasitics -ext_model_file $kit(rcx_rules)
+extract_wires
 write_spef $build/eco.spef
 read_spef $build/eco.spef
 report_stage_timing eco

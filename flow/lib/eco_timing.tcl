@@ -19,7 +19,7 @@ proc read_corner_parasitics {spef} {
 
 proc extract_for_corners {name} {
   global build kit
-  extract_parasitics -ext_model_file $kit(rcx_rules)
+  extract_wires
   write_spef $build/$name.spef
   read_corner_parasitics $build/$name.spef
 }

@@ -10,7 +10,7 @@ read_db $build/eco.odb
 # (flow/lib/corners.tcl), as sign-off reads them.
 source $flow/lib/corners.tcl
 if {$mode eq "func"} {
-  extract_parasitics -ext_model_file $kit(rcx_rules)
+  extract_wires
   write_spef $out/${level}_typ.spef
   foreach corner {slow fast} {
     file rename -force [corner_spef $out/${level}_typ.spef $corner] $out/${level}_$corner.spef

@@ -14,7 +14,7 @@ check_antennas -report_file $build/reports/route_antenna.rpt
 save_stage route
 
 # extraction drops the router's patches, so it follows the save
-extract_parasitics -ext_model_file $kit(rcx_rules)
+extract_wires
 write_spef $build/route.spef
 read_spef $build/route.spef
 report_stage_timing route
