@@ -23,6 +23,8 @@ set sdc [setting SDC $root/constraints/${top}_$mode.sdc]
 # the capacitance scaled for that corner. Those files are read when they are
 # at least as new as the level's netlist. Otherwise the flow's one extraction
 # is read at both corners, and the report says so.
+source $root/flow/lib/corners.tcl
+
 proc parasitics_of {level netlist} {
   global signoff_dir corner build stage
   set found [glob -nocomplain $signoff_dir/$level/parasitics/${corner}_*.spef]
@@ -30,7 +32,11 @@ proc parasitics_of {level netlist} {
       && [file mtime [lindex $found 0]] >= [file mtime $netlist]} {
     return [list [lindex $found 0] "sign-off's extraction for the $corner corner"]
   }
-  return [list $build/$level/$stage.spef "the flow's extraction, since sign-off wrote none for $corner after the netlist"]
+  set spef $build/$level/$stage.spef
+  if {![file readable $spef]} {
+    fail "cannot read $spef, so the flat view of $::mode at $corner was not built"
+  }
+  return [list [corner_spef $spef $corner] "the flow's extraction with the $corner corner's capacitance, since sign-off wrote none for $corner after the netlist"]
 }
 
 set top_netlist [setting TOP_NETLIST $build/$top/$stage.v]
