@@ -28,6 +28,11 @@ $(HANDOFF)/$(LEVEL)/$(LEVEL).gds: $(BUILD)/$(LEVEL)/eco.gds $(BUILD)/$(LEVEL)/ec
 	  record "CORNER=$$corner flow/lib/abstract.tcl" $(LEVEL)_$$corner.lib; \
 	done; \
 	record "CORNER=slow flow/lib/abstract.tcl" $(LEVEL).lef; \
+	for corner in slow typ fast; do \
+	  $(handoff_env) SDC=constraints/$(LEVEL)_shift.sdc MODE=shift CORNER=$$corner \
+	    $(call layout,flow/lib/abstract.tcl,$(@D)/logs/shift_$$corner.log); \
+	  record "MODE=shift CORNER=$$corner flow/lib/abstract.tcl" $(LEVEL)_shift_$$corner.lib; \
+	done; \
 	LEVEL=$(LEVEL) VIEWS=$(abspath $(@D)) $(VIEWER) scripts/pin_order.tcl > $(@D)/logs/pin_order.log 2>&1 \
 	  || { tail -1 $(@D)/logs/pin_order.log; exit 1; }; \
 	record "VIEWS=$(@D) scripts/pin_order.tcl" $(LEVEL)_pin_order.txt; \
@@ -72,13 +77,19 @@ signoff:
 	exit $$failed
 
 # The hand-off models against the flat view of the same layouts, one session
-# for each mode and corner (scripts/model_check.tcl); a miss passes only if
-# signoff/pending lists it
+# for each mode and corner (scripts/model_check.tcl). The flat view is timed
+# here with the hand-off constraints and parasitics, so that the two differ in
+# the models alone; its own pass or fail is the project's flat timing check,
+# and only its report is read. A miss passes only if signoff/pending lists it.
 .PHONY: model-check
 model-check:
 	failed=0; for mode in func shift; do for corner in slow fast; do \
+	  flat=$(abspath $(HANDOFF))/ifp_top/flat_timing_$${mode}_$$corner.rpt; rm -f $$flat; \
+	  $(call check_flat,MODE=$$mode CORNER=$$corner SDC=$(abspath $(HANDOFF))/ifp_top/ifp_top_$$mode.sdc \
+	    TOP_SPEF=$(abspath $(HANDOFF))/ifp_top/ifp_top_$$corner.spef \
+	    PARTITION_SPEF=$(abspath $(HANDOFF))/ifp_partition/ifp_partition_$$corner.spef REPORT=$$flat,check_flat_timing) \
+	    > $(HANDOFF)/ifp_top/logs/flat_timing_$${mode}_$$corner.log 2>&1; \
 	  sh scripts/listed.sh model_check/ifp_top -- env MODE=$$mode CORNER=$$corner VIEWS=$(abspath $(HANDOFF)) \
-	    FLAT_REPORT=$(abspath $(FLAT_REPORTS))/flat_timing_$${mode}_$$corner.rpt \
-	    REPORT=$(abspath $(HANDOFF))/ifp_top/model_check_$${mode}_$$corner.rpt \
+	    FLAT_REPORT=$$flat REPORT=$(abspath $(HANDOFF))/ifp_top/model_check_$${mode}_$$corner.rpt \
 	    $(FLAT_TIMER) scripts/model_check.tcl || failed=1; \
 	done; done; exit $$failed

@@ -3,16 +3,18 @@
 # top's own SPEF, the way chip integration will time the block. Its worst
 # setup and hold through the partitions' pins, and between the top's own
 # registers, are set against the flat view of the same layouts (the report of
-# scripts/check_flat_timing.tcl for the same mode and corner).
+# scripts/check_flat_timing.tcl for the same mode and corner, timed with the
+# hand-off constraints and SPEF, so that only the models differ).
 #
 # One mode and corner a session (MODE, CORNER), since with several corners
 # loaded the clock latencies mix. Inputs: VIEWS (the hand-off folder, with
 # ifp_partition/ and ifp_top/), FLAT_REPORT (the flat timing report), REPORT.
 # The check fails when an input is missing or unreadable, or when the flat
 # report lacks a figure, with no item named; it fails the item slack when the
-# model view has a negative slack, and the item hold when the model's hold
-# slack through the partition pins is more than LIMIT ns (default 0.020)
-# better than the flat view's, which would hide hold misses at the top.
+# model view has a negative slack, and the items setup and hold when the
+# model's slack of that kind through the partition pins is more than LIMIT ns
+# (default 0.020) better than the flat view's, which would hide misses at the
+# top.
 
 proc setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
@@ -41,7 +43,7 @@ set report_file [setting REPORT $views/$top/model_check_${mode}_$corner.rpt]
 set netlist $views/$top/$top.v
 set spef $views/$top/${top}_$corner.spef
 set sdc $views/$top/${top}_$mode.sdc
-set lib $views/$partition/${partition}_$corner.lib
+set lib $views/$partition/[expr {$mode eq "func" ? "${partition}_$corner" : "${partition}_${mode}_$corner"}].lib
 set lef $views/$partition/$partition.lef
 foreach file [list $kit_dir/kit.tcl $netlist $spef $sdc $lib $lef $flat_report] {
   if {![file readable $file]} {
@@ -152,8 +154,8 @@ foreach delay {max min} kind {setup hold} {
     }
   }
   set difference [expr {$through - [dict get $flat pins,$kind]}]
-  if {$kind eq "hold" && $difference > $limit} {
-    dict lappend faults hold [format "hold through the partition pins %.3f ns better than flat, over %.3f ns" $difference $limit]
+  if {$difference > $limit} {
+    dict lappend faults $kind [format "%s through the partition pins %.3f ns better than flat, over %.3f ns" $kind $difference $limit]
   }
   lappend rows [list "$kind through partition pins" $through [dict get $flat pins,$kind] $difference]
   lappend rows [list "$kind, whole view" [worst_slack $delay] [dict get $flat registers,$kind] ""]
@@ -190,7 +192,7 @@ foreach row $rows {
 set summary [format "%s at %s, through partition pins setup %.3f ns (flat %.3f), hold %.3f ns (flat %.3f)" \
   $mode $corner $figure(setup) [dict get $flat pins,setup] $figure(hold) [dict get $flat pins,hold]]
 # one line per item, PASS or FAIL, for scripts/listed.sh
-foreach item {slack hold} {
+foreach item {slack setup hold} {
   if {[dict exists $faults $item]} {
     puts "FAIL $item $summary: [join [dict get $faults $item] {, }]"
   } else {

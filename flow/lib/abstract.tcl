@@ -12,9 +12,13 @@ load_stage eco $corner
 source $flow/lib/corners.tcl
 read_spef [corner_spef $build/eco.spef $corner]
 
-write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+# the functional model keeps its plain name, and the shift mode's model
+# holds the reset bypass that test_mode opens
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set model [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
+write_timing_model -library_name $model $views/$model.lib
 
-if {$corner ne "slow"} {
+if {$corner ne "slow" || $mode ne "func"} {
   exit
 }
 write_abstract_lef -bloat_occupied_layers $views/$level.lef
