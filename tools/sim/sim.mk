@@ -70,3 +70,73 @@ scan-shift-selftest:
 	$(call sim_run,$(SIM_DIR)/scan_tiny.log,^scan shift: 2 chains pass,$(call SCAN_CASE_RUN,$(SCAN_CASE)))
 	$(call sim_fails,$(SIM_DIR)/scan_tiny_inverted.log,$(call SCAN_CASE_RUN,$(SIM_DIR)/scan_tiny_inverted.v))
 	$(call sim_fails,$(SIM_DIR)/scan_tiny_broken.log,$(call SCAN_CASE_RUN,$(SIM_DIR)/scan_tiny_broken.v))
+
+# Bound rules: the bench runs below with tb/ifp_bound_rules.sv, whose checkers
+# are bound into the design's modules, on the RTL and on each mutant patch.
+# The test_mode run starts the design from all ones, as the sign-off
+# command's mutants start, so that a register without reset still holds 1
+# when its reset is released with the clocks stopped. The resets run starts
+# from random values, which differ between a lane's output word and the head
+# of its buffer. The kit's SRAM models report hold checks at the zero-delay
+# edges of the RTL, which would bury the pass line, so timing checks are off.
+BOUND_DIR := $(BUILD)/checks/bound
+BOUND_CASES := tests/cases/mutants
+BOUND_RUNS := resets test_mode
+BOUND_START_resets := random:4
+BOUND_START_test_mode := 1
+BOUND_TIMEOUT_S ?= 600
+BOUND_OPTIONS = --build-threads $(SIM_THREADS) --timescale 1ns/1ps +notimingchecks --two-state-module ifp_top
+
+bench_key = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open("designs/ifp_top.json"))["bench"][sys.argv[1]]))' $(1))
+BENCH_FILES_ifp_top ?= $(call bench_key,files)
+bench_plusargs = $(shell $(PYTHON) -c 'import json,sys; print(next(p for p in json.load(open("designs/ifp_top.json"))["bench"]["plusargs"] if p.split()[0] == "+test=" + sys.argv[1]))' $(1))
+
+# mutant patch and the checker scope that must report it, in the instance of the draw
+BOUND_MUTANTS := partition_open_bursts sram_256x16_read_in_write reset_sync_first_stage sram_512x64_read_in_write \
+  lane_period_pair corner_turn_issued lane_reader_index lane_load_valid_2 spectrum_port_push
+BOUND_CATCH_partition_open_bursts := u_partition2.open_burst_rule.open_bursts_match
+BOUND_CATCH_sram_256x16_read_in_write := u_gather.u_reg_table.u_macro.port_a_rule.no_read_in_write
+BOUND_CATCH_reset_sync_first_stage := u_partition0.u_reset_sync.reset_first_stage.held_in_reset
+BOUND_CATCH_sram_512x64_read_in_write := u_partition0.u_corner_turn.u_bank_b.u_macro.port_a_rule.no_read_in_write
+BOUND_CATCH_lane_period_pair := u_partition0.g_lane\[0\].u_lane.period_pair_rule.period_pair_held
+BOUND_CATCH_corner_turn_issued := u_partition0.u_corner_turn.reset_issued.held_in_reset
+BOUND_CATCH_lane_reader_index := u_partition0.g_lane\[0\].u_lane.u_reader.reset_index.held_in_reset
+BOUND_CATCH_lane_load_valid_2 := u_partition0.g_lane\[0\].u_lane.u_load.reset_valid_2.held_in_reset
+BOUND_CATCH_spectrum_port_push := u_partition0.u_spectrum_port.head_rule.head_held
+
+# $(call bound_sim,LOG,RTL FOLDER,RUN): true when the run passes by the bench's rule
+bound_sim = timeout $(BOUND_TIMEOUT_S) $(SIM) $(BOUND_OPTIONS) --two-state=$(BOUND_START_$(3)) --top ifp_top_tb $(SIM_LIBRARY) \
+  $(patsubst rtl/%,$(2)/%,$(DESIGN_FILES_ifp_top)) $(BENCH_FILES_ifp_top) tb/ifp_bound_rules.sv \
+  $(call bench_plusargs,$(3)) > $(1) 2>&1 && grep -qx 'test $(3)' $(1) && tail -1 $(1) | grep -qx 'BENCH PASS' \
+  && ! grep -qE 'BENCH FAIL|ERROR|error:' $(1)
+
+# every count of every rule, added up over the runs, must be above 0
+bound_totals = awk '/^bound rule / { rules[$$3] = 1; line[$$3] = $$0; for (i = 4; i <= NF; i++) if ($$i ~ /^[0-9]+$$/) total[$$3, i] += $$i } \
+  END { for (rule in rules) { split(line[rule], field, " "); text = "bound rules, all runs: " rule; \
+  for (i = 4; i <= length(field); i++) { if ((rule, i) in total) { text = text " " total[rule, i]; if (total[rule, i] == 0) bad = 1 } \
+  else text = text " " field[i] } print text; count++ } if (count != 6) { print "bound rules: " count " rules reported, expected 6"; bad = 1 } \
+  exit bad }' $(1)
+
+.PHONY: bound-rules bound-mutants $(addprefix bound-mutant-,$(BOUND_MUTANTS))
+
+bound-rules:
+	rm -rf $(BOUND_DIR)/rtl_runs && mkdir -p $(BOUND_DIR)/rtl_runs
+	$(foreach run,$(BOUND_RUNS),$(call bound_sim,$(BOUND_DIR)/rtl_runs/$(run).log,rtl,$(run)) \
+	  || { grep -E 'BENCH|ERROR|error:' $(BOUND_DIR)/rtl_runs/$(run).log | head -20; exit 1; };)
+	$(call bound_totals,$(BOUND_DIR)/rtl_runs/*.log)
+
+# each patch must fail a run, at its own checker
+bound-mutants: bound-rules $(addprefix bound-mutant-,$(BOUND_MUTANTS))
+
+$(addprefix bound-mutant-,$(BOUND_MUTANTS)): bound-mutant-%: bound-rules
+	rm -rf $(BOUND_DIR)/$* && mkdir -p $(BOUND_DIR)/$*
+	cp -r rtl $(BOUND_DIR)/$*/
+	patch -d $(BOUND_DIR)/$* -p1 --no-backup-if-mismatch --quiet < $(BOUND_CASES)/$*.patch
+	passed=0; \
+	$(foreach run,$(BOUND_RUNS),$(call bound_sim,$(BOUND_DIR)/$*/$(run).log,$(BOUND_DIR)/$*/rtl,$(run)) && passed=$$((passed + 1));) \
+	grep -h -m1 -B1 'Scope: .*$(BOUND_CATCH_$*)$$' $(BOUND_DIR)/$*/*.log | head -2; \
+	if test $$passed -eq $(words $(BOUND_RUNS)); then echo "mutant $*: every run passed"; exit 1; fi; \
+	if ! grep -q 'Scope: .*$(BOUND_CATCH_$*)$$' $(BOUND_DIR)/$*/*.log; then \
+	  echo "mutant $*: failed, but not at $(BOUND_CATCH_$*)"; grep -h -m4 -E 'ERROR|BENCH FAIL' $(BOUND_DIR)/$*/*.log; exit 1; \
+	fi; \
+	echo "mutant $*: caught by $(BOUND_CATCH_$*)"
