@@ -4,7 +4,9 @@ Project checks
 The sign-off command measures timing, layout, power and the decks at each
 level on its own. The project's own checks cover what it leaves out: the
 floorplan and scan targets, the manufacturability rules, skew and timing
-across the levels, and two netlist simulations. Every check exits non-zero on
+across the levels, two netlist simulations, and rules of the RTL's internals
+that the testbench checks by bound assertions (testbench README, section
+"Bound rules"). Every check exits non-zero on
 a failure and on any input that it cannot read, so a missing layout, report
 or netlist fails the check rather than passing it.
 
@@ -19,6 +21,7 @@ clock slew             none                               does not apply
 four-state simulation  ``tools/sim/fourstate_tb.sv``      top RTL, synthesized netlists
 scan shift             ``tools/sim/scan_shift_tb.sv``     stitched final netlists
 antennas, strict deck  ``scripts/antenna_strict.sh``      final GDS of each level
+bound rules            ``tb/ifp_bound_rules.sv``          RTL under the testbench, and mutants
 =====================  =================================  =======================================
 
 The layout scripts run in OpenROAD from the root of the checkout
@@ -40,6 +43,8 @@ target after the sign-off command:
 * ``make scan-shift``
 * ``make equiv``
 * ``make check-antenna``
+* ``make bound-rules``
+* ``make bound-mutants``
 
 Floorplan and scan targets
 --------------------------
