@@ -14,6 +14,7 @@ ci-model:
 ci-function:
 	$(SIGNOFF) signoff/ifp_partition.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_partition.function
 	$(SIGNOFF) signoff/ifp_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_top.function
+	$(MAKE) bound-rules
 
 ci-flow:
 	$(MAKE) route-all
