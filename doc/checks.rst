@@ -333,29 +333,46 @@ Model check of the hand-off views
 since it reads the hand-off views: the make target model-check runs it at the
 end of the views target, once for each mode and corner, in the router's timer
 (``FLAT_TIMER``). It times the top's hand-off netlist with the partition's
-hand-off Liberty model of the corner and its abstract, the top's hand-off
-SPEF of the corner and the top's hand-off SDC of the mode, as chip
-integration would, and reads the flat timing report of the same mode and
-corner. It compares the worst setup and hold slack of the paths through the
-partition pins, and reports the worst of the whole view beside the flat
-view's worst between registers, which are not alike (the model hides the
-partitions' inner paths).
+hand-off Liberty model of the mode and corner and its abstract, the top's
+hand-off SPEF of the corner and the top's hand-off SDC of the mode, as chip
+integration would. Beside it, ``scripts/check_flat_timing.tcl`` times the
+flat view of the same final netlists with the same hand-off SDC and SPEF
+(``SDC``, ``TOP_SPEF``, ``PARTITION_SPEF``), so that the two views differ in
+the models alone, and the check reads that report. It compares the worst
+setup and hold slack of the paths through the partition pins, and reports
+the worst of the whole view beside the flat view's worst between registers,
+which are not alike (the model hides the partitions' inner paths).
 
 It fails, with no item named, on an input that it cannot read or a flat
 report without one of its figures. It fails the item ``slack`` on a negative
-slack in the model view, and the item ``hold`` when the model's hold slack
-through the partition pins is more than 0.020 ns (``LIMIT``) better than the
-flat view's, since such a model would hide hold misses at the top. A miss
-passes the views target only where ``signoff/pending`` lists it as
-``model_check/ifp_top/ITEM`` (``scripts/listed.sh``). The item ``hold`` is
-listed: the figures of the release run are in the integration notes, section
-"Timing views".
+slack in the model view, and the items ``setup`` and ``hold`` when the
+model's slack of that kind through the partition pins is more than 0.020 ns
+(``LIMIT``) better than the flat view's, since such a model would hide
+misses at the top. A miss passes the views target only where
+``signoff/pending`` lists it as ``model_check/ifp_top/ITEM``
+(``scripts/listed.sh``). None is listed.
+
+Two causes had made the models read hold up to 0.098 ns better than flat on
+the release 1.0 layouts. The flat view had been timed with the project's
+constraints, whose input budgets take as reference the register nearest the
+mean clock arrival of the whole flat view (0.12 ns of the gap at the slow
+corner), and the flow's extraction had taken a tenth of the technology LEF's
+via resistance from the kit's estimate rules, which made the partition's fast
+model see its clock tree 0.09 ns early against sign-off's parasitics. Both
+are fixed, and the shift mode now reads shift-mode models of the partition,
+since the functional model holds no arc for the reset bypass that test_mode
+opens.
 
 It was seen to fail on a views folder that held the partition's abstract but
 not its fast Liberty model, with ``scripts/listed.sh`` exiting 1::
 
   model check: cannot check: cannot read /tmp/badviews/ifp_partition/ifp_partition_fast.lib, so func at fast was not checked
   model_check/ifp_top: exit 1 with no failed item named
+
+With the functional model put in place of the shift-mode model (slow corner,
+layouts of commit a32e2e6), it failed the item ``setup``::
+
+  FAIL setup shift at slow, through partition pins setup 22.120 ns (flat 17.396), hold 0.692 ns (flat 0.684): setup through the partition pins 4.724 ns better than flat, over 0.020 ns
 
 Clock slew
 ----------
