@@ -4,7 +4,7 @@ Veronica-IFP integration notes
 These notes are for the chip team that places ``ifp_top``. The ports,
 registers, resets and test mode are specified in the Veronica-IFP interface,
 and the function in the Veronica-IFP specification. Every figure below comes
-from the release 1.0 run (runs record "Release 1.0"), unless another run is
+from the release 1.1 run (runs record "Release 1.1"), unless another run is
 named.
 
 Hand-off views
@@ -26,6 +26,8 @@ file                       contents
 ``LEVEL_slow.lib``,        timing models at the slow (1.08 V, 125 C), typical (1.2 V,
 ``_typ.lib``, ``_fast``    25 C) and fast (1.32 V, -40 C) corners, each written in a
                            session of its own
+``LEVEL_shift_slow.lib``,  the same in the shift mode, with the reset bypass that
+``_typ.lib``, ``_fast``    test_mode opens
 ``LEVEL.v``,               final netlist, without and with supply pins
 ``LEVEL_supply.v``
 ``LEVEL_CORNER.spef``      parasitics of the level's own wires for each corner
@@ -119,13 +121,13 @@ and are estimates.
 level      fed at                      VDD               VSS
 =========  ==========================  ================  ================
 partition  260 via arrays per net      0.081% (0.98 mV)  0.156% (1.88 mV)
-top        32 strap ends per net       0.366% (4.39 mV)  0.353% (4.23 mV)
-sum        limit 3%                    0.448%            0.509%
+top        32 strap ends per net       0.378% (4.53 mV)  0.336% (4.03 mV)
+sum        limit 3%                    0.459%            0.492%
 =========  ==========================  ================  ================
 
 The sum adds each level's worst point, although they lie in different
 places, so it bounds the drop at any cell of a partition. Power at the
-typical corner is 103.6 mW for the block, of which 20.63 mW for each
+typical corner is 103.7 mW for the block, of which 20.63 mW for each
 partition.
 
 Clocks
@@ -134,14 +136,14 @@ Clocks
 ==========  ========================  ========  ===================  ===================
 clock       pin                       period    insertion, slow      insertion, fast
 ==========  ========================  ========  ===================  ===================
-core_clk    south, x = 1975.20 um     7.692 ns  2.257 to 2.650 ns    0.998 to 1.168 ns
-sensor_clk  west, y = 116.76 um       10 ns     0.549 to 0.557 ns    0.229 to 0.234 ns
-reg_clk     south, x = 1425.60 um     40 ns     0.508 to 0.521 ns    0.214 to 0.221 ns
+core_clk    south, x = 1975.20 um     7.692 ns  2.282 to 2.625 ns    1.007 to 1.160 ns
+sensor_clk  west, y = 116.76 um       10 ns     0.555 to 0.567 ns    0.233 to 0.238 ns
+reg_clk     south, x = 1425.60 um     40 ns     0.558 to 0.583 ns    0.236 to 0.247 ns
 ==========  ========================  ========  ===================  ===================
 
 The insertion delay is the range of late arrivals at the registers from the
 clock pin, over the top and the four partitions (15,905 registers on
-core_clk; skew 0.394 ns at slow and 0.170 ns at fast against the
+core_clk; skew 0.343 ns at slow and 0.153 ns at fast against the
 specification's 0.7 ns), read flat by
 ``scripts/check_skew.tcl`` with sign-off's parasitics of each corner (the
 typical corner was not run). The three clocks are asynchronous to each other
@@ -164,32 +166,24 @@ registers (interface specification, section "Top ports"). The written SDC
 names the register that stands nearest that mean as each budget's reference.
 
 The models were checked (``make views``, ``scripts/model_check.tcl``): the
-top's netlist was timed with the partition's Liberty model and abstract and
-with the top's hand-off SPEF, and set against the flat view of both levels'
-final netlists with sign-off's parasitics (``make check-flat-timing``). Worst
-slack of the paths through the partition pins, in ns:
+top's netlist was timed with the partition's Liberty models and abstract,
+and set against the flat view of both levels' final netlists, both with the
+hand-off SDC and SPEF. The shift mode uses the shift models. Worst slack of
+the paths through the partition pins in the release 1.1 run, in ns:
 
 =====  ======  ==============  ==============  ==============  ==============
 mode   corner  setup, model    setup, flat     hold, model     hold, flat
 =====  ======  ==============  ==============  ==============  ==============
-func   slow    0.622           0.549           0.635           0.537
-func   fast    4.199           4.177           0.213           0.142
-shift  slow    23.896          19.356          0.635           0.537
-shift  fast    26.865          25.083          0.213           0.142
+func   slow    0.485           0.483           0.692           0.684
+func   fast    4.016           4.026           0.131           0.127
+shift  slow    17.398          17.396          0.692           0.684
+shift  fast    24.397          24.396          0.131           0.127
 =====  ======  ==============  ==============  ==============  ==============
 
-In the functional mode, setup through the models reads 0.073 ns better than
-flat at the slow corner and 0.022 ns better at the fast one. In the shift
-mode the flat view's worst setup through the partition pins is the reset
-into the partitions' registers (829 endpoints), with over 19 ns left either
-way. Hold through the models reads better than flat by 0.098 ns at the slow
-corner and 0.071 ns at the fast one, on the scan input into a partition's
-first scan flop: the model's hold requirement at that pin is 0.75 ns where
-the flat path's is 1.09 ns, and 0.05 ns of the gap is the input budget, whose
-reference in the flat view averages the partitions' registers in. This is
-open (signoff/pending, ``model_check/ifp_top/hold``). Time hold at the
-partitions' pins flat, with the partitions' netlists and SPEF, or keep 0.1 ns
-of hold margin there.
+The models read at most 0.010 ns from the flat view, within the check's
+limit of 0.020 ns. Hold through the partition pins reads 0.004 to 0.008 ns
+worse flat than through the models, so a chip that times the block through
+its models should keep that much hold margin there.
 
 Reserved Metal4 tracks
 ----------------------
@@ -226,7 +220,7 @@ chains     contents                             clock       length
 
 The chains hold 16,259 flops; a full load takes 1,145 shift cycles. ``make
 scan-shift`` shifts patterns through every chain of the final netlists of
-both levels in simulation (runs record "Release 1.0").
+both levels in simulation (runs record "Release 1.1").
 
 Resets
 ------
@@ -258,16 +252,12 @@ Open items
 
 Every open item stands in ``signoff/pending`` with its figure and cause.
 
-* The top's strip is at 23.3% placed (25.6% routed) utilization against the specification's
+* The top's strip is at 23.3% placed (25.8% routed) utilization against the specification's
   62%: the merge buffer and the tracks across its west edge bound the strip
   to 67 rows (32.6% at best), and 5:2 with the partitions at 62% sets 84 rows
   (specification, section "Floorplan").
 * The kit's density rules are not met at the partition, which draws no metal
   fill; the chip adds fill and keeps the reserved Metal4 tracks free.
-* Magic's full DRC rules did not finish on the partition within the sign-off
-  command's 60 minutes and are not decided; the kit's KLayout main and extra
-  rules passed at both levels.
-* The hand-off models read hold at the partitions' pins up to
-  0.071 ns better than flat timing (section "Timing views").
-* Eight drawn mutants survive every test run without a proof that they are
-  harmless, one of them with an undecided equivalence proof.
+* Magic's full DRC rules passed on the partition's release 1.0 layout (90
+  minutes) and were not run on the top nor on the layouts of release 1.1;
+  the kit's KLayout main and extra rules passed at both levels.

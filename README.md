@@ -8,64 +8,64 @@ one 128-bin real spectrum per pixel on a 64-bit AXI4-Stream. It is built in
 IHP SG13G2 at 130 MHz as a top level (`ifp_top`) and four identical hardened
 partitions (`ifp_partition`) with one lane each, 22 SRAMs in all.
 
-![ifp_top of release 1.0: four partitions along the north edge, the strip with the merge buffer below](runs/ifp_top.png)
+![ifp_top of release 1.1: four partitions along the north edge, the strip with the merge buffer below](runs/ifp_top.png)
 
-## Status: release 1.0
+## Status: release 1.1
 
-**Release 1.0 is commit 710756d.** One `make signoff` from a clean checkout
+**Release 1.1 is commit 7fa8756.** One `make signoff` from a clean checkout
 of that commit with an empty build folder, followed by `make views`, gave
-(runs record "Release 1.0", in `runs/release_1_0.rst`):
+(runs record "Release 1.1", in `runs/release_1_1.rst`):
 
     SIGNOFF PASS ifp_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS ifp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 Both levels are **signed off** by the sign-off command. Of the project's
 own checks, every one passed but one item: the top's strip utilization. The
-views were all built, and their model check passed but for one item. CI
-passed at that commit. What is **open** stands in `signoff/pending`, each
-with its figure and cause:
+views were all built, and all 12 items of their model check passed. Release
+1.0 (commit 710756d, `runs/release_1_0.rst`) differs in the flow's via
+resistance, which was a sixth of the kit's, in the model check, whose hold
+item failed there, and in the testbench's bound rules, which now catch every
+mutant that survived the sign-off command's draws. What is **open** stands in
+`signoff/pending`, each with its figure and cause:
 
-* the top's strip utilization, 23.3% placed (25.6% routed) against 62%:
+* the top's strip utilization, 23.3% placed (25.8% routed) against 62%:
   the merge buffer and the tracks across its west edge bound the strip to
   67 rows (32.6% at best), and 5:2 with the partitions at 62% sets 84 rows;
 * the kit's density rules at the partition, which fail without metal fill
-  (the chip adds fill), and Magic's full DRC rules, which did not finish on
-  the partition within the sign-off command's 60 minutes, so they are not
-  decided (the KLayout main and extra rules passed at both levels);
-* the hand-off models read hold at the partition pins up to 0.098 ns better
-  than flat timing (integration notes, section "Timing views");
-* eight drawn mutants that no test catches, one with an undecided
-  equivalence proof (`tb/README.rst`).
+  (the chip adds fill);
+* Magic's full DRC rules, which passed on the partition's release 1.0
+  layout and were not run on the top nor on this release's layouts (the
+  KLayout main and extra rules passed at both levels).
 
-The commits after 710756d add the run's records and documents, the open
-items found since, a deck variant of the sign-off configuration and a guard
-on the sign-off target's list of checks; no RTL, constraint, flow or check
-script changed. Every figure below is from the release 1.0 run at commit
-710756d, unless the row names another run.
+The commits after 7fa8756 add the run's records and documents; no RTL,
+constraint, flow or check script changed. Every figure below is from the
+release 1.1 run at commit 7fa8756, unless the row names another run.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, setup 3% uncertainty | 130 MHz (7.692 ns) | setup +0.319 ns partition, +0.425 ns top | sign-off |
-| hold, 50 ps uncertainty | 0 | +0.101 ns partition, +0.060 ns top | sign-off |
+| core clock, slow corner, 5% OCV, setup 3% uncertainty | 130 MHz (7.692 ns) | setup +0.332 ns partition, +0.482 ns top | sign-off |
+| hold, 50 ps uncertainty | 0 | +0.101 ns partition, +0.010 ns top (reset removal, shift mode) | sign-off |
 | sensor bus, register port | 100 MHz, 25 MHz | met in both modes | sign-off |
 | scan shift mode | 25 MHz | met, 20 chains, 16,259 flops shifted | sign-off, make scan-shift |
 | I/O budgets | AXI 3.1 ns, stream 3.5 ns, register port 20 ns, bus 4.0/4.5 ns | met | sign-off |
-| skew per domain | 0.7 ns | core_clk 0.394 ns flat over both levels (slow), 0.170 ns (fast) | make check-skew |
-| timing across the levels | no negative slack | func slow +0.084 ns, fast hold +0.071 ns between registers, flat | make check-flat-timing |
+| skew per domain | 0.7 ns | core_clk 0.343 ns flat over both levels (slow), 0.153 ns (fast) | make check-skew |
+| timing across the levels | no negative slack | func slow +0.100 ns, fast hold +0.085 ns between registers, flat | make check-flat-timing |
+| hand-off timing models | none given; the model check allows 0.020 ns from flat | within 0.010 ns, setup and hold, both modes and corners | make views (model check) |
 | outline | 5:2 | 3950.4 x 1580.04 um (2.5002:1) | flow |
 | block area, SRAMs included | 7 mm2; die goals 6.25 mm2 top, 1.21 mm2 partition | 6.242 mm2; partition 1.206 mm2 | sign-off |
 | utilization, partition | 62% | 61.9% routed (59.4% placed) | flow |
-| utilization, top | 62% | 23.3% placed, 25.6% routed (**open**) | make check-targets |
+| utilization, top | 62% | 23.3% placed, 25.8% routed (**open**) | make check-targets |
 | channels | at most 40 um | 38.4 um | make check-targets |
-| static IR drop | 3% per rail, 1.5% per level | partition 0.081/0.156%, top 0.366/0.353% (VDD/VSS), sum 0.448/0.509% | sign-off |
+| static IR drop | 3% per rail, 1.5% per level | partition 0.081/0.156%, top 0.378/0.336% (VDD/VSS), sum 0.459/0.492% | sign-off |
 | manufacturability rules | zero violations | clock layers 0, padding 0, reserved Metal4 tracks 0 at both levels | make check-rules |
 | rate | 395 rows/s with one lane | 505 rows/s | bench workload, sign-off |
 | cells | about 26,000 partition, 20,000 top with two lanes | 21,947 partition, 8,210 top (one lane) | synthesis |
 | router DRC, DRC, LVS, antennas | none | none at both levels; strict antenna deck 0 markers | sign-off, make check-antenna |
+| mutants | caught | 93.3% of each level's draw killed by the bench; its nine survivors (seven in the partition, two at the top), each drawn again as a patch, caught by bound rules | sign-off, make bound-mutants |
 | density rules | kit's | 12 rules fail at the partition without fill (**open**) | sign-off density variant, commit 0978286 |
-| Magic's full DRC rules | none | not decided: time-out after 60 minutes at the partition (**open**) | sign-off Magic variant, release layout |
+| Magic's full DRC rules | none | 0 violations at the partition (release 1.0 layout); not run on the top or release 1.1 (**open**) | sign-off Magic variant, commit 710756d |
 | equivalence | proved | both final netlists equivalent to the RTL | make equiv |
-| power, typical, workload | none given | 103.6 mW block, 20.63 mW a partition | sign-off |
+| power, typical, workload | none given | 103.7 mW block, 20.63 mW a partition | sign-off |
 
 Figures that rest on the kit's SRAM Liberty and on one extraction model,
 scaled by 1.12 and 0.88 for the slow and fast corners, are estimates of what
@@ -107,7 +107,7 @@ threads (default 8), so that they repeat.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what it needs, then `make ci` |
-| `make ci` | model self-check, lock, design, bench, mutants and coverage at both levels, the flow through detailed routing, the routed-layout gate, early sign-off, the floorplan and scan target check, and equivalence |
+| `make ci` | model self-check, lock, design, bench, mutants and coverage at both levels, the bound rules, the flow through detailed routing, the routed-layout gate, early sign-off, the floorplan and scan target check, and equivalence |
 | `make place-all`, `make route-all`, `make gds-all` | the flow at both levels to that stage |
 | `make signoff` | every level from a clean build to GDS, then the sign-off runs and the own checks of `doc/checks.rst`; it fails on any failed check, listed ones too |
 | `make views` | hand-off views of both levels into `build/views/` (database, DEF, GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, pin-order view, conformance report, manifest), then the model check |
