@@ -216,22 +216,22 @@ clock pins are left out because they are clocked early on purpose, and their
 range is printed beside. The spread from the latest late arrival to the
 earliest early arrival is reported but not held to the target.
 
-The netlists and parasitics of the release 1.0 run (runs record "Release
-1.0") gave:
+The netlists and parasitics of the release 1.1 run (runs record "Release
+1.1") gave:
 
 ======  ==========  =========  =====================================
 corner  clock       skew (ns)  flops counted
 ======  ==========  =========  =====================================
-slow    core_clk    0.394      2,289 in the top, 3,404 in each partition
-slow    sensor_clk  0.009      266 in the top
-slow    reg_clk     0.013      88 in the top
-fast    core_clk    0.170      2,289 in the top, 3,404 in each partition
-fast    sensor_clk  0.005      266 in the top
-fast    reg_clk     0.007      88 in the top
+slow    core_clk    0.343      2,289 in the top, 3,404 in each partition
+slow    sensor_clk  0.013      266 in the top
+slow    reg_clk     0.026      88 in the top
+fast    core_clk    0.153      2,289 in the top, 3,404 in each partition
+fast    sensor_clk  0.006      266 in the top
+fast    reg_clk     0.010      88 in the top
 ======  ==========  =========  =====================================
 
-At slow the core_clk registers were reached between 2.257 and 2.650 ns, and
-at fast between 0.998 and 1.168 ns. The SRAM clock pins, ahead of them on
+At slow the core_clk registers were reached between 2.282 and 2.625 ns, and
+at fast between 1.007 and 1.160 ns. The SRAM clock pins, ahead of them on
 purpose, are listed apart in the reports.
 
 The check was seen to fail, at both corners and with make exiting non-zero,
@@ -289,27 +289,30 @@ to another edge than the one the top is signed off against. At fast the worst
 such path, m_axi_rready, had a hold slack of -0.042 ns flat, where the top's
 sign-off run gave a worst hold slack of +0.029 ns.
 
-The netlists and parasitics of the release 1.0 run gave, in ns (worst setup
+The netlists and parasitics of the release 1.1 run gave, in ns (worst setup
 and hold slack, with 548, 4, 432, 184, 32 and 9 endpoints in the groups, and
 829 for reset and status in shift):
 
 ==============================  ============  ============  ============  ============
 paths                           func slow     func fast     shift slow    shift fast
 ==============================  ============  ============  ============  ============
-beat bus                        1.269 0.910   5.175 0.269   32.61 0.910   36.51 0.269
-fill_ready                      5.317 0.912   6.563 0.367   36.66 0.912   37.90 0.367
-spectrum port                   0.549 1.242   4.792 0.345   31.89 1.242   36.13 0.345
-table and configuration writes  0.944 1.274   4.932 0.440   32.28 1.274   36.27 0.440
-scan chains                     2.040 0.537   4.177 0.142   25.30 0.537   27.44 0.142
-reset and status                2.799 0.988   5.649 0.407   19.36 0.988   25.08 0.407
-between registers               0.084 0.274   4.457 0.071   31.42 0.274   35.80 0.071
-top's ports, not judged         1.201 0.250   2.768 0.020   19.36 0.217   25.08 0.020
+beat bus                        1.116 0.987   5.163 0.269   32.46 0.987   36.50 0.269
+fill_ready                      5.105 0.712   6.412 0.322   36.44 0.712   37.75 0.322
+spectrum port                   0.487 1.244   4.745 0.467   31.83 1.244   36.08 0.467
+table and configuration writes  0.821 1.415   4.925 0.518   32.16 1.415   36.26 0.518
+scan chains                     1.589 0.561   4.013 0.150   24.85 0.561   27.28 0.150
+reset and status                0.818 1.416   4.830 0.577   17.64 1.416   24.39 0.577
+between registers               0.100 0.274   4.462 0.085   31.44 0.274   35.80 0.085
+top's ports, not judged         0.512 0.319   2.528 0.059   17.64 0.015   24.39 -0.009
 ==============================  ============  ============  ============  ============
 
-All four runs passed. The worst setup through a partition pin is on the
-spectrum port at slow (0.549 ns), and the worst hold a scan input into a
-partition's first scan flop at fast (0.142 ns). The worst setup between
-registers at slow (0.084 ns) lies inside a partition's corner turn. The
+All four runs passed. The top's ports, not judged, read -0.009 ns of hold in
+the shift mode at fast, where the top's sign-off run gave +0.010 ns; that
+path was not traced. The worst setup through a partition pin is on the
+spectrum port at slow (0.487 ns), and the worst hold a scan input into a
+partition's first scan flop at fast (0.150 ns). The worst setup between
+registers at slow was 0.084 ns in the release 1.0 run, inside a partition's
+corner turn. The
 timer reads that path 0.23 ns later than the sign-off command does on the
 same netlist and the same slow-corner SPEF, whose capacitance is 1.12 times
 the extraction's: timed alone, the partition's worst path read -0.040 ns in
@@ -535,20 +538,20 @@ crossing check.
 Results
 ^^^^^^^
 
-The release 1.0 run, which built the layouts as ``make route-all`` and the
+The release 1.1 run, which built the layouts as ``make route-all`` and the
 later stages do, proved the final netlists of both levels (``eco.v``, after
 the routed ECO) equal to the RTL:
 
 ==============  ========  =========  ==========  ====
 level           proof     netlist    result      time
 ==============  ========  =========  ==========  ====
-ifp_partition   function  eco.v      equivalent  6 s
-ifp_partition   pulses    eco.v      equivalent  5 s
-ifp_top         function  eco.v      equivalent  1 s
+ifp_partition   function  eco.v      equivalent  5 s
+ifp_partition   pulses    eco.v      equivalent  6 s
+ifp_top         function  eco.v      equivalent  2 s
 ==============  ========  =========  ==========  ====
 
 The self-test of that run (below) found the changed gate in both proofs
-(exit 1 in 40 and 38 s).
+(exit 1 in 43 and 51 s).
 
 On the layouts of commit c75377e the whole of ``make equiv``, with both
 references and both synthesis runs, took 23 s and exited 0. Each proof is given 300 s and is stopped 60 s later,
@@ -608,4 +611,4 @@ diodes beside the partitions' inputs had been taken out::
    antenna_strict: Ant.b_TopMetal2: 354 markers, worst value 1027.9
    antenna_strict: 1134 markers, 1086 over 220 or without a value
 
-The layouts of the release 1.0 run gave no marker at either level.
+The layouts of the release 1.0 and release 1.1 runs gave no marker at either level.
