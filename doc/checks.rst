@@ -572,11 +572,12 @@ possible cause. With unknowns let match any value the same case passed.
 Flow gate
 ---------
 
-``scripts/flow_gate.tcl`` runs in CI on the routed DEF of each level and the
-router's own reports. It fails on any marker in the router's DRC report, on a
-signal net of two or more pins that carries no wire, on a supply pin of an
-instance that is not on a supply net of its kind, and on negative setup or
-hold slack in the flow's timing report after routing. An unreadable input or
+``scripts/flow_gate.tcl`` runs in CI on the DEF of each level after the
+routed ECO, the flow's last stage, and on that stage's reports. It fails on
+any marker in the router's DRC report, on a signal net of two or more pins
+that carries no wire, on a supply pin of an instance that is not on a supply
+net of its kind, and on negative setup or hold slack in the flow's timing
+report of that stage. An unreadable input or
 a timing report without its slack lines fails it too. In CI each failed item
 passes only where ``signoff/pending`` lists it as ``flow/LEVEL/ITEM``.
 Unconstrained endpoints and constraints that match nothing are judged by the
@@ -584,7 +585,9 @@ early sign-off run in the same CI job.
 
 It was seen to fail on a copy of the partition's reports with one router
 marker and a setup slack of -0.12 ns written in (exit 1, items drc and
-setup).
+setup). Run after detailed routing on the layouts of commit
+7fa8756, it failed on the top's hold (-0.02 ns), which the routed ECO
+repairs (+0.08 ns), so CI now gates the ECO's database.
 
 Antennas with the strict deck
 -----------------------------

@@ -30,6 +30,7 @@ ci-targets: ci-flow
 ci-equiv: ci-flow
 	$(MAKE) equiv
 
-ci-gate: ci-flow
-	sh scripts/listed.sh flow/ifp_partition -- env LEVEL=ifp_partition STAGE=route $(VIEWER) scripts/flow_gate.tcl
-	sh scripts/listed.sh flow/ifp_top -- env LEVEL=ifp_top STAGE=route $(VIEWER) scripts/flow_gate.tcl
+# the routed ECO is the flow's last stage, and its database is the one handed on
+ci-gate: ci-flow $(BUILD)/ifp_partition/eco.odb $(BUILD)/ifp_top/eco.odb
+	sh scripts/listed.sh flow/ifp_partition -- env LEVEL=ifp_partition STAGE=eco $(VIEWER) scripts/flow_gate.tcl
+	sh scripts/listed.sh flow/ifp_top -- env LEVEL=ifp_top STAGE=eco $(VIEWER) scripts/flow_gate.tcl

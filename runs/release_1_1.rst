@@ -88,6 +88,12 @@ model check, hold through the           0.098 ns better     0.008 ns better
 partition pins, slow corner             than flat (fails)   than flat (passes)
 ======================================  ==================  ==================
 
+With the kit's via resistance, the flow reads the top's hold after
+detailed routing at -0.021 ns. The routed ECO inserted 7 hold buffers and
+left +0.087 ns. In the partition, timed with each corner's capacitance, it
+took setup from -0.120 to +0.053 ns and inserted 9 hold buffers (hold
++0.091 ns).
+
 The resistance ratios were measured on the partition's layout at commit
 a32e2e6, where the change landed. The flow's capacitance still reads about
 7% above sign-off's on the same layout. The two extractions differ there, and the cause was not found.

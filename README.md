@@ -107,7 +107,7 @@ threads (default 8), so that they repeat.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what it needs, then `make ci` |
-| `make ci` | model self-check, lock, design, bench, mutants and coverage at both levels, the bound rules, the flow through detailed routing, the routed-layout gate, early sign-off, the floorplan and scan target check, and equivalence |
+| `make ci` | model self-check, lock, design, bench, mutants and coverage at both levels, the bound rules, the flow through detailed routing and the routed ECO, the gate on the ECO's layouts, early sign-off, the floorplan and scan target check, and equivalence |
 | `make place-all`, `make route-all`, `make gds-all` | the flow at both levels to that stage |
 | `make signoff` | every level from a clean build to GDS, then the sign-off runs and the own checks of `doc/checks.rst`; it fails on any failed check, listed ones too |
 | `make views` | hand-off views of both levels into `build/views/` (database, DEF, GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, pin-order view, conformance report, manifest), then the model check |
