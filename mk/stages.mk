@@ -37,7 +37,8 @@ groute_inputs = $(BUILD)/$(1)/clock.odb $(COMMON_TCL) $(call level_tcl,$(1)) flo
 route_inputs = $(BUILD)/$(1)/groute.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/route.tcl flow/lib/clock_layers.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
 eco_inputs = $(BUILD)/$(1)/route.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/eco.tcl flow/$(1)/eco.tcl \
   flow/lib/eco_timing.tcl flow/lib/corners.tcl flow/lib/clock_layers.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
-gds_inputs = $(BUILD)/$(1)/eco.def flow/lib/gds.py $(GDS_$(1)) $(VIEWS_$(1))
+gds_inputs = $(BUILD)/$(1)/eco.def flow/lib/gds.py flow/lib/fill.py $(KIT)/kit.tcl flow/ifp_top/setup.tcl \
+  flow/ifp_top/power.tcl $(GDS_$(1)) $(VIEWS_$(1))
 
 $(BUILD)/%/synth/synth.v: $(BUILD)/%/stamps/synth.sum
 	mkdir -p $(@D) $(BUILD)/$*/logs $(BUILD)/$*/reports
@@ -82,8 +83,12 @@ $(BUILD)/%/route.odb: $(BUILD)/%/stamps/route.sum
 $(BUILD)/%/eco.odb $(BUILD)/%/eco.def: $(BUILD)/%/stamps/eco.sum
 	LEVEL=$* SDC=$(SDC_$*) $(call layout,flow/lib/eco.tcl,$(BUILD)/$*/logs/eco.log)
 
+# levels whose GDS gets metal and active fill
+FILL_LEVELS := ifp_partition ifp_top
+
 $(BUILD)/%/eco.gds: $(BUILD)/%/stamps/gds.sum
 	LEVEL=$* DEF=$(abspath $(BUILD)/$*/eco.def) GDS=$(abspath $@) EXTRA_GDS="$(abspath $(GDS_$*))" \
+	FILL=$(if $(filter $*,$(FILL_LEVELS)),1,0) \
 	EXTRA_LEFS="$(abspath $(filter %.lef,$(VIEWS_$*)))" \
 	  $(GDS_MERGE) flow/lib/gds.py > $(BUILD)/$*/logs/gds.log 2>&1
 

@@ -71,3 +71,7 @@ reason = "bit 3 of the spectrum tag is specified as 0; the tag names one of eigh
 [[retimed]]
 registers = ["g_lane[0].u_lane.u_cordic.*", "g_lane[0].u_lane.u_reader.*", "g_lane[0].u_lane.u_scale.*"]
 reason = "synthesis merges and recodes the valid and hold registers behind the lane's gated pipeline clock; the equivalence checker proves the final netlist equal to the RTL, but the register-by-register check cannot pair them"
+
+# the GDS stage draws metal and active fill, so the kit's density rules apply
+[decks]
+density = true

@@ -85,3 +85,7 @@ reason = "every read is one beat of 16 bytes in an INCR burst, as the interface 
 what = "unread_input"
 names = ["m_axi_rlast", "reg_addr[0]", "reg_addr[1]"]
 reason = "reads are single beats, so RLAST carries nothing, and register addresses are word aligned with bits 1:0 ignored"
+
+# the GDS stage draws metal and active fill, so the kit's density rules apply
+[decks]
+density = true

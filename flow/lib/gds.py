@@ -4,6 +4,8 @@ import sys
 
 import klayout.db as db
 
+import fill
+
 kit = os.environ["KIT_DIR"]
 pdk = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 macros = os.environ["KIT_MACROS"].split()
@@ -45,5 +47,11 @@ empty = [cell.name for cell in design.each_cell() if cell.is_empty() and not kit
 if empty:
     sys.exit(f"gds: {len(empty)} cells without layout, such as {empty[0]}")
 
-design.write(os.environ["GDS"])
+if os.environ.get("FILL") == "1":
+    fill.draw(design, top, level, int(os.environ.get("THREADS", "1")))
+
+# no timestamps, so that the same inputs give the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+design.write(os.environ["GDS"], save)
 print(f"gds: {level} with {design.cells() - 1} cells below it written to {os.environ['GDS']}")

@@ -1,5 +1,0 @@
-include = "signoff/ifp_partition.toml"
-name = "ifp_partition"
-
-[decks]
-density = true
