@@ -166,3 +166,13 @@ The open items stand in signoff/pending with their figures and causes: the
 top's strip utilization, the density rules without fill, and Magic's full
 DRC rules, which passed on the partition's release 1.0 layout and were not
 run on the top nor on this release.
+
+CI
+--
+
+``.ci/run``, started with an empty environment but for the path (``env -i
+PATH=... HOME=``) in a second worktree on CPUs 0 to 7, failed at 7fa8756
+(16:19 to 16:30 UTC): the flow gate then judged the routing stage, where the
+top's hold reads -0.02 ns before the ECO. With the gate on the routed ECO's
+database (commit 8ec6a3c, no change to the layouts), it passed from 16:34:50
+to 16:48:23 UTC (13 min 33 s).
