@@ -614,4 +614,5 @@ diodes beside the partitions' inputs had been taken out::
    antenna_strict: Ant.b_TopMetal2: 354 markers, worst value 1027.9
    antenna_strict: 1134 markers, 1086 over 220 or without a value
 
-The layouts of the release 1.0 and release 1.1 runs gave no marker at either level.
+The layouts of the release 1.0, 1.1 and 1.2 runs gave no marker at either
+level, those of release 1.2 with fill.

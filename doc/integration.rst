@@ -4,8 +4,9 @@ Veronica-IFP integration notes
 These notes are for the chip team that places ``ifp_top``. The ports,
 registers, resets and test mode are specified in the Veronica-IFP interface,
 and the function in the Veronica-IFP specification. Every figure below comes
-from the release 1.1 run (runs record "Release 1.1"), unless another run is
-named.
+from the release 1.2 run (runs record "Release 1.2"), unless another run is
+named. Its databases, and so its timing, power and IR figures, are those of
+release 1.1.
 
 Hand-off views
 --------------
@@ -19,8 +20,9 @@ wrote it and the commit of the checkout. Nothing that it builds is committed.
 file                       contents
 =========================  ==============================================================
 ``LEVEL.odb``, ``.def``    the routed database and DEF of the final stage
-``LEVEL.gds``              the GDS with the kit's cells and memories merged in; the top's
-                           holds the four partitions as well
+``LEVEL.gds``              the GDS with the kit's cells and memories merged in and the
+                           level's fill (section "Fill"); the top's holds the four
+                           partitions as well
 ``LEVEL.lef``              abstract: outline, signal pins, supply pins, obstructions that
                            leave the reserved Metal4 tracks open
 ``LEVEL_slow.lib``,        timing models at the slow (1.08 V, 125 C), typical (1.2 V,
@@ -169,7 +171,7 @@ The models were checked (``make views``, ``scripts/model_check.tcl``): the
 top's netlist was timed with the partition's Liberty models and abstract,
 and set against the flat view of both levels' final netlists, both with the
 hand-off SDC and SPEF. The shift mode uses the shift models. Worst slack of
-the paths through the partition pins in the release 1.1 run, in ns:
+the paths through the partition pins in the release 1.2 run, in ns:
 
 =====  ======  ==============  ==============  ==============  ==============
 mode   corner  setup, model    setup, flat     hold, model     hold, flat
@@ -198,6 +200,20 @@ footprint, and those shapes cover some reserved tracks inside the macro
 outlines. The chip's routes must avoid the macro outlines there;
 ``reserved_tracks_sram.rpt`` lists the spans for each level.
 
+Fill
+----
+
+Each level's GDS holds its own fill, drawn in the level's top cell on the
+kit's fill datatype on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
+TopMetal2, and the kit's density rules pass at both levels. The fill keeps
+0.52 um clear on each side of every reserved Metal4 track, so a chip wire of
+minimum width there keeps the fill spacing. The top draws no fill over the
+partitions, whose own fill is inside their cells. The chip needs no fill
+over the block, and must not draw any there, since the block's density is
+already near the limits on some layers (TopMetal2 at 59.8% against 70% at
+the top). The fill is not in the databases nor in the SPEF, so the timing
+views leave out its coupling.
+
 Scan
 ----
 
@@ -220,7 +236,7 @@ chains     contents                             clock       length
 
 The chains hold 16,259 flops; a full load takes 1,145 shift cycles. ``make
 scan-shift`` shifts patterns through every chain of the final netlists of
-both levels in simulation (runs record "Release 1.1").
+both levels in simulation (runs record "Release 1.2").
 
 Resets
 ------
@@ -256,8 +272,6 @@ Every open item stands in ``signoff/pending`` with its figure and cause.
   62%: the merge buffer and the tracks across its west edge bound the strip
   to 67 rows (32.6% at best), and 5:2 with the partitions at 62% sets 84 rows
   (specification, section "Floorplan").
-* The kit's density rules are not met at the partition, which draws no metal
-  fill; the chip adds fill and keeps the reserved Metal4 tracks free.
 * Magic's full DRC rules passed on the partition's release 1.0 layout (90
   minutes) and were not run on the top nor on the layouts of release 1.1;
   the kit's KLayout main and extra rules passed at both levels.
