@@ -272,6 +272,6 @@ Every open item stands in ``signoff/pending`` with its figure and cause.
   62%: the merge buffer and the tracks across its west edge bound the strip
   to 67 rows (32.6% at best), and 5:2 with the partitions at 62% sets 84 rows
   (specification, section "Floorplan").
-* Magic's full DRC rules passed on the partition's release 1.0 layout (90
-  minutes) and were not run on the top nor on the layouts of release 1.1;
-  the kit's KLayout main and extra rules passed at both levels.
+* Magic's full DRC rules passed on the partition's release 1.2 layout (95
+  minutes) and were not run on the top; the kit's KLayout main, extra and
+  density rules passed at both levels.

@@ -8,38 +8,39 @@ one 128-bin real spectrum per pixel on a 64-bit AXI4-Stream. It is built in
 IHP SG13G2 at 130 MHz as a top level (`ifp_top`) and four identical hardened
 partitions (`ifp_partition`) with one lane each, 22 SRAMs in all.
 
-![ifp_top of release 1.1: four partitions along the north edge, the strip with the merge buffer below](runs/ifp_top.png)
+![ifp_top of release 1.2: four partitions along the north edge, the strip with the merge buffer below](runs/ifp_top.png)
 
-## Status: release 1.1
+## Status: release 1.2
 
-**Release 1.1 is commit 7fa8756.** One `make signoff` from a clean checkout
+**Release 1.2 is commit 5a2406d.** One `make signoff` from a clean checkout
 of that commit with an empty build folder, followed by `make views`, gave
-(runs record "Release 1.1", in `runs/release_1_1.rst`):
+(runs record "Release 1.2", in `runs/release_1_2.rst`):
 
     SIGNOFF PASS ifp_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS ifp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Both levels are **signed off** by the sign-off command. Of the project's
-own checks, every one passed but one item: the top's strip utilization. The
-views were all built, and all 12 items of their model check passed. Release
-1.0 (commit 710756d, `runs/release_1_0.rst`) differs in the flow's via
-resistance, which was a sixth of the kit's, in the model check, whose hold
-item failed there, and in the testbench's bound rules, which now catch every
-mutant that survived the sign-off command's draws. What is **open** stands in
-`signoff/pending`, each with its figure and cause:
+Both levels are **signed off** by the sign-off command, with the kit's main,
+extra and density rules. Of the project's own checks, every one passed but
+one item: the top's strip utilization. The views were all built, and all 12
+items of their model check passed. Release 1.2 adds fill to the GDS of both
+levels (runs record "Fill"); its databases and every timing, power and IR
+figure are those of release 1.1 (commit 7fa8756, `runs/release_1_1.rst`),
+which had corrected the flow's via resistance and the model check, and
+added the testbench's bound rules, which catch every mutant that survived
+the sign-off command's draws. What is **open** stands in `signoff/pending`,
+each with its figure and cause:
 
 * the top's strip utilization, 23.3% placed (25.8% routed) against 62%:
   the merge buffer and the tracks across its west edge bound the strip to
   67 rows (32.6% at best), and 5:2 with the partitions at 62% sets 84 rows;
-* the kit's density rules at the partition, which fail without metal fill
-  (the chip adds fill);
-* Magic's full DRC rules, which passed on the partition's release 1.0
-  layout and were not run on the top nor on this release's layouts (the
-  KLayout main and extra rules passed at both levels).
+* Magic's full DRC rules at the top, not run, since its die is five times
+  the partition's, where they passed on this release's layout in 95 minutes
+  (the KLayout main, extra and density rules passed at both levels).
 
-The commits after 7fa8756 add the run's records and documents; no RTL,
+CI passed at 2562bf1, which differs from 5a2406d in a run record only. The
+commits after 5a2406d add the run's records and documents; no RTL,
 constraint, flow or check script changed. Every figure below is from the
-release 1.1 run at commit 7fa8756, unless the row names another run.
+release 1.2 run at commit 5a2406d, unless the row names another run.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -62,8 +63,8 @@ release 1.1 run at commit 7fa8756, unless the row names another run.
 | cells | about 26,000 partition, 20,000 top with two lanes | 21,947 partition, 8,210 top (one lane) | synthesis |
 | router DRC, DRC, LVS, antennas | none | none at both levels; strict antenna deck 0 markers | sign-off, make check-antenna |
 | mutants | caught | 93.3% of each level's draw killed by the bench; its nine survivors (seven in the partition, two at the top), each drawn again as a patch, caught by bound rules | sign-off, make bound-mutants |
-| density rules | kit's | 12 rules fail at the partition without fill (**open**) | sign-off density variant, commit 0978286 |
-| Magic's full DRC rules | none | 0 violations at the partition (release 1.0 layout); not run on the top or release 1.1 (**open**) | sign-off Magic variant, commit 710756d |
+| density rules | kit's | pass at both levels with fill (Metal4 38.3% partition, TopMetal2 59.8% top) | sign-off |
+| Magic's full DRC rules | none | 0 violations at the partition; not run on the top (**open**) | sign-off Magic variant, release 1.2 layout |
 | equivalence | proved | both final netlists equivalent to the RTL | make equiv |
 | power, typical, workload | none given | 103.7 mW block, 20.63 mW a partition | sign-off |
 
