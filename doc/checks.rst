@@ -574,11 +574,27 @@ Flow gate
 
 ``scripts/flow_gate.tcl`` runs in CI on the DEF of each level after the
 routed ECO, the flow's last stage, and on that stage's reports. It fails on
-any marker in the router's DRC report, on a signal net of two or more pins
+any marker in the router's DRC reports (detailed routing's, and those of the
+ECO's passes that routed again), on a signal net of two or more pins
 that carries no wire, on a supply pin of an instance that is not on a supply
-net of its kind, and on negative setup or hold slack in the flow's timing
-report of that stage. An unreadable input or
-a timing report without its slack lines fails it too. In CI each failed item
+net of its kind, on negative setup or hold slack in the flow's functional
+timing report of that stage, and on negative hold slack in its shift-mode
+report of the same database. An unreadable input or
+a timing report without its slack lines fails it too.
+
+The routed ECO runs in shift mode first, repairing hold alone, then in the
+functional mode on that result, then times the final database in shift mode
+again. The functional constraints leave the reset pins' hold unchecked,
+since their assertion is asynchronous there, while in shift mode test_mode
+makes them plain inputs; before this pass no stage repaired them. On the
+routed top of release 1.2 the flow read the core reset's removal at the
+core reset synchronizer at -0.067 ns in shift mode at the fast corner, and
+sign-off +0.010 ns, and the flat view of both levels -0.009 ns, all in the
+release 1.2 run. The shift pass
+added 10 cells and read +0.057 ns; a sign-off run of the slack, electrical,
+clocks, constrained, routing and antenna groups on that layout passed and
+read the top's worst hold at +0.068 ns. The partition met the
+margin in shift mode (+0.069 ns) and its layout did not change. In CI each failed item
 passes only where ``signoff/pending`` lists it as ``flow/LEVEL/ITEM``.
 Unconstrained endpoints and constraints that match nothing are judged by the
 early sign-off run in the same CI job.
@@ -588,6 +604,9 @@ marker and a setup slack of -0.12 ns written in (exit 1, items drc and
 setup). Run after detailed routing on the layouts of commit
 7fa8756, it failed on the top's hold (-0.02 ns), which the routed ECO
 repairs (+0.08 ns), so CI now gates the ECO's database.
+The shift-mode item was seen to fail on a copy of the top's reports whose
+shift-mode hold line was set to -0.05 ns (exit 1, item shift_hold), and the
+gate stopped with exit 1 when that report was missing.
 
 Antennas with the strict deck
 -----------------------------

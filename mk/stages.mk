@@ -35,8 +35,9 @@ clock_inputs = $(BUILD)/$(1)/place.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow
 groute_inputs = $(BUILD)/$(1)/clock.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/groute.tcl flow/$(1)/route.tcl \
   flow/lib/clock_layers.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
 route_inputs = $(BUILD)/$(1)/groute.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/route.tcl flow/lib/clock_layers.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
-eco_inputs = $(BUILD)/$(1)/route.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/eco.tcl flow/$(1)/eco.tcl \
-  flow/lib/eco_timing.tcl flow/lib/corners.tcl flow/lib/clock_layers.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
+eco_inputs = $(BUILD)/$(1)/route.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/eco.tcl flow/lib/eco_shift.tcl \
+  flow/$(1)/eco.tcl flow/lib/eco_timing.tcl flow/lib/corners.tcl flow/lib/clock_layers.tcl $(call sdc_files,$(1)) \
+  constraints/$(1)_shift.sdc $(VIEWS_$(1))
 gds_inputs = $(BUILD)/$(1)/eco.def flow/lib/gds.py flow/lib/fill.py $(KIT)/kit.tcl flow/ifp_top/setup.tcl \
   flow/ifp_top/power.tcl $(GDS_$(1)) $(VIEWS_$(1))
 
@@ -79,9 +80,16 @@ $(BUILD)/%/groute.odb: $(BUILD)/%/stamps/groute.sum
 $(BUILD)/%/route.odb: $(BUILD)/%/stamps/route.sum
 	LEVEL=$* SDC=$(SDC_$*) $(call layout,flow/lib/route.tcl,$(BUILD)/$*/logs/route.log)
 
-# the last stage's database and DEF, with the scripted ECOs applied
+# the last stage's database and DEF, with the scripted ECOs applied: hold
+# in shift mode, then setup and hold in the functional mode, then a report
+# of the result in shift mode
 $(BUILD)/%/eco.odb $(BUILD)/%/eco.def: $(BUILD)/%/stamps/eco.sum
+	rm -f $(addprefix $(BUILD)/$*/reports/,eco_drc.rpt eco_shift_drc.rpt eco_antenna.rpt eco_shift_antenna.rpt)
+	LEVEL=$* SDC=constraints/$*_shift.sdc ECO_SHIFT=repair \
+	  $(call layout,flow/lib/eco_shift.tcl,$(BUILD)/$*/logs/eco_shift.log)
 	LEVEL=$* SDC=$(SDC_$*) $(call layout,flow/lib/eco.tcl,$(BUILD)/$*/logs/eco.log)
+	LEVEL=$* SDC=constraints/$*_shift.sdc ECO_SHIFT=report \
+	  $(call layout,flow/lib/eco_shift.tcl,$(BUILD)/$*/logs/eco_shift_report.log)
 
 # levels whose GDS gets metal and active fill
 FILL_LEVELS := ifp_partition ifp_top

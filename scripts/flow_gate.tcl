@@ -14,7 +14,7 @@ proc result {status name text} {
 
 # inputs; a missing one fails the gate
 foreach file [list $::env(KIT_DIR)/kit.tcl $::env(FLOW_DIR)/$level/setup.tcl $build/$stage.def \
-    $reports/${stage}_drc.rpt $reports/${stage}_timing.rpt] {
+    $reports/[expr {$stage eq "eco" ? "route" : $stage}]_drc.rpt $reports/${stage}_timing.rpt] {
   if {![file readable $file]} {
     puts "flow gate: cannot read $file"
     exit 1
@@ -31,11 +31,25 @@ foreach lef [concat $kit(macro_lefs) $design(extra_lefs)] {
 read_def $build/$stage.def
 set block [ord::get_db_block]
 
-# router markers
-set drc [open $reports/${stage}_drc.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $drc]]
-close $drc
-result [expr {$markers == 0 ? "PASS" : "FAIL"}] drc "$markers markers in ${stage}_drc.rpt"
+# router markers; after the ECO those of detailed routing and of each ECO
+# pass that routed again (shift mode, then the functional mode), since a
+# pass that meets its margins leaves the wires as they were
+if {$stage eq "eco"} {
+  set drc_reports [list route_drc.rpt]
+  foreach name {eco_shift_drc.rpt eco_drc.rpt} {
+    if {[file exists $reports/$name]} {
+      lappend drc_reports $name
+    }
+  }
+} else {
+  set drc_reports [list ${stage}_drc.rpt]
+}
+foreach name $drc_reports {
+  set drc [open $reports/$name]
+  set markers [regexp -all -line {^\s*violation type} [read $drc]]
+  close $drc
+  result [expr {$markers == 0 ? "PASS" : "FAIL"}] drc "$markers markers in $name"
+}
 
 # signal nets with two or more pins must carry wires
 set unrouted {}
@@ -74,5 +88,22 @@ if {![regexp -line {^worst slack max (\S+)} $text -> setup] || ![regexp -line {^
 }
 result [expr {$setup >= 0 ? "PASS" : "FAIL"}] setup "worst setup slack $setup ns"
 result [expr {$hold >= 0 ? "PASS" : "FAIL"}] hold "worst hold slack $hold ns"
+
+# after the ECO, hold in shift mode from the flow's report of the final database
+if {$stage eq "eco"} {
+  set name eco_shift_timing.rpt
+  if {![file readable $reports/$name]} {
+    puts "flow gate: cannot read $reports/$name"
+    exit 1
+  }
+  set timing [open $reports/$name]
+  set text [read $timing]
+  close $timing
+  if {![regexp -line {^worst slack min (\S+)} $text -> shift_hold]} {
+    puts "flow gate: no worst hold slack line in $name"
+    exit 1
+  }
+  result [expr {$shift_hold >= 0 ? "PASS" : "FAIL"}] shift_hold "worst hold slack in shift mode $shift_hold ns"
+}
 
 exit [expr {$failures > 0}]

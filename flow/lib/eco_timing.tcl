@@ -9,6 +9,12 @@
 # own capacitance, repairs what is short of the margins by sizing and
 # buffering, moves only the new and resized cells, and routes again only the
 # nets that the changes touched, with the upper clock nets held as they are.
+#
+# Sign-off judges the shift mode too, where test_mode makes the reset pins
+# plain inputs of their domains; the functional constraints leave their hold
+# unchecked, so no earlier stage repairs it. A first pass in shift mode
+# (flow/lib/eco_shift.tcl) repairs hold alone, named eco_shift; the
+# functional pass then runs on its result, named eco.
 
 # the extracted wires of one file, read for each corner with its scale
 proc read_corner_parasitics {spef} {
@@ -24,15 +30,17 @@ proc extract_for_corners {name} {
   read_corner_parasitics $build/$name.spef
 }
 
-proc eco_repair_timing {setup_margin hold_margin} {
+# prefix names the reports and parasitics; with setup 0 only hold is judged
+# and repaired, for a mode whose setup has ample room
+proc eco_repair_timing {setup_margin hold_margin {prefix eco} {setup 1}} {
   global build kit
   set block [ord::get_db_block]
-  extract_for_corners eco_before
-  report_stage_timing eco_before
-  set setup [worst_slack -max]
-  set hold [worst_slack -min]
-  if {$setup >= $setup_margin && $hold >= $hold_margin} {
-    puts [format "eco: setup %.3f ns and hold %.3f ns meet the margins, nothing to repair" $setup $hold]
+  extract_for_corners ${prefix}_before
+  report_stage_timing ${prefix}_before
+  set worst_setup [worst_slack -max]
+  set worst_hold [worst_slack -min]
+  if {(!$setup || $worst_setup >= $setup_margin) && $worst_hold >= $hold_margin} {
+    puts [format "%s: setup %.3f ns and hold %.3f ns meet the margins, nothing to repair" $prefix $worst_setup $worst_hold]
     return
   }
 
@@ -43,7 +51,9 @@ proc eco_repair_timing {setup_margin hold_margin} {
   }
 
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_cell_moves
+  if {$setup} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_cell_moves
+  }
   repair_timing -hold -hold_margin $hold_margin
 
   # only new and resized cells move; every other cell is held where it is
@@ -70,7 +80,7 @@ proc eco_repair_timing {setup_margin hold_margin} {
     $inst setPlacementStatus PLACED
   }
   set removed [expr {[array size before] - ([llength [$block getInsts]] - $added)}]
-  puts "eco: $added cells added, $resized resized, $removed removed"
+  puts "$prefix: $added cells added, $resized resized, $removed removed"
   global_route -end_incremental
 
   filler_placement $kit(fillers)
@@ -83,15 +93,15 @@ proc eco_repair_timing {setup_margin hold_margin} {
     $net setSpecial
   }
   lassign [split $kit(signal_layers) -] bottom top
-  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 \
+  detailed_route -output_drc $build/reports/${prefix}_drc.rpt -verbose 1 \
     -bottom_routing_layer $bottom -top_routing_layer $top {*}[route_options]
   foreach net $upper {
     $net clearSpecial
   }
   set faults [clock_layer_faults $upper 0.9]
-  puts "eco: [llength $upper] upper clock nets, [expr {[llength $faults] / 2}] off Metal4 and Metal5"
-  check_antennas -report_file $build/reports/eco_antenna.rpt
+  puts "$prefix: [llength $upper] upper clock nets, [expr {[llength $faults] / 2}] off Metal4 and Metal5"
+  check_antennas -report_file $build/reports/${prefix}_antenna.rpt
 
-  extract_for_corners eco_after
-  report_stage_timing eco_after
+  extract_for_corners ${prefix}_after
+  report_stage_timing ${prefix}_after
 }
