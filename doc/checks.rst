@@ -217,7 +217,7 @@ range is printed beside. The spread from the latest late arrival to the
 earliest early arrival is reported but not held to the target.
 
 The netlists and parasitics of the release 1.1 run (runs record "Release
-1.1") gave:
+1.1") gave the figures below; the release 1.3 run gave the same:
 
 ======  ==========  =========  =====================================
 corner  clock       skew (ns)  flops counted
@@ -289,7 +289,7 @@ to another edge than the one the top is signed off against. At fast the worst
 such path, m_axi_rready, had a hold slack of -0.042 ns flat, where the top's
 sign-off run gave a worst hold slack of +0.029 ns.
 
-The netlists and parasitics of the release 1.1 run gave, in ns (worst setup
+The netlists and parasitics of the release 1.3 run gave, in ns (worst setup
 and hold slack, with 548, 4, 432, 184, 32 and 9 endpoints in the groups, and
 829 for reset and status in shift):
 
@@ -301,14 +301,17 @@ fill_ready                      5.105 0.712   6.412 0.322   36.44 0.712   37.75 
 spectrum port                   0.487 1.244   4.745 0.467   31.83 1.244   36.08 0.467
 table and configuration writes  0.821 1.415   4.925 0.518   32.16 1.415   36.26 0.518
 scan chains                     1.589 0.561   4.013 0.150   24.85 0.561   27.28 0.150
-reset and status                0.818 1.416   4.830 0.577   17.64 1.416   24.39 0.577
+reset and status                0.819 1.416   4.831 0.577   17.66 1.416   24.40 0.577
 between registers               0.100 0.274   4.462 0.085   31.44 0.274   35.80 0.085
-top's ports, not judged         0.512 0.319   2.528 0.059   17.64 0.015   24.39 -0.009
+top's ports, not judged         0.512 0.386   2.528 0.059   17.66 0.244   24.40 0.059
 ==============================  ============  ============  ============  ============
 
-All four runs passed. The top's ports, not judged, read -0.009 ns of hold in
-the shift mode at fast, where the top's sign-off run gave +0.010 ns; that
-path was not traced. The worst setup through a partition pin is on the
+All four runs passed. In the release 1.2 run the top's ports, not judged,
+read -0.009 ns of hold in the shift mode at fast, where the top's sign-off
+run gave +0.010 ns: the core reset's removal at its synchronizer, which no
+stage of the flow repaired, since the functional constraints leave it
+unchecked. The routed ECO's shift-mode pass (section "Flow gate") repairs
+it, and the top's ports read +0.059 ns there in the release 1.3 run. The worst setup through a partition pin is on the
 spectrum port at slow (0.487 ns), and the worst hold a scan input into a
 partition's first scan flop at fast (0.150 ns). The worst setup between
 registers at slow was 0.084 ns in the release 1.0 run, inside a partition's
@@ -633,5 +636,5 @@ diodes beside the partitions' inputs had been taken out::
    antenna_strict: Ant.b_TopMetal2: 354 markers, worst value 1027.9
    antenna_strict: 1134 markers, 1086 over 220 or without a value
 
-The layouts of the release 1.0, 1.1 and 1.2 runs gave no marker at either
-level, those of release 1.2 with fill.
+The layouts of the release 1.0, 1.1, 1.2 and 1.3 runs gave no marker at
+either level, those of releases 1.2 and 1.3 with fill.

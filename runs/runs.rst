@@ -85,4 +85,8 @@ ifp_partition,      sign-off (PASS)  +0.332    0        +0.101    0           0 
 release 1.2
 ifp_top, release    sign-off (PASS)  +0.482    0        +0.010    15 edges    0           25.8      Release 1.2, Fill
 1.2
+ifp_partition,      sign-off (PASS)  +0.332    0        +0.101    0           0           61.9      Release 1.3
+release 1.3
+ifp_top, release    sign-off (PASS)  +0.482    0        +0.068    15 edges    0           25.8      Release 1.3
+1.3
 ==================  ===============  ========  =======  ========  ==========  ==========  ========  =========================

@@ -21,16 +21,16 @@ ifp_top,bench_frames_per_s,505
 ifp_top,bench_merge_port_occupancy_pct,25.5
 ifp_top,bench_scene_end_ns,2.30377e+06
 ifp_top,bench_scene_start_ns,186262
-ifp_top,cell_area_um2,284922
+ifp_top,cell_area_um2,284955
 ifp_top,core_area_um2,6.21904e+06
 ifp_top,die_area_um2,6.24179e+06
 ifp_top,excepted_endpoints,840
 ifp_top,exceptions,20
-ifp_top,hold_slack_ns,0.010274
+ifp_top,hold_slack_ns,0.068114
 ifp_top,max_delays_ns,57.692
 ifp_top,period_ns,7.692
 ifp_top,power_mw,103.731
 ifp_top,setup_slack_ns,0.482243
 ifp_top,synth_cells,8210
 ifp_top,timed_endpoints,14174
-ifp_top,wire_length_um,2.40981e+06
+ifp_top,wire_length_um,2.40983e+06

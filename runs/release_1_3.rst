@@ -1,0 +1,140 @@
+Release 1.3
+===========
+
+Release 1.3 is commit 4ce4801. It adds a shift-mode pass to the routed ECO
+(``flow/lib/eco_shift.tcl``): the flow had timed and repaired the
+functional mode alone, whose constraints leave the reset pins' hold
+unchecked, while sign-off also judges the shift mode, where test_mode makes
+them plain inputs. On the top of release 1.2 the flow read the core reset's
+removal at the core reset synchronizer at -0.067 ns in shift mode at the
+fast corner, which sign-off read at +0.010 ns and the flat view of both
+levels at -0.009 ns. The pass repairs hold alone in shift mode, the
+functional pass then runs on its result, and a last session times the final
+database in shift mode, which the flow gate judges. The partition met the
+margin in shift mode (+0.069 ns) and its layout is unchanged: its DEF is
+identical to that of release 1.2. The run below built both levels from
+that commit in a clean worktree with an empty build folder, judged them with
+the sign-off command and the project's own checks, and then built the
+hand-off views.
+
+The run
+-------
+
+======================  ==========================================================
+item                    value
+======================  ==========================================================
+checkout                a new worktree at 4ce4801, nothing else in it; ``build``
+                        a link to an empty folder
+command                 ``make signoff CPUS=0-7 THREADS=8``, then ``make views
+                        CPUS=0-7 THREADS=8``
+time                    20:39:17 to 21:36:34 UTC on 2026-12-24 (57 min 17 s) for
+                        ``make signoff``; 1 min 41 s for ``make views``
+make signoff            exit 2: every step passed but ``make check-targets``,
+                        whose one failed item is the top's utilization, listed
+                        in signoff/pending
+make views              exit 0; all 12 items of the model check passed
+======================  ==========================================================
+
+The sign-off command's record changed the top's rows of
+``runs/signoff.csv`` (hold slack, cell area, wire length), so the views'
+manifest names the commit as "4ce4801 with local changes"; that file was
+the only change in the worktree. ``make views`` ran the ECO stage of both
+levels again, as it did in the release 1.2 run, and wrote DEF files
+identical to those that sign-off judged. The run's layout pictures, reduced
+to 32 colours as ``make run-pictures`` does, equal the committed ones pixel
+for pixel, so those were kept.
+
+Sign-off
+--------
+
+::
+
+  SIGNOFF PASS ifp_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS ifp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The drc check ran the kit's main, extra and density rules on each level's
+merged and filled GDS (869 s in the partition, 1,102 s at the top), with no
+marker counted; lvs passed on the same files. The density table of each
+level equals that of release 1.2 to the last digit given (runs record
+"Release 1.2").
+
+===========================  ==================  ==================
+figure                       ifp_partition       ifp_top
+===========================  ==================  ==================
+setup slack (func, slow)     +0.332 ns           +0.482 ns
+hold slack                   +0.101 ns           +0.068 ns (+0.010 in
+                                                 release 1.2)
+port skew                    0.113 ns            0.090 ns
+clock slew                   50 ps               53 ps
+power (typical, workload)    20.63 mW            103.73 mW
+IR drop, worst rail          0.156%              0.378%
+placed cells                 25,897              14,538 (14,535)
+===========================  ==================  ==================
+
+The top's worst hold is now the register port's reset at its synchronizer's
+first stage in shift mode at fast (+0.068 ns); the core reset synchronizer,
+the worst in release 1.2, passed the margin. The top's hold in shift mode
+rose to +0.257 ns at slow and +0.129 ns at typical (from +0.181 and +0.066).
+Every partition figure, and the top's setup, power and IR drop, equal those
+of release 1.2 within the last digit: the IR drop is 0.459% on VDD and
+0.492% on VSS summed over both levels.
+
+Project checks
+--------------
+
+====================  ======================================================================
+check                 result
+====================  ======================================================================
+check-targets         partition: all met; top: utilization 23.3% placed against 62% fails
+                      (listed), keep-outs, macros, pins, channels, chains and layers pass
+check-rules           both levels pass: clock shapes off Metal4 and Metal5 0, padding 0,
+                      reserved tracks 0 of 398 and 1,646
+check-skew            pass at slow and fast (core_clk 0.343 and 0.153 ns)
+check-flat-timing     pass in func and shift at slow and fast; between registers +0.100 ns
+                      setup (func, slow) and +0.085 ns hold (fast); the top's ports, not
+                      judged, read +0.059 ns of hold in shift at fast (-0.009 ns in
+                      release 1.2)
+check-antenna         0 markers at both levels on the filled GDS
+bound-rules           the six bound rules fired in the resets and test_mode runs
+bound-mutants         all nine patches caught, each at its own checker
+equiv                 both final netlists equivalent to the RTL; equiv-selftest found its
+                      changed gate in both proofs (exit 1 in 47 and 43 s)
+fourstate             every control output known after reset, RTL and netlists
+scan-shift            4 chains (3,404 flops) in the partition, 20 chains (16,259 flops)
+                      at the top
+route-all             the flow through detailed routing, as CI runs it
+model check (views)   12 of 12 items pass; shift setup through partition pins 17.416 ns
+                      at slow and 24.405 ns at fast (flat 17.415 and 24.404), other
+                      figures as in release 1.2
+====================  ======================================================================
+
+Timing views one corner a session
+---------------------------------
+
+The sign-off command's notes on closing now say that a partition's timing
+view must be written in a session of its own for each corner, since with
+several corners loaded the fast view takes the slow corner's delays and
+hides hold misses at the top. The flow already wrote them so (the
+partition's views for the top's flow, and the hand-off views, each corner
+in its own session from constraints without a driving cell), and the model
+check compares each corner's view with the flat view of both levels: hold
+through the partition pins read 0.131 ns through the fast model and
+0.127 ns flat in this run.
+
+Open items
+----------
+
+The open items stand in signoff/pending with their figures and causes: the
+top's strip utilization, and Magic's full DRC rules at the top. The
+partition's GDS of this run is byte-identical to that of release 1.2, on
+which Magic's full rules passed (runs record "Release 1.2").
+
+CI
+--
+
+``.ci/run`` passed at 4ce4801 in a second worktree on CPUs 7 to 14 with 8
+threads, started with an empty environment but for the path and the core
+settings (``env -i PATH=... HOME= CPUS=7-14 THREADS=8``): 20:39:27 to
+20:53:01 UTC (13 min 34 s), beside the first minutes of this run. Its flow
+gate passed at both levels, with shift-mode hold +0.09 ns in the partition
+and +0.06 ns at the top.

@@ -8,13 +8,13 @@ one 128-bin real spectrum per pixel on a 64-bit AXI4-Stream. It is built in
 IHP SG13G2 at 130 MHz as a top level (`ifp_top`) and four identical hardened
 partitions (`ifp_partition`) with one lane each, 22 SRAMs in all.
 
-![ifp_top of release 1.2: four partitions along the north edge, the strip with the merge buffer below](runs/ifp_top.png)
+![ifp_top of release 1.3: four partitions along the north edge, the strip with the merge buffer below](runs/ifp_top.png)
 
-## Status: release 1.2
+## Status: release 1.3
 
-**Release 1.2 is commit 5a2406d.** One `make signoff` from a clean checkout
+**Release 1.3 is commit 4ce4801.** One `make signoff` from a clean checkout
 of that commit with an empty build folder, followed by `make views`, gave
-(runs record "Release 1.2", in `runs/release_1_2.rst`):
+(runs record "Release 1.3", in `runs/release_1_3.rst`):
 
     SIGNOFF PASS ifp_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS ifp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
@@ -22,35 +22,40 @@ of that commit with an empty build folder, followed by `make views`, gave
 Both levels are **signed off** by the sign-off command, with the kit's main,
 extra and density rules. Of the project's own checks, every one passed but
 one item: the top's strip utilization. The views were all built, and all 12
-items of their model check passed. Release 1.2 adds fill to the GDS of both
-levels (runs record "Fill"); its databases and every timing, power and IR
-figure are those of release 1.1 (commit 7fa8756, `runs/release_1_1.rst`),
-which had corrected the flow's via resistance and the model check, and
-added the testbench's bound rules, which catch every mutant that survived
-the sign-off command's draws. What is **open** stands in `signoff/pending`,
-each with its figure and cause:
+items of their model check passed. Release 1.3 adds a shift-mode pass to the
+routed ECO, which repairs the hold that the functional constraints leave
+unchecked (the reset pins, plain inputs in shift mode): the top's worst hold
+rose from +0.010 ns to +0.068 ns at sign-off, and the flat view's top ports
+from -0.009 ns to +0.059 ns. The partition's layout is unchanged from
+release 1.2 (identical DEF), which added fill to the GDS of both levels
+(runs record "Fill"); release 1.1 (commit 7fa8756, `runs/release_1_1.rst`)
+had corrected the flow's via resistance and the model check, and added the
+testbench's bound rules, which catch every mutant that survived the sign-off
+command's draws. What is **open** stands in `signoff/pending`, each with its
+figure and cause:
 
 * the top's strip utilization, 23.3% placed (25.8% routed) against 62%:
   the merge buffer and the tracks across its west edge bound the strip to
   67 rows (32.6% at best), and 5:2 with the partitions at 62% sets 84 rows;
 * Magic's full DRC rules at the top, not run, since its die is five times
-  the partition's, where they passed on this release's layout in 95 minutes
-  (the KLayout main, extra and density rules passed at both levels).
+  the partition's, where they passed in 95 minutes on the release 1.2
+  layout, which this release keeps (the KLayout main, extra and density
+  rules passed at both levels).
 
-CI passed at 2562bf1, which differs from 5a2406d in a run record only. The
-commits after 5a2406d add the run's records and documents; no RTL,
-constraint, flow or check script changed. Every figure below is from the
-release 1.2 run at commit 5a2406d, unless the row names another run.
+CI passed at 4ce4801 itself. The commits after 4ce4801 add the run's records
+and documents; no RTL, constraint, flow or check script changed. Every
+figure below is from the release 1.3 run at commit 4ce4801, unless the row
+names another run.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | core clock, slow corner, 5% OCV, setup 3% uncertainty | 130 MHz (7.692 ns) | setup +0.332 ns partition, +0.482 ns top | sign-off |
-| hold, 50 ps uncertainty | 0 | +0.101 ns partition, +0.010 ns top (reset removal, shift mode) | sign-off |
+| hold, 50 ps uncertainty | 0 | +0.101 ns partition, +0.068 ns top (register port reset removal, shift mode) | sign-off |
 | sensor bus, register port | 100 MHz, 25 MHz | met in both modes | sign-off |
 | scan shift mode | 25 MHz | met, 20 chains, 16,259 flops shifted | sign-off, make scan-shift |
 | I/O budgets | AXI 3.1 ns, stream 3.5 ns, register port 20 ns, bus 4.0/4.5 ns | met | sign-off |
 | skew per domain | 0.7 ns | core_clk 0.343 ns flat over both levels (slow), 0.153 ns (fast) | make check-skew |
-| timing across the levels | no negative slack | func slow +0.100 ns, fast hold +0.085 ns between registers, flat | make check-flat-timing |
+| timing across the levels | no negative slack | func slow +0.100 ns, fast hold +0.085 ns between registers, flat; top ports +0.059 ns hold (not judged) | make check-flat-timing |
 | hand-off timing models | none given; the model check allows 0.020 ns from flat | within 0.010 ns, setup and hold, both modes and corners | make views (model check) |
 | outline | 5:2 | 3950.4 x 1580.04 um (2.5002:1) | flow |
 | block area, SRAMs included | 7 mm2; die goals 6.25 mm2 top, 1.21 mm2 partition | 6.242 mm2; partition 1.206 mm2 | sign-off |
@@ -64,7 +69,7 @@ release 1.2 run at commit 5a2406d, unless the row names another run.
 | router DRC, DRC, LVS, antennas | none | none at both levels; strict antenna deck 0 markers | sign-off, make check-antenna |
 | mutants | caught | 93.3% of each level's draw killed by the bench; its nine survivors (seven in the partition, two at the top), each drawn again as a patch, caught by bound rules | sign-off, make bound-mutants |
 | density rules | kit's | pass at both levels with fill (Metal4 38.3% partition, TopMetal2 59.8% top) | sign-off |
-| Magic's full DRC rules | none | 0 violations at the partition; not run on the top (**open**) | sign-off Magic variant, release 1.2 layout |
+| Magic's full DRC rules | none | 0 violations at the partition; not run on the top (**open**) | sign-off Magic variant, release 1.2 partition layout (unchanged in 1.3) |
 | equivalence | proved | both final netlists equivalent to the RTL | make equiv |
 | power, typical, workload | none given | 103.7 mW block, 20.63 mW a partition | sign-off |
 
