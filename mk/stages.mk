@@ -83,13 +83,16 @@ $(BUILD)/%/route.odb: $(BUILD)/%/stamps/route.sum
 # the last stage's database and DEF, with the scripted ECOs applied: hold
 # in shift mode, then setup and hold in the functional mode, then a report
 # of the result in shift mode
-$(BUILD)/%/eco.odb $(BUILD)/%/eco.def: $(BUILD)/%/stamps/eco.sum
+$(BUILD)/%/eco.odb: $(BUILD)/%/stamps/eco.sum
 	rm -f $(addprefix $(BUILD)/$*/reports/,eco_drc.rpt eco_shift_drc.rpt eco_antenna.rpt eco_shift_antenna.rpt)
 	LEVEL=$* SDC=constraints/$*_shift.sdc ECO_SHIFT=repair \
 	  $(call layout,flow/lib/eco_shift.tcl,$(BUILD)/$*/logs/eco_shift.log)
 	LEVEL=$* SDC=$(SDC_$*) $(call layout,flow/lib/eco.tcl,$(BUILD)/$*/logs/eco.log)
 	LEVEL=$* SDC=constraints/$*_shift.sdc ECO_SHIFT=report \
 	  $(call layout,flow/lib/eco_shift.tcl,$(BUILD)/$*/logs/eco_shift_report.log)
+
+# the functional pass writes the DEF with the database
+$(BUILD)/%/eco.def: $(BUILD)/%/eco.odb ;
 
 # levels whose GDS gets metal and active fill
 FILL_LEVELS := ifp_partition ifp_top
