@@ -138,3 +138,13 @@ settings (``env -i PATH=... HOME= CPUS=7-14 THREADS=8``): 20:39:27 to
 20:53:01 UTC (13 min 34 s), beside the first minutes of this run. Its flow
 gate passed at both levels, with shift-mode hold +0.09 ns in the partition
 and +0.06 ns at the top.
+
+After the run, commit 7355b61 made the ECO's DEF a make target of its own
+behind the database: with the two-target pattern rule, make ran the ECO
+stage again in every later call that asked for both files, ``make views``
+among them, as the run above shows, though its inputs had not changed. A
+second ``make handoff`` in the run's worktree ran the ECO again before the
+change and nothing after it. CI passed at 7355b61 in a new worktree with an
+empty build folder, on CPUs 0 to 7 (``env -i PATH=... HOME= CPUS=0-7
+THREADS=8``): 21:52:23 to 22:05:17 UTC (12 min 54 s), with the same flow
+gate figures.

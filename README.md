@@ -42,10 +42,12 @@ figure and cause:
   layout, which this release keeps (the KLayout main, extra and density
   rules passed at both levels).
 
-CI passed at 4ce4801 itself. The commits after 4ce4801 add the run's records
-and documents; no RTL, constraint, flow or check script changed. Every
-figure below is from the release 1.3 run at commit 4ce4801, unless the row
-names another run.
+CI passed at 4ce4801 itself and at 7355b61. The commits after 4ce4801 add
+the run's records and documents, and one make rule (7355b61: the ECO's DEF
+became a target of its own, so that a later make call no longer runs the
+ECO stage again with unchanged inputs); no RTL, constraint, flow script or
+check changed. Every figure below is from the release 1.3 run at commit
+4ce4801, unless the row names another run.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
