@@ -94,4 +94,6 @@ Limits and weaknesses
   partitions' outlines near their south edge: 3 in the release 1.1 run
   without fill and 4 with it, on drawn Metal4, not on fill. The sign-off
   command reads the partition there as a black box and does not count them,
-  and the partition's own run found no marker.
+  and the partition's own run found no marker. Measured on the merged GDS of
+  the release 1.3 run, those jogs are polygons of 0.1449 um2 against the
+  rule's 0.144 (runs record "Release 1.3").

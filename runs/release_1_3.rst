@@ -108,6 +108,24 @@ model check (views)   12 of 12 items pass; shift setup through partition pins 17
                       figures as in release 1.2
 ====================  ======================================================================
 
+Metal4 area markers inside the partitions
+-----------------------------------------
+
+The top's drc report of this run holds four Metal4 area markers (M4.d, at
+least 0.144 um2) inside the partitions' outlines, 0.7 to 2.2 um above their
+south edge, at x = 1758.6, 2688.4, 3621.0 and 3682.0 um; the sign-off
+command reads the partitions as black boxes there and does not count them.
+Each lies on a short Metal4 jog of the partition's own routing between a
+Via3 and a Via4. The same jogs stand in all four partitions, and the
+partition's own run found no marker. Read with KLayout's Python module from
+the top's merged GDS (the Metal4 drawing shapes, 50/0, within 2 um of each
+marker, flattened and merged; a one-off probe, not a committed check),
+each jog with its two via enclosures is one polygon of
+0.1449 um2, over the limit by 0.0009 um2; the marker polygons are the same
+shapes without the last 0.045 um of the upper via's enclosure (0.136 um2).
+The cause of that difference in the deck's run at the top was not found. The
+margin of these jogs over the rule is thin.
+
 Timing views one corner a session
 ---------------------------------
 
