@@ -93,3 +93,38 @@ model-check:
 	    FLAT_REPORT=$$flat REPORT=$(abspath $(HANDOFF))/ifp_top/model_check_$${mode}_$$corner.rpt \
 	    $(FLAT_TIMER) scripts/model_check.tcl || failed=1; \
 	done; done; exit $$failed
+
+# Fill's effect on timing, bounded from above (runs record "Release 1.3").
+# Each level's own metal fill from its GDS goes into a copy of its routed
+# DEF as one grounded special net (scripts/fill_def.tcl), and the sign-off
+# command's slack group times that copy with its own extraction, and the
+# flat view of both levels is timed on the parasitics of those runs in the
+# functional mode. It prints figures and judges nothing: the grounded fill is
+# a bound, not the layout, so the flat view's verdict is not taken.
+FILL_PROBE := $(BUILD)/fill_probe
+.PHONY: fill-probe
+fill-probe: $(BUILD)/ifp_partition/eco.gds $(BUILD)/ifp_top/eco.gds
+	rm -rf $(FILL_PROBE)
+	for level in ifp_partition ifp_top; do \
+	  mkdir -p $(FILL_PROBE)/$$level && \
+	  for file in $(abspath $(BUILD))/$$level/*; do ln -s $$file $(FILL_PROBE)/$$level/; done && \
+	  rm $(FILL_PROBE)/$$level/eco.def && \
+	  $(GDS_MERGE) scripts/fill_boxes.py $(BUILD)/$$level/eco.gds $$level $(FILL_PROBE)/$$level/fill_boxes.txt && \
+	  LEVEL=$$level FILL_BOXES=$(abspath $(FILL_PROBE))/$$level/fill_boxes.txt OUT_DEF=$(abspath $(FILL_PROBE))/$$level/eco.def \
+	    $(call layout,scripts/fill_def.tcl,$(FILL_PROBE)/$$level/fill_def.log) && \
+	  grep '^fill_def:' $(FILL_PROBE)/$$level/fill_def.log && \
+	  signoff run signoff/$$level.toml --only slack -j $(SIGNOFF_JOBS) -D build=$(abspath $(FILL_PROBE)) \
+	    --out $(abspath $(FILL_PROBE))/signoff_$$level || exit 1; \
+	  for spef in $(SIGNOFF_OUT)/$$level/parasitics/typ_1p20V_25C.spef $(FILL_PROBE)/signoff_$$level/parasitics/typ_1p20V_25C.spef; do \
+	    test -f $$spef && awk -v file=$$spef '/^\*D_NET/ && $$2 !~ /FILL_PROBE/ { total += $$3 } \
+	      END { printf "fill-probe: %.3f pF on the signal nets in %s\n", total, file }' $$spef; \
+	  done; \
+	done
+	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  spef=$${corner#*:}.spef; \
+	  $(call check_flat,MODE=func CORNER=$${corner%%:*} REPORT=$(abspath $(FILL_PROBE))/flat_timing_func_$${corner%%:*}.rpt \
+	    TOP_SPEF=$(abspath $(FILL_PROBE))/signoff_ifp_top/parasitics/$$spef \
+	    PARTITION_SPEF=$(abspath $(FILL_PROBE))/signoff_ifp_partition/parasitics/$$spef,check_flat_timing) \
+	    > $(FILL_PROBE)/flat_timing_func_$${corner%%:*}.log 2>&1; \
+	  grep '^flat timing: whole view' $(FILL_PROBE)/flat_timing_func_$${corner%%:*}.log || exit 1; \
+	done
