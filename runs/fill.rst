@@ -78,7 +78,10 @@ Limits and weaknesses
 
 * The fill is in the GDS only. The extracted parasitics and every timing
   figure leave out the coupling of the floating fill to the signal wires;
-  that effect was not measured.
+  that effect was not measured. A bound with the fill taken as grounded
+  (``make fill-probe``, runs record "Release 1.3") raised the partition's
+  signal net capacitance by 10.2% and took its sign-off setup slack from
+  +0.332 to +0.241 ns, and the top's from +0.482 to +0.461 ns.
 * Activ is 2.6 points over its 35% minimum in the partition, since its fill
   can go only outside cell outlines, and Metal4 is 3.3 points over, bounded
   by the reserved tracks. At the top, Metal5 is at 37.6% against 35%, and

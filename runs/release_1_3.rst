@@ -126,6 +126,36 @@ shapes without the last 0.045 um of the upper via's enclosure (0.136 um2).
 The cause of that difference in the deck's run at the top was not found. The
 margin of these jogs over the rule is thin.
 
+Fill and timing, bounded from above
+-----------------------------------
+
+The fill is drawn in the GDS alone, so sign-off's extraction leaves it out.
+``make fill-probe`` (``scripts/fill_boxes.py``, ``scripts/fill_def.tcl``)
+puts each level's own Metal1 to Metal5 fill from its GDS into a copy of its
+routed DEF as one grounded special net, and runs the sign-off command's
+slack group on that copy with its own extraction. A grounded conductor
+takes more capacitance than floating fill does, so the figures bound the
+fill's effect from above. On the layouts of this run (22:22 to 22:25 UTC):
+
+====================================  =====================  =====================
+figure                                ifp_partition          ifp_top
+====================================  =====================  =====================
+fill boxes, Metal1 to Metal5          152,068                228,266, the top's own
+                                                             outside the partitions
+signal net capacitance, typical       191.7 to 211.3 pF      433.0 to 458.0 pF
+                                      (+10.2%)               (+5.8%)
+setup slack, all modes and corners    +0.332 to +0.241 ns    +0.482 to +0.461 ns
+hold slack                            +0.101 to +0.118 ns    +0.068 to +0.071 ns
+====================================  =====================  =====================
+
+The top's run keeps the partition's timing models, which carry no fill. The
+flat view of both levels on the parasitics of these two runs, in the
+functional mode, read -0.003 ns of setup between registers at slow (+0.100
+ns without fill) and +0.085 ns of hold at fast (unchanged); that timer read
+the partition's worst path 0.23 ns later than sign-off in earlier runs
+(checks, section "Flat timing"). Real floating fill is expected to lie
+between no fill and these figures; its own effect was not extracted.
+
 Timing views one corner a session
 ---------------------------------
 

@@ -77,7 +77,10 @@ check changed. Every figure below is from the release 1.3 run at commit
 
 Figures that rest on the kit's SRAM Liberty and on one extraction model,
 scaled by 1.12 and 0.88 for the slow and fast corners, are estimates of what
-silicon does.
+silicon does. The fill is in the GDS only, so no timing figure counts it;
+with the fill taken as grounded, an upper bound, sign-off's setup slack
+was +0.241 ns in the partition and +0.461 ns at the top (`make
+fill-probe` on the release 1.3 layouts, runs record "Release 1.3").
 
 ## RTL freeze
 
@@ -120,6 +123,7 @@ threads (default 8), so that they repeat.
 | `make signoff` | every level from a clean build to GDS, then the sign-off runs and the own checks of `doc/checks.rst`; it fails on any failed check, listed ones too |
 | `make views` | hand-off views of both levels into `build/views/` (database, DEF, GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, pin-order view, conformance report, manifest), then the model check |
 | `make run-pictures` | the layout pictures in `runs/` |
+| `make fill-probe` | after `make signoff`: timing with each level's metal fill added as a grounded net, an upper bound of the fill's effect; prints figures, judges nothing |
 | `make -f model/murphi/model.mk model` | the handover models (outside CI; needs the Debian package rumur) |
 
 The integration notes (`doc/integration.rst`) tell chip integration how to
