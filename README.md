@@ -43,10 +43,11 @@ figure and cause:
   rules passed at both levels).
 
 CI passed at 4ce4801 itself and at 7355b61. The commits after 4ce4801 add
-the run's records and documents, and one make rule (7355b61: the ECO's DEF
+the run's records and documents, one make rule (7355b61: the ECO's DEF
 became a target of its own, so that a later make call no longer runs the
-ECO stage again with unchanged inputs); no RTL, constraint, flow script or
-check changed. Every figure below is from the release 1.3 run at commit
+ECO stage again with unchanged inputs) and the fill probe (b241c41, a make
+target outside CI and sign-off); no RTL, constraint, flow script or check
+changed. Every figure below is from the release 1.3 run at commit
 4ce4801, unless the row names another run.
 
 | target (specification) | limit | measured | run |
