@@ -196,3 +196,7 @@ change and nothing after it. CI passed at 7355b61 in a new worktree with an
 empty build folder, on CPUs 0 to 7 (``env -i PATH=... HOME= CPUS=0-7
 THREADS=8``): 21:52:23 to 22:05:17 UTC (12 min 54 s), with the same flow
 gate figures.
+
+CI passed again at 0d8dc46, which adds the fill probe outside CI, in a new
+worktree with an empty build folder on CPUs 0 to 7: 22:24:54 to 22:38:40
+UTC (13 min 46 s).

@@ -42,7 +42,7 @@ figure and cause:
   layout, which this release keeps (the KLayout main, extra and density
   rules passed at both levels).
 
-CI passed at 4ce4801 itself and at 7355b61. The commits after 4ce4801 add
+CI passed at 4ce4801 itself, at 7355b61 and at 0d8dc46. The commits after 4ce4801 add
 the run's records and documents, one make rule (7355b61: the ECO's DEF
 became a target of its own, so that a later make call no longer runs the
 ECO stage again with unchanged inputs) and the fill probe (b241c41, a make
