@@ -25,7 +25,7 @@ module ifp_regport_core (
   output logic [15:0] table_data
 );
 
-  localparam logic [31:0] IDENTIFICATION = 32'h4946_5001;
+  localparam logic [23:0] IDENTIFICATION = 24'h49_4650;
 
   localparam logic [3:0] ADDRESS_ID         = 4'd0;
   localparam logic [3:0] ADDRESS_CTRL       = 4'd1;
@@ -69,6 +69,7 @@ module ifp_regport_core (
   logic [7:0]  first_step;
   logic [15:0] first_row;
   logic [31:0] status;
+  logic [7:0]  revision;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,6 +217,13 @@ module ifp_regport_core (
     end
   end
 
+  // revision byte, chosen in metal
+  ifp_revision #(
+    .VALUE (8'h01)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // read data
   assign status = {21'd0, start_refused, write_ignored, axi_error, 4'd0,
                    window_loaded, reg_table_loaded, busy_any, running};
@@ -225,7 +233,7 @@ module ifp_regport_core (
       read_data <= 32'd0;
       if (register_page) begin
         case (hold_address[3:0])
-          ADDRESS_ID:         read_data <= IDENTIFICATION;
+          ADDRESS_ID:         read_data <= {IDENTIFICATION, revision};
           ADDRESS_STATUS:     read_data <= status;
           ADDRESS_FRAME_BASE: read_data <= frame_base;
           ADDRESS_ROW_COUNT:  read_data <= {16'd0, row_count};
