@@ -33,6 +33,12 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
+# the revision byte's tie cells stay, the unloaded one of each pair too
+set ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
+if {[llength $ties] > 0} {
+  set_dont_touch $ties
+}
+
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 set_layout_estimate -no_port_buffers
 
