@@ -274,6 +274,12 @@ Every open item stands in ``signoff/pending`` with its figure and cause.
   62%: the merge buffer and the tracks across its west edge bound the strip
   to 67 rows (32.6% at best), and 5:2 with the partitions at 62% sets 84 rows
   (specification, section "Floorplan").
-* Magic's full DRC rules passed on the partition's release 1.2 layout (95
-  minutes), which release 1.3 keeps unchanged, and were not run on the top; the kit's KLayout main, extra and
-  density rules passed at both levels.
+* Magic's full DRC rules passed on the partition's release 1.2 layout, which
+  release 1.3 keeps unchanged, with Magic on one core for 93 of the check's
+  95 minutes. They were not run on the top. There the partitions are black
+  boxes, and Magic would check about as many shapes as in the partition
+  (4.05 against 4.27 million) over 5.2 times the area. Its time follows the
+  shapes more than the area, so about 1.5 hours are expected, and 8 hours if
+  it followed the area. That needs patience 2 to 9 on the sign-off command's
+  60-minute time-out, against 57 minutes for the whole sign-off run. The
+  kit's KLayout main, extra and density rules passed at both levels.

@@ -99,4 +99,6 @@ Limits and weaknesses
   command reads the partition there as a black box and does not count them,
   and the partition's own run found no marker. Measured on the merged GDS of
   the release 1.3 run, those jogs are polygons of 0.1449 um2 against the
-  rule's 0.144 (runs record "Release 1.3").
+  rule's 0.144. The sign-off command's black box keeps only part of each
+  jog, and the deck measures that part (runs record "Release 1.3", section
+  "Cause of the Metal4 area markers").

@@ -123,7 +123,8 @@ marker, flattened and merged; a one-off probe, not a committed check),
 each jog with its two via enclosures is one polygon of
 0.1449 um2, over the limit by 0.0009 um2; the marker polygons are the same
 shapes without the last 0.045 um of the upper via's enclosure (0.136 um2).
-The cause of that difference in the deck's run at the top was not found. The
+The difference comes from the layout that the sign-off command hands to the
+deck, not from tiles (section "Cause of the Metal4 area markers"). The
 margin of these jogs over the rule is thin.
 
 Fill and timing, bounded from above
@@ -200,3 +201,77 @@ gate figures.
 CI passed again at 0d8dc46, which adds the fill probe outside CI, in a new
 worktree with an empty build folder on CPUs 0 to 7: 22:24:54 to 22:38:40
 UTC (13 min 46 s).
+
+Cause of the Metal4 area markers
+--------------------------------
+
+The kit's extra deck holds M4.d, and the sign-off command runs that deck as
+six parts cut from it. The part with M4.d read the top in flat mode on one
+thread without tiles (its log: "flat mode is enabled", "Klayout will use 1
+thread(s)"). Tiles are used only by the main deck's runs, with 200 um tiles
+and a 12 um border for spacing and enclosure checks that reach under 11 um,
+and with the kit's own 500 um tiles and 30 um border for the fill rules.
+Neither holds an area rule. The 200 um grid is centred on the die
+enlarged by 1 um, which puts its lines at x = -24.92 + 200k um and
+y = -9.98 + 200k um. The nearest line to any of the four jogs is x = 1775.08
+um, 16.36 um east of the first, and every jog lies 70.6 to 71.4 um from a
+horizontal line.
+
+The deck reads ``checked.gds`` in the run's drc folder, which the command
+writes from the merged GDS with the partitions and SRAMs as black boxes.
+Inside the partitions that file holds no Via3 or Via4 cut, and of each jog
+only the wire and the lower via's pad. The command's source shows that a
+black box keeps the whole merged polygons of each metal that lie within 3 um
+of the top's own metal on that layer, fill included. The merge is done on a
+KLayout region that keeps the GDS properties of its shapes. In the
+partition's GDS the router's wires carry their net name as property 1
+(``spec_data[31]`` at the first jog) while the via cells' pads carry none,
+and KLayout merges only shapes with equal properties. Each jog therefore
+stays three polygons (0.124, 0.0609 and 0.058 um2 at the first), and the
+3 um test takes each on its own. At all four jogs the top's Metal4 reaches
+the wire and the lower pad but ends 0.010 to 0.225 um below the upper pad,
+so that pad is dropped. At three jogs that metal is the top's fill, at the
+second a fill box and a wire. The deck merges the two pieces that remain
+into 0.1359 um2, or 0.133 um2 at x = 3621.0 um, where the lower pad is the
+narrower Via3 pad.
+
+The Metal4 area rule was then run alone, as the deck words it, in one-off
+KLayout scripts on CPUs 8 to 11. Each run took under 12 s and 0.7 GB.
+
+=====================================  ==================================  ===================
+layout                                 mode                                M4.d markers
+=====================================  ==================================  ===================
+sign-off input (``checked.gds``)       flat, one thread, as signed off     4
+sign-off input                         deep                                4
+sign-off input                         200 um tiles, 12 um border          4
+sign-off input                         500 um tiles, 30 um border          4
+sign-off input                         200 um tiles with lines through     4, the first in
+                                       the first jog, 12 um border         four pieces
+merged GDS, whole die                  flat, deep, and both tilings above  0
+merged GDS                             lines through the first jog,        0
+                                       12 um border
+merged GDS                             lines through the first jog,        490 pieces cut at
+                                       no border                           tile lines
+partitions' Metal4 kept as sign-off    flat, and 200 um tiles              4
+keeps it, merged with properties
+the same, merged without properties    flat                                0
+=====================================  ==================================  ===================
+
+Every run on the sign-off input found the four polygons of the report to
+the last digit. Moving the tile lines onto the first jog (x = 1758.72 um,
+y = 318.6 um) only cut its marker into four pieces in the output.
+Only a run without a border measured clipped shapes, and its markers end
+straight at the tile lines, whereas the four markers end at the jog's own
+drawn edges. The last two rows rebuild the black boxes' Metal4 from the
+merged GDS in a one-off probe. Merged with properties it equals the sign-off
+input inside the four outlines exactly (0.000 um2 apart), and merged
+without them it keeps 3.497 um2 more and the rule finds no marker.
+
+The markers are thus a fault of the sign-off command's black-box step, not
+of the layout, in which each jog is 0.1449 um2. The command does not count
+them, and a dropped piece lies more than 3 um from the top's metal on its
+layer, so no spacing check between the levels misses it. The other metals
+are kept the same way, and their area rules found nothing in this run. The
+top's fill decides which jogs are cut, which fits the release 1.1 counts of
+3 markers without fill and 4 with it (runs record "Fill"), though those runs
+were not repeated. The release 1.2 report holds the same four polygons.

@@ -36,11 +36,16 @@ figure and cause:
 
 * the top's strip utilization, 23.3% placed (25.8% routed) against 62%:
   the merge buffer and the tracks across its west edge bound the strip to
-  67 rows (32.6% at best), and 5:2 with the partitions at 62% sets 84 rows;
-* Magic's full DRC rules at the top, not run, since its die is five times
-  the partition's, where they passed in 95 minutes on the release 1.2
-  layout, which this release keeps (the KLayout main, extra and density
-  rules passed at both levels).
+  67 rows (32.6% at best), and 5:2 with the partitions at 62% sets 84 rows.
+* Magic's full DRC rules at the top, not run. They passed on the
+  partition's release 1.2 layout, which this release keeps, with Magic on
+  one core for 93 minutes. At the top, where the partitions are black
+  boxes, Magic would check about as many shapes (4.05 million against 4.27
+  million) over 5.2 times the area, so about 1.5 hours are expected, and 8
+  hours if the time followed the area. That needs a run of its own at
+  patience 2 to 9 on the command's 60-minute time-out, against 57 minutes
+  for the whole sign-off run, and it was not made. The KLayout main, extra
+  and density rules passed at both levels.
 
 CI passed at 4ce4801 itself, at 7355b61 and at 0d8dc46. The commits after 4ce4801 add
 the run's records and documents, one make rule (7355b61: the ECO's DEF
