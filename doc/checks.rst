@@ -72,7 +72,14 @@ channels (top)       four partitions, at most 40 um between neighbours
 chains               four chains in a partition, twenty at the top, chains 0 to 15
                      through partition i = chain / 4, chain k = chain mod 4; every flop
                      on exactly one chain, one clock per chain, no chain ending on a
-                     synchronizer's first stage
+                     synchronizer's first stage; spare flops that no ECO used are left
+                     out, and a used one must be on a chain
+spares               every cell of the spare plan present with its master, place and
+                     orientation; each unused one with every input on a tie cell of its
+                     own group (tie-high for a reset, tie-low otherwise) and every
+                     output open; no tie driving more than eight pins; one group at
+                     every grid point with the kinds and counts set; every logic cell
+                     within the set reach of a group's centre
 layers               signal layers within Metal1 to Metal5 and clock layers within
                      Metal4 and Metal5 in the settings, and once routed, no signal wire
                      or via outside Metal1 to Metal5
@@ -88,6 +95,21 @@ Before the flow stitches (floorplan and power stages), the chains are reported
 as not checked and do not fail, since the settings claim no chains yet. From
 placement on, an unstitched chain fails. The clock nets' wires are counted by
 the manufacturability check.
+
+The spare plan is the list that the floorplan stage writes when it places
+the spares (``reports/spares_plan.rpt``), so the item finds any later stage
+that moved, resized, removed or reconnected one. An ECO's change list, given
+as ``SPARES_USED``, names the spares it used: those keep only their master and
+place. The spare flops have their clock and reset tied inactive and would
+fail the chain item as flops on no chain, so it leaves out every spare that
+the change list does not name. A missing or unreadable plan fails the item.
+
+The item was seen to fail on two copies of the partition's placed DEF made by
+``break_def.py`` (``spare-moved``: ``spare_g00_a21oi_1_0`` one site east,
+reported at 68.16 um against the planned 67.68 um; ``spare-open``: the reset
+of ``spare_g00_sdfrbpq_1_0`` taken off its tie, reported as open), and with
+the plan file missing. Each exited 1, and the unchanged DEF passed (30 groups,
+540 cells, farthest logic cell 147.2 um from a group).
 
 The pin tables are those of the Veronica-IFP interface, sections "Top ports"
 and "Partition ports". Their order column numbers the groups of pins along
@@ -323,6 +345,57 @@ the router's timer and +0.202 ns at sign-off on the layouts of commit
 0978286, and +0.32 ns in the router's timer on the nominal wires. The
 routed ECO of both levels (``flow/lib/eco_timing.tcl``) now repairs each
 level with each corner's capacitance, which gave the margin above.
+
+The 0.23 ns comes from the standard-cell Liberty and not from the timer. The
+kit copies that file from the PDK (revision 0.1.4), where the input pins
+have a rise and a fall capacitance range around their nominal value, in all
+three corners (median 10% below and 9% above, up to 64% above). Both timers
+load each net with the top of the range on late paths and the bottom on
+early ones. The sign-off command reads the flow platform's copy (revision
+0.1.3), whose ranges hold the nominal value alone and whose tables give
+this path the same slack to within 0.001 ns. This was measured on the
+release 1.3 partition timed alone, with its final netlist, sign-off's
+slow-corner SPEF and the functional constraints, in the router's timer and
+in a session that repeats the sign-off command's own steps and gives its
+worst setup path and slack exactly. The worst setup path between registers,
+u_corner_turn.fill_count[2] to u_corner_turn.sums_0[94], read in ns:
+
+===========================  =================  =================  ======
+stage                        sign-off command   router's timer     change
+                             and its Liberty    and kit Liberty
+===========================  =================  =================  ======
+launch clock latency         1.624              1.637              +0.013
+data path cell delays        6.409              6.606              +0.197
+data path wire delays        0.175              0.182              +0.007
+capture clock latency        1.393              1.372              -0.021
+reconvergence pessimism      0.042              0.051              +0.009
+library setup time           0.357              0.360              +0.003
+slack                        +0.332             +0.100             -0.232
+===========================  =================  =================  ======
+
+Each net on the data path carries 1% to 16% more load with the kit's copy
+(44.5 fF against 42.0 fF at fanout5573), which makes every cell 2 to 15 ps
+slower, so the gap grows with the depth of the path. The capture clock
+arrives earlier because early paths take the bottom of the range, and the
+larger pessimism removal gives part of that back. With the Liberty files
+exchanged, each timer gives the other's figure. The router's timer reads
++0.331 ns on the platform's copy, sign-off's session +0.100 ns on the kit's,
+and both read +0.331 ns and +0.332 ns on the kit's copy with its ranges
+removed. The other stages are alike in both. These are the 5% derates on
+cells and wires (without them the gap is still 0.222 ns), the uncertainty
+of 0.231 ns, the propagated latency of the same tree and the driving cell on
+core_clk. The path has no port delays. Reading the SPEF again after the
+constraints, as sign-off does, changed no figure. The release 1.0 path
+(load_bank to load_means[63]) reads +0.383 ns and +0.140 ns on these
+layouts, in the same stages.
+
+The flow's timing repair, this check and the model check all read the kit's
+copy, so on setup they are about 0.23 ns more pessimistic than sign-off on
+a path of this depth. The 0.100 ns between registers in the table above is
+this path in u_partition0. Hold was not compared. The flow's own slow-corner
+SPEF (its extraction with the capacitance times 1.12) reads the path
+0.046 ns later than sign-off's extraction, in sign-off's session with the
+platform's Liberty (+0.286 ns against +0.332 ns), mostly in cell delay.
 
 The check was seen to fail in every mode and corner with ``PARTITIONS`` short
 of u_partition3 and with a missing SPEF, with the messages shown for the skew

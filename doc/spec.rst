@@ -227,14 +227,14 @@ Each pass chooses its scaling from the range of the words that the previous
 pass wrote (for the first pass, the words that the load wrote into that
 region). A component *c* fits in *b* bits when ``-2^(b-1) <= c < 2^(b-1)``.
 
-=====================================  ==========  ======================
+=====================================  ===========  ======================
 range of every component written        pass shift  stage shifts (t, t+1)
-=====================================  ==========  ======================
+=====================================  ===========  ======================
 fits in 13 bits                         0           0, 0
 fits in 14 bits                         1           1, 0
 fits in 15 bits                         2           1, 1
 otherwise                               3           2, 1
-=====================================  ==========  ======================
+=====================================  ===========  ======================
 
 Every word then stays within a magnitude of 23,170 plus rounding, so no
 component overflows 16 bits. The exponent *E* of a transform is the sum of its
@@ -373,6 +373,61 @@ The first synthesis at two lanes gave 47,748 cells for a partition (about
 about 5.9 mm2, so ``LANES`` is 1. The rate goal for one lane is 395 rows/s,
 half the two-lane figure of 790 rows/s (runs record "Lane count").
 
+The top's size does not depend on the lane count, since a partition has one
+spectrum port whatever its lanes. The plan gave the top about 20,000 cells
+as one figure, not divided among its units. The top's planned size is now
+about 8,200 logic cells: the synthesized netlist of release 1.3 (commit
+4ce4801) holds 8,210, of which 2,643 are flops and 65 clock gates. The table
+sets every function that the plan gives the top against the unit that holds
+it. Flops and clock gates are counted by their names. A combinational cell
+is counted in the unit of the nearest flop or clock gate, so the split
+between two units that meet is approximate. The figures count logic cells
+only. Spare cells are not in them, nor are the cells that the layout adds
+(scan flops replace the flops one for one, and buffers, tie and antenna
+cells are added).
+
+===========================  ==========================================  =====  ======  =====
+unit                         holds                                       flops  clock   cells
+                                                                                gates
+===========================  ==========================================  =====  ======  =====
+ifp_gather                   scene sequence, frame address stages,       752    1       2,254
+                             request queue and read address channel,
+                             return steering, error capture, the
+                             registration table's port and read
+                             register
+ifp_id_table                 64 read IDs, each with its partition and    721    64      1,849
+                             step, busy bits and the lowest free ID
+ifp_group_queue (four)       group and row of up to three groups of a    164    0       747
+                             partition
+ifp_merge                    burst grant, the merge buffer's ports and   476    0       1,936
+                             read register, packets, stream output with
+                             a two-beat buffer
+ifp_regport                  handshake on reg_clk, hold and read-data    88     0       356
+                             registers, request and acknowledge
+                             synchronizers, the core reset's
+                             synchronizer on reg_clk
+ifp_regport_core             control and status registers, table         172    0       793
+                             loads, error count and first error
+ifp_sensor_pipe              both stages of the 132-bit bus              264    0       264
+reset synchronizers (three)  two flops and a test-mode multiplexer each  6      0       9
+tie cells                    constant AXI fields, SRAM controls and      0      0       2
+                             scan outputs
+total                                                                    2,643  65      8,210
+===========================  ==========================================  =====  ======  =====
+
+A third of the top is flops, and most of its logic selects and counts. It
+holds no arithmetic beyond the frame address adders and the counters,
+because the corner turn, the window and the transforms are in the
+partitions. Its two stores are SRAM macros, so the registration table and
+the merge buffer add only their ports and the registers at their read pins.
+The ID table keeps its 640 bits in flops, but each entry is loaded through a
+clock gate of its own, so no bit needs a load multiplexer. Its logic is the
+lookup of ten bits out of 64 entries, the search for the lowest free ID and
+the decoders that set and clear the busy bits. One 128-bit steering
+register drives the beat ports of all four partitions, with a valid bit for
+each, and each partition registers the beat at its own input (cycle 3 of the
+return path). The sensor pipeline is 264 flops without logic.
+
 Floorplan
 ---------
 
@@ -452,6 +507,96 @@ is lower than the buffer itself, so the top cannot reach 62% while the
 merge buffer stands in the strip. At 5:2 the strip is set by the partitions'
 width in any case. No strip below 84 rows has routed clean (runs record
 "Top strip height").
+
+Spare cells
+^^^^^^^^^^^
+
+Spare cells let a later functional change be made in the metal layers alone.
+They stand in groups on a grid, and each group holds the kinds below, placed
+at the floorplan in two rows with two free sites between cells, and fixed
+from then on. Every input is tied through a tie cell of the group's own
+(tie-high for a flop's reset, tie-low for every other input, at most eight
+inputs to a tie), so that any input can be moved to another net in metal.
+Every output is open. Names start with ``spare_gNN_``, where NN is the group.
+No stage moves, resizes, removes or buffers them, and the padding and
+reserved Metal4 track rules hold for them as for other cells. A spare flop
+has its clock and reset tied inactive, so it is left out of scan
+replacement, stitching and the chain check. An ECO that uses one stitches it
+into a chain of its clock in metal.
+
+=================  =========  =====  ============================================
+kind               partition  top    use
+=================  =========  =====  ============================================
+INV                2          2      inversion, polarity of a reused signal
+NAND2, NOR2        2, 2       1, 2   gating, small decode, equality of bit pairs
+AND2               1          2      gating a valid by a condition
+A21OI              1          1      set and clear of a sticky bit, AND-OR terms
+XOR2               1          2      comparison of IDs, addresses and parity
+MUX2               1          1      selection, hold of a register
+MUX4               1          3      wide selection (21 make a 64-to-1)
+BUF_2              1          1      load splitting, wires up to 300 um
+BUF_4              0          1      wires along the strip
+SDFRBPQ_1          1          1      a new register bit, scan and reset ready
+tie-low, tie-high  4, 1       6, 1   the group's inputs
+cells a group      18         24
+=================  =========  =====  ============================================
+
+The partition's mix follows its netlist, in which inverters, NAND2 and NOR2
+gates are about a quarter of the cells and XOR gates an eighth (the
+transform and CORDIC arithmetic). The top's logic is mostly selection over
+tables and registers and the bookkeeping of IDs, so its groups carry three
+MUX4 cells, two XOR2 cells and two buffers, since its units lie up to 3.9 mm
+apart along the strip.
+
+===========================  ======================  ======================
+figure                       partition               top
+===========================  ======================  ======================
+grid                         5 x 6 over the die      26 x 2 over the strip
+pitch                        191.04 x 210.42 um      150 x 158.76 um
+groups, cells                30, 540                 52, 1,248
+share of the level's cells   2.0%                    8.0%
+spare area                   7,131 um2               18,681 um2
+reach (every logic cell)     200 um                  200 um
+===========================  ======================  ======================
+
+A group whose grid point falls on a memory, a halo or a blockage goes to the
+nearest free place. The reach is the distance from a logic cell's centre to
+the nearest group's centre, which the floorplan and scan target script
+measures on the placed design (147.2 um in the partition and 108.5 um at
+the top, release 1.4 layouts).
+
+The partition's outline stays as it is, so its spares raise its routed
+utilization from 62.5% to 63.5% (60.5% placed). The top's routed utilization
+is 27.1% with its spares and 25.4% without. The top's share is larger because
+a change there is the likely one (its logic faces the interconnect and the
+register port), and its plan must carry a change of the size of revision
+0x02 within reach of the ID table and of the register core, which stand
+about 1.7 mm apart. A trial mapping of that change (the stray read response,
+Interface, AXI4 read manager) on the release 1.4 netlist gives the cells
+below. The existing netlist already holds the enables of the STATUS clears
+and the read multiplexer's terms, so the register side needs few cells.
+
+===================================================  ==============================
+function                                             spare cells
+===================================================  ==============================
+busy bit of the response's ID, 64 to 1               21 MUX4
+the response's ID against the two beats in flight    12 XOR2, 6 NOR2, 4 AND2, 2 NAND2
+outstanding (busy and not in flight)                 2 AND2
+bank write and land valid only for outstanding IDs   5 AND2
+stray pulse                                          NOR2
+sticky STATUS bit with set and write-1 clear         SDFRBPQ_1, NAND2, A21OI, INV
+STATUS read term                                     A21OI, INV
+select and pulse fan-out, wires of up to 1.7 mm      about 14 BUF
+total                                                about 73 cells
+===================================================  ==============================
+
+The 64 busy registers lie within 70 by 160 um, and eight groups (24 MUX4, 16
+XOR2, 16 NOR2 and 16 AND2 cells) stand within 300 um of their centre. The
+register core has two groups within 110 um and six within 250 um. A mapping
+that frees IDs at the read data register, so that no comparison is needed,
+takes about 30 cells, but a freed ID can then be issued again in the next
+cycle, and a copy of a beat two cycles after the original is taken as the new
+read's beat.
 
 Data formats
 ------------

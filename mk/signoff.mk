@@ -6,6 +6,7 @@ SIGNOFF_JOBS ?= 8
 # view is written in a session of its own, and the manifest gives every
 # file's size, the command that wrote it and the checkout's commit.
 HANDOFF_INPUTS := $(COMMON_TCL) flow/lib/handoff.tcl flow/lib/abstract.tcl flow/lib/corners.tcl scripts/pin_order.tcl scripts/check_rules.tcl \
+  scripts/spare_report.tcl \
   scripts/check_gds.py constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- 2>/dev/null || echo ' with local changes')
 handoff_env = LEVEL=$(LEVEL) OUT=$(abspath $(@D))
@@ -39,6 +40,9 @@ $(HANDOFF)/$(LEVEL)/$(LEVEL).gds: $(BUILD)/$(LEVEL)/eco.gds $(BUILD)/$(LEVEL)/ec
 	LEVEL=$(LEVEL) STAGE=eco REPORTS=$(abspath $(@D)) $(VIEWER) scripts/check_rules.tcl > $(@D)/logs/conformance.log 2>&1 \
 	  || { grep '^conformance: ' $(@D)/conformance.rpt && ! grep -q '^FAIL   inputs' $(@D)/conformance.rpt; }; \
 	record "STAGE=eco REPORTS=$(@D) scripts/check_rules.tcl" conformance.rpt reserved_tracks_sram.rpt; \
+	LEVEL=$(LEVEL) STAGE=eco REPORT=$(abspath $(@D))/$(LEVEL)_spares.txt $(VIEWER) scripts/spare_report.tcl \
+	  > $(@D)/logs/spares.log 2>&1 || { tail -1 $(@D)/logs/spares.log; exit 1; }; \
+	record "STAGE=eco scripts/spare_report.tcl" $(LEVEL)_spares.txt; \
 	cp $(BUILD)/$(LEVEL)/eco.odb $(@D)/$(LEVEL).odb; \
 	cp $(BUILD)/$(LEVEL)/eco.def $(@D)/$(LEVEL).def; \
 	record "flow stage eco" $(LEVEL).odb $(LEVEL).def; \

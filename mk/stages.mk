@@ -17,9 +17,9 @@ GDS_ifp_top := $(BUILD)/ifp_partition/eco.gds
 
 synth_inputs = $(DESIGN_FILES_$(1)) $(call sdc_files,$(1)) $(SYNTH_INPUTS) $(KIT)/kit.tcl
 floorplan_inputs = $(BUILD)/$(1)/synth/synth.v $(COMMON_TCL) $(call level_tcl,$(1)) flow/$(1)/floorplan.tcl \
-  flow/lib/floorplan.tcl flow/lib/tracks.tcl flow/lib/scan.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
+  flow/lib/floorplan.tcl flow/lib/tracks.tcl flow/lib/scan.tcl flow/lib/spares.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
 power_inputs = $(BUILD)/$(1)/floorplan.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/$(1)/power.tcl flow/lib/power.tcl flow/lib/reserve.tcl
-place_inputs = $(BUILD)/$(1)/power.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/place.tcl flow/lib/scan.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
+place_inputs = $(BUILD)/$(1)/power.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/place.tcl flow/lib/scan.tcl flow/lib/spares.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
 
 # checksums of each stage's inputs
 $(BUILD)/%/stamps/synth.sum: $$(call synth_inputs,$$*) FORCE

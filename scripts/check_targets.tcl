@@ -592,7 +592,26 @@ proc first_stage {inst} {
 # scan chains
 set chain_count [expr {$level eq "ifp_top" ? 20 : 4}]
 set flops {}
+# Spare flops have their clock and reset tied off and join no chain; one
+# that an ECO put to use is listed in its change list and must be on a chain.
+set used_spares {}
+if {[info exists ::env(SPARES_USED)]} {
+  if {![file readable $::env(SPARES_USED)]} {
+    result FAIL inputs "cannot read the change list $::env(SPARES_USED)"
+    finish
+  }
+  set list_file [open $::env(SPARES_USED)]
+  foreach line [split [read $list_file] "\n"] {
+    if {[regexp {^\s*(spare\S+)} $line -> name]} {
+      lappend used_spares $name
+    }
+  }
+  close $list_file
+}
 foreach inst [$block getInsts] {
+  if {[string match spare* [$inst getName]] && [$inst getName] ni $used_spares} {
+    continue
+  }
   if {[is_flop [$inst getMaster]]} {
     lappend flops $inst
   }
@@ -724,6 +743,169 @@ if {!$any_stitched && !$stitched_claim} {
     result FAIL chains "[llength $faults] faults: [join [lrange $faults 0 5] {; }]"
   } else {
     result PASS chains "$chain_count chains hold all [llength $flops] flops once: [join $summary { }]"
+  }
+}
+
+# spare cells: every planned one in its place with its master, and each
+# that no ECO has used with its inputs on its own group's ties and its
+# outputs open; every logic cell within reach of a group
+set plan_file [expr {[info exists ::env(SPARE_PLAN)] ? $::env(SPARE_PLAN) : "$::env(BUILD_DIR)/$level/reports/spares_plan.rpt"}]
+if {![file readable $plan_file]} {
+  result FAIL spares "cannot read the spare plan $plan_file"
+} else {
+  set faults {}
+  set planned {}
+  set groups [dict create]
+  set kinds_of [dict create]
+  set plan_in [open $plan_file]
+  foreach line [split [read $plan_in] "\n"] {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 8} {
+      lappend faults "unreadable plan line '$line'"
+      continue
+    }
+    lappend planned $line
+    lassign $line group name master x y orient grid_x grid_y
+    dict set groups $group [list $grid_x $grid_y]
+    dict lappend kinds_of $group $master
+  }
+  close $plan_in
+
+  # the plan against the settings: one group at every grid point, each
+  # with the kinds and counts set
+  lassign $design(spare_area) area_x0 area_y0 area_x1 area_y1
+  lassign $design(spare_pitch) pitch_x pitch_y
+  set points 0
+  for {set grid_y [expr {$area_y0 + $pitch_y / 2}]} {$grid_y < $area_y1} {set grid_y [expr {$grid_y + $pitch_y}]} {
+    for {set grid_x [expr {$area_x0 + $pitch_x / 2}]} {$grid_x < $area_x1} {set grid_x [expr {$grid_x + $pitch_x}]} {
+      incr points
+    }
+  }
+  if {[dict size $groups] != $points} {
+    lappend faults "[dict size $groups] groups planned for $points grid points"
+  }
+  dict for {group masters} $kinds_of {
+    foreach {master count} $design(spare_kinds) {
+      set have [llength [lsearch -all -exact $masters $master]]
+      if {$have != $count} {
+        lappend faults "$group has $have $master, set $count"
+      }
+    }
+  }
+
+  set unused 0
+  set spare_cells {}
+  foreach line $planned {
+    lassign $line group name master x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name is missing"
+      continue
+    }
+    lappend spare_cells $name
+    lassign [$inst getLocation] at_x at_y
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend faults "$name is [[$inst getMaster] getName], planned $master"
+    }
+    if {[um $at_x] != [format %.2f $x] || [um $at_y] != [format %.2f $y] || [$inst getOrient] ne $orient} {
+      lappend faults "$name at [um $at_x] [um $at_y] [$inst getOrient], planned $x $y $orient"
+    }
+    if {$name in $used_spares || [string match sg13g2_tie* $master]} {
+      continue
+    }
+    incr unused
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+          lappend faults "$name/$pin is not open"
+        }
+        continue
+      }
+      if {$net eq "NULL"} {
+        lappend faults "$name/$pin is open"
+        continue
+      }
+      set driver [driver_of $net]
+      set wanted [expr {$pin eq "RESET_B" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+      if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $wanted
+          || ![string match ${group}_* [[$driver getInst] getName]]} {
+        lappend faults "$name/$pin is not on a $wanted of $group"
+      }
+    }
+  }
+  foreach line $planned {
+    lassign $line group name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match sg13g2_tie* $master]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      if {$loads > $design(spare_tie_fanout)} {
+        lappend faults "$name drives $loads pins, more than $design(spare_tie_fanout)"
+      }
+    }
+  }
+
+  # reach, from each logic cell's centre to the nearest group's centre
+  set centres {}
+  foreach group [dict keys $groups] {
+    set x_sum 0.0
+    set y_sum 0.0
+    set count 0
+    foreach line $planned {
+      if {[lindex $line 0] eq $group} {
+        set x_sum [expr {$x_sum + [lindex $line 3]}]
+        set y_sum [expr {$y_sum + [lindex $line 4]}]
+        incr count
+      }
+    }
+    lappend centres [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+  }
+  set farthest 0.0
+  set farthest_cell ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match spare* [$inst getName]] || [$master getType] ne "CORE"
+        || [regexp {fill|decap|antenna} [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    set nearest 1e9
+    foreach centre $centres {
+      lassign $centre cx cy
+      set distance [expr {hypot($x - $cx, $y - $cy)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_cell [$inst getName]
+    }
+  }
+  if {$farthest > $design(spare_reach)} {
+    lappend faults [format "%s is %.1f um from the nearest group, reach %.0f um" $farthest_cell $farthest $design(spare_reach)]
+  }
+
+  set text [format "%d groups, %d cells (%d used by an ECO), farthest logic cell %.1f um from a group (reach %.0f um)" \
+    [dict size $groups] [llength $planned] [llength $used_spares] $farthest $design(spare_reach)]
+  if {[llength $faults]} {
+    result FAIL spares "[llength $faults] faults: [join [lrange $faults 0 5] {; }]; $text"
+  } else {
+    result PASS spares $text
   }
 }
 

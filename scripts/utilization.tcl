@@ -8,6 +8,8 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 # standard cells without fill, decap and tap cells; macros with their halos, clipped to the core
 set cell_area 0.0
 set cells 0
+set spare_area 0.0
+set spares 0
 set blocked 0.0
 set macros {}
 set halo [expr {round($design(halo) * $dbu)}]
@@ -25,8 +27,13 @@ foreach inst [$block getInsts] {
     }
     lappend macros [list [$inst getName] $name [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getOrient]]
   } elseif {![string match *fill* $name] && ![string match *decap* $name] && ![string match *tap* $name]} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
     incr cells
+    if {[string match spare* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spares
+    }
   }
 }
 set free [expr {$core_area - $blocked}]
@@ -40,6 +47,9 @@ puts [format "macro_area_with_halo_um2 %.0f" $blocked]
 puts [format "cells %d" $cells]
 puts [format "cell_area_um2 %.0f" $cell_area]
 puts [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $free}]]
+puts [format "spare_cells %d" $spares]
+puts [format "spare_area_um2 %.0f" $spare_area]
+puts [format "utilization_without_spares_pct %.1f" [expr {100.0 * ($cell_area - $spare_area) / $free}]]
 
 # channels: the clear gap between macros that face each other across at most 200 um
 puts "macro orientation x y"

@@ -24,6 +24,17 @@ set design(pin_field) 260.0
 set design(clock_port) core_clk
 
 set design(place_density) 0.70
+
+# spare groups on a grid of 5 by 6 over the die (specification, Floorplan)
+set design(spare_kinds) {
+  sg13g2_mux4_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_and2_1 1
+  sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_2 1 sg13g2_sdfrbpq_1 1
+}
+set design(spare_area) [list 0.0 0.0 $design(width) $design(height)]
+set design(spare_pitch) [list [expr {$design(width) / 5}] [expr {$design(height) / 6}]]
+set design(spare_tie_fanout) 8
+set design(spare_reach) 200.0
+set design(kept_cells) {}
 set design(bands) {}
 set design(port_buffer) sg13g2_buf_4
 set design(scan_enable) scan_en

@@ -41,6 +41,20 @@ set design(bands) [list {u_sensor_pipe.* u_sensor_reset_sync.*} 0.0 300.0]
 set design(clock_port) core_clk
 
 set design(place_density) 0.70
+
+# Spare groups on a grid over the strip, two rows of 26 (specification,
+# Floorplan). The MUX4 cells serve a wide selection, such as one over the 64
+# IDs, and the XOR2 cells comparisons of IDs or addresses; the ten groups
+# within 300 um of the ID table carry both.
+set design(spare_kinds) {
+  sg13g2_mux4_1 3 sg13g2_mux2_1 1 sg13g2_xor2_1 2 sg13g2_a21oi_1 1 sg13g2_and2_1 2
+  sg13g2_nand2_1 1 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 1
+}
+set design(spare_area) [list 0.0 0.0 [expr {$design(width) - $design(margin_east)}] $design(strip_height)]
+set design(spare_pitch) [list 150.0 [expr {42 * $design(row_height)}]]
+set design(spare_tie_fanout) 8
+set design(spare_reach) 200.0
+set design(kept_cells) {u_regport.u_core.u_revision.*}
 set design(port_buffer) sg13g2_buf_4
 set design(scan_enable) scan_en
 set design(scan_chains) {16 core_clk 17 core_clk 18 sensor_clk 19 reg_clk}

@@ -19,6 +19,10 @@ scan_replace $design(scan_enable)
 # the constraints are read after it
 read_constraints
 
+source $flow/lib/spares.tcl
+place_spares
+keep_cells $design(kept_cells)
+
 apply_kit_rules
 report_stage_timing floorplan
 save_stage floorplan

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $flow/lib/scan.tcl
+source $flow/lib/spares.tcl
 load_stage power slow
 
 # every switching port gets a buffer of its own, which also gives the
@@ -8,6 +9,7 @@ buffer_ports -inputs -outputs -buffer_cell $design(port_buffer)
 keep_port_buffers
 
 global_placement -timing_driven -density $design(place_density)
+pair_ties $design(kept_cells)
 scan_stitch $design(scan_chains)
 join_partition_chains $design(partition_chains)
 place_capture_registers

@@ -119,6 +119,11 @@ proc scan_stitch {chains} {
   set row [expr {round($::design(row_height) * $dbu)}]
   array set flops {}
   foreach inst [$block getInsts] {
+    # spare flops have their clock and reset tied off, so they join no chain
+    # until an ECO puts one to use and stitches it in metal
+    if {[string match spare* [$inst getName]]} {
+      continue
+    }
     if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
       set clock [clock_source [$inst findITerm CLK]]
       lassign [$inst getLocation] x y

@@ -1,7 +1,7 @@
 """usage: break_def.py IN.def OUT.def FAULT...
 
 FAULT is reserved-wire, high-wire, macro-turned, pin-north, cell-in-halo,
-crowded or unstitched.
+crowded, unstitched, spare-moved or spare-open.
 """
 
 import re
@@ -97,6 +97,23 @@ def unstitched(text):
     return text[:found.start()] + text[found.end():]
 
 
+def spare_moved(text):
+    found = re.search(r"^(\s*- (spare\S+) \S+ \+ (?:FIXED|PLACED|FIRM) \( )(-?\d+)", text, re.M)
+    if not found:
+        sys.exit("break_def: no spare cell placed")
+    print(f"spare-moved: {found.group(2)} one site east")
+    return text[:found.start(3)] + str(int(found.group(3)) + 480) + text[found.end(3):]
+
+
+def spare_open(text):
+    nets = text.index("\nNETS ")
+    found = re.compile(r" \( (spare\S+) (?!L_|VDD|VSS)(\w+) \)").search(text, nets)
+    if not found:
+        sys.exit("break_def: no tied spare input")
+    print(f"spare-open: {found.group(1)} {found.group(2)} off its tie")
+    return text[:found.start()] + text[found.end():]
+
+
 FAULTS = {
     "reserved-wire": reserved_wire,
     "high-wire": high_wire,
@@ -105,6 +122,8 @@ FAULTS = {
     "cell-in-halo": cell_in_halo,
     "crowded": crowded,
     "unstitched": unstitched,
+    "spare-moved": spare_moved,
+    "spare-open": spare_open,
 }
 
 
