@@ -15,7 +15,11 @@ SYNTH_NETLIST_ifp_partition ?= $(BUILD)/ifp_partition/synth/synth.v
 SCAN_NETLIST_ifp_top ?= $(BUILD)/ifp_top/eco.v
 SCAN_NETLIST_ifp_partition ?= $(BUILD)/ifp_partition/eco.v
 
-scan_flops = $(shell grep -cE '^\s*sg13g2_sdf[a-z]*_[0-9]+\s' $(1) 2>/dev/null || echo 0)
+# Spare flops have their clock and reset tied off and join no chain, so they
+# are not counted, but for those that a change list (SPARES_USED) names.
+scan_flops = $(shell awk -v used="$(SPARES_USED)" 'BEGIN { while (used != "" && (getline line < used) > 0) \
+  if (match(line, /^spare[^ ]*/)) keep[substr(line, RSTART, RLENGTH)] = 1 } \
+  $$1 ~ /^sg13g2_sdf[a-z]*_[0-9]+$$/ && ($$2 !~ /^spare/ || ($$2 in keep)) { count++ } END { print count + 0 }' $(1) 2>/dev/null || echo 0)
 
 # $(call sim_run,LOG,PASS LINE,ARGUMENTS)
 sim_run = $(SIM) $(3) > $(1) 2>&1; status=$$?; grep -E 'FAIL|ERROR|error:' $(1) | head -20; \
