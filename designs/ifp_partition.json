@@ -49,6 +49,7 @@
       "rtl/top/ifp_merge.sv",
       "rtl/top/ifp_regport.sv",
       "rtl/top/ifp_regport_core.sv",
+      "rtl/top/ifp_revision.sv",
       "rtl/top/ifp_sensor_pipe.sv",
       "rtl/top/ifp_top.sv",
       "tb/ifp_tb_pkg.sv",
