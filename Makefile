@@ -6,6 +6,7 @@ include tools/tools.mk
 include mk/kit.mk
 include mk/stages.mk
 include mk/signoff.mk
+include mk/eco.mk
 -include mk/ci.mk
 
 .PHONY: all kit synth floorplan power place clock groute route eco gds partition-views handoff picture utilization \
@@ -46,8 +47,9 @@ views:
 	$(MAKE) handoff LEVEL=ifp_partition
 	$(MAKE) handoff LEVEL=ifp_top
 	$(MAKE) model-check
+	$(MAKE) views-eco
 
 run-pictures: runs/ifp_partition.png runs/ifp_top.png
 
 clean:
-	rm -rf $(BUILD)/ifp_partition $(BUILD)/ifp_top $(KIT) $(HANDOFF)
+	rm -rf $(BUILD)/ifp_partition $(BUILD)/ifp_top $(BUILD)/eco $(KIT) $(HANDOFF)

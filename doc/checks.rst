@@ -45,6 +45,7 @@ target after the sign-off command:
 * ``make check-antenna``
 * ``make bound-rules``
 * ``make bound-mutants``
+* ``make eco-checks``
 
 Floorplan and scan targets
 --------------------------
@@ -683,6 +684,49 @@ repairs (+0.08 ns), so CI now gates the ECO's database.
 The shift-mode item was seen to fail on a copy of the top's reports whose
 shift-mode hold line was set to -0.05 ns (exit 1, item shift_hold), and the
 gate stopped with exit 1 when that report was missing.
+
+Metal-only change
+-----------------
+
+Revision 0x02 of the top is a metal-only change on the base's routed top
+(``mk/eco.mk``), judged by the sign-off command in its own configuration
+(``signoff/ifp_top_eco.toml``, with the ``[frozen]`` table). ``make
+eco-checks`` runs the project's own checks on it:
+
+* the flow gate on the changed database (``STAGE=metal``: the router's
+  markers of the change, unrouted nets, supplies, setup and hold in both
+  modes);
+* the floorplan and scan target script on the changed DEF, with the change
+  list as ``SPARES_USED``, so that the used spare flop must be on a chain and
+  every unused spare still on its ties;
+* ``scripts/check_base_layers.py`` on the base's and the changed GDS;
+* the scan shift simulation through every chain of the changed netlist;
+* the equivalence proof of the changed netlist against the patched RTL;
+* the bound rules on the patched RTL and testbench;
+* the strict antenna deck on the changed GDS.
+
+``check_base_layers.py`` holds the change to its promise in the GDS, which
+the sign-off command's frozen check does not read: every layer below Metal1
+of the top cell (the cells and macros placed in it, with their places and
+orientations, and every shape on those layers, the Activ and GatPoly fill
+included) is the same in both files, and the partition's cell is the same on
+every layer. Cells are compared by a digest of their content on the layers
+compared, so a cell that holds only metal and vias (a via) is left out. The
+changed GDS takes its top-level shapes below Metal1 from the base's GDS
+(``flow/lib/eco_fill.py``), because the fill script places Activ fill
+around every instance of the top cell, vias included, and the new vias
+moved 174 Activ fill boxes when the fill was drawn anew.
+
+The check was seen to fail on a copy of the changed GDS with one
+sg13g2_buf_4 of the top cell moved one site east
+(``tests/cases/checks/move_gds_cell.py``)::
+
+  FAIL   below Metal1, ifp_top: instances of ifp_top: 1 only in the base, first
+         ['sg13g2_buf_4 ... r0 *1 1965600,0 ...']; 1 only in the change, first
+         ['sg13g2_buf_4 ... r0 *1 1966080,0 ...']
+  base layers: 1 failed
+
+It exited 1; the unchanged copy passed.
 
 Antennas with the strict deck
 -----------------------------

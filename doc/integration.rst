@@ -240,6 +240,42 @@ The chains hold 16,259 flops; a full load takes 1,145 shift cycles. ``make
 scan-shift`` shifts patterns through every chain of the final netlists of
 both levels in simulation (runs record "Release 1.3").
 
+Spare cells
+-----------
+
+Both levels hold spare cells for metal-only changes, in groups on a grid
+(specification, section "Spare cells"): 30 groups of 18 cells in each
+partition and 52 groups of 24 along the top's strip. ``make views`` writes
+``LEVEL_spares.txt`` beside each level's views: every spare with its master,
+the lower left corner of its cell in um, its orientation and whether a change
+has used it. A chip-level ECO finds them by that list or in the database by
+name (``spare_gNN_KIND_I``, group NN). Each spare is fixed and marked
+dont_touch. Every input is tied to a tie cell of its own group (tie-low, and
+tie-high for a flop's reset), and every output is open. To use one, move its
+inputs from the tie net to the nets of the change, connect its output, clear
+and set again the dont_touch mark around the edit, and route the touched
+nets again; wires of other nets that cross the spare on Metal1 and Metal2
+must be routed again with them, since the router left an open output no
+access. A spare flop's clock, reset and scan enable go to leaves of the
+domain's trees with room for a load (at most eight), and it is stitched into
+a chain of its clock. The partition's spares can only be used inside the
+partition's own layout, which then changes in metal and needs its views
+written again.
+
+Revision 0x02
+-------------
+
+Revision 0x02 of the top adds the handling of stray read responses
+(interface specification, section "AXI4 read manager"): a stray beat writes
+no bank, frees no ID and sets STATUS bit 11. It was made as a metal-only
+change on the routed top of revision 0x01 (``mk/eco.mk``): the change list
+``eco/stray_response.changes``, written by ``eco/map_stray_response.py``
+from the base's DEF, names each spare used with its function and
+connections, and each pin of a placed cell moved to another net. No cell was
+added, removed, resized or moved, and the layers below Metal1 and the
+partitions are those of revision 0x01. The ID register's revision byte reads
+0x02, set by trading the nets of the tie cells of bits 0 and 1.
+
 Resets
 ------
 

@@ -10,6 +10,8 @@ HANDOFF_INPUTS := $(COMMON_TCL) flow/lib/handoff.tcl flow/lib/abstract.tcl flow/
   scripts/check_gds.py constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- 2>/dev/null || echo ' with local changes')
 handoff_env = LEVEL=$(LEVEL) OUT=$(abspath $(@D))
+# the level's constraints, one file a mode
+HANDOFF_SDC ?= constraints/$(LEVEL)
 
 $(HANDOFF)/$(LEVEL)/$(LEVEL).gds: $(BUILD)/$(LEVEL)/eco.gds $(BUILD)/$(LEVEL)/eco.odb $(BUILD)/$(LEVEL)/eco.def $(HANDOFF_INPUTS) $(VIEWS_$(LEVEL))
 	rm -rf $(@D) && mkdir -p $(@D)/logs
@@ -20,8 +22,8 @@ $(HANDOFF)/$(LEVEL)/$(LEVEL).gds: $(BUILD)/$(LEVEL)/eco.gds $(BUILD)/$(LEVEL)/ec
 	printf 'hand-off views of %s from %s, commit %s\n\n' $(LEVEL) $(BUILD)/$(LEVEL)/eco.odb "$(HANDOFF_COMMIT)" > $$manifest; \
 	printf '%-30s %11s  %s\n' file bytes command >> $$manifest; \
 	for mode in func shift; do \
-	  $(handoff_env) SDC=constraints/$(LEVEL)_$$mode.sdc MODE=$$mode $(call layout,flow/lib/handoff.tcl,$(@D)/logs/$$mode.log); \
-	  record "MODE=$$mode SDC=constraints/$(LEVEL)_$$mode.sdc flow/lib/handoff.tcl" $(LEVEL)_$$mode.sdc; \
+	  $(handoff_env) SDC=$(HANDOFF_SDC)_$$mode.sdc MODE=$$mode $(call layout,flow/lib/handoff.tcl,$(@D)/logs/$$mode.log); \
+	  record "MODE=$$mode SDC=$(HANDOFF_SDC)_$$mode.sdc flow/lib/handoff.tcl" $(LEVEL)_$$mode.sdc; \
 	done; \
 	record "MODE=func flow/lib/handoff.tcl" $(LEVEL).v $(LEVEL)_supply.v $(LEVEL)_slow.spef $(LEVEL)_typ.spef $(LEVEL)_fast.spef; \
 	for corner in slow typ fast; do \
@@ -30,7 +32,7 @@ $(HANDOFF)/$(LEVEL)/$(LEVEL).gds: $(BUILD)/$(LEVEL)/eco.gds $(BUILD)/$(LEVEL)/ec
 	done; \
 	record "CORNER=slow flow/lib/abstract.tcl" $(LEVEL).lef; \
 	for corner in slow typ fast; do \
-	  $(handoff_env) SDC=constraints/$(LEVEL)_shift.sdc MODE=shift CORNER=$$corner \
+	  $(handoff_env) SDC=$(HANDOFF_SDC)_shift.sdc MODE=shift CORNER=$$corner \
 	    $(call layout,flow/lib/abstract.tcl,$(@D)/logs/shift_$$corner.log); \
 	  record "MODE=shift CORNER=$$corner flow/lib/abstract.tcl" $(LEVEL)_shift_$$corner.lib; \
 	done; \
@@ -76,6 +78,8 @@ signoff:
 	$(MAKE) ir-sources || failed=1; \
 	signoff run signoff/ifp_partition.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/ifp_partition || failed=1; \
 	signoff run signoff/ifp_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/ifp_top || failed=1; \
+	$(MAKE) eco || failed=1; \
+	signoff run signoff/ifp_top_eco.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/ifp_top_eco || failed=1; \
 	if test -z "$(PROJECT_CHECKS)"; then echo "signoff: doc/checks.rst lists no project checks"; failed=1; fi; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || failed=1; done; \
 	exit $$failed

@@ -89,9 +89,10 @@ if {![regexp -line {^worst slack max (\S+)} $text -> setup] || ![regexp -line {^
 result [expr {$setup >= 0 ? "PASS" : "FAIL"}] setup "worst setup slack $setup ns"
 result [expr {$hold >= 0 ? "PASS" : "FAIL"}] hold "worst hold slack $hold ns"
 
-# after the ECO, hold in shift mode from the flow's report of the final database
-if {$stage eq "eco"} {
-  set name eco_shift_timing.rpt
+# after the ECO and after a metal-only change, hold in shift mode from the
+# flow's report of the final database
+if {$stage in {eco metal}} {
+  set name ${stage}_shift_timing.rpt
   if {![file readable $reports/$name]} {
     puts "flow gate: cannot read $reports/$name"
     exit 1
