@@ -80,11 +80,36 @@ different IDs. ARVALID, once high, stays high with ARADDR and ARID stable
 until ARREADY. Responses may arrive in any order and with any latency.
 ``m_axi_rready`` is high in every cycle out of reset, so the frame store may
 return one beat every cycle. RRESP values SLVERR and DECERR are taken as data
-and counted (register ``ERR_COUNT``). A response whose ID is not outstanding is
-outside the protocol, and its effect is undefined.
+and counted (register ``ERR_COUNT``).
+
+A beat is taken at the read data register in the cycle after its R handshake,
+and written to its corner-turn bank three cycles later, which frees its ID.
+An ID is outstanding from the first cycle in which it is on ``m_axi_arid`` with
+``m_axi_arvalid`` high, up to and including the cycle in which a beat with that
+ID is taken at the read data register. A beat whose ID is not outstanding when
+it is taken is a stray beat. A freed ID can be on ``m_axi_arid`` again four
+cycles after its beat was taken at the earliest, so a copy of a beat whose R
+handshake comes one, two or three cycles after the original's is always
+stray, as is a later copy while its ID has not been issued again. So is a
+response with an ID that was never issued, or one issued before a core reset
+and not issued again since.
+
+A stray beat is written to no corner-turn bank, frees no ID and is not counted
+among the beats of any group. It sets STRAY_RESPONSE in ``STATUS``. An error
+response is counted in ``ERR_COUNT`` and recorded in ``ERR_FIRST`` whether it
+is stray or not, but for a stray beat only the ID field of ``ERR_FIRST`` is
+defined.
+
+A beat with an outstanding ID is always taken as the response to the read that
+holds the ID. A copy or a response with a wrong ID that arrives after its ID
+has been issued again is therefore taken in place of the new read's response,
+and the outcome of the scene is undefined. Revision 0x01 of the block has no
+stray handling: there any response whose ID is not outstanding is outside the
+protocol, and its effect is undefined.
 
 The frame store interconnect must be reset with ``core_rst_n``, because a
-response to a read issued before a core reset cannot be told from a later one.
+response to a read issued before a core reset is taken as the response to a
+later read once its ID has been issued again.
 
 AXI4-Stream
 -----------
@@ -122,7 +147,7 @@ reads 0 and ignores writes without setting any status bit.
 ===========  ============  ======  ===========  ===============================================
 address      name          access  reset        fields
 ===========  ============  ======  ===========  ===============================================
-0x0000       ID            R       0x49465001   identification constant
+0x0000       ID            R       0x494650rr   31:8 identification constant, 7:0 revision rr
 0x0004       CTRL          W                    0: START (write 1 to start a scene)
 0x0008       STATUS        R/W1C   0            see below
 0x000C       FRAME_BASE    R/W     0            31:0 byte address of frame 0
@@ -136,6 +161,9 @@ address      name          access  reset        fields
 0x0800+4s    WINDOW[s]     W                    15:0 window weight of step s (s = 0..255)
 ===========  ============  ======  ===========  ===============================================
 
+The revision byte rr is 0x01 in the base layout and 0x02 in the layout with
+the metal-only change that adds the stray-beat handling (integration notes).
+
 STATUS:
 
 ===  ================  ===============================================================
@@ -148,11 +176,14 @@ bit  name              meaning
 8    AXI_ERROR         sticky: an error response was received
 9    WRITE_IGNORED     sticky: a table or configuration write arrived while not idle
 10   START_REFUSED     sticky: a START was refused
+11   STRAY_RESPONSE    sticky: a stray beat was received (revision 0x02 on, section
+                       "AXI4 read manager"); 0 in revision 0x01
 ===  ================  ===============================================================
 
 Writing 1 to a sticky bit clears it, and a write to STATUS takes effect at any
 time. Clearing AXI_ERROR also clears ERR_COUNT and lets ERR_FIRST record the
-next error.
+next error. A stray beat taken in the cycle in which a write clears
+STRAY_RESPONSE leaves the bit set.
 
 The tables are write-only and read as 0. They are loaded in the order of
 their entries, so the loaded bit is set once entry 255 is written.

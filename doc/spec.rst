@@ -95,6 +95,20 @@ gather presents at most four reads in five cycles (its four request credits
 come back five cycles after use), so the IDs run out only from a latency of
 75 cycles.
 
+Stray responses
+^^^^^^^^^^^^^^^
+
+From revision 0x02 a beat is checked in cycle 2. Its ID is outstanding when
+the ID table holds it busy and no beat in cycle 3 or 4 (the land and free
+registers of the return path) carries it. A beat whose ID is not outstanding
+is stray: it raises no beat valid, so it reaches no partition, writes no
+bank, frees no ID and is not counted in the partition's pending beats, and it
+sets STATUS bit 11. The two comparisons make copies one, two and three
+cycles after the original stray, since the ID is busy until cycle 4 and can
+be issued again from cycle 5 only. The error path is not gated, so a stray
+beat with an error response still counts as one (interface specification,
+section "AXI4 read manager"). Revision 0x01 has no such check.
+
 Error responses
 ^^^^^^^^^^^^^^^
 

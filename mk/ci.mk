@@ -4,9 +4,9 @@ CI_DIR := $(BUILD)/ci
 SIGNOFF := signoff run
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-model ci-function ci-flow ci-gate ci-early ci-targets ci-equiv
+.PHONY: ci ci-model ci-function ci-flow ci-gate ci-early ci-targets ci-equiv ci-eco
 
-ci: ci-model ci-function ci-flow ci-gate ci-early ci-targets ci-equiv
+ci: ci-model ci-function ci-flow ci-gate ci-early ci-targets ci-equiv ci-eco
 
 ci-model:
 	$(PYTHON) model/selfcheck.py
@@ -34,3 +34,14 @@ ci-equiv: ci-flow
 ci-gate: ci-flow $(BUILD)/ifp_partition/eco.odb $(BUILD)/ifp_top/eco.odb
 	sh scripts/listed.sh flow/ifp_partition -- env LEVEL=ifp_partition STAGE=eco $(VIEWER) scripts/flow_gate.tcl
 	sh scripts/listed.sh flow/ifp_top -- env LEVEL=ifp_top STAGE=eco $(VIEWER) scripts/flow_gate.tcl
+
+# revision 0x02, the metal-only change on the routed top: its testbench,
+# mutants and coverage on the patched RTL, its layout through the router,
+# the flow gate, the targets with the used spares, and its proof
+ci-eco: ci-flow
+	$(MAKE) eco-synth eco-metal
+	$(SIGNOFF) signoff/ifp_top_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_top_eco.function
+	sh scripts/listed.sh flow/ifp_top-eco -- env BUILD_DIR=$(abspath $(ECO_BUILD)) LEVEL=ifp_top STAGE=metal $(VIEWER) scripts/flow_gate.tcl
+	sh scripts/listed.sh check_targets/ifp_top-eco -- env BUILD_DIR=$(abspath $(ECO_BUILD)) LEVEL=ifp_top STAGE=metal \
+	  SPARES_USED=$(abspath $(ECO_CHANGES)) $(VIEWER) scripts/check_targets.tcl
+	$(MAKE) equiv-ifp_top DESIGN_FILES_ifp_top="$(eco_files)" EQUIV_NETLIST=$(ECO_TOP)/metal.v EQUIV_DIR=$(ECO_BUILD)/equiv
