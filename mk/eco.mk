@@ -98,7 +98,8 @@ eco-checks: eco
 	$(GDS_MERGE) scripts/check_base_layers.py $(BUILD)/ifp_top/eco.gds $(ECO_TOP)/metal.gds ifp_partition \
 	  > $(ECO_CHECKS)/base_layers.log 2>&1 || failed=1; \
 	cat $(ECO_CHECKS)/base_layers.log; \
-	$(MAKE) scan-shift SCAN_NETLIST_ifp_top=$(ECO_TOP)/metal.v SIM_DIR=$(ECO_CHECKS)/sim || failed=1; \
+	$(MAKE) scan-shift SCAN_NETLIST_ifp_top=$(ECO_TOP)/metal.v SIM_DIR=$(ECO_CHECKS)/sim SPARES_USED=$(abspath $(ECO_CHANGES)) \
+	  || failed=1; \
 	$(MAKE) equiv-ifp_top DESIGN_FILES_ifp_top="$(eco_files)" EQUIV_NETLIST=$(ECO_TOP)/metal.v EQUIV_DIR=$(ECO_BUILD)/equiv \
 	  || failed=1; \
 	$(MAKE) bound-rules DESIGN_FILES_ifp_top="$(eco_files)" BENCH_FILES_ifp_top="$(eco_bench_files)" \
