@@ -430,7 +430,7 @@ model's slack of that kind through the partition pins is more than 0.020 ns
 (``LIMIT``) better than the flat view's, since such a model would hide
 misses at the top. A miss passes the views target only where
 ``signoff/pending`` lists it as ``model_check/ifp_top/ITEM``
-(``scripts/listed.sh``). None is listed.
+(``scripts/listed.sh``). One is listed: ``model_check/ifp_top/hold``.
 
 Two causes had made the models read hold up to 0.098 ns better than flat on
 the release 1.0 layouts. The flat view had been timed with the project's
@@ -453,6 +453,36 @@ With the functional model put in place of the shift-mode model (slow corner,
 layouts of commit a32e2e6), it failed the item ``setup``::
 
   FAIL setup shift at slow, through partition pins setup 22.120 ns (flat 17.396), hold 0.692 ns (flat 0.684): setup through the partition pins 4.724 ns better than flat, over 0.020 ns
+
+On the release 1.4 layouts the item ``hold`` failed at the slow corner in
+both modes, with 0.598 ns through the models against 0.566 ns flat. Both
+views take the same worst path, from scan_in[1] through u_partition0 to
+u_corner_turn.load_means[43]. The partition's buffer of that input stands at
+the chain's first flop, 970 um from its pin, and a Liberty model can give
+such a net only as a pin capacitance (0.195 pF). The top's buffer input197
+therefore drove it 0.043 ns slower than it drives the same net with its
+resistance in the flat view, and the model's arc began with a slower edge at
+the partition's buffer (0.012 ns). The flat view spent 0.020 ns more in the
+wire and 0.004 ns less in the clock tree, so the model read the path 0.032
+ns late. The clock latency inside the partition, the flop's hold time, the
+5% derates and the reconvergence pessimism (none on a path from a port) are
+alike in both views, and the arc is that of the one flop the pin reaches.
+Every input with a long net behind its pin carries the same error, up to
+0.18 ns of hold on the table write pins, which have 1.2 ns or more of hold
+slack flat. Release 1.3 carried it as well, with the scan inputs up to 0.060
+ns better through the model, but there the worst slack of each view lay on a
+different pin, and the check compares only those, which is a weakness of the
+check. A rebuild of both levels in which the placement moves each input's
+port buffer to its pin read every input within 0.004 ns of flat and passed
+all 12 items. That changes the base's placement, so it is left for the next
+base, and the item is listed in signoff/pending. The fast corner, which sets
+hold, matches within 0.002 ns.
+
+The same rebuild showed a weakness of the target script's chain item: the
+top's scan output buffer of chain 18 is placed before the sensor flops are
+moved into their band, and when repair put more than eight buffers on that
+3.1 mm wire the item, which follows a chain through at most eight repeaters,
+reported the chain as stopped. The release layouts have fewer and pass.
 
 Clock slew
 ----------
