@@ -3,20 +3,23 @@ Veronica-IFP integration notes
 
 These notes are for the chip team that places ``ifp_top``. The ports,
 registers, resets and test mode are specified in the Veronica-IFP interface,
-and the function in the Veronica-IFP specification. Every figure below comes
-from the release 1.3 run (runs record "Release 1.3"), unless another run is
-named. The partition's database is that of releases 1.1 and 1.2; the top's
-adds ten hold buffers from the routed ECO's shift-mode pass, on the four
-paths that missed hold in that mode (among them the core reset's removal at
-its synchronizer), and its hold in that mode is the only figure that moved.
+and the function in the Veronica-IFP specification. Two releases are
+current. Release 1.4 (revision 0x01, runs record "Release 1.4") is the base
+with spare cells at both levels. Release 1.5 (revision 0x02, runs record
+"Release 1.5") is the same layout with a metal-only change of the top that
+drops stray read responses (section "Revision 0x02"); its partitions are
+those of release 1.4. Every figure below comes from the release 1.5 run,
+unless another run is named.
 
 Hand-off views
 --------------
 
-``make views`` builds the views of both levels from the final (ECO) layouts
-into ``build/views/ifp_top/`` and ``build/views/ifp_partition/``, and writes a
-``manifest.txt`` in each folder with every file's size, the command that
-wrote it and the commit of the checkout. Nothing that it builds is committed.
+``make views`` builds the views of both levels of revision 0x01 from the
+final (ECO) layouts into ``build/views/ifp_top/`` and
+``build/views/ifp_partition/``, then those of revision 0x02's top into
+``build/eco/views/ifp_top/``, and writes a ``manifest.txt`` in each folder
+with every file's size, the command that wrote it and the commit of the
+checkout. Nothing that it builds is committed.
 
 =========================  ==============================================================
 file                       contents
@@ -42,6 +45,8 @@ file                       contents
                            ``reserved_tracks_sram.rpt``
 ``model_check_*.rpt``      the top timed through the partition's models against the flat
                            view (section "Timing views"), in the top's folder only
+``LEVEL_spares.txt``       every spare cell with its master, place, orientation and
+                           whether a change used it (section "Spare cells")
 =========================  ==============================================================
 
 Outline and orientation
@@ -231,12 +236,14 @@ chains     contents                             clock       length
 =========  ===================================  ==========  =============
 0 to 15    chain k of partition i is chain      core_clk    851 flops each
            4i + k
-16, 17     the top's core_clk flops             core_clk    1144, 1145
+16, 17     the top's core_clk flops             core_clk    1144, 1146 (1145
+                                                            in revision 0x01)
 18         the top's sensor_clk flops           sensor_clk  266
 19         the top's reg_clk flops              reg_clk     88
 =========  ===================================  ==========  =============
 
-The chains hold 16,259 flops; a full load takes 1,145 shift cycles. ``make
+The chains hold 16,260 flops (16,259 in revision 0x01); a full load takes
+1,146 shift cycles. Spare flops are on no chain until a change uses one. ``make
 scan-shift`` shifts patterns through every chain of the final netlists of
 both levels in simulation (runs record "Release 1.3").
 
@@ -275,6 +282,20 @@ connections, and each pin of a placed cell moved to another net. No cell was
 added, removed, resized or moved, and the layers below Metal1 and the
 partitions are those of revision 0x01. The ID register's revision byte reads
 0x02, set by trading the nets of the tie cells of bits 0 and 1.
+
+The change uses 76 spares near the ID table and the register core: 21 MUX4
+for the busy bit of the response's ID, 12 XOR2, 9 NOR2, 4 NAND2 and 11
+AND2 for the comparisons with the beats in flight and the gating, 15 buffers,
+2 inverters, an A21OI and a spare flop for STATUS bit 11, which is stitched
+into chain 17 after ``u_regport.u_core.start_refused``. It moves 13 pins of
+placed cells, among them the D inputs of the four beat valids and the land
+valid. The top still holds 808 free spares other than ties (135 MUX4, 92
+XOR2, 95 NOR2, 93 AND2, 48 NAND2, 102 INV, 51 A21OI, 52 MUX2, 89 buffers and
+51 flops), and each partition all its 540. Both revisions share every
+hand-off view of the partition; the top's views of revision 0x02 are built
+into ``build/eco/views/ifp_top/`` with its own constraints
+(``constraints/ifp_top_eco_func.sdc`` and ``_shift.sdc``, which add the
+held request fields' exception for the new STATUS flop).
 
 Resets
 ------

@@ -89,4 +89,8 @@ ifp_partition,      sign-off (PASS)  +0.332    0        +0.101    0           0 
 release 1.3
 ifp_top, release    sign-off (PASS)  +0.482    0        +0.068    15 edges    0           25.8      Release 1.3
 1.3
+ifp_partition,      sign-off (PASS)  +0.367    0        +0.093    0           0           63.5      Release 1.4
+release 1.4
+ifp_top, release    sign-off (PASS)  +0.662    0        +0.061    3 edges     0           27.1      Release 1.4
+1.4
 ==================  ===============  ========  =======  ========  ==========  ==========  ========  =========================
