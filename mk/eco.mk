@@ -110,11 +110,16 @@ eco-checks: eco
 
 # Views of the changed top, made by the base's hand-off rule on links to the
 # change's files, with the change's constraints; the partition's views are
-# the base's.
+# the base's. Every file that the rule reads is given to make as old (-o),
+# because through the links make would otherwise run the base's stages again
+# into the change's folder and write the base's top over the change.
+ECO_VIEW_INPUTS = $(addprefix $(ECO_TOP)/eco.,odb def gds) \
+  $(addprefix $(ECO_BUILD)/ifp_partition/views/,ifp_partition.lef ifp_partition_slow.lib)
+
 .PHONY: views-eco
 views-eco: eco
 	ln -sfn ../kit $(ECO_BUILD)/kit
 	for kind in odb def gds v spef; do ln -sfn metal.$$kind $(ECO_TOP)/eco.$$kind; done
 	mkdir -p $(ECO_BUILD)/views && ln -sfn ../../views/ifp_partition $(ECO_BUILD)/views/ifp_partition
-	$(MAKE) handoff model-check LEVEL=ifp_top BUILD=$(ECO_BUILD) SDC_ifp_top=constraints/ifp_top_eco_func.sdc \
-	  HANDOFF_SDC=constraints/ifp_top_eco SPARES_USED=$(abspath $(ECO_CHANGES))
+	$(MAKE) $(addprefix -o ,$(ECO_VIEW_INPUTS)) handoff model-check LEVEL=ifp_top BUILD=$(ECO_BUILD) \
+	  SDC_ifp_top=constraints/ifp_top_eco_func.sdc HANDOFF_SDC=constraints/ifp_top_eco SPARES_USED=$(abspath $(ECO_CHANGES))
