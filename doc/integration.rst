@@ -129,15 +129,15 @@ and are estimates.
 =========  ==========================  ================  ================
 level      fed at                      VDD               VSS
 =========  ==========================  ================  ================
-partition  260 via arrays per net      0.081% (0.98 mV)  0.156% (1.88 mV)
-top        32 strap ends per net       0.378% (4.53 mV)  0.336% (4.03 mV)
-sum        limit 3%                    0.459%            0.492%
+partition  260 via arrays per net      0.097% (1.16 mV)  0.159% (1.91 mV)
+top        32 strap ends per net       0.346% (4.15 mV)  0.332% (3.98 mV)
+sum        limit 3%                    0.443%            0.491%
 =========  ==========================  ================  ================
 
 The sum adds each level's worst point, although they lie in different
 places, so it bounds the drop at any cell of a partition. Power at the
-typical corner is 103.7 mW for the block, of which 20.63 mW for each
-partition.
+typical corner is 104.0 mW for the block (103.95 mW in revision 0x01), of
+which 20.69 mW for each partition.
 
 Clocks
 ------
@@ -145,15 +145,15 @@ Clocks
 ==========  ========================  ========  ===================  ===================
 clock       pin                       period    insertion, slow      insertion, fast
 ==========  ========================  ========  ===================  ===================
-core_clk    south, x = 1975.20 um     7.692 ns  2.282 to 2.625 ns    1.007 to 1.160 ns
-sensor_clk  west, y = 116.76 um       10 ns     0.555 to 0.567 ns    0.233 to 0.238 ns
-reg_clk     south, x = 1425.60 um     40 ns     0.558 to 0.583 ns    0.236 to 0.247 ns
+core_clk    south, x = 1975.20 um     7.692 ns  2.453 to 2.836 ns    1.087 to 1.342 ns
+sensor_clk  west, y = 116.76 um       10 ns     0.541 to 0.555 ns    0.229 to 0.234 ns
+reg_clk     south, x = 1425.60 um     40 ns     0.518 to 0.528 ns    0.216 to 0.223 ns
 ==========  ========================  ========  ===================  ===================
 
 The insertion delay is the range of late arrivals at the registers from the
 clock pin, over the top and the four partitions (15,905 registers on
-core_clk; skew 0.343 ns at slow and 0.153 ns at fast against the
-specification's 0.7 ns), read flat by
+core_clk; skew 0.383 ns at slow and 0.255 ns at fast against the
+specification's 0.7 ns), on the layouts of revision 0x01, read flat by
 ``scripts/check_skew.tcl`` with sign-off's parasitics of each corner (the
 typical corner was not run). The three clocks are asynchronous to each other
 and need no phase relation. In the shift mode every clock runs at 25 MHz.
@@ -178,21 +178,28 @@ The models were checked (``make views``, ``scripts/model_check.tcl``): the
 top's netlist was timed with the partition's Liberty models and abstract,
 and set against the flat view of both levels' final netlists, both with the
 hand-off SDC and SPEF. The shift mode uses the shift models. Worst slack of
-the paths through the partition pins in the release 1.3 run, in ns:
+the paths through the partition pins for the top of revision 0x02 in the
+release 1.5 run, in ns:
 
 =====  ======  ==============  ==============  ==============  ==============
 mode   corner  setup, model    setup, flat     hold, model     hold, flat
 =====  ======  ==============  ==============  ==============  ==============
-func   slow    0.485           0.483           0.692           0.684
-func   fast    4.016           4.026           0.131           0.127
-shift  slow    17.416          17.415          0.692           0.684
-shift  fast    24.405          24.404          0.131           0.127
+func   slow    0.693           0.689           0.606           0.574
+func   fast    3.950           3.957           0.124           0.123
+shift  slow    18.560          18.557          0.606           0.574
+shift  fast    24.812          24.810          0.124           0.123
 =====  ======  ==============  ==============  ==============  ==============
 
-The models read at most 0.010 ns from the flat view, within the check's
-limit of 0.020 ns. Hold through the partition pins reads 0.004 to 0.008 ns
-worse flat than through the models, so a chip that times the block through
-its models should keep that much hold margin there.
+Setup and the fast corner's hold read within 0.007 ns of the flat view. At
+the slow corner the models read hold 0.032 ns better than flat, over the
+check's limit of 0.020 ns (listed as open): the partition's models give the
+long net behind an input pin as one capacitance at the pin, so the top's
+driver of ``scan_in[1]`` reads slower through them (project checks, section
+"Model check of the hand-off views"). On other input pins with long nets
+the models read hold up to 0.18 ns better than flat (the table write pins,
+which have 1.2 ns or more of hold slack flat), so a chip that times the top
+through the partition's models should judge hold at those pins flat. The views of
+revision 0x01 (release 1.4) read the same within 0.025 ns.
 
 Reserved Metal4 tracks
 ----------------------

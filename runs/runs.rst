@@ -93,4 +93,7 @@ ifp_partition,      sign-off (PASS)  +0.367    0        +0.093    0           0 
 release 1.4
 ifp_top, release    sign-off (PASS)  +0.662    0        +0.061    3 edges     0           27.1      Release 1.4
 1.4
+ifp_top, release    sign-off (PASS)  +0.526    0        +0.061    3 edges     0           27.1      Release 1.5
+1.5 (revision
+0x02, metal only)
 ==================  ===============  ========  =======  ========  ==========  ==========  ========  =========================

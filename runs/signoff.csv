@@ -34,3 +34,21 @@ ifp_top,setup_slack_ns,0.66154
 ifp_top,synth_cells,8101
 ifp_top,timed_endpoints,14174
 ifp_top,wire_length_um,2.46387e+06
+ifp_top-eco,bench_cycles,275287
+ifp_top-eco,bench_frames_per_s,505
+ifp_top-eco,bench_merge_port_occupancy_pct,25.5
+ifp_top-eco,bench_scene_end_ns,2.30377e+06
+ifp_top-eco,bench_scene_start_ns,186262
+ifp_top-eco,cell_area_um2,299512
+ifp_top-eco,core_area_um2,6.21904e+06
+ifp_top-eco,die_area_um2,6.24179e+06
+ifp_top-eco,excepted_endpoints,844
+ifp_top-eco,exceptions,24
+ifp_top-eco,hold_slack_ns,0.061403
+ifp_top-eco,max_delays_ns,57.692
+ifp_top-eco,period_ns,7.692
+ifp_top-eco,power_mw,104.014
+ifp_top-eco,setup_slack_ns,0.526228
+ifp_top-eco,synth_cells,8328
+ifp_top-eco,timed_endpoints,14180
+ifp_top-eco,wire_length_um,2.49605e+06
