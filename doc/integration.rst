@@ -334,16 +334,17 @@ Open items
 
 Every open item stands in ``signoff/pending`` with its figure and cause.
 
-* The top's strip is at 23.3% placed (25.8% routed) utilization against the specification's
-  62%: the merge buffer and the tracks across its west edge bound the strip
+* The top's strip is at 25.1% placed utilization with the spare cells (27.1%
+  routed, 25.4% without the spares) against the specification's 62%: the merge buffer and the tracks across its west edge bound the strip
   to 67 rows (32.6% at best), and 5:2 with the partitions at 62% sets 84 rows
   (specification, section "Floorplan").
-* Magic's full DRC rules passed on the partition's release 1.2 layout, which
-  release 1.3 keeps unchanged, with Magic on one core for 93 of the check's
-  95 minutes. They were not run on the top. There the partitions are black
-  boxes, and Magic would check about as many shapes as in the partition
-  (4.05 against 4.27 million) over 5.2 times the area. Its time follows the
-  shapes more than the area, so about 1.5 hours are expected, and 8 hours if
-  it followed the area. That needs patience 2 to 9 on the sign-off command's
-  60-minute time-out, against 57 minutes for the whole sign-off run. The
-  kit's KLayout main, extra and density rules passed at both levels.
+* The model check of the hand-off views reads hold at the slow corner
+  0.032 ns better through the partition's models than flat (section
+  "Timing views").
+* Magic's full DRC rules passed on the partition's release 1.2 layout, with
+  Magic on one core for 93 of the check's 95 minutes on a flat input of 290
+  MB. At the top the sign-off command gives Magic the whole die flattened,
+  partitions included (4.7 GB); a run on the base of releases 1.4 and 1.5
+  was still reading it after 42 minutes and was stopped, and about 25 hours
+  are expected at the partition's rate. The kit's KLayout main, extra and
+  density rules passed at both levels.

@@ -143,3 +143,13 @@ A run of Magic's full rules on the top's release 1.3 layout
 (``signoff/ifp_top_magic.toml``, patience 9) was started at 00:01 beside
 this work and stopped at 00:26 with the first start of this run, while the
 KLayout rules of the same check were still running; it gave no result.
+
+A second run of the same configuration on the base of releases 1.4 and 1.5
+(the release 1.5 build folder) started Magic at 03:57 UTC. The command
+gives Magic the whole top flattened, partitions included, as a GDS of 4.7
+GB, against 290 MB for the partition, and Magic was still reading it at
+04:39, when the run was stopped. Magic is single-threaded, so at the
+partition's rate (93 minutes for 290 MB) the top would take about 25 hours.
+The estimate of about 1.5 hours in the review of release 1.3, which counted
+the shapes of the KLayout check's layout with the partitions as black boxes,
+was wrong for Magic, which reads the partitions too.

@@ -59,12 +59,13 @@ stands in `signoff/pending`, each with its figure and cause:
   970 um from its pin). The fast corner, which sets hold, matches within
   0.002 ns. Input port buffers at their pins cured it in a rebuild; that
   changes the base's placement and is left for the next base.
-* Magic's full DRC rules at the top, not run. They passed on the
-  partition's release 1.2 layout with Magic on one core for 93 minutes. At
-  the top, where the partitions are black boxes, Magic would check about as
-  many shapes (4.05 million against 4.27 million) over 5.2 times the area,
-  so about 1.5 hours are expected, and 8 hours if the time followed the
-  area. The KLayout main, extra and density rules passed at both levels.
+* Magic's full DRC rules at the top, not completed. They passed on the
+  partition's release 1.2 layout with Magic on one core for 93 minutes, on
+  a flat input of 290 MB. At the top the sign-off command gives Magic the
+  whole die flattened, partitions included, as 4.7 GB: a run on the base of
+  releases 1.4 and 1.5 was still reading it after 42 minutes and was
+  stopped. At the partition's rate that input takes about 25 hours. The
+  KLayout main, extra and density rules passed at both levels.
 
 CI passed at c5d184b (15 min 57 s) and at 7a374eb (16 min 2 s); the
 commits after 7a374eb change records and documents only. Every figure below
@@ -95,7 +96,7 @@ is from the release 1.5 run at commit 34779ff
 | router DRC, DRC, LVS, antennas | none | none at both levels and after the change; strict antenna deck 0 markers | sign-off, make check-antenna, make eco-checks |
 | mutants | caught | partition 93.3%, top 96.7% of the draw (revision 0x02); the nine earlier survivors caught by bound rules | sign-off, make bound-mutants |
 | density rules | kit's | pass at both levels with fill | sign-off |
-| Magic's full DRC rules | none | 0 violations at the partition (release 1.2 layout); not run on the top (**open**) | sign-off Magic variant |
+| Magic's full DRC rules | none | 0 violations at the partition (release 1.2 layout); at the top stopped while reading its 4.7 GB input, about 25 hours expected (**open**) | sign-off Magic variant |
 | equivalence | proved | both final netlists of revision 0x01 and the changed top equivalent to their RTL | make equiv, make eco-checks |
 | power, typical, workload | none given | 104.0 mW block (103.95 revision 0x01), 20.69 mW a partition | sign-off |
 
