@@ -47,7 +47,7 @@ views:
 	$(MAKE) handoff LEVEL=ifp_partition
 	$(MAKE) handoff LEVEL=ifp_top
 	$(MAKE) model-check
-	$(MAKE) views-eco
+	$(if $(ECO_NAME),$(MAKE) views-eco)
 
 run-pictures: runs/ifp_partition.png runs/ifp_top.png
 

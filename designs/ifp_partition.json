@@ -52,6 +52,7 @@
       "rtl/top/ifp_revision.sv",
       "rtl/top/ifp_sensor_pipe.sv",
       "rtl/top/ifp_top.sv",
+      "tb/ifp_tb_revision.sv",
       "tb/ifp_tb_pkg.sv",
       "tb/ifp_frame_store.sv",
       "tb/ifp_stream_checker.sv",
@@ -75,7 +76,8 @@
       "+test=handover +seed=6",
       "+test=latency +seed=7",
       "+test=test_mode +seed=8",
-      "+test=busy +seed=9"
+      "+test=busy +seed=9",
+      "+test=stray +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -69,6 +69,7 @@
   "bench": {
     "top": "ifp_top_tb",
     "files": [
+      "tb/ifp_tb_revision.sv",
       "tb/ifp_tb_pkg.sv",
       "tb/ifp_frame_store.sv",
       "tb/ifp_stream_checker.sv",
@@ -91,7 +92,8 @@
       "+test=handover +seed=6",
       "+test=latency +seed=7",
       "+test=test_mode +seed=8",
-      "+test=busy +seed=9"
+      "+test=busy +seed=9",
+      "+test=stray +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

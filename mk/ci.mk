@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: ci ci-model ci-function ci-flow ci-gate ci-early ci-targets ci-equiv ci-eco
 
-ci: ci-model ci-function ci-flow ci-gate ci-early ci-targets ci-equiv ci-eco
+ci: ci-model ci-function ci-flow ci-gate ci-early ci-targets ci-equiv $(if $(ECO_NAME),ci-eco)
 
 ci-model:
 	$(PYTHON) model/selfcheck.py
@@ -35,9 +35,9 @@ ci-gate: ci-flow $(BUILD)/ifp_partition/eco.odb $(BUILD)/ifp_top/eco.odb
 	sh scripts/listed.sh flow/ifp_partition -- env LEVEL=ifp_partition STAGE=eco $(VIEWER) scripts/flow_gate.tcl
 	sh scripts/listed.sh flow/ifp_top -- env LEVEL=ifp_top STAGE=eco $(VIEWER) scripts/flow_gate.tcl
 
-# revision 0x02, the metal-only change on the routed top: its testbench,
-# mutants and coverage on the patched RTL, its layout through the router,
-# the flow gate, the targets with the used spares, and its proof
+# a metal-only change on the routed top, while one is open (ECO_NAME): its
+# testbench, mutants and coverage on the patched RTL, its layout through the
+# router, the flow gate, the targets with the used spares, and its proof
 ci-eco: ci-flow
 	$(MAKE) eco-synth eco-metal
 	$(SIGNOFF) signoff/ifp_top_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_top_eco.function

@@ -1,11 +1,27 @@
-# Revision 0x02 of the top as a metal-only change on the base's routed
-# database: the RTL and testbench patch applied to a copy, that copy
-# synthesized for the proofs, and the change list applied to the base's
-# final top. The base's stages and files stay as they are.
-ECO_NAME := stray_response
+# A metal-only change on a release's routed top: an RTL and testbench patch
+# (eco/NAME.patch) applied to a copy, that copy synthesized for the proofs,
+# and a change list (eco/NAME.changes) applied to the base's final top, with
+# the change's constraints (constraints/ifp_top_eco_MODE.sdc) and sign-off
+# configuration (signoff/ifp_top_eco.toml). The base's stages and files stay
+# as they are. No change is open on this release, so ECO_NAME is empty and
+# none of the rules below exists (eco/README.rst).
+ECO_NAME ?=
+ECO_BUILD := $(BUILD)/eco
+
+# the base-layer check against a copy with one standard cell moved, which it
+# must fail, and against the base itself, which it must pass
+.PHONY: base-layers-case
+base-layers-case: $(BUILD)/ifp_top/eco.gds
+	mkdir -p $(ECO_BUILD)/case
+	$(GDS_MERGE) tests/cases/checks/move_gds_cell.py $< $(ECO_BUILD)/case/moved.gds
+	$(GDS_MERGE) scripts/check_base_layers.py $< $< ifp_partition
+	if $(GDS_MERGE) scripts/check_base_layers.py $< $(ECO_BUILD)/case/moved.gds ifp_partition; then \
+	  echo "base-layers-case: the copy with a moved cell passed"; exit 1; fi
+	echo "base-layers-case: the copy with a moved cell failed, as it must"
+
+ifneq ($(ECO_NAME),)
 ECO_PATCH := eco/$(ECO_NAME).patch
 ECO_CHANGES := eco/$(ECO_NAME).changes
-ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_TOP := $(ECO_BUILD)/ifp_top
 ECO_JSON := $(ECO_SRC)/designs/ifp_top.json
@@ -75,8 +91,8 @@ $(ECO_TOP)/metal.gds: $(ECO_BUILD)/stamps/gds.sum
 
 # the change list is written from the base's final DEF by its generator
 .PHONY: eco-changes
-eco-changes: $(BUILD)/ifp_top/eco.def eco/map_stray_response.py
-	$(PYTHON) eco/map_stray_response.py $(BUILD)/ifp_top/eco.def $(ECO_CHANGES)
+eco-changes: $(BUILD)/ifp_top/eco.def eco/map_$(ECO_NAME).py
+	$(PYTHON) eco/map_$(ECO_NAME).py $(BUILD)/ifp_top/eco.def $(ECO_CHANGES)
 
 # The change's own checks: the flow gate, the floorplan and scan targets with
 # the spares that the change list uses, the layers below Metal1 and the
@@ -123,3 +139,5 @@ views-eco: eco
 	mkdir -p $(ECO_BUILD)/views && ln -sfn ../../views/ifp_partition $(ECO_BUILD)/views/ifp_partition
 	$(MAKE) $(addprefix -o ,$(ECO_VIEW_INPUTS)) handoff model-check LEVEL=ifp_top BUILD=$(ECO_BUILD) \
 	  SDC_ifp_top=constraints/ifp_top_eco_func.sdc HANDOFF_SDC=constraints/ifp_top_eco SPARES_USED=$(abspath $(ECO_CHANGES))
+
+endif

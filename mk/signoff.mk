@@ -59,7 +59,7 @@ $(HANDOFF)/$(LEVEL)/$(LEVEL).gds: $(BUILD)/$(LEVEL)/eco.gds $(BUILD)/$(LEVEL)/ec
 # partition first, and the run fails at the end if any step failed.
 # A target that is no check (the sign-off target itself, the views) is left
 # out, should the text name it so.
-PROJECT_CHECKS = $(filter-out signoff views handoff clean,$(shell sed -n 's/.*``make \([a-z0-9_-]*\)``.*/\1/p' doc/checks.rst 2>/dev/null | sort -u))
+PROJECT_CHECKS = $(filter-out signoff views handoff clean $(if $(ECO_NAME),,eco-checks),$(shell sed -n 's/.*``make \([a-z0-9_-]*\)``.*/\1/p' doc/checks.rst 2>/dev/null | sort -u))
 
 # The IR drop sources are committed point lists, since sign-off reads them
 # before any layout exists. They are found again in the routed top, and a
@@ -78,8 +78,8 @@ signoff:
 	$(MAKE) ir-sources || failed=1; \
 	signoff run signoff/ifp_partition.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/ifp_partition || failed=1; \
 	signoff run signoff/ifp_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/ifp_top || failed=1; \
-	$(MAKE) eco || failed=1; \
-	signoff run signoff/ifp_top_eco.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/ifp_top_eco || failed=1; \
+	$(if $(ECO_NAME),$(MAKE) eco || failed=1; \
+	signoff run signoff/ifp_top_eco.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/ifp_top_eco || failed=1;) \
 	if test -z "$(PROJECT_CHECKS)"; then echo "signoff: doc/checks.rst lists no project checks"; failed=1; fi; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || failed=1; done; \
 	exit $$failed

@@ -24,3 +24,9 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "die_area_um2"
 max = 1210000
+
+# power at the typical corner on the bench's workload (specification, power
+# budget): 15% below the 20.69 mW of the partition before its power recovery
+[[goal]]
+figure = "power_mw"
+max = 17.6

@@ -88,3 +88,9 @@ max = 6250000
 [[goal]]
 figure = "bench_frames_per_s"
 min = 395
+
+# power at the typical corner on the bench's workload (specification, power
+# budget): four partitions at their budget and the top's own 21.2 mW less 8%
+[[goal]]
+figure = "power_mw"
+max = 90.0

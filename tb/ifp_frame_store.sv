@@ -50,6 +50,12 @@ module ifp_frame_store
   longint inject_from_cycle = -1;
   logic [1:0] inject_from_resp = 2'b10;
 
+  // one stray beat at a time, cleared to STRAY_NONE once it is sent
+  int stray_kind = STRAY_NONE;
+  int stray_delay = 1;
+  logic [1:0] stray_resp = 2'b00;
+  bit stray_new_data = 0;
+
   // results
   bit active = 0;
   bit reset_seen = 0;
@@ -73,6 +79,13 @@ module ifp_frame_store
   int landed_groups [4];
   longint return_checked = 0;
   int most_ids_held = 0;
+  int fewest_reuse_edges = 1000;
+  int outstanding_at_reset = 0;
+  int strays_sent = 0;
+  logic [5:0] stray_id = '0;
+  int stray_step = 0;
+  int stray_row = 0;
+  longint stray_cycle = 0;
 
   // outstanding reads by ID
   bit          busy [IDS];
@@ -83,6 +96,12 @@ module ifp_frame_store
   int          entry_step [IDS];
   longint      entry_ready [IDS];
   longint      entry_order [IDS];
+
+  // read IDs since the last core reset, and those outstanding at it
+  bit          issued_since_reset [IDS];
+  bit          held_at_reset [IDS];
+  longint      returned_cycle [IDS];
+  bit          in_reset = 0;
 
   // landed beats of the last eight groups, by global group number modulo 8
   int          landed [8];
@@ -108,6 +127,24 @@ module ifp_frame_store
   // handshakes of beats still on their way to the corner-turn banks
   longint      landings [$];
 
+  // stray beat sequence
+  localparam int STATE_IDLE = 0;
+  localparam int STATE_FREEZE = 1;
+  localparam int STATE_SOURCE = 2;
+  localparam int STATE_GAP = 3;
+  localparam int STATE_PICK = 4;
+  localparam int STATE_SENT = 5;
+  localparam int STATE_TAIL = 6;
+
+  int          stray_state = STATE_IDLE;
+  int          freeze_pause = 0;
+  int          tail_edges = 0;
+  longint      copy_cycle = 0;
+  longint      source_handshake = -1;
+  logic [127:0] source_data = '0;
+  bit          r_stray = 0;
+  bit          r_source = 0;
+
   function automatic int unsigned draw(int unsigned range);
     seed = next_random(seed);
     return (range == 0) ? 0 : seed % range;
@@ -119,6 +156,15 @@ module ifp_frame_store
       int pair;
       pair = model_pair(row, group, pixel / 2);
       value[16*pixel +: 16] = interferogram[(2 * pair + pixel % 2) * STEPS + step];
+    end
+    return value;
+  endfunction
+
+  function automatic logic [127:0] random_beat();
+    logic [127:0] value;
+    for (int word = 0; word < 4; word++) begin
+      seed = next_random(seed);
+      value[32*word +: 32] = seed;
     end
     return value;
   endfunction
@@ -143,6 +189,13 @@ module ifp_frame_store
     ar_waiting = 0;
     recent_returns = '0;
     landings.delete();
+    for (int id = 0; id < IDS; id++) begin
+      issued_since_reset[id] = 0;
+      returned_cycle[id] = -1;
+    end
+    r_stray = 0;
+    r_source = 0;
+    stray_state = STATE_IDLE;
   endfunction
 
   function automatic void new_scene(logic [31:0] base, int rows);
@@ -209,6 +262,20 @@ module ifp_frame_store
     step = int'(offset[18:11]);
     group = int'(offset[10:4]);
     row = int'((frame - int'(registration[step])) & 16'h1FFF);
+  endfunction
+
+  // A read ID comes back on the AR channel no sooner than two edges after
+  // the block frees it, one to allocate it and one to load the address.
+  function automatic void note_presented();
+    longint edges;
+    issued_since_reset[arid] = 1;
+    if (returned_cycle[arid] < 0) return;
+    edges = core_cycle - returned_cycle[arid];
+    if (edges < longint'(fewest_reuse_edges)) fewest_reuse_edges = int'(edges);
+    if (edges < longint'(HELD_EDGES + 2)) begin
+      fail($sformatf("read ID %0d presented %0d cycles after its R handshake, before the block frees it",
+                     arid, edges));
+    end
   endfunction
 
   function automatic void take_address();
@@ -369,12 +436,55 @@ module ifp_frame_store
     return -1;
   endfunction
 
+  // The gather takes the lowest free ID, so while N IDs are held no ID above
+  // N + 5 can be allocated before a stray beat sent now is past the read data
+  // register. A copy reuses a freed ID, so for copies the address channel is
+  // held instead, with a read waiting on it, which stops every allocation.
+  function automatic int stray_candidate();
+    for (int id = IDS - 1; id >= 0; id--) begin
+      if (busy[id] || issued_since_reset[id] || (arvalid === 1'b1 && arid === 6'(id))) continue;
+      if (stray_kind == STRAY_STALE && !held_at_reset[id]) continue;
+      return id;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit group_open_after(int id);
+    return landed[(entry_row[id] * GROUPS + entry_group[id]) % 8] + 1 < STEPS;
+  endfunction
+
+  function automatic void take_stray();
+    string what;
+    if (busy[rid]) fail($sformatf("frame store sent a stray beat under outstanding ID %0d", rid));
+    stray_cycle = core_cycle;
+    strays_sent++;
+    case (stray_kind)
+      STRAY_UNISSUED: what = "not issued since the reset";
+      STRAY_STALE:    what = "outstanding at the last reset, not issued since";
+      default: begin
+        what = $sformatf("copy %0d cycles after its beat", core_cycle - source_handshake);
+        if (core_cycle - source_handshake != longint'(stray_delay)) begin
+          fail($sformatf("copy of ID %0d sent %0d cycles after its beat, expected %0d", rid,
+                         core_cycle - source_handshake, stray_delay));
+        end
+      end
+    endcase
+    $display("frame store: stray beat ID %0d (%s), RRESP %0d, at cycle %0d", rid, what, rresp, core_cycle);
+    stray_state = STATE_TAIL;
+    tail_edges = 0;
+  endfunction
+
   // a release in the very step of an edge may count that edge or not
   always @(posedge rst_n) released_at = $realtime;
 
   always @(posedge clk or negedge rst_n) begin
     if (clk && $realtime == released_at) release_on_edge = 1;
     if (!rst_n) begin
+      if (!in_reset) begin
+        outstanding_at_reset = outstanding();
+        for (int id = 0; id < IDS; id++) held_at_reset[id] = busy[id];
+        in_reset = 1;
+      end
       drop_all();
       edges_out_of_reset = 0;
       rvalid <= 1'b0;
@@ -387,6 +497,8 @@ module ifp_frame_store
       int id;
       int held;
       bit free;
+      bit presented;
+      in_reset = 0;
       if (edges_out_of_reset < 1000) edges_out_of_reset++;
 
       // valid and ready around the release: the logic leaves reset on the
@@ -401,18 +513,25 @@ module ifp_frame_store
       end
 
       // An ID is taken as its address is presented and stays with the block
-      // until cycle 4 of its R handshake, so the IDs held are the one on the
-      // AR channel, those outstanding here and those returned at the last
-      // three edges. With all 64 held, no read can be presented.
-      held = outstanding() + $countones(recent_returns) + ((arvalid === 1'b1) ? 1 : 0);
+      // for HELD_EDGES edges after its R handshake, so the IDs held are the one
+      // on the AR channel, those outstanding here and those returned at the
+      // last HELD_EDGES edges. With all 64 held, no read can be presented.
+      held = outstanding() + $countones(recent_returns & 3'((1 << HELD_EDGES) - 1))
+             + ((arvalid === 1'b1) ? 1 : 0);
       if (held > most_ids_held) most_ids_held = held;
       recent_returns = recent_returns << 1;
 
       // read data handshake
       free = !rvalid;
       if (rvalid && rready === 1'b1) begin
-        land_beat();
-        recent_returns[0] = 1'b1;
+        if (r_stray) begin
+          take_stray();
+        end else begin
+          if (r_source) source_handshake = core_cycle;
+          returned_cycle[rid] = core_cycle;
+          land_beat();
+          recent_returns[0] = 1'b1;
+        end
         free = 1;
       end
 
@@ -421,8 +540,10 @@ module ifp_frame_store
         fail($sformatf("read address changed before ARREADY (valid %b, 0x%08x ID %0d, was 0x%08x ID %0d)",
                        arvalid, araddr, arid, ar_waiting_addr, ar_waiting_id));
       end
+      presented = ar_waiting;
       ar_waiting = 0;
       if (active && arvalid === 1'b1) begin
+        if (!presented) note_presented();
         if (arready) begin
           take_address();
         end else begin
@@ -433,9 +554,64 @@ module ifp_frame_store
       end
       if (outstanding() > max_outstanding) max_outstanding = outstanding();
 
+      // stray beat sequence
+      if (stray_kind == STRAY_NONE) begin
+        stray_state = STATE_IDLE;
+      end else if (stray_state == STATE_IDLE) begin
+        stray_state = (stray_kind == STRAY_COPY) ? STATE_FREEZE : STATE_PICK;
+      end else if (stray_state == STATE_FREEZE) begin
+        if (freeze_pause > 0) freeze_pause--;
+        else if (arvalid === 1'b1 && arready === 1'b0) stray_state = STATE_SOURCE;
+      end else if (stray_state == STATE_SOURCE && outstanding() == 0) begin
+        stray_state = STATE_FREEZE;
+        freeze_pause = 16;
+      end else if (stray_state == STATE_TAIL) begin
+        tail_edges++;
+        if (tail_edges >= 4) begin
+          stray_kind = STRAY_NONE;
+          stray_state = STATE_IDLE;
+        end
+      end
+
       // next response
       update_hold();
-      if (free) begin
+      id = -1;
+      if (free && stray_state == STATE_PICK) begin
+        id = stray_candidate();
+        if (id < 0) begin
+          fail("no read ID left for the stray beat asked for");
+          stray_kind = STRAY_NONE;
+          stray_state = STATE_IDLE;
+        end else if (held + 5 >= id) begin
+          id = -1;
+        end else begin
+          stray_id = 6'(id);
+          stray_step = entry_step[id];
+          stray_row = entry_row[id];
+          r_stray = 1;
+          r_source = 0;
+          stray_state = STATE_SENT;
+          rvalid <= 1'b1;
+          rid <= 6'(id);
+          rresp <= stray_resp;
+          rlast <= 1'b1;
+          rdata <= random_beat();
+        end
+      end
+      if (free && id < 0 && stray_state == STATE_GAP) begin
+        if (core_cycle >= copy_cycle) begin
+          r_stray = 1;
+          r_source = 0;
+          stray_state = STATE_SENT;
+          rvalid <= 1'b1;
+          rid <= stray_id;
+          rresp <= stray_resp;
+          rlast <= 1'b1;
+          rdata <= stray_new_data ? ~source_data : source_data;
+        end else begin
+          rvalid <= 1'b0;
+        end
+      end else if (free && id < 0) begin
         id = pick();
         if (id >= 0) begin
           logic [1:0] response;
@@ -461,6 +637,17 @@ module ifp_frame_store
           return_number++;
           if (release_budget > 0) release_budget--;
           sent[id] = 1;
+          r_stray = 0;
+          r_source = 0;
+          if (stray_state == STATE_SOURCE && response == 2'b00 && group_open_after(id)) begin
+            r_source = 1;
+            source_data = beat_data(entry_row[id], entry_group[id], entry_step[id]);
+            copy_cycle = core_cycle + longint'(stray_delay);
+            stray_id = 6'(id);
+            stray_step = entry_step[id];
+            stray_row = entry_row[id];
+            stray_state = STATE_GAP;
+          end
           rvalid <= 1'b1;
           rid <= 6'(id);
           rresp <= response;
@@ -471,7 +658,9 @@ module ifp_frame_store
         end
       end
 
-      arready <= (draw(100) < arready_percent) && (issue_limit < 0 || issued < issue_limit);
+      arready <= (draw(100) < arready_percent) && (issue_limit < 0 || issued < issue_limit)
+                 && !(stray_kind == STRAY_COPY && stray_state != STATE_IDLE
+                      && !(stray_state == STATE_FREEZE && freeze_pause > 0));
     end
   end
 

@@ -26,7 +26,17 @@ package ifp_tb_pkg;
   localparam logic [15:0] ADDR_REG_TABLE = 16'h0400;
   localparam logic [15:0] ADDR_WINDOW = 16'h0800;
 
-  localparam logic [31:0] ID_VALUE = 32'h4946_5001;
+  // revision byte of the design under test, which a bench file listed ahead
+  // of this package may define
+`ifndef IFP_REVISION
+`define IFP_REVISION 8'h01
+`endif
+  localparam logic [7:0] REVISION = `IFP_REVISION;
+  localparam logic [31:0] ID_VALUE = {24'h49_4650, REVISION};
+
+  // edges after its R handshake that a read ID stays with the block, which
+  // frees it at the bank write in every revision
+  localparam int HELD_EDGES = 3;
 
   localparam int STATUS_RUNNING = 0;
   localparam int STATUS_BUSY = 1;
@@ -35,6 +45,7 @@ package ifp_tb_pkg;
   localparam int STATUS_AXI_ERROR = 8;
   localparam int STATUS_WRITE_IGNORED = 9;
   localparam int STATUS_START_REFUSED = 10;
+  localparam int STATUS_STRAY_RESPONSE = 11;
 
   // expected spectra sets, one per scene configuration
   localparam int SET_Z128_S4 = 0;
@@ -45,6 +56,12 @@ package ifp_tb_pkg;
   localparam int MODE_RANDOM = 0;
   localparam int MODE_HOLD_OLDEST = 1;
   localparam int MODE_BURST = 2;
+
+  // stray beats of the frame store
+  localparam int STRAY_NONE = 0;
+  localparam int STRAY_UNISSUED = 1;
+  localparam int STRAY_STALE = 2;
+  localparam int STRAY_COPY = 3;
 
   // stream ready patterns
   localparam int READY_ALWAYS = 0;

@@ -988,6 +988,200 @@ module ifp_top_tb;
     if (u_stream.bad_packets != 0) fail($sformatf("%0d packets differ", u_stream.bad_packets));
   endtask
 
+  // one stray beat, then the few cycles it takes to reach STATUS
+  task automatic send_stray(input int kind, input int delay, input logic [1:0] response, input bit new_data);
+    longint deadline;
+    u_store.stray_delay = delay;
+    u_store.stray_resp = response;
+    u_store.stray_new_data = new_data;
+    u_store.stray_kind = kind;
+    deadline = core_cycle + 20000;
+    while (u_store.stray_kind != STRAY_NONE && core_cycle < deadline) @(posedge core_clk);
+    if (u_store.stray_kind != STRAY_NONE) begin
+      fail($sformatf("stray beat of kind %0d not sent within 20000 cycles", kind));
+      u_store.stray_kind = STRAY_NONE;
+    end
+    repeat (8) @(posedge core_clk);
+  endtask
+
+  task automatic expect_stray(input bit expected, input string when);
+    expect_status(32'(expected) << STATUS_STRAY_RESPONSE, 32'd1 << STATUS_STRAY_RESPONSE, when);
+  endtask
+
+  // A stray beat at a given offset from reg_req rising for a write that
+  // clears STRAY_RESPONSE. One whose R handshake follows the rise of reg_ack
+  // met the clear after it took effect, so the bit must be set.
+  task automatic stray_meets_clear(input int offset, inout int kept);
+    logic [31:0] status;
+    longint ack_cycle;
+    bit completed;
+
+    ack_cycle = -1;
+    fork
+      u_reg.access(1'b1, ADDR_STATUS, 32'd1 << STATUS_STRAY_RESPONSE, status, completed);
+      begin
+        @(posedge reg_req);
+        repeat (offset) @(posedge core_clk);
+        u_store.stray_resp = 2'b00;
+        u_store.stray_kind = STRAY_UNISSUED;
+      end
+      begin
+        @(posedge reg_ack);
+        ack_cycle = core_cycle;
+      end
+    join
+    while (u_store.stray_kind != STRAY_NONE) @(posedge core_clk);
+    repeat (8) @(posedge core_clk);
+    read_register(ADDR_STATUS, status);
+    if (status[STATUS_STRAY_RESPONSE]) kept++;
+    if (!status[STATUS_STRAY_RESPONSE] && u_store.stray_cycle > ack_cycle) begin
+      fail($sformatf("STRAY_RESPONSE clear after a stray beat at cycle %0d, later than reg_ack at %0d", u_store.stray_cycle,
+                     ack_cycle));
+    end
+    write_register(ADDR_STATUS, 32'd1 << STATUS_STRAY_RESPONSE);
+  endtask
+
+  // Stray beats in a scene: a read ID never issued, copies of a true beat at
+  // one, two, three and twelve cycles, with its data and with other data, and
+  // an error response. Then a core reset with most IDs out, and responses to
+  // reads issued before it, while idle and in the next scene.
+  task automatic run_stray();
+    logic [31:0] first;
+    int delays [4] = '{1, 2, 3, 12};
+    int kept;
+    string data_note;
+
+    power_up();
+    load_tables(SET_Z128_S4);
+    configure(32'h1800_0000, 1, 128, 4);
+    u_store.latency_min = 0;
+    u_store.latency_max = 40;
+    u_store.arready_percent = 90;
+    u_store.burst_size = 16;
+    start_scene(SET_Z128_S4, 32'h1800_0000, 1);
+
+    // true beats alone, out of order and back to back, set no stray bit; the
+    // latency and bursts keep the upper read IDs unused
+    while (u_store.issued < 2 * STEPS) expect_stray(0, "before the first stray beat");
+    u_store.mode = MODE_BURST;
+    while (u_store.issued < 4 * STEPS) expect_stray(0, "before the first stray beat, with bursts of returns");
+    u_store.mode = MODE_RANDOM;
+
+    // short latencies bring a freed ID back as the lowest free one, so the
+    // earliest reuse shows where the block frees it
+    $display("read IDs presented again %0d cycles after their R handshake at the earliest", u_store.fewest_reuse_edges);
+    if (u_store.fewest_reuse_edges != HELD_EDGES + 2) begin
+      fail($sformatf("no read ID presented again sooner than %0d cycles after its R handshake, expected %0d",
+                     u_store.fewest_reuse_edges, HELD_EDGES + 2));
+    end
+
+    // a read ID never issued, and writes that must not clear the bit
+    send_stray(STRAY_UNISSUED, 0, 2'b00, 1);
+    expect_status(32'd1 << STATUS_STRAY_RESPONSE | 32'd1 << STATUS_RUNNING,
+                  32'd1 << STATUS_STRAY_RESPONSE | 32'd1 << STATUS_AXI_ERROR | 32'd1 << STATUS_RUNNING,
+                  "after a beat under a read ID never issued");
+    write_register(ADDR_STATUS, 32'd0);
+    expect_stray(1, "after writing 0 to STATUS");
+    write_register(ADDR_STATUS, ~(32'd1 << STATUS_STRAY_RESPONSE));
+    expect_stray(1, "after writing 1 to every STATUS bit but 11");
+    write_register(ADDR_STATUS, 32'd1 << STATUS_STRAY_RESPONSE);
+    expect_stray(0, "after writing 1 to bit 11");
+
+    // copies of a true beat, as sent and with every data bit inverted
+    for (int altered = 0; altered < 2; altered++) begin
+      data_note = "";
+      if (altered == 1) data_note = " with other data";
+      foreach (delays[index]) begin
+        send_stray(STRAY_COPY, delays[index], 2'b00, altered[0]);
+        expect_status(32'd1 << STATUS_STRAY_RESPONSE, 32'd1 << STATUS_STRAY_RESPONSE | 32'd1 << STATUS_AXI_ERROR,
+                      $sformatf("after a copy %0d cycles after its beat%s", delays[index], data_note));
+        write_register(ADDR_STATUS, 32'd1 << STATUS_STRAY_RESPONSE);
+        expect_stray(0, "after clearing STRAY_RESPONSE");
+      end
+    end
+    expect_register(ADDR_ERR_COUNT, 32'd0, "ERR_COUNT after stray beats with OKAY");
+    expect_register(ADDR_ERR_FIRST, 32'd0, "ERR_FIRST after stray beats with OKAY");
+
+    // a stray error response is counted and recorded like any other, and each
+    // sticky bit clears alone
+    send_stray(STRAY_COPY, 30, 2'b10, 1);
+    first = {16'(u_store.stray_row), 8'(u_store.stray_step), 2'b00, u_store.stray_id};
+    expect_status(32'd1 << STATUS_STRAY_RESPONSE | 32'd1 << STATUS_AXI_ERROR,
+                  32'd1 << STATUS_STRAY_RESPONSE | 32'd1 << STATUS_AXI_ERROR, "after a stray beat with SLVERR");
+    expect_register(ADDR_ERR_COUNT, 32'd1, "ERR_COUNT after a stray beat with SLVERR");
+    expect_register(ADDR_ERR_FIRST, first, "ERR_FIRST after a stray beat with SLVERR");
+    write_register(ADDR_STATUS, 32'd1 << STATUS_STRAY_RESPONSE);
+    expect_status(32'd1 << STATUS_AXI_ERROR, 32'd1 << STATUS_STRAY_RESPONSE | 32'd1 << STATUS_AXI_ERROR,
+                  "after clearing STRAY_RESPONSE alone");
+    send_stray(STRAY_UNISSUED, 0, 2'b00, 1);
+    expect_status(32'd1 << STATUS_STRAY_RESPONSE | 32'd1 << STATUS_AXI_ERROR,
+                  32'd1 << STATUS_STRAY_RESPONSE | 32'd1 << STATUS_AXI_ERROR, "after a stray beat with OKAY");
+    expect_register(ADDR_ERR_COUNT, 32'd1, "ERR_COUNT after a stray beat with OKAY");
+    expect_register(ADDR_ERR_FIRST, first, "ERR_FIRST after a stray beat with OKAY");
+    write_register(ADDR_STATUS, 32'd1 << STATUS_AXI_ERROR);
+    expect_status(32'd1 << STATUS_STRAY_RESPONSE, 32'd1 << STATUS_STRAY_RESPONSE | 32'd1 << STATUS_AXI_ERROR,
+                  "after clearing AXI_ERROR alone");
+    expect_register(ADDR_ERR_COUNT, 32'd0, "ERR_COUNT after clearing AXI_ERROR");
+    write_register(ADDR_STATUS, 32'd1 << STATUS_STRAY_RESPONSE);
+
+    // stray beats over the cycles of a write that clears the bit
+    kept = 0;
+    for (int offset = 0; offset < 32; offset++) stray_meets_clear(offset, kept);
+    $display("stray beats 0 to 31 cycles into a clear of STRAY_RESPONSE: the bit was kept for %0d", kept);
+    $display("frame store: %0d stray beats", u_store.strays_sent);
+
+    // the scene ends, with every spectrum right
+    u_store.mode = MODE_BURST;
+    wait_groups(0, GROUPS, 400000);
+    wait_idle(20000);
+    if (u_stream.packets != PIXELS || u_stream.bad_packets != 0 || u_store.outstanding() != 0) begin
+      fail($sformatf("scene with stray beats ended with %0d packets, %0d of them wrong, %0d reads outstanding",
+                     u_stream.packets, u_stream.bad_packets, u_store.outstanding()));
+    end
+    expect_status(32'd1 << STATUS_REG_TABLE_LOADED | 32'd1 << STATUS_WINDOW_LOADED, 32'hFFFF_FFFF,
+                  "after the scene with stray beats");
+    expect_register(ADDR_ERR_COUNT, 32'd0, "ERR_COUNT after the scene with stray beats");
+
+    // a core reset in the middle of a packet with most read IDs outstanding
+    send_stray(STRAY_UNISSUED, 0, 2'b00, 1);
+    u_store.mode = MODE_RANDOM;
+    u_store.latency_min = 100;
+    u_store.latency_max = 160;
+    configure(32'h1C00_0000, 1, 128, 4);
+    start_scene(SET_Z128_S4, 32'h1C00_0000, 1);
+    expect_stray(1, "after START");
+    while (u_stream.beat != 16) @(posedge core_clk);
+    #1.9;
+    pulse_core_reset(160.0);
+    $display("core reset with %0d reads outstanding", u_store.outstanding_at_reset);
+    if (u_stream.aborted != 1) fail($sformatf("%0d packets cut by the core reset, expected 1", u_stream.aborted));
+    expect_reset_values("after a core reset with stray beats");
+
+    // a response to a read issued before the reset, while idle
+    send_stray(STRAY_STALE, 0, 2'b00, 1);
+    expect_status(32'd1 << STATUS_STRAY_RESPONSE, 32'hFFFF_FFFF, "after a response to a read issued before the core reset");
+    expect_register(ADDR_ERR_COUNT, 32'd0, "ERR_COUNT after a response to a read issued before the core reset");
+    write_register(ADDR_STATUS, 32'd1 << STATUS_STRAY_RESPONSE);
+
+    // and another in the next scene, before its ID is issued again
+    load_tables(SET_Z100_S2);
+    configure(32'h2000_0000, 1, 100, 2);
+    u_store.latency_min = 0;
+    u_store.latency_max = 40;
+    start_scene(SET_Z100_S2, 32'h2000_0000, 1);
+    expect_stray(0, "at the start of the scene after the core reset");
+    while (u_store.issued < STEPS) @(posedge core_clk);
+    send_stray(STRAY_STALE, 0, 2'b00, 1);
+    expect_stray(1, "after a response to a read issued before the core reset, in the next scene");
+    wait_groups(0, 8, 60000);
+    if (u_stream.bad_packets != 0) fail($sformatf("%0d packets differ in the scene after the core reset",
+                                                  u_stream.bad_packets));
+    expect_register(ADDR_ERR_COUNT, 32'd0, "ERR_COUNT in the scene after the core reset");
+    $display("frame store: %0d stray beats", u_store.strays_sent);
+    pulse_core_reset(160.0);
+    expect_reset_values("after the stray run");
+  endtask
+
   // run selection, watchdog and verdict
   string test_name;
   int unsigned seed;
@@ -1003,7 +1197,7 @@ module ifp_top_tb;
 
   initial begin
     longint limit_ns;
-    limit_ns = (test_name == "workload") ? 3000000 : 2000000;
+    limit_ns = (test_name == "stray") ? 4000000 : (test_name == "workload") ? 3000000 : 2000000;
     #(limit_ns);
     $display("watchdog: test %s still running after %0d ns", test_name, limit_ns);
     $display("BENCH FAIL");
@@ -1030,12 +1224,14 @@ module ifp_top_tb;
       "latency":   run_latency();
       "test_mode": run_test_mode();
       "busy":      run_busy();
+      "stray":     run_stray();
       default:     fail({"unknown test ", test_name});
     endcase
     $display("%0d packets checked in the last scene, %0d register accesses (acknowledge within %0d reg_clk cycles), %0d sensor words checked",
              u_stream.packets, u_reg.accesses, u_reg.longest_access + 1, u_sensor.checked);
     $display("core cycles %0d, closest group start %0d cycles after the last beat of the previous group",
              core_cycle, u_store.closest_start);
+    $display("read IDs presented again %0d cycles after their R handshake at the earliest", u_store.fewest_reuse_edges);
     $display("return path: %0d beats reached their bank write in cycle 4 with no core reset between, each checked by the RTL's return-path assertions where the design is RTL",
              u_store.return_checked);
     if (error_count == 0) begin

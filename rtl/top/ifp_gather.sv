@@ -30,6 +30,7 @@ module ifp_gather (
   output logic [5:0]        error_id,
   output logic [7:0]        error_step,
   output logic [15:0]       error_row,
+  output logic              stray_response,
   output logic [3:0][6:0]   head_group,
   output logic [3:0][5:0]   head_row,
   input  logic [3:0]        pop,
@@ -100,6 +101,9 @@ module ifp_gather (
   logic [127:0] response_data;
   logic [1:0]  response_part;
   logic [7:0]  response_step;
+  logic        lookup_busy;
+  logic        in_flight;
+  logic        response_accept;
   logic        steer_clk;
   logic        land_valid;
   logic [5:0]  land_id;
@@ -329,6 +333,7 @@ module ifp_gather (
     .lookup_id     (response_id),
     .lookup_part   (response_part),
     .lookup_step   (response_step),
+    .lookup_busy   (lookup_busy),
     .release_valid (free_valid),
     .release_id    (free_id)
   );
@@ -350,6 +355,14 @@ module ifp_gather (
     response_data <= m_axi_rdata;
   end
 
+  // An ID stays busy until its beat's bank write frees it, but it is
+  // outstanding only until the beat is taken here. A beat whose ID is not
+  // outstanding, a copy of one still on its way to the bank included, is
+  // dropped and only flagged.
+  assign in_flight = (land_valid && land_id == response_id) || (free_valid && free_id == response_id);
+  assign response_accept = response_valid && lookup_busy && !in_flight;
+  assign stray_response = response_valid && !response_accept;
+
   ifp_clock_gate u_steer_gate (
     .clk         (clk),
     .enable      (response_valid),
@@ -370,9 +383,9 @@ module ifp_gather (
       error_valid <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        beat_valid[p] <= response_valid && response_part == 2'(p);
+        beat_valid[p] <= response_accept && response_part == 2'(p);
       end
-      land_valid <= response_valid;
+      land_valid <= response_accept;
       free_valid <= land_valid;
       error_valid <= response_valid && response_resp != 2'd0;
     end

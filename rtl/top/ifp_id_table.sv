@@ -10,6 +10,7 @@ module ifp_id_table (
   input  logic [5:0] lookup_id,
   output logic [1:0] lookup_part,
   output logic [7:0] lookup_step,
+  output logic       lookup_busy,
   input  logic       release_valid,
   input  logic [5:0] release_id
 );
@@ -87,5 +88,6 @@ module ifp_id_table (
   end
 
   assign {lookup_part, lookup_step} = entry[lookup_id];
+  assign lookup_busy = id_busy[lookup_id];
 
 endmodule

@@ -14,6 +14,7 @@ module ifp_regport_core (
   input  logic [5:0]  error_id,
   input  logic [7:0]  error_step,
   input  logic [15:0] error_row,
+  input  logic        stray_response,
   output logic        start,
   output logic [31:0] frame_base,
   output logic [15:0] row_count,
@@ -64,6 +65,7 @@ module ifp_regport_core (
   logic        axi_error;
   logic        write_ignored;
   logic        start_refused;
+  logic        stray_seen;
   logic [15:0] error_count;
   logic [5:0]  first_id;
   logic [7:0]  first_step;
@@ -173,6 +175,7 @@ module ifp_regport_core (
     if (!rst_n) begin
       write_ignored <= 1'b0;
       start_refused <= 1'b0;
+      stray_seen <= 1'b0;
     end else begin
       if (config_write && !idle) begin
         write_ignored <= 1'b1;
@@ -183,6 +186,11 @@ module ifp_regport_core (
         start_refused <= 1'b1;
       end else if (write_access && select_status && hold_data[10]) begin
         start_refused <= 1'b0;
+      end
+      if (stray_response) begin
+        stray_seen <= 1'b1;
+      end else if (write_access && select_status && hold_data[11]) begin
+        stray_seen <= 1'b0;
       end
     end
   end
@@ -219,13 +227,13 @@ module ifp_regport_core (
 
   // revision byte, chosen in metal
   ifp_revision #(
-    .VALUE (8'h01)
+    .VALUE (8'h02)
   ) u_revision (
     .revision (revision)
   );
 
   // read data
-  assign status = {21'd0, start_refused, write_ignored, axi_error, 4'd0,
+  assign status = {20'd0, stray_seen, start_refused, write_ignored, axi_error, 4'd0,
                    window_loaded, reg_table_loaded, busy_any, running};
 
   always_ff @(posedge clk) begin

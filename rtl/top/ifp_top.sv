@@ -56,6 +56,7 @@ module ifp_top (
   logic [5:0]  error_id;
   logic [7:0]  error_step;
   logic [15:0] error_row;
+  logic        stray_response;
 
   logic [3:0]        fill_ready;
   logic [3:0]        beat_valid;
@@ -128,6 +129,7 @@ module ifp_top (
     .error_id      (error_id),
     .error_step    (error_step),
     .error_row     (error_row),
+    .stray_response (stray_response),
     .start         (start),
     .frame_base    (frame_base),
     .row_count     (row_count),
@@ -172,6 +174,7 @@ module ifp_top (
     .error_id      (error_id),
     .error_step    (error_step),
     .error_row     (error_row),
+    .stray_response (stray_response),
     .head_group    (head_group),
     .head_row      (head_row),
     .pop           (pop),
@@ -277,12 +280,15 @@ module ifp_top (
 
   // Return path check, top part, on the falling edge like the other checks.
   // The R handshake is cycle 1, and its beat must be at one partition's beat
-  // port in cycle 3. The partition checks its own part, so that the bank write
-  // is in cycle 4 (the limit is 5).
+  // port in cycle 3, unless it was flagged stray in cycle 2 and reaches none.
+  // The partition checks its own part, so that the bank write is in cycle 4
+  // (the limit is 5).
   always_ff @(negedge core_clk) begin
     if (core_rst_n_sync) begin
       return_path_top: assert (!$past(m_axi_rvalid && m_axi_rready, 2)
-                               || ($onehot(beat_valid) && beat_data == $past(m_axi_rdata, 2)));
+                               || ($past(stray_response) && beat_valid == 4'd0)
+                               || (!$past(stray_response) && $onehot(beat_valid)
+                                   && beat_data == $past(m_axi_rdata, 2)));
     end
   end
 

@@ -1,0 +1,2 @@
+// revision byte of the design under test
+`define IFP_REVISION 8'h02
