@@ -352,3 +352,35 @@ proc keep_port_buffers {} {
   }
   puts "place: $kept port buffers kept"
 }
+
+# Each input's port buffer is moved to its pin, so that the pin's net stays
+# short. The partition's hand-off model takes that net as one capacitance at
+# the pin, which misreads a long net's delay at the top.
+proc place_port_buffers {} {
+  global design
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] eq $design(clock_port)} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    if {!$found} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getName] ne $design(port_buffer) || [$inst isFixed]} {
+        continue
+      }
+      set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "place: $moved input port buffers moved to their pins"
+}

@@ -12,6 +12,7 @@ global_placement -timing_driven -density $design(place_density)
 pair_ties $design(kept_cells)
 scan_stitch $design(scan_chains)
 join_partition_chains $design(partition_chains)
+place_port_buffers
 place_capture_registers
 keep_in_bands $design(bands)
 
