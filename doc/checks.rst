@@ -86,16 +86,23 @@ layers               signal layers within Metal1 to Metal5 and clock layers with
                      or via outside Metal1 to Metal5
 ===================  ==================================================================
 
-A chain is traced from its ``scan_in`` port through buffers and inverters to
-the scan data pin of each flop, or through a partition from its ``scan_in[k]``
-to its ``scan_out[k]``, until it reaches a ``scan_out`` port. A net that feeds
-two scan data pins, or none, is a fault. A flop's clock is traced back through
-buffers, inverters and clock gates to an input port. A first synchronizer
-stage is a flop named ``first_stage``, as both synchronizer wrappers name it.
-Before the flow stitches (floorplan and power stages), the chains are reported
-as not checked and do not fail, since the settings claim no chains yet. From
-placement on, an unstitched chain fails. The clock nets' wires are counted by
-the manufacturability check.
+A chain is traced from its ``scan_in`` port to the scan data pin of each flop,
+or through a partition from its ``scan_in[k]`` to its ``scan_out[k]``, until
+it reaches a ``scan_out`` port. Between two elements the trace follows any
+number of buffers, delay cells and inverters, and a chain that arrives through
+an odd number of inverters is marked as inverted in the pass line, which also
+gives the longest run of repeaters on any chain. A net that feeds two scan
+data pins, or none, is a fault. So is a net that the trace reaches a second
+time on one chain, which is reported as a loop and not followed again. When a
+chain stops, the fault names the point where the trace ended behind the last
+element, a net with no load other than antenna diodes or a repeater with an
+open output, and the number of repeaters before it. A flop's clock is traced
+back through buffers, inverters and clock gates to an input port. A first
+synchronizer stage is a flop named ``first_stage``, as both synchronizer
+wrappers name it. Before the flow stitches (floorplan and power stages), the
+chains are reported as not checked and do not fail, since the settings claim
+no chains yet. From placement on, an unstitched chain fails. The clock nets'
+wires are counted by the manufacturability check.
 
 The spare plan is the list that the floorplan stage writes when it places
 the spares (``reports/spares_plan.rpt``), so the item finds any later stage
@@ -142,6 +149,59 @@ put in by ``tests/cases/checks/break_def.py`` (``macro-turned pin-north
 cell-in-halo unstitched``): keep-outs, macros, pins and chains failed, one item
 each. The wire check failed on the small routed case with a TopMetal1 wire
 added (``high-wire``).
+
+The chain trace was seen to fail on copies of the final DEF of both levels
+from the release 1.5 run (the release 1.4 base), written by
+``tests/cases/checks/break_chain.tcl``. The script finds the chain element
+with the longest run of repeaters in front of it, which was
+``u_partition3/scan_in[0]`` of chain 12 at the top (five repeaters) and a scan
+data pin of chain 0 in the partition (three). Its fault ``long`` puts ten
+buffers and an inverter at the end of that run, ``cut`` takes the element off
+the net behind the run's last repeater, and ``ring`` adds a buffer from that
+net back to the input of the last repeater. A port taken off its net would
+drop out of the DEF, so before a ``scan_out`` port the cut takes the
+repeater's output off instead. Each copy was checked with the trace of commit
+684d555, which followed at most eight repeaters, and with the present one:
+
+=============  ==========  ===================  =====================================
+level          faults      trace of 684d555     present trace
+=============  ==========  ===================  =====================================
+ifp_top        none        PASS                 PASS, at most 5 repeaters in a row
+ifp_top        long        FAIL, chain 12       PASS, at most 16 repeaters in a row,
+                           stops                chain 12 inverted
+ifp_top        long cut    FAIL, chain 12       FAIL, chain 12 ends 16 repeaters on
+                           stops                at ``chain_long_net_10``
+ifp_top        cut         FAIL, chain 12       FAIL, chain 12 ends 5 repeaters on
+                           stops                at ``net5164``
+ifp_top        long ring   FAIL, chain 12       FAIL, chain 12 loops at
+                           stops                ``chain_long_net_9``
+ifp_partition  none        PASS                 PASS, at most 3 repeaters in a row
+ifp_partition  long        FAIL, chain 0 stops  PASS, at most 14 repeaters in a row,
+                                                chain 0 inverted
+ifp_partition  long cut    FAIL, chain 0 stops  FAIL, chain 0 ends 14 repeaters on
+                                                at ``chain_long_net_10``
+ifp_partition  cut         FAIL, chain 0 stops  FAIL, chain 0 ends 3 repeaters on
+                                                at ``net5821``
+ifp_partition  long ring   FAIL, chain 0 stops  FAIL, chain 0 loops at
+                                                ``chain_long_net_9``
+=============  ==========  ===================  =====================================
+
+Every failing copy exited 1 with the chains item as its only failure, and
+every passing copy exited 0. The top's cut behind the lengthened run read::
+
+  env LEVEL=ifp_top IN=scratch/eco.def OUT=scratch/top_long_cut.def FAULTS="long cut" \
+    openroad -exit -no_init tests/cases/checks/break_chain.tcl
+  env LEVEL=ifp_top STAGE=eco DEF=scratch/top_long_cut.def \
+    openroad -exit -no_init scripts/check_targets.tcl
+  FAIL         chains           1 faults: chain 12 stops after 0 flops, scan_in[12] feeds
+               no scan pin or scan output, and the trace ends 16 repeaters on, where
+               chain_long_net_10 has no load
+
+Every failing copy of the partition also left the 379 flops behind the element
+on no chain. The script reads a DEF in OpenROAD, or a database in the router,
+because OpenROAD does not read the newer schema of the router's databases. The
+top's ``long`` copy written from ``eco.odb`` in the router held the same
+connections as the one written from ``eco.def`` and passed as well.
 
 Manufacturability rules
 -----------------------
@@ -301,7 +361,9 @@ both modes. A partition pin that is in no group, or in two, stops the check.
 For each group the report gives the worst setup and hold slack of the paths
 through its pins in all four partitions and the number of their endpoints.
 The check fails on negative slack and on a group without a setup or a hold
-path.
+path. For the model check (below) the report also gives the worst setup and
+hold slack through each partition pin and of each path group of the top's
+own paths, in two tables that judge nothing here.
 
 The report also gives the worst slack of the whole view, and the check fails
 on negative slack between registers. Paths at the top's ports are reported
@@ -418,19 +480,50 @@ hand-off SPEF of the corner and the top's hand-off SDC of the mode, as chip
 integration would. Beside it, ``scripts/check_flat_timing.tcl`` times the
 flat view of the same final netlists with the same hand-off SDC and SPEF
 (``SDC``, ``TOP_SPEF``, ``PARTITION_SPEF``), so that the two views differ in
-the models alone, and the check reads that report. It compares the worst
-setup and hold slack of the paths through the partition pins, and reports
-the worst of the whole view beside the flat view's worst between registers,
-which are not alike (the model hides the partitions' inner paths).
+the models alone, and the check reads that report.
+
+It compares figure by figure, not only each view's worst:
+
+* every partition pin, each of the four instances' pins but core_clk,
+  scan_en and test_mode (896 at the top), with its worst setup and its worst
+  hold slack, the slack of the paths through that pin whether they end at it
+  (an input of the model), start at it (an output) or run on into the flat
+  partition;
+* every path group of the top's own paths, from its registers and data
+  inputs to its registers and outputs (core_clk, sensor_clk, reg_clk,
+  asynchronous and path delay), setup and hold.
+
+The flat report gives these figures in two tables written for the model
+check, ``slack of each partition pin`` (pin, setup, hold, interface, "-"
+where no path passes) and ``slack of the top's own path groups``, each closed
+by a line with its count. The model check reads them strictly: a line that
+does not parse, a count that does not match, a pin or group given twice, a
+pin or group of the model view that the flat report lacks (or the reverse)
+and a report without the tables (one written by an older checkout) all stop
+it with no item named, so that they never pass as a listed miss. A pin
+without a path in either view (spec_tag[3], which a tie cell in the
+partition drives low) is counted and passes.
 
 It fails, with no item named, on an input that it cannot read or a flat
 report without one of its figures. It fails the item ``slack`` on a negative
-slack in the model view, and the items ``setup`` and ``hold`` when the
-model's slack of that kind through the partition pins is more than 0.020 ns
-(``LIMIT``) better than the flat view's, since such a model would hide
-misses at the top. A miss passes the views target only where
+slack in the model view, through the partition pins or between the top's
+registers. It fails the items ``setup`` and ``hold`` when at any pin or group
+the model's slack of that kind is more than 0.020 ns (``LIMIT``) better than
+flat (optimistic), or when the model has no path where flat has one, since
+such a model would hide misses at the top. Where the model is more than
+0.020 ns worse than flat (pessimistic) the pin is listed as a note and fails
+nothing: a pessimistic model is safe for the top. The report gives, per item,
+the worst optimistic pin or group with both figures and the counts over and
+under the limit, then the worst slacks of the earlier check (through the
+pins, whole view), a table of every pin and group more than the limit
+optimistic, one of those more than the limit pessimistic, the top's path
+groups, the worst figures per interface, every pin with both views' figures,
+and the worst paths. The three items of each of the four modes and corners
+are the 12 items. A miss passes the views target only where
 ``signoff/pending`` lists it as ``model_check/ifp_top/ITEM``
-(``scripts/listed.sh``). One is listed: ``model_check/ifp_top/hold``.
+(``scripts/listed.sh``). One is listed: ``model_check/ifp_top/hold``. The
+item ``setup``, which compared pin by pin fails on the release 1.3 and 1.5
+views (below), is not, so there the views target fails on it.
 
 Two causes had made the models read hold up to 0.098 ns better than flat on
 the release 1.0 layouts. The flat view had been timed with the project's
@@ -450,39 +543,125 @@ not its fast Liberty model, with ``scripts/listed.sh`` exiting 1::
   model_check/ifp_top: exit 1 with no failed item named
 
 With the functional model put in place of the shift-mode model (slow corner,
-layouts of commit a32e2e6), it failed the item ``setup``::
+layouts of commit a32e2e6), the check of the worst slacks alone failed the
+item ``setup``::
 
   FAIL setup shift at slow, through partition pins setup 22.120 ns (flat 17.396), hold 0.692 ns (flat 0.684): setup through the partition pins 4.724 ns better than flat, over 0.020 ns
 
-On the release 1.4 layouts the item ``hold`` failed at the slow corner in
-both modes, with 0.598 ns through the models against 0.566 ns flat. Both
-views take the same worst path, from scan_in[1] through u_partition0 to
-u_corner_turn.load_means[43]. The partition's buffer of that input stands at
-the chain's first flop, 970 um from its pin, and a Liberty model can give
-such a net only as a pin capacitance (0.195 pF). The top's buffer input197
-therefore drove it 0.043 ns slower than it drives the same net with its
-resistance in the flat view, and the model's arc began with a slower edge at
-the partition's buffer (0.012 ns). The flat view spent 0.020 ns more in the
-wire and 0.004 ns less in the clock tree, so the model read the path 0.032
-ns late. The clock latency inside the partition, the flop's hold time, the
-5% derates and the reconvergence pessimism (none on a path from a port) are
-alike in both views, and the arc is that of the one flop the pin reaches.
-Every input with a long net behind its pin carries the same error, up to
-0.18 ns of hold on the table write pins, which have 1.2 ns or more of hold
-slack flat. Release 1.3 carried it as well, with the scan inputs up to 0.060
-ns better through the model, but there the worst slack of each view lay on a
-different pin, and the check compares only those, which is a weakness of the
-check. A rebuild of both levels in which the placement moves each input's
-port buffer to its pin read every input within 0.004 ns of flat and passed
-all 12 items. That changes the base's placement, so it is left for the next
-base, and the item is listed in signoff/pending. The fast corner, which sets
-hold, matches within 0.002 ns.
+On the release 1.4 layouts the check of the worst slacks alone failed the
+item ``hold`` at the slow corner in both modes, with 0.598 ns through the
+models against 0.566 ns flat. Both views take the same worst path, from
+scan_in[1] through u_partition0 to u_corner_turn.load_means[43]. The
+partition's buffer of that input stands at the chain's first flop, 970 um
+from its pin, and a Liberty model can give such a net only as a pin
+capacitance (0.195 pF). The top's buffer input197 therefore drove it 0.043 ns
+slower than it drives the same net with its resistance in the flat view, and
+the model's arc began with a slower edge at the partition's buffer (0.012
+ns). The flat view spent 0.020 ns more in the wire and 0.004 ns less in the
+clock tree, so the model read the path 0.032 ns late. The clock latency
+inside the partition, the flop's hold time, the 5% derates and the
+reconvergence pessimism (none on a path from a port) are alike in both
+views, and the arc is that of the one flop the pin reaches. Every input with
+a long net behind its pin carries the same error, but that check compared
+only each view's worst, so on pins that were neither view's worst it passed
+errors larger than the one it caught. A rebuild of both levels in which the
+placement moves each input's port buffer to its pin read every input within
+0.004 ns of flat and passed all 12 items of that check. That changes the
+base's placement, so it is left for the next base, and the item is listed in
+signoff/pending.
 
-The same rebuild showed a weakness of the target script's chain item: the
-top's scan output buffer of chain 18 is placed before the sensor flops are
-moved into their band, and when repair put more than eight buffers on that
-3.1 mm wire the item, which follows a chain through at most eight repeaters,
-reported the chain as stopped. The release layouts have fewer and pass.
+The comparison pin by pin was run on the hand-off views of release 1.3
+(``release13_build/views``, commit 4ffd821) and of release 1.5
+(``release15_build/views``, the base top on the release 1.4 base layout,
+commit 34779ff), without rebuilding anything: each views folder, its kit
+(``kit.tcl`` with its paths set to the copy) and its final netlists
+(``ifp_top/eco.v`` and ``ifp_partition/eco.v``, the same files as the views'
+netlists) were linked into a folder of the build cache, and
+``make model-check BUILD=that-folder CPUS=8-9 THREADS=2`` was run there, once
+with the scripts of commit 684d555 (worst slacks only) and once with these.
+
+=========================  ==================  ===================================
+views                      worst slacks only   pin by pin
+=========================  ==================  ===================================
+release 1.3                12 of 12 pass       4 of 12 pass: setup and hold fail
+                                               in both modes at both corners
+release 1.5 (1.4 base)     10 of 12 pass:      4 of 12 pass: setup and hold fail
+                           hold at slow, both  in both modes at both corners
+                           modes (listed)
+=========================  ==================  ===================================
+
+Only ``slack`` passes; func and shift give the same pins, within 0.0002 ns.
+The worst optimistic pins, in ns, and the counts of pins and groups more than
+0.020 ns optimistic (over, failing) and pessimistic (under, noted):
+
+=========  =====  ==========================  ======  ======  ==========  ====  =====
+views      kind   worst optimistic pin        model   flat    difference  over  under
+=========  =====  ==========================  ======  ======  ==========  ====  =====
+1.3 slow   hold   u_partition3/tbl_data[2]    3.443   3.280   +0.163      131   29
+1.3 slow   setup  u_partition0/spec_data[5]   4.266   4.127   +0.139      32    136
+1.3 fast   hold   u_partition3/tbl_data[2]    1.271   1.200   +0.071      47    37
+1.3 fast   setup  u_partition0/spec_data[28]  5.510   5.425   +0.085      38    87
+1.5 slow   hold   u_partition3/tbl_data[13]   3.644   3.463   +0.181      124   35
+1.5 slow   setup  u_partition3/spec_data[4]   3.651   3.509   +0.142      34    132
+1.5 fast   hold   u_partition3/tbl_data[13]   1.335   1.246   +0.088      29    42
+1.5 fast   setup  u_partition0/spec_data[23]  5.401   5.307   +0.094      43    69
+=========  =====  ==========================  ======  ======  ==========  ====  =====
+
+On release 1.3 the scan inputs are among the failing pins at slow, 12 of the
+16 up to 0.060 ns optimistic on hold (u_partition3/scan_in[3], 2.883 against
+2.823 ns; scan_in[1] to [3] of every instance), which the check of the worst
+slacks passed: it set the model's worst hold, u_partition0/scan_in[0] at
+0.692 ns, against the flat view's, u_partition0/scan_in[1] at 0.684 ns
+(+0.008 ns), where scan_in[1] reads 0.710 ns in the model (+0.026 ns). The
+table and configuration writes (tbl_data, tbl_addr, tbl_write, cfg_zpd_step,
+cfg_bin_shift) are optimistic on hold at every instance, most at
+u_partition3, by up to 0.163 ns on release 1.3 and 0.181 ns on release 1.5;
+they have 1.2 ns or more of hold slack flat at slow and 0.37 ns or more at
+fast, and the same pins read setup up to 0.21 ns pessimistic. On release 1.5
+at slow the 124 failing hold pins are scan_in[1] to [3] of every instance (12,
+up to 0.062 ns, u_partition0/scan_in[1] at 0.032 ns), 31 of the 32 tbl_addr
+pins, 58 of the 64 tbl_data, cfg_zpd_step[3,4,7] of every instance (12), 10
+cfg_bin_shift pins and u_partition0/beat_data[71] (0.0202 ns); at fast 29
+pins (tbl_data, tbl_addr, cfg_zpd_step[3], cfg_bin_shift[3] and
+u_partition2/scan_in[1]) are over, up to 0.088 ns, where the worst hold of
+each view agreed within 0.002 ns.
+
+The spectrum port's outputs carry the mirror of it: the model is optimistic
+on setup at 32 to 43 spec_data and spec_tag pins, all on u_partition0 and
+u_partition3 except u_partition2/spec_data[23] (release 1.5, slow, 0.021 ns),
+by up to 0.142 ns, with 1.7 ns or more of setup slack flat, and pessimistic
+on hold at the same pins. At u_partition3/spec_data[4] (release
+1.5, slow) the model's arc reaches the top's first gate 0.04 ns earlier than
+the partition's buffer output205 does through its wire flat, with a slew of
+0.92 ns there against 1.21 ns flat, which that gate and the next turn into
+0.10 ns more. The top's own path groups agree within 0.0001 ns in every
+run.
+
+Its strict reading of the flat report was tried on copies of the release 1.5
+report (func, slow) written by ``tests/cases/checks/break_flat_report.py``,
+each of which stopped it with no item named and ``scripts/listed.sh``
+exiting 1: a pin's line taken out (``counts 896 partition pins but lists
+895``), the same with the count lowered (``lacks 1 of the model view's
+partition pins: {u_partition2/tbl_data[5]}``), a slack made unreadable, the
+end line taken out, a pin renamed, a pin added, and the tables taken out, as
+in a report of the older checkout::
+
+  model check: cannot check: .../no-tables.rpt has no table 'slack of each partition pin'; it must be written by this checkout's scripts/check_flat_timing.tcl
+  model_check/ifp_top: exit 1 with no failed item named
+
+The rebuild with the input port buffers at their pins showed a weakness of
+the target script's chain item, which is
+now fixed. The top's scan output buffer of chain 18 is placed before the
+sensor flops are moved into their band, and repair put 12 repeaters in a row
+on that 3.1 mm wire. The item followed a chain through at most eight
+repeaters, so on the rebuild's placed top it reported chain 18 as stopped
+after 266 flops. The item now follows any number of repeaters (section
+"Floorplan and scan targets"), and on the same placed top it passes all 20
+chains, with 12 repeaters in a row on chain 18 (the run still exits 1 on the
+top's listed utilization). A copy with the output of the last of them
+(``scan_out_buffer_18``) taken off its net (``break_chain.tcl`` with
+``FAULTS=cut``) fails, with chain 18 ending 12 repeaters on at that buffer.
+The earlier trace gave the intact layout and the copy the same fault.
 
 Clock slew
 ----------
@@ -559,6 +738,11 @@ file                                            use
                                                 flow's track and reserve scripts, and
                                                 writes its DEF, netlist and SPEF
 ``tests/cases/checks/break_def.py``             copies a DEF with named faults put in
+``tests/cases/checks/break_flat_report.py``     copies a flat timing report with one fault
+                                                in the tables the model check reads
+``tests/cases/checks/break_chain.tcl``          copies a level's DEF or database with
+                                                the longest run of repeaters on a chain
+                                                lengthened, cut or closed in a ring
 ==============================================  =========================================
 
 The small case routed with the signal layers (``CASE=route``) is the bad input

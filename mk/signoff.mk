@@ -84,8 +84,9 @@ signoff:
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || failed=1; done; \
 	exit $$failed
 
-# The hand-off models against the flat view of the same layouts, one session
-# for each mode and corner (scripts/model_check.tcl). The flat view is timed
+# The hand-off models against the flat view of the same layouts, pin by pin
+# and path group by path group, one session for each mode and corner
+# (scripts/model_check.tcl). The flat view is timed
 # here with the hand-off constraints and parasitics, so that the two differ in
 # the models alone; its own pass or fail is the project's flat timing check,
 # and only its report is read. A miss passes only if signoff/pending lists it.

@@ -107,6 +107,78 @@ foreach delay {max min} kind {setup hold} {
   set figure($kind) $register_slack
 }
 
+# The slack of each partition pin, the worst path through it, and of each
+# path group between the top's own registers and ports, which the model check
+# (scripts/model_check.tcl) sets against its own figures one by one. "-" is a
+# pin or group without a path of that kind. Both tables end in a count line,
+# so that the model check reads them whole or not at all.
+proc pin_slack {pin delay} {
+  set worst ""
+  foreach end [find_timing_paths -through $pin -path_delay $delay -group_path_count 1] {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    return "-"
+  }
+  return [format %.4f $worst]
+}
+
+set pin_rows {}
+foreach instance $partitions {
+  set by_name [dict create]
+  foreach pin [get_pins $instance/*] {
+    dict set by_name [get_property $pin name] $pin
+  }
+  foreach name [lsort -dictionary [dict keys $by_name]] {
+    set pin [dict get $by_name $name]
+    if {$name in $untimed} {
+      continue
+    }
+    set pin_group ""
+    foreach {group patterns} $groups {
+      foreach pattern $patterns {
+        if {[string match [string map {\[ \\[ \] \\]} $pattern] $name]} {
+          set pin_group $group
+        }
+      }
+    }
+    lappend pin_rows [list [get_full_name $pin] [pin_slack $pin max] [pin_slack $pin min] $pin_group]
+  }
+}
+
+# the top's own paths: from its registers and data inputs to its registers
+# and outputs, none of the partitions' registers at either end
+set own_registers {}
+foreach register [all_registers] {
+  set name [get_full_name $register]
+  set inside 0
+  foreach instance $partitions {
+    if {[string match $instance/* $name]} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    lappend own_registers $register
+  }
+}
+set own_groups [dict create]
+foreach delay {max min} kind {setup hold} {
+  foreach end [find_timing_paths -from [concat $own_registers [all_inputs -no_clocks]] \
+      -to [concat $own_registers [all_outputs]] -path_delay $delay -group_path_count 1] {
+    set name [sta::PathEnd_path_group_name $end]
+    set slack [get_property $end slack]
+    if {![dict exists $own_groups $name $kind] || $slack < [dict get $own_groups $name $kind]} {
+      dict set own_groups $name $kind $slack
+    }
+  }
+}
+if {[dict size $own_groups] == 0} {
+  fail "the flat view has no path between the top's own registers and ports"
+}
+
 file mkdir [file dirname $report_file]
 set out [open $report_file w]
 puts $out "flat timing of $top, $mode mode at the $corner corner"
@@ -121,6 +193,26 @@ puts $out "whole view, worst slack"
 foreach line $whole {
   puts $out "  $line"
 }
+puts $out ""
+puts $out [format "%-36s %9s %9s  %s" "slack of each partition pin" "setup ns" "hold ns" interface]
+foreach row $pin_rows {
+  puts $out [format "%-36s %9s %9s  %s" {*}$row]
+}
+puts $out "end of partition pins: [llength $pin_rows]"
+puts $out ""
+puts $out [format "%-36s %9s %9s" "slack of the top's own path groups" "setup ns" "hold ns"]
+dict for {name figures} $own_groups {
+  set row [list $name]
+  foreach kind {setup hold} {
+    if {[dict exists $figures $kind]} {
+      lappend row [format %.4f [dict get $figures $kind]]
+    } else {
+      lappend row "-"
+    }
+  }
+  puts $out [format "%-36s %9s %9s" {*}$row]
+}
+puts $out "end of the top's own path groups: [dict size $own_groups]"
 close $out
 
 foreach {group patterns} $groups {

@@ -544,45 +544,79 @@ proc is_repeater {inst} {
   return 0
 }
 
-# the chain elements fed by a net, through buffers and inverters: scan data
-# pins, partition scan inputs and scan output ports
-proc chain_sinks {net inverted depth} {
+# the chain elements fed by a net through any number of buffers and
+# inverters (scan data pins, partition scan inputs and scan output ports),
+# and the loops and open ends met on the way
+proc chain_sinks {net inverted visited_name} {
+  global kit
+  upvar $visited_name visited
   set found {}
-  if {$depth > 8} {
-    return $found
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-      lappend found [list port [$bterm getName] $inverted]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+  set pending [list [list $net $inverted 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending next]
+    lassign $next net inverted repeaters
+    set name [$net getName]
+    if {[info exists visited($name)]} {
+      lappend found [list loop $name $inverted $repeaters]
       continue
     }
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {[[$inst getMaster] getName] eq "ifp_partition"} {
-      if {[string match scan_in* $pin]} {
-        lappend found [list partition $iterm $inverted]
-      }
-      continue
-    }
-    if {$pin eq "SCD" && [is_scan_flop $inst]} {
-      lappend found [list flop $inst $inverted]
-      continue
-    }
-    set kind [is_repeater $inst]
-    if {$kind != 0} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          set flip [expr {$kind < 0 ? !$inverted : $inverted}]
-          set found [concat $found [chain_sinks [$output getNet] $flip [expr {$depth + 1}]]]
+    set visited($name) 1
+
+    set loads 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        incr loads
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend found [list port [$bterm getName] $inverted $repeaters]
         }
       }
     }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      # a net whose only load is an antenna diode is open
+      if {$master ne $kit(antenna_cell)} {
+        incr loads
+      }
+      if {$master eq "ifp_partition"} {
+        if {[string match scan_in* $pin]} {
+          lappend found [list partition $iterm $inverted $repeaters]
+        }
+        continue
+      }
+      if {$pin eq "SCD" && [is_scan_flop $inst]} {
+        lappend found [list flop $inst $inverted $repeaters]
+        continue
+      }
+      set kind [is_repeater $inst]
+      if {$kind == 0} {
+        continue
+      }
+      set flip [expr {$kind < 0 ? !$inverted : $inverted}]
+      set driven 0
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] $flip [expr {$repeaters + 1}]]
+          set driven 1
+        }
+      }
+      if {!$driven} {
+        lappend found [list open [$inst getName] "has an open output" [expr {$repeaters + 1}]]
+      }
+    }
+    if {$loads == 0} {
+      lappend found [list open $name "has no load" $repeaters]
+    }
   }
   return $found
+}
+
+proc repeater_count {number} {
+  return [expr {$number == 1 ? "1 repeater" : "$number repeaters"}]
 }
 
 proc first_stage {inst} {
@@ -630,6 +664,8 @@ if {!$any_stitched && !$stitched_claim} {
   set faults {}
   array set chain_of {}
   set summary {}
+  set longest_run 0
+  set longest_chain ""
   for {set index 0} {$index < $chain_count} {incr index} {
     set port [$block findBTerm "scan_in\[$index\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -642,8 +678,24 @@ if {!$any_stitched && !$stitched_claim} {
     set clocks {}
     set inverted 0
     set end ""
+    array unset visited
     while {1} {
-      set sinks [chain_sinks $net $inverted 0]
+      set sinks {}
+      set loops {}
+      set opens {}
+      foreach entry [chain_sinks $net $inverted visited] {
+        switch [lindex $entry 0] {
+          loop {lappend loops $entry}
+          open {lappend opens $entry}
+          default {lappend sinks $entry}
+        }
+      }
+      set after "[llength $members] flops[expr {[llength $through] ? " and [join $through {, }]" : ""}]"
+      if {[llength $loops]} {
+        lassign [lindex $loops 0] kind name inverted repeaters
+        lappend faults "chain $index loops after $after, $name is reached a second time [repeater_count $repeaters] past [$net getName]"
+        break
+      }
       if {[llength $sinks] != 1} {
         set names {}
         foreach sink $sinks {
@@ -654,15 +706,27 @@ if {!$any_stitched && !$stitched_claim} {
             default {lappend names [$object getName]}
           }
         }
-        set after "[llength $members] flops[expr {[llength $through] ? " and [join $through {, }]" : ""}]"
         if {[llength $sinks] == 0} {
-          lappend faults "chain $index stops after $after, [$net getName] feeds no scan pin or scan output"
+          set fault "chain $index stops after $after, [$net getName] feeds no scan pin or scan output"
+          if {[llength $opens]} {
+            lassign [lindex [lsort -integer -decreasing -index 3 $opens] 0] kind name what repeaters
+            if {$repeaters} {
+              append fault ", and the trace ends [repeater_count $repeaters] on, where $name $what"
+            } else {
+              append fault ", and $name $what"
+            }
+          }
+          lappend faults $fault
         } else {
           lappend faults "chain $index splits after $after, [$net getName] feeds {$names}"
         }
         break
       }
-      lassign [lindex $sinks 0] kind object inverted
+      lassign [lindex $sinks 0] kind object inverted repeaters
+      if {$repeaters > $longest_run} {
+        set longest_run $repeaters
+        set longest_chain $index
+      }
       if {$kind eq "port"} {
         set end $object
         break
@@ -742,7 +806,8 @@ if {!$any_stitched && !$stitched_claim} {
   if {[llength $faults]} {
     result FAIL chains "[llength $faults] faults: [join [lrange $faults 0 5] {; }]"
   } else {
-    result PASS chains "$chain_count chains hold all [llength $flops] flops once: [join $summary { }]"
+    set run [expr {$longest_run ? ", at most [repeater_count $longest_run] in a row (chain $longest_chain)" : ""}]
+    result PASS chains "$chain_count chains hold all [llength $flops] flops once$run: [join $summary { }]"
   }
 }
 
