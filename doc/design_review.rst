@@ -7,8 +7,9 @@ failing case is listed here with its fix and the test or run that covers it.
 Rows P1 to P6 come from a second reading of the plan, made after the first
 specification existed and before the lane RTL was written. Rows P7 to P9
 were found at the first synthesis, placement and routing. Rows E1 to E6 come
-from the review of the spare cells and of revision 0x02, the metal-only
-change for stray read responses.
+from the review of the spare cells and of the stray-response check, which
+release 1.5 (commit 34779ff) made as a metal-only change on the release 1.4
+top and which is now part of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -221,28 +222,30 @@ change for stray read responses.
        ID is not busy or equals the ID of a beat at the land or free
        register, so copies one, two and three cycles after the original are
        stray (interface specification, section "AXI4 read manager").
-     - The testbench's stray test (copies one, two and three cycles after a
-       beat and later). The return-path assertion in both revisions.
+     - The stray run of the testbench at both levels (copies one, two and
+       three cycles after a beat, and later). The return-path assertion,
+       which also requires that a stray beat reaches no partition.
    * - E2
      - The first spare plan at the top (one XOR2 and one NOR2 a group) could
        not carry the two six-bit ID comparisons within reach of the ID table:
        the eight groups within 300 um held 8 XOR2 cells against the 12 that
        the trial mapping needs.
      - serious
-     - Two XOR2, two NOR2, two AND2 and three MUX4 cells a group; the trial
+     - Two XOR2, two NOR2, two AND2 and three MUX4 cells a group. The trial
        mapping of 73 cells is in the specification, section "Spare cells".
-     - The change list of revision 0x02 (76 spares, all within the plan's
-       reach) and the sign-off run of its configuration.
+     - The change list of release 1.5 (commit 34779ff, 76 spares, all within
+       the plan's reach) and that release's sign-off run of the change.
    * - E3
      - Spare flops with a tied clock would be swapped, stitched and counted
        as flops on no chain: the scan shift simulation counted 3,434 scan
        flops in the partition against 3,404 on its chains.
      - moderate
      - Spare flops are skipped by the stitching, the chain check and the
-       scan shift count, unless a change list names them; the used one is
-       stitched behind start_refused in metal.
-     - make scan-shift, the target script's chain item on the base and on
-       the changed layout (2,644 top flops on chains after the change).
+       scan shift count unless a change list names them. In release 1.5 the
+       used one was stitched behind start_refused in metal.
+     - make scan-shift and the target script's chain item on the base. On
+       the changed layout of release 1.5 (commit 34779ff) both passed, with
+       2,644 top flops on chains.
    * - E4
      - A metal-only change that the frozen check passes can still move
        fill below Metal1: drawn anew, the Activ fill shifted 174 boxes,
@@ -250,20 +253,22 @@ change for stray read responses.
        top cell, vias included.
      - serious
      - The changed GDS takes the base's shapes below Metal1 in the top cell.
-       An own check compares every layer below Metal1 of the top and the
-       partition's cell whole.
-     - scripts/check_base_layers.py in make eco-checks, seen to fail on one
-       moved cell.
+       A project script compares every layer below Metal1 of the top and
+       the partition's cell whole.
+     - scripts/check_base_layers.py, passed on the change of release 1.5
+       (commit 34779ff). make base-layers-case shows it failing on one moved
+       cell.
    * - E5
      - The output of a spare is open in the base, so the router leaves it no
        access, and the first routing of the change stopped with no access
        point on two spare outputs.
      - moderate
      - The wires of other nets on Metal1 and Metal2 that cross a used spare
-       are routed again with the change (64 nets), within the frozen check's
-       bound on rerouted nets.
-     - The change's routing with no router violation; the goal on
-       nets_rerouted in the change's configuration.
+       are routed again with the change (64 nets in release 1.5), within the
+       frozen check's bound on rerouted nets.
+     - The change's routing in release 1.5 (commit 34779ff) with no router
+       violation, and the goal on nets_rerouted in that release's sign-off
+       configuration of the change.
    * - E6
      - The routed ECO of the base repairs timing by sizing and buffering; run
        on the change, it would add cells that a frozen table keeping only the
@@ -272,5 +277,8 @@ change for stray read responses.
      - The change's configuration keeps base_layers, placement, pins, pin
        order and outline with no except list, and its goals bound
        cells_added, cells_removed, cells_resized and cells_moved at 0 and
-       nets_rerouted at 500. Timing is met with spare buffers alone.
-     - The frozen check and goals of the change's sign-off run.
+       nets_rerouted at 500. Timing is met with spare buffers alone. A next
+       change keeps this pattern (Metal-only changes, in ``eco/``).
+     - The frozen check and goals of the change's sign-off run in release
+       1.5 (commit 34779ff), which found no cell changed and 466 nets
+       rerouted.

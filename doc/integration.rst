@@ -3,21 +3,20 @@ Veronica-IFP integration notes
 
 These notes are for the chip team that places ``ifp_top``. The ports,
 registers, resets and test mode are specified in the Veronica-IFP interface,
-and the function in the Veronica-IFP specification. Two releases are
-current. Release 1.4 (revision 0x01, runs record "Release 1.4") is the base
-with spare cells at both levels. Release 1.5 (revision 0x02, runs record
-"Release 1.5") is the same layout with a metal-only change of the top that
-drops stray read responses (section "Revision 0x02"); its partitions are
-those of release 1.4. Every figure below comes from the release 1.5 run,
-unless another run is named.
+and the function in the Veronica-IFP specification. Release 2.0 is revision
+0x02 as a new build of every layer, with the handling of stray read responses
+in the RTL and every spare cell free (section "Revisions"). It has not been
+built yet, and no figure of it is given here. Every figure below comes from
+the release 1.5 run, unless another run is named. Releases 1.4 and 1.5 share
+the partitions and the placement of the top. Release 2.0 is placed and
+routed anew, and its figures will differ.
 
 Hand-off views
 --------------
 
-``make views`` builds the views of both levels of revision 0x01 from the
-final (ECO) layouts into ``build/views/ifp_top/`` and
-``build/views/ifp_partition/``, then those of revision 0x02's top into
-``build/eco/views/ifp_top/``, and writes a ``manifest.txt`` in each folder
+``make views`` builds the views of both levels from the layouts of the
+flow's last stage (the routed ECO) into ``build/views/ifp_top/`` and
+``build/views/ifp_partition/``, and writes a ``manifest.txt`` in each folder
 with every file's size, the command that wrote it and the commit of the
 checkout. Nothing that it builds is committed.
 
@@ -55,7 +54,7 @@ Outline and orientation
 =============  ======================  ===============  =========================
 level          die (um)                area (mm2)       placed at
 =============  ======================  ===============  =========================
-ifp_top        3950.40 x 1580.04       6.242            by the chip, any$
+ifp_top        3950.40 x 1580.04       6.242            by the chip, any
 ifp_partition  955.20 x 1262.52        1.206            inside the top, R0, at
                                                         x = 0, 993.6, 1987.2,
                                                         2980.8 um, y = 317.52 um
@@ -121,10 +120,10 @@ and the sign-off configurations include them from
 ``make signoff`` finds them again in the routed top and fails if they differ
 from the committed lists.
 
-The drop was computed by the sign-off command at the typical corner, with
-the power of the bench's workload. At the top, each partition draws the
-power of its own run at its pins. The figures rest on the kit's SRAM Liberty
-and are estimates.
+The drop was computed by the sign-off command in the release 1.5 run at the
+typical corner, with the power of the bench's workload. At the top, each
+partition draws the power of its own run at its pins. The figures rest on
+the kit's SRAM Liberty and are estimates.
 
 =========  ==========================  ================  ================
 level      fed at                      VDD               VSS
@@ -136,8 +135,8 @@ sum        limit 3%                    0.443%            0.491%
 
 The sum adds each level's worst point, although they lie in different
 places, so it bounds the drop at any cell of a partition. Power at the
-typical corner is 104.0 mW for the block (103.95 mW in revision 0x01), of
-which 20.69 mW for each partition.
+typical corner was 104.0 mW for the block in release 1.5 (103.95 mW in
+release 1.4), of which 20.69 mW for each partition.
 
 Clocks
 ------
@@ -153,7 +152,7 @@ reg_clk     south, x = 1425.60 um     40 ns     0.518 to 0.528 ns    0.216 to 0.
 The insertion delay is the range of late arrivals at the registers from the
 clock pin, over the top and the four partitions (15,905 registers on
 core_clk; skew 0.383 ns at slow and 0.255 ns at fast against the
-specification's 0.7 ns), on the layouts of revision 0x01, read flat by
+specification's 0.7 ns), on the layouts of release 1.4, read flat by
 ``scripts/check_skew.tcl`` with sign-off's parasitics of each corner (the
 typical corner was not run). The three clocks are asynchronous to each other
 and need no phase relation. In the shift mode every clock runs at 25 MHz.
@@ -178,8 +177,7 @@ The models were checked (``make views``, ``scripts/model_check.tcl``): the
 top's netlist was timed with the partition's Liberty models and abstract,
 and set against the flat view of both levels' final netlists, both with the
 hand-off SDC and SPEF. The shift mode uses the shift models. Worst slack of
-the paths through the partition pins for the top of revision 0x02 in the
-release 1.5 run, in ns:
+the paths through the partition pins for the top of release 1.5, in ns:
 
 =====  ======  ==============  ==============  ==============  ==============
 mode   corner  setup, model    setup, flat     hold, model     hold, flat
@@ -198,8 +196,11 @@ driver of ``scan_in[1]`` reads slower through them (project checks, section
 "Model check of the hand-off views"). On other input pins with long nets
 the models read hold up to 0.18 ns better than flat (the table write pins,
 which have 1.2 ns or more of hold slack flat), so a chip that times the top
-through the partition's models should judge hold at those pins flat. The views of
-revision 0x01 (release 1.4) read the same within 0.025 ns.
+through the partition's models should judge hold at those pins flat. The
+views of release 1.4 read the same within 0.025 ns. Release 2.0 moves each
+input's port buffer to its pin after global placement
+(``flow/lib/common.tcl``), so that the net behind an input pin stays short.
+The model check has not been run on its views.
 
 Reserved Metal4 tracks
 ----------------------
@@ -244,13 +245,15 @@ chains     contents                             clock       length
 0 to 15    chain k of partition i is chain      core_clk    851 flops each
            4i + k
 16, 17     the top's core_clk flops             core_clk    1144, 1146 (1145
-                                                            in revision 0x01)
+                                                            in release 1.4)
 18         the top's sensor_clk flops           sensor_clk  266
 19         the top's reg_clk flops              reg_clk     88
 =========  ===================================  ==========  =============
 
-The chains hold 16,260 flops (16,259 in revision 0x01); a full load takes
-1,146 shift cycles. Spare flops are on no chain until a change uses one. ``make
+In release 1.5 the chains hold 16,260 flops (16,259 in release 1.4), and a
+full load takes 1,146 shift cycles. Release 2.0 holds the STATUS bit 11
+flop in its netlist and is stitched anew, and its chain lengths are not
+known yet. Spare flops are on no chain until a change uses one. ``make
 scan-shift`` shifts patterns through every chain of the final netlists of
 both levels in simulation (runs record "Release 1.3").
 
@@ -259,7 +262,8 @@ Spare cells
 
 Both levels hold spare cells for metal-only changes, in groups on a grid
 (specification, section "Spare cells"): 30 groups of 18 cells in each
-partition and 52 groups of 24 along the top's strip. ``make views`` writes
+partition and 52 groups of 24 along the top's strip. In release 2.0 every
+spare of both levels is free. ``make views`` writes
 ``LEVEL_spares.txt`` beside each level's views: every spare with its master,
 the lower left corner of its cell in um, its orientation and whether a change
 has used it. A chip-level ECO finds them by that list or in the database by
@@ -276,33 +280,54 @@ a chain of its clock. The partition's spares can only be used inside the
 partition's own layout, which then changes in metal and needs its views
 written again.
 
+Revisions
+---------
+
+The revision is the low byte of the ID register (interface specification,
+section "Registers").
+
+=============  ========  ==========================================================  =========
+release        revision  design                                                      commit
+=============  ========  ==========================================================  =========
+1.0            0x01      first release                                               710756d
+1.1            0x01      extraction, model check of the views, bound rules           7fa8756
+1.2            0x01      fill at both levels                                         5a2406d
+1.3            0x01      shift-mode hold repair in the routed ECO                    4ce4801
+1.4            0x01      base with spare cells at both levels and the revision byte  0232d93
+                         on tie cells
+1.5            0x02      metal-only change on the routed top of release 1.4, which   34779ff
+                         adds the stray-response handling
+2.0            0x02      stray-response handling in the RTL, every layer built anew  pending
+                         with the spare plan of release 1.4, every spare free
+=============  ========  ==========================================================  =========
+
+Release 2.0 has not been built yet, and its commit will be entered in the
+table when it is.
+
 Revision 0x02
 -------------
 
-Revision 0x02 of the top adds the handling of stray read responses
-(interface specification, section "AXI4 read manager"): a stray beat writes
-no bank, frees no ID and sets STATUS bit 11. It was made as a metal-only
-change on the routed top of revision 0x01 (``mk/eco.mk``): the change list
-``eco/stray_response.changes``, written by ``eco/map_stray_response.py``
-from the base's DEF, names each spare used with its function and
-connections, and each pin of a placed cell moved to another net. No cell was
+Revision 0x02 handles stray read responses (interface specification, section
+"AXI4 read manager"). A stray beat writes no bank, frees no ID and sets
+STATUS bit 11, and the ID register reads 0x49465002. Release 1.5 made it as a
+metal-only change on the routed top of release 1.4, with 76 spares near the
+ID table and the register core and 13 pins of placed cells moved. No cell was
 added, removed, resized or moved, and the layers below Metal1 and the
-partitions are those of revision 0x01. The ID register's revision byte reads
-0x02, set by trading the nets of the tie cells of bits 0 and 1.
+partitions were those of release 1.4 (runs record "Release 1.5"). The
+change's patch, change list and its generator, constraints and sign-off
+configuration are kept at commit 34779ff, from which release 1.5 builds. In
+release 2.0 the same function is part of the RTL, is placed and routed with
+the rest of the top and uses no spare.
 
-The change uses 76 spares near the ID table and the register core: 21 MUX4
-for the busy bit of the response's ID, 12 XOR2, 9 NOR2, 4 NAND2 and 11
-AND2 for the comparisons with the beats in flight and the gating, 15 buffers,
-2 inverters, an A21OI and a spare flop for STATUS bit 11, which is stitched
-into chain 17 after ``u_regport.u_core.start_refused``. It moves 13 pins of
-placed cells, among them the D inputs of the four beat valids and the land
-valid. The top still holds 808 free spares other than ties (135 MUX4, 92
-XOR2, 95 NOR2, 93 AND2, 48 NAND2, 102 INV, 51 A21OI, 52 MUX2, 89 buffers and
-51 flops), and each partition all its 540. Both revisions share every
-hand-off view of the partition; the top's views of revision 0x02 are built
-into ``build/eco/views/ifp_top/`` with its own constraints
-(``constraints/ifp_top_eco_func.sdc`` and ``_shift.sdc``, which add the
-held request fields' exception for the new STATUS flop).
+The revision byte still comes from a kept pair of tie-high and tie-low cells
+for each bit (``rtl/top/ifp_revision.sv``), so that a later metal-only change
+can set another value. Such a change is made on the routed top of a release
+and leaves that release's RTL, scripts and databases as they are. Its files
+are named after the change and kept in ``eco/``, and ``make ECO_NAME=NAME
+eco`` applies it to the base's final top. ``make signoff`` and ``make views``
+take the change in when ``ECO_NAME`` is set. Metal-only changes (in
+``eco/``) lists the files of a change, its make rules and the pattern of its
+sign-off configuration. No change is open on release 2.0.
 
 Resets
 ------
@@ -316,8 +341,9 @@ reset on the second edge of its own clock after the pin rises. In test mode
 the synchronizers are bypassed.
 
 The frame store interconnect must be reset together with ``core_rst_n``. A
-response to a read issued before a core reset cannot be told from a later one
-and would be written into a corner-turn bank. After a core reset the
+response to a read issued before a core reset is dropped as stray only until
+its ID is issued again. From then on it cannot be told from the new read's
+response and is written into a corner-turn bank. After a core reset the
 registration and window tables are undefined and must be loaded again before
 the next START.
 
@@ -334,13 +360,14 @@ Open items
 
 Every open item stands in ``signoff/pending`` with its figure and cause.
 
-* The top's strip is at 25.1% placed utilization with the spare cells (27.1%
-  routed, 25.4% without the spares) against the specification's 62%: the merge buffer and the tracks across its west edge bound the strip
-  to 67 rows (32.6% at best), and 5:2 with the partitions at 62% sets 84 rows
-  (specification, section "Floorplan").
-* The model check of the hand-off views reads hold at the slow corner
-  0.032 ns better through the partition's models than flat (section
-  "Timing views").
+* In the release 1.5 run the top's strip was at 25.1% placed utilization with
+  the spare cells (27.1% routed, 25.4% without the spares) against the
+  specification's 62%. The merge buffer and the tracks across its west edge
+  bound the strip to 67 rows (32.6% at best), and 5:2 with the partitions at
+  62% sets 84 rows (specification, section "Floorplan").
+* In the release 1.5 run the model check of the hand-off views read hold
+  at the slow corner 0.032 ns better through the partition's models than
+  flat (section "Timing views"). It has not been run on release 2.0.
 * Magic's full DRC rules passed on the partition's release 1.2 layout, with
   Magic on one core for 93 of the check's 95 minutes on a flat input of 290
   MB. At the top the sign-off command gives Magic the whole die flattened,

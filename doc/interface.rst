@@ -103,9 +103,9 @@ defined.
 A beat with an outstanding ID is always taken as the response to the read that
 holds the ID. A copy or a response with a wrong ID that arrives after its ID
 has been issued again is therefore taken in place of the new read's response,
-and the outcome of the scene is undefined. Revision 0x01 of the block has no
-stray handling: there any response whose ID is not outstanding is outside the
-protocol, and its effect is undefined.
+and the outcome of the scene is undefined. Revision 0x01 (releases up to 1.4)
+had no stray handling, and there a response whose ID is not outstanding has
+an undefined effect.
 
 The frame store interconnect must be reset with ``core_rst_n``, because a
 response to a read issued before a core reset is taken as the response to a
@@ -147,7 +147,7 @@ reads 0 and ignores writes without setting any status bit.
 ===========  ============  ======  ===========  ===============================================
 address      name          access  reset        fields
 ===========  ============  ======  ===========  ===============================================
-0x0000       ID            R       0x494650rr   31:8 identification constant, 7:0 revision rr
+0x0000       ID            R       0x49465002   31:8 identification 0x494650, 7:0 revision 0x02
 0x0004       CTRL          W                    0: START (write 1 to start a scene)
 0x0008       STATUS        R/W1C   0            see below
 0x000C       FRAME_BASE    R/W     0            31:0 byte address of frame 0
@@ -161,8 +161,9 @@ address      name          access  reset        fields
 0x0800+4s    WINDOW[s]     W                    15:0 window weight of step s (s = 0..255)
 ===========  ============  ======  ===========  ===============================================
 
-The revision byte rr is 0x01 in the base layout and 0x02 in the layout with
-the metal-only change that adds the stray-beat handling (integration notes).
+Each bit of the revision byte is taken from one of a kept pair of tie-high
+and tie-low cells, so that a metal-only change can set another value.
+Releases up to 1.4 (revision 0x01) read 0x49465001.
 
 STATUS:
 
@@ -176,8 +177,7 @@ bit  name              meaning
 8    AXI_ERROR         sticky: an error response was received
 9    WRITE_IGNORED     sticky: a table or configuration write arrived while not idle
 10   START_REFUSED     sticky: a START was refused
-11   STRAY_RESPONSE    sticky: a stray beat was received (revision 0x02 on, section
-                       "AXI4 read manager"); 0 in revision 0x01
+11   STRAY_RESPONSE    sticky: a stray beat was received (section "AXI4 read manager")
 ===  ================  ===============================================================
 
 Writing 1 to a sticky bit clears it, and a write to STATUS takes effect at any

@@ -72,14 +72,14 @@ Return path
 A returned beat is written into its bank exactly four core cycles after the R
 handshake, within the five cycles that the 64 IDs allow:
 
-=====  ===========================================================
+=====  ======================================================================
 cycle  action
-=====  ===========================================================
+=====  ======================================================================
 1      R input register at the east edge of the top
-2      ID table read, steering register for the target partition
+2      ID table read, stray check, steering register for the target partition
 3      partition input register
 4      corner-turn bank write, ID freed
-=====  ===========================================================
+=====  ======================================================================
 
 The ID is freed in cycle 4 and can be issued again from cycle 5. A partition
 never stalls a beat, so ``m_axi_rready`` is high whenever the core is out of
@@ -98,16 +98,17 @@ come back five cycles after use), so the IDs run out only from a latency of
 Stray responses
 ^^^^^^^^^^^^^^^
 
-From revision 0x02 a beat is checked in cycle 2. Its ID is outstanding when
-the ID table holds it busy and no beat in cycle 3 or 4 (the land and free
-registers of the return path) carries it. A beat whose ID is not outstanding
-is stray: it raises no beat valid, so it reaches no partition, writes no
-bank, frees no ID and is not counted in the partition's pending beats, and it
-sets STATUS bit 11. The two comparisons make copies one, two and three
-cycles after the original stray, since the ID is busy until cycle 4 and can
-be issued again from cycle 5 only. The error path is not gated, so a stray
+A beat is checked in cycle 2. Its ID is outstanding when the ID table holds
+it busy and no beat in cycle 3 or 4 (the land and free registers of the
+return path) carries it. A beat whose ID is not outstanding is stray. It
+raises no beat valid, and therefore reaches no partition, writes no bank,
+frees no ID and is not counted in the partition's pending beats. It sets
+STATUS bit 11. The two comparisons make copies one, two and three cycles
+after the original stray, because the ID is busy until cycle 4 and can be
+issued again from cycle 5 only. The error path is not gated, and a stray
 beat with an error response still counts as one (interface specification,
-section "AXI4 read manager"). Revision 0x01 has no such check.
+section "AXI4 read manager"). Revision 0x01, in releases up to 1.4, had no
+such check.
 
 Error responses
 ^^^^^^^^^^^^^^^
@@ -580,15 +581,15 @@ measures on the placed design (147.2 um in the partition and 108.5 um at
 the top, release 1.4 layouts).
 
 The partition's outline stays as it is, so its spares raise its routed
-utilization from 62.5% to 63.5% (60.5% placed). The top's routed utilization
-is 27.1% with its spares and 25.4% without. The top's share is larger because
-a change there is the likely one (its logic faces the interconnect and the
-register port), and its plan must carry a change of the size of revision
-0x02 within reach of the ID table and of the register core, which stand
-about 1.7 mm apart. A trial mapping of that change (the stray read response,
-Interface, AXI4 read manager) on the release 1.4 netlist gives the cells
-below. The existing netlist already holds the enables of the STATUS clears
-and the read multiplexer's terms, so the register side needs few cells.
+utilization from 62.5% to 63.5% (60.5% placed, release 1.4 layout). The
+top's routed utilization in release 1.4 is 27.1% with its spares and 25.4%
+without. The top's share is larger because a change there is the likely one
+(its logic faces the interconnect and the register port). Its plan was sized
+for the stray-response check (section "Stray responses"), the change then
+expected, which must reach both the ID table and the register core, about
+1.7 mm apart. A trial mapping of that check on the release 1.4 netlist gave
+the cells below. That netlist already held the enables of the STATUS clears
+and the read multiplexer's terms, so the register side needed few cells.
 
 ===================================================  ==============================
 function                                             spare cells
@@ -604,13 +605,18 @@ select and pulse fan-out, wires of up to 1.7 mm      about 14 BUF
 total                                                about 73 cells
 ===================================================  ==============================
 
-The 64 busy registers lie within 70 by 160 um, and eight groups (24 MUX4, 16
-XOR2, 16 NOR2 and 16 AND2 cells) stand within 300 um of their centre. The
-register core has two groups within 110 um and six within 250 um. A mapping
-that frees IDs at the read data register, so that no comparison is needed,
-takes about 30 cells, but a freed ID can then be issued again in the next
-cycle, and a copy of a beat two cycles after the original is taken as the new
-read's beat.
+In the release 1.4 layout the 64 busy registers lie within 70 by 160 um, and
+eight groups (24 MUX4, 16 XOR2, 16 NOR2 and 16 AND2 cells) stand within
+300 um of their centre. The register core has two groups within 110 um and
+six within 250 um. A mapping that frees IDs at the read data register, so
+that no comparison is needed, takes about 30 cells, but a freed ID can then
+be issued again in the next cycle, and a copy of a beat two cycles after the
+original is taken as the new read's beat.
+
+Release 1.5 made the check as a metal-only change on the release 1.4 top
+with 76 spares (runs record "Release 1.5"). In release 2.0 the check is part
+of the RTL, both levels are placed and routed anew with the same spare plan,
+and every spare at both levels is free.
 
 Data formats
 ------------
