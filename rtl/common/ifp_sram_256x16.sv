@@ -30,10 +30,19 @@ module ifp_sram_256x16 (
     .A_BIST_BM   ({16{1'b0}})
   );
 
-  // The macro holds its output between reads, so the register at its pins
-  // loads every cycle and no enable mux sits in the slow read path.
+  // The macro's output changes only on a read, so the register loads only
+  // in the cycle after one, and synthesis gates its clock on that enable
+  // rather than putting a multiplexer in the slow read path.
+  logic read_pending;
+
   always_ff @(posedge clk) begin
-    read_data <= macro_dout;
+    read_pending <= enable & ~write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      read_data <= macro_dout;
+    end
   end
 
 endmodule

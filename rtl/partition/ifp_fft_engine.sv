@@ -1,6 +1,7 @@
 module ifp_fft_engine (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic start,
   input  logic points_256,
   input  logic [1:0] first_shift,
@@ -295,6 +296,18 @@ module ifp_fft_engine (
   assign bank0_write_data = write_swap ? product_word : sum_word;
   assign bank1_write_data = write_swap ? sum_word : product_word;
 
+  // datapath clock, stopped while the engine is idle. It stays open in
+  // reset, as the lane's gates do, so that a simulation from a random start
+  // leaves no flop behind a stopped gate with its random state.
+  logic datapath_clk;
+
+  ifp_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (start | busy | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (datapath_clk)
+  );
+
   // operand selects for the butterfly issue of the next cycle
   logic [3:0] slot_select;
   logic bank_select;
@@ -328,7 +341,7 @@ module ifp_fft_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     case (slot)
       2'd3: begin
         twiddle_index <= {1'b1, twiddle_step(stage_group[0], span_code)};
@@ -357,7 +370,7 @@ module ifp_fft_engine (
   logic [31:0] hold_product_second;
   logic [31:0] bank_read;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (slot_select[2]) begin
       first_read <= stage0_parity ? bank1_read_data : bank0_read_data;
       second_read <= stage0_parity ? bank0_read_data : bank1_read_data;
@@ -394,7 +407,7 @@ module ifp_fft_engine (
   );
 
   ifp_butterfly u_butterfly (
-    .clk          (clk),
+    .clk          (datapath_clk),
     .first        (butterfly_first),
     .second       (butterfly_second),
     .twiddle_real (twiddle_real),

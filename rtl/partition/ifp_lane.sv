@@ -115,6 +115,7 @@ module ifp_lane (
   ifp_fft_engine u_fft (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .start            (fft_start),
     .points_256       (points_256),
     .first_shift      (points_256 ? main_shift : free_shift),
