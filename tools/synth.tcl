@@ -39,6 +39,10 @@ if {[llength $ties] > 0} {
   set_dont_touch $ties
 }
 
+# register enables become clock gates, so that a register that holds is not
+# clocked in every cycle; the flow ties each gate's test enable to test_mode
+set_clock_gating -cells sg13g2_slgcp_1
+
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 set_layout_estimate -no_port_buffers
 
