@@ -38,6 +38,7 @@ set design(kept_cells) {}
 set design(bands) {}
 set design(port_buffer) sg13g2_buf_4
 set design(scan_enable) scan_en
+set design(test_mode) test_mode
 set design(scan_chains) {0 core_clk 1 core_clk 2 core_clk 3 core_clk}
 set design(partition_chains) {}
 

@@ -61,5 +61,9 @@ foreach name $trunk_names {
   set_dont_touch [get_cells ${name}_buffer]
   set_dont_touch [get_nets $name]
 }
-clock_tree_synthesis -buf_list $kit(clock_buffers) -root_buf sg13g2_buf_16 \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.35
+
+# buf_2 may drive the leaves: a cluster of eight flops needs no more, and
+# it takes about half the internal power of buf_4 at every clock edge; the
+# sink slew bound keeps a weak leaf off a long cluster
+clock_tree_synthesis -buf_list [concat sg13g2_buf_2 $kit(clock_buffers)] -root_buf sg13g2_buf_16 \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.35 -max_sink_slew 0.150

@@ -57,6 +57,7 @@ set design(spare_reach) 200.0
 set design(kept_cells) {u_regport.u_core.u_revision.*}
 set design(port_buffer) sg13g2_buf_4
 set design(scan_enable) scan_en
+set design(test_mode) test_mode
 set design(scan_chains) {16 core_clk 17 core_clk 18 sensor_clk 19 reg_clk}
 set design(partition_chains) {u_partition0 0 u_partition1 4 u_partition2 8 u_partition3 12}
 

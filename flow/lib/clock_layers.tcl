@@ -253,10 +253,30 @@ proc align_clock_cells {} {
           break
         }
       }
+      set y [[$inst getBBox] yMin]
       if {![fits_in_row $inst $dx row_spans row_cells]} {
+        # a held cell may be pushed against others, but never onto a fixed
+        # one (a spare) or off its row, which legalizing could not clear
+        set box [$inst getBBox]
+        set blocked 1
+        foreach span $row_spans($y) {
+          lassign $span start end
+          if {[$box xMin] + $dx >= $start && [$box xMax] + $dx <= $end} {
+            set blocked 0
+          }
+        }
+        foreach cell $row_cells($y) {
+          lassign $cell start end other
+          if {$other ne $inst && [$other isFixed]
+              && $start < [$box xMax] + $dx && $end > [$box xMin] + $dx} {
+            set blocked 1
+          }
+        }
+        if {$blocked} {
+          continue
+        }
         lappend held $inst
       }
-      set y [[$inst getBBox] yMin]
       set updated {}
       foreach cell $row_cells($y) {
         lassign $cell start end other

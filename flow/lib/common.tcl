@@ -353,9 +353,10 @@ proc keep_port_buffers {} {
   puts "place: $kept port buffers kept"
 }
 
-# Each input's port buffer is moved to its pin, so that the pin's net stays
-# short. The partition's hand-off model takes that net as one capacitance at
-# the pin, which misreads a long net's delay at the top.
+# Each port buffer is moved to its pin, so that the pin's net stays short.
+# The partition's hand-off model takes an input's net as one capacitance at
+# the pin and an output's as the buffer's own load, which misreads a long net
+# at the top either way.
 proc place_port_buffers {} {
   global design
   set block [ord::get_db_block]
@@ -363,7 +364,8 @@ proc place_port_buffers {} {
   set moved 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] eq $design(clock_port)} {
+    set direction [$bterm getIoType]
+    if {$net eq "NULL" || $direction ni {INPUT OUTPUT} || [$bterm getName] eq $design(clock_port)} {
       continue
     }
     lassign [$bterm getFirstPinLocation] found pin_x pin_y
@@ -382,5 +384,5 @@ proc place_port_buffers {} {
       incr moved
     }
   }
-  puts "place: $moved input port buffers moved to their pins"
+  puts "place: $moved port buffers moved to their pins"
 }

@@ -49,6 +49,27 @@ proc scan_replace {enable} {
   return $swapped
 }
 
+# Synthesis ties the test enable of the clock gates that it infers to a
+# constant at the top, where they would then stop the shift clock. Every
+# gate's test enable goes to the test mode port, as the RTL's own gates do.
+proc connect_gate_test_enables {test_mode} {
+  set block [ord::get_db_block]
+  set test_net [port_net $test_mode]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm SCE]
+    if {$pin eq "NULL" || ![string match *gcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[$pin getNet] ne $test_net} {
+      $pin disconnect
+      $pin connect $test_net
+      incr moved
+    }
+  }
+  puts "scan: $moved clock gates given the test mode as test enable"
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
