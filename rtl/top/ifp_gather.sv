@@ -289,7 +289,16 @@ module ifp_gather (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic fifo_clk;
+
+  ifp_clock_gate u_fifo_gate (
+    .clk         (clk),
+    .enable      (stage3_valid | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
     if (stage3_valid) begin
       fifo_address[fifo_write] <= {high_sum, stage3_low};
       fifo_step[fifo_write] <= stage3_step;
@@ -349,7 +358,18 @@ module ifp_gather (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the R register loads only with a beat; its gate stays open in reset, as
+  // the lane's gates do, for simulations from a random start
+  logic response_clk;
+
+  ifp_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (m_axi_rvalid | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     response_id <= m_axi_rid;
     response_resp <= m_axi_rresp;
     response_data <= m_axi_rdata;

@@ -1,6 +1,7 @@
 module ifp_merge (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic [3:0]       spec_valid,
   output logic [3:0]       spec_ready,
   input  logic [3:0][31:0] spec_data,
@@ -329,6 +330,20 @@ module ifp_merge (
         m_axis_tuser <= read2_user;
       end
     end
+  end
+
+  // the two-beat buffer fills only while the stream stalls, so its clock is
+  // gated on a store, and stays open in reset for random-start simulations
+  logic buffer_clk;
+
+  ifp_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      ((beat_valid && !(out_free && buffer_count == 2'd0)) | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (beat_valid && !(out_free && buffer_count == 2'd0)) begin
       buffer_data[buffer_write] <= beat_data;
       buffer_user[buffer_write] <= read2_user;

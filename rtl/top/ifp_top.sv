@@ -296,6 +296,7 @@ module ifp_top (
   ifp_merge u_merge (
     .clk           (core_clk),
     .rst_n         (core_rst_n_sync),
+    .test_mode     (test_mode),
     .spec_valid    (spec_valid),
     .spec_ready    (spec_ready),
     .spec_data     (spec_data),
