@@ -83,11 +83,15 @@ proc buffer_memory_clocks {} {
       $buffer setPlacementStatus PLACED
       incr count
 
-      # one level up gives back about the delay that the buffer adds
+      # one level up gives back about the delay that the buffer adds, where
+      # that net has room for one more load under the fanout limit of 8
       set feeds [list $net]
       set driver [driver_of $net]
       if {$driver ne "" && [[$driver getInst] findITerm A] ne "NULL"} {
-        lappend feeds [[[$driver getInst] findITerm A] getNet]
+        set upper [[[$driver getInst] findITerm A] getNet]
+        if {[llength [$upper getITerms]] - 1 < 8} {
+          lappend feeds $upper
+        }
       }
       set best {}
       foreach name $kit(clock_buffers) {

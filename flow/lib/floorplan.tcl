@@ -14,7 +14,7 @@ source $flow/lib/tracks.tcl
 source $flow/$level/floorplan.tcl
 
 scan_replace $design(scan_enable)
-connect_gate_test_enables $design(test_mode)
+connect_gate_test_enables $design(scan_enable) $design(test_mode)
 
 # the top's crossing exceptions name flops that the swap above replaces, so
 # the constraints are read after it

@@ -50,10 +50,13 @@ proc scan_replace {enable} {
 }
 
 # Synthesis ties the test enable of the clock gates that it infers to a
-# constant at the top, where they would then stop the shift clock. Every
-# gate's test enable goes to the test mode port, as the RTL's own gates do.
-proc connect_gate_test_enables {test_mode} {
+# constant, so they would stop the shift clock. Each such gate takes the scan
+# enable instead: the gate is open in shift, and with scan_en low it works
+# as the RTL's enable, which the register proofs hold it to. The RTL's own
+# gates keep test_mode.
+proc connect_gate_test_enables {enable test_mode} {
   set block [ord::get_db_block]
+  set enable_net [port_net $enable]
   set test_net [port_net $test_mode]
   set moved 0
   foreach inst [$block getInsts] {
@@ -61,13 +64,13 @@ proc connect_gate_test_enables {test_mode} {
     if {$pin eq "NULL" || ![string match *gcp* [[$inst getMaster] getName]]} {
       continue
     }
-    if {[$pin getNet] ne $test_net} {
+    if {[$pin getNet] ne $test_net && [$pin getNet] ne $enable_net} {
       $pin disconnect
-      $pin connect $test_net
+      $pin connect $enable_net
       incr moved
     }
   }
-  puts "scan: $moved clock gates given the test mode as test enable"
+  puts "scan: $moved inferred clock gates given the scan enable as test enable"
 }
 
 proc driver_of {net} {
