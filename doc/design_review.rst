@@ -9,7 +9,8 @@ specification existed and before the lane RTL was written. Rows P7 to P9
 were found at the first synthesis, placement and routing. Rows E1 to E6 come
 from the review of the spare cells and of the stray-response check, which
 release 1.5 (commit 34779ff) made as a metal-only change on the release 1.4
-top and which is now part of the RTL.
+top and which is now part of the RTL. Rows H1 to H8 come from the review of
+the hand-off views and of the power recovery of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +283,78 @@ top and which is now part of the RTL.
      - The frozen check and goals of the change's sign-off run in release
        1.5 (commit 34779ff), which found no cell changed and 466 nets
        rerouted.
+   * - H1
+     - The model check compared only each view's worst slack. On release
+       1.3's views it passed 12 of 12 while scan inputs read up to 0.060 ns
+       and table writes 0.163 ns optimistic through the partition's model,
+       on pins that were neither view's worst.
+     - serious
+     - The check compares the setup and hold of every partition pin and of
+       every path group of the top, and fails on any pin more than 0.020 ns
+       optimistic.
+     - make model-check, seen to fail on the views of releases 1.3 and 1.5
+       (checks, section "Model check of the hand-off views").
+   * - H2
+     - A partition's Liberty model takes the net behind an input pin as one
+       capacitance and the net before an output pin as the port buffer's own
+       load. With a port buffer 970 um from its pin, hold at scan_in[1]
+       read 0.032 ns optimistic, and setup at the spectrum outputs up to
+       0.142 ns (release 1.5).
+     - serious
+     - Every port buffer, inputs and outputs, is placed at its pin after
+       global placement.
+     - make model-check on the layouts of release 2.0.
+   * - H3
+     - The target script's chain item followed at most eight repeaters, so a
+       layout with more in a row read as a stopped chain.
+     - moderate
+     - The trace follows any number of buffers and inverters, with a guard
+       against loops.
+     - make check-targets, with tests/cases/checks/break_chain.tcl cutting a
+       chain behind a repeater (checks, section "Floorplan and scan
+       targets").
+   * - H4
+     - Synthesis ties the test enable of the clock gates that it infers to
+       a constant net, so in shift mode the gated flops would not shift.
+       Tied to test_mode instead, the gates no longer matched the RTL's
+       enables with test_mode free, and the sign-off command's register
+       proofs failed on 970 partition bits.
+     - serious
+     - The floorplan stage connects the test enable of every inferred gate
+       to scan_en. The RTL's own gates keep test_mode.
+     - make scan-shift through every chain of both levels, and the sign-off
+       command's equiv and rtl groups (6 of 6 and 7 of 7 on the partition's
+       trial layout).
+   * - H5
+     - buf_2 at the clock tree's leaves left seven clock pins at 340 ps of
+       slew, over the 150 ps limit, on a cluster strung along the pins.
+     - moderate
+     - The tree builder is given a sink slew bound of 150 ps.
+     - The sign-off command's clocks group, 10 of 10 in the trial (runs
+       record "Power recovery").
+   * - H6
+     - The clock-layer alignment held a cell where it did not fit, and twice
+       that place lay on a fixed spare or off its row, which stopped
+       legalization.
+     - moderate
+     - A cell is held only where it stays in its row and clear of fixed
+       cells.
+     - The flow's runs of release 2.0 at both levels.
+   * - H7
+     - An enable on the SRAM read registers cannot be seen by the testbench,
+       since the register holds the value the macro holds: the mutant
+       '~write' stuck at 1 in read_pending survives.
+     - minor
+     - None. The bench is locked, and the mutants check passed with the
+       survivor (93.3% of 30 at both levels).
+     - The mutants group of both levels (listed in the records as a
+       surviving mutant).
+   * - H8
+     - The sign-off command flattens the whole top, partitions included,
+       into a 4.7 GB input for Magic, which a run cannot finish.
+     - moderate
+     - Magic's full rules run on the top's own shapes with each partition
+       as its abstract, beside the partition's full Magic run.
+     - make magic-top and make magic-partition (checks, section "Magic at
+       the top"), listed in signoff/pending with a reason starting with
+       tool:.
