@@ -8,9 +8,11 @@ set design(site_width) 0.48
 set design(row_height) 3.78
 
 # Outline: width in 2.4 um periods of the reserved Metal4 tracks, height in
-# rows, set for 62% of the routed cell area (438,326 um2 at 342 rows).
+# rows, set for 62% of the routed cell area without spares. The clock gates
+# took that area from 440,280 to 432,017 um2 and 334 rows to 61.4%, so the
+# height came down by three rows.
 set design(width) [expr {398 * 2.4}]
-set design(height) [expr {334 * $design(row_height)}]
+set design(height) [expr {331 * $design(row_height)}]
 set design(margin_x) 4.8
 set design(margin_y) $design(row_height)
 

@@ -8,17 +8,17 @@ foreach corner {slow typ fast} {
 set design(site_width) 0.48
 set design(row_height) 3.78
 
-# Outline: four partitions of 955.2 x 1262.52 um along the north edge with
-# channels of 38.4 um, and a strip of 84 rows along the south. Partitions
+# Outline: four partitions of 955.2 x 1251.18 um along the north edge with
+# channels of 38.4 um, and a strip of 87 rows along the south. Partitions
 # start on multiples of 2.4 um, so that their reserved Metal4 tracks meet the
 # top's. A margin of 14.4 um at the east edge brings the outline to 5:2. It
 # stays at the east, because the TopMetal1 straps are set from the die's
 # origin, and partitions moved east would put their via stacks in the
 # channels on reserved tracks.
 set design(partition_width) 955.2
-set design(partition_height) 1262.52
+set design(partition_height) 1251.18
 set design(partition_channel) 38.4
-set design(strip_height) [expr {84 * $design(row_height)}]
+set design(strip_height) [expr {87 * $design(row_height)}]
 set design(margin_x) 0.0
 set design(margin_y) 0.0
 set design(margin_east) 14.4
