@@ -902,10 +902,13 @@ gate stopped with exit 1 when that report was missing.
 Metal-only change
 -----------------
 
-Revision 0x02 of the top is a metal-only change on the base's routed top
-(``mk/eco.mk``), judged by the sign-off command in its own configuration
-(``signoff/ifp_top_eco.toml``, with the ``[frozen]`` table). ``make
-eco-checks`` runs the project's own checks on it:
+A metal-only change is made on a release's routed top (``mk/eco.mk``, with
+``ECO_NAME`` set to the change's name) and judged by the sign-off command in
+its own configuration (``signoff/ifp_top_eco.toml``, with the ``[frozen]``
+table; the pattern is in ``eco/README.rst``). No change is open on this
+release, so ``make signoff`` leaves the check out. Release 1.5 (commit
+34779ff) made revision 0x02 this way. ``make eco-checks`` runs the
+project's own checks on a change:
 
 * the flow gate on the changed database (``STAGE=metal``: the router's
   markers of the change, unrouted nets, supplies, setup and hold in both
@@ -931,16 +934,20 @@ changed GDS takes its top-level shapes below Metal1 from the base's GDS
 around every instance of the top cell, vias included, and the new vias
 moved 174 Activ fill boxes when the fill was drawn anew.
 
-The check was seen to fail on a copy of the changed GDS with one
+The check was seen to fail on a copy of release 1.5's changed GDS with one
 sg13g2_buf_4 of the top cell moved one site east
-(``tests/cases/checks/move_gds_cell.py``)::
+(``tests/cases/checks/move_gds_cell.py``); ``make base-layers-case`` runs the
+same case on the base's own GDS::
 
   FAIL   below Metal1, ifp_top: instances of ifp_top: 1 only in the base, first
          ['sg13g2_buf_4 ... r0 *1 1965600,0 ...']; 1 only in the change, first
          ['sg13g2_buf_4 ... r0 *1 1966080,0 ...']
   base layers: 1 failed
 
-It exited 1; the unchanged copy passed.
+It exited 1; the unchanged copy passed. On a trial layout of release 2.0's
+top (commit 6b3adf6), ``make base-layers-case`` passed the GDS against
+itself and failed the copy with one sg13g2_buf_1 moved 0.48 um east, as it
+must.
 
 Antennas with the strict deck
 -----------------------------

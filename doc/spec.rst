@@ -447,7 +447,7 @@ Floorplan
 ---------
 
 The block is 3950.4 x 1580.04 um (5:2, 6.24 mm2). The four partitions stand
-in a row along the north edge, 38.4 um apart, and a strip of 84 rows along
+in a row along the north edge, 38.4 um apart, and a strip of 87 rows along
 the south holds the top's logic, the merge buffer and the registration
 table. Utilization is the standard-cell area, without fill, decap and tap
 cells, over the core less the macros and their 8 um halos.
@@ -457,18 +457,27 @@ Partition
 
 The partition is 955.2 um wide, 398 periods of the reserved Metal4 grid
 (2.4 um), which leaves bands of about 85 um beside its 784 um corner-turn
-banks. Its height follows from the routed cell area of 438,326 um2 at 62%:
+banks. Its height follows from the routed cell area without spares, which
+must fill at least 62% of the core less the memories. The clock gates of
+release 2.0 took that area from 440,280 um2 to 432,017 um2 (layout at 334
+rows), so the partition came down by three rows:
 
 =====================================  ============
 figure                                 value
 =====================================  ============
 core width (4.8 um margins)            945.6 um
 memories with halos                    482,638 um2
-free area for 62%                      706,977 um2
-core height                            1258.0 um
-die height (3.78 um margins), rows     1262.52 um, 334
-die area                               1,205,959 um2
+cell area without spares               432,017 um2
+free area for 62%, at most             696,802 um2
+core height, at most                   1247.3 um
+die height (3.78 um margins), rows     1251.18 um, 331
+free area at 331 rows                  693,329 um2
+die area                               1,195,127 um2
 =====================================  ============
+
+The layout at 331 rows has 434,147 um2 of cells without spares, 62.6%, and
+63.6% with them (release 2.0 trial). Before release 2.0 the partition had
+334 rows (1262.52 um), set for 438,326 um2.
 
 The corner-turn banks sit at the south with the beat pins, since the beats
 arrive there, and the lane's two banks at the north with the lane's logic
@@ -478,11 +487,12 @@ Top
 ^^^
 
 Four partitions and three channels of 38.4 um give 3936 um. At 5:2 the
-block is then 1574.4 um high, which leaves 311.9 um for the strip. The strip
-has 84 rows (317.52 um), and a margin of 14.4 um at the east edge brings the
+block is then 1574.4 um high, which leaves 323.2 um for the strip. The strip
+has 87 rows (328.86 um), and a margin of 14.4 um at the east edge brings the
 outline to 5:2 (2.5002). The margin stays at the east because the TopMetal1
 straps are set from the die's origin, and moving the partitions would put
-their via stacks on reserved tracks in the channels.
+their via stacks on reserved tracks in the channels. Up to release 1.5 the
+strip had 84 rows below partitions of 334 rows.
 
 Strip utilization
 ^^^^^^^^^^^^^^^^^
@@ -514,6 +524,7 @@ rows    strip (um)    free area (um2)  utilization
 67      253.26        851,260          32.6%
 74      279.72        955,406          29.0%
 84      317.52        1,104,187        25.1%
+87      328.86        1,148,821        24.1%
 ======  ============  ===============  ==============
 
 The utilization is that of the routed cell area, 277,121 um2. The 62%
@@ -663,3 +674,63 @@ twenty at the top, and no chain mixes clocks.
 
 The effect of each reset alone, and the minimum lengths, are given in the
 interface specification (section "Resets").
+
+Power
+-----
+
+The budgets hold at the typical corner (typ_1p20V_25C) in the functional
+mode, on the testbench's sustained workload (test=workload, seed 1, 2.31 ms
+at 505 rows/s), with the activity of every pin taken from that run on the
+final netlist and the parasitics of the final layout. At the top each
+partition counts with the power of its own sign-off run. Since the workload
+is fixed, its energy and the mean power measure the same thing.
+
+=============  ========  ===================================================
+level          budget    basis
+=============  ========  ===================================================
+ifp_partition  17.6 mW   15% below the 20.69 mW of release 1.5
+ifp_top        90.0 mW   the whole block: four partitions at 17.6 mW and the
+                         top's own cells at 19.6 mW, 8% below their 21.2 mW
+                         of release 1.5
+=============  ========  ===================================================
+
+Release 2.0 draws 16.60 mW in each partition and 84.00 mW in the block, of
+which the top's own cells take 17.61 mW (release 2.0 sign-off run):
+
+======================  ==========  ==========  ==========  ==========
+figure (mW)             partition   partition   top's own   top's own
+                        1.5         2.0         1.5         2.0
+======================  ==========  ==========  ==========  ==========
+total                   20.69       16.60       21.19       17.61
+internal                16.13       12.87       13.55       10.81
+switching               4.56        3.72        7.64        6.80
+clock                   4.31        3.36        4.99        3.94
+sequential              9.43        6.56        10.50       8.30
+combinational           2.90        2.64        5.07        4.73
+SRAMs                   4.05        4.05        0.64        0.64
+workload energy (nJ)    47,766      38,317      48,915      40,646
+======================  ==========  ==========  ==========  ==========
+
+The flops were the largest term, because most registers that hold were
+clocked in every cycle. The fixes, in the order of what they gave (runs
+record "Power recovery"):
+
+* Synthesis turns register enables into clock gates (175 gates for 970 bits
+  in the partition, 1.16 mW there before the RTL changes below).
+* The SRAM wrappers' read registers load only in the cycle after a read,
+  since the macro's output changes only then, and are gated on that enable
+  (with the next item, 2.82 mW in the partition).
+* The transform engine's datapath, the butterfly included, runs on a clock
+  gate that is open only while the engine is busy (59% of the cycles).
+* At the top, where synthesis gates almost nothing, the R register, the
+  request FIFO and the merge's two-beat buffer have clock gates in the RTL
+  (2.58 mW).
+* The clock trees may use buf_2 at the leaves, with a sink slew bound of
+  150 ps (0.20 mW in the partition).
+
+The SRAMs are enabled only to read or to write, and their power is the
+transforms' work. At the fast corner (fast_1p32V_m40C) the partition draws
+20.62 mW on the same workload (release 2.0 layout). Moving every port buffer
+to its pin, which the hand-off models need, cost 0.04 mW in the partition.
+The partition's clock gates also took 8,263 um2 of cells, so its outline
+came down by three rows to keep 62% utilization (section "Floorplan").
