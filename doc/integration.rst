@@ -3,13 +3,12 @@ Veronica-IFP integration notes
 
 These notes are for the chip team that places ``ifp_top``. The ports,
 registers, resets and test mode are specified in the Veronica-IFP interface,
-and the function in the Veronica-IFP specification. Release 2.0 is revision
-0x02 as a new build of every layer, with the handling of stray read responses
-in the RTL and every spare cell free (section "Revisions"). It has not been
-built yet, and no figure of it is given here. Every figure below comes from
-the release 1.5 run, unless another run is named. Releases 1.4 and 1.5 share
-the partitions and the placement of the top. Release 2.0 is placed and
-routed anew, and its figures will differ.
+and the function in the Veronica-IFP specification. Release 2.0 (commit
+949da0b) is revision 0x02 as a new build of every layer, with the handling of
+stray read responses in the RTL, clock gates for power, every port buffer at
+its pin and every spare cell free (section "Revisions"). Every figure below
+comes from the release 2.0 run (runs record "Release 2.0"), unless another
+run is named.
 
 Hand-off views
 --------------
@@ -55,13 +54,13 @@ Outline and orientation
 level          die (um)                area (mm2)       placed at
 =============  ======================  ===============  =========================
 ifp_top        3950.40 x 1580.04       6.242            by the chip, any
-ifp_partition  955.20 x 1262.52        1.206            inside the top, R0, at
+ifp_partition  955.20 x 1251.18        1.195            inside the top, R0, at
                                                         x = 0, 993.6, 1987.2,
-                                                        2980.8 um, y = 317.52 um
+                                                        2980.8 um, y = 328.86 um
 =============  ======================  ===============  =========================
 
 The outline is 5:2 (2.5002). The four partitions stand in a row along the
-north edge, 38.4 um apart, and a strip of 84 rows (317.52 um) along the south
+north edge, 38.4 um apart, and a strip of 87 rows (328.86 um) along the south
 edge holds the top's logic, the merge buffer and the registration table. The
 east 14.4 um of the die is an empty margin. The block may be placed in any
 orientation. Its reserved Metal4 tracks (section "Reserved Metal4 tracks")
@@ -85,9 +84,9 @@ edge   pins    layers                   span of the pin centres along the edge (
 =====  ======  =======================  ==============================================
 south  212     Metal2                   437.76 to 1975.20: scan and test pins,
                                         resets, register port, stream, core_clk
-west   134     Metal3 107, Metal5 27    31.92 to 198.24: sensor_in, sensor_clk,
+west   134     Metal3 107, Metal5 27    36.12 to 198.24: sensor_in, sensor_clk,
                                         sensor_rst_n
-east   324     Metal3 219, Metal5 105   1.68 to 307.44: AXI4 read channels,
+east   324     Metal3 219, Metal5 105   1.68 to 319.20: AXI4 read channels,
                                         sensor_out
 =====  ======  =======================  ==============================================
 
@@ -120,7 +119,7 @@ and the sign-off configurations include them from
 ``make signoff`` finds them again in the routed top and fails if they differ
 from the committed lists.
 
-The drop was computed by the sign-off command in the release 1.5 run at the
+The drop was computed by the sign-off command in the release 2.0 run at the
 typical corner, with the power of the bench's workload. At the top, each
 partition draws the power of its own run at its pins. The figures rest on
 the kit's SRAM Liberty and are estimates.
@@ -128,15 +127,26 @@ the kit's SRAM Liberty and are estimates.
 =========  ==========================  ================  ================
 level      fed at                      VDD               VSS
 =========  ==========================  ================  ================
-partition  260 via arrays per net      0.097% (1.16 mV)  0.159% (1.91 mV)
-top        32 strap ends per net       0.346% (4.15 mV)  0.332% (3.98 mV)
-sum        limit 3%                    0.443%            0.491%
+partition  260 via arrays per net      0.078% (0.93 mV)  0.090% (1.08 mV)
+top        32 strap ends per net       0.368% (4.42 mV)  0.339% (4.07 mV)
+sum        limit 3%                    0.446%            0.429%
 =========  ==========================  ================  ================
 
 The sum adds each level's worst point, although they lie in different
-places, so it bounds the drop at any cell of a partition. Power at the
-typical corner was 104.0 mW for the block in release 1.5 (103.95 mW in
-release 1.4), of which 20.69 mW for each partition.
+places, so it bounds the drop at any cell of a partition.
+
+Power
+-----
+
+On the testbench's workload at the typical corner the block draws 84.00 mW,
+of which 16.60 mW in each partition and 17.61 mW in the top's own cells,
+against the specification's budgets of 90.0 mW and 17.6 mW (specification,
+section "Power"). At the fast corner a partition draws 20.62 mW and the
+top's own cells 20.95 mW. Release 1.5 drew 103.95 mW, 20.69 mW a partition.
+The power rests on the activity of one workload and on the kit's typical
+SRAM Liberty, and glitch power is left out; the figures are estimates. Most
+registers that hold are clock-gated, so a workload with more idle cycles
+draws less.
 
 Clocks
 ------
@@ -144,15 +154,15 @@ Clocks
 ==========  ========================  ========  ===================  ===================
 clock       pin                       period    insertion, slow      insertion, fast
 ==========  ========================  ========  ===================  ===================
-core_clk    south, x = 1975.20 um     7.692 ns  2.453 to 2.836 ns    1.087 to 1.342 ns
-sensor_clk  west, y = 116.76 um       10 ns     0.541 to 0.555 ns    0.229 to 0.234 ns
-reg_clk     south, x = 1425.60 um     40 ns     0.518 to 0.528 ns    0.216 to 0.223 ns
+core_clk    south, x = 1975.20 um     7.692 ns  2.379 to 2.924 ns    1.104 to 1.248 ns
+sensor_clk  west, y = 116.76 um       10 ns     0.528 to 0.548 ns    0.226 to 0.234 ns
+reg_clk     south, x = 1425.60 um     40 ns     0.462 to 0.473 ns    0.199 to 0.206 ns
 ==========  ========================  ========  ===================  ===================
 
 The insertion delay is the range of late arrivals at the registers from the
-clock pin, over the top and the four partitions (15,905 registers on
-core_clk; skew 0.383 ns at slow and 0.255 ns at fast against the
-specification's 0.7 ns), on the layouts of release 1.4, read flat by
+clock pin, over the top and the four partitions (15,927 registers on
+core_clk; skew 0.544 ns at slow and 0.145 ns at fast against the
+specification's 0.7 ns), on the layouts of release 2.0, read flat by
 ``scripts/check_skew.tcl`` with sign-off's parasitics of each corner (the
 typical corner was not run). The three clocks are asynchronous to each other
 and need no phase relation. In the shift mode every clock runs at 25 MHz.
@@ -176,31 +186,28 @@ names the register that stands nearest that mean as each budget's reference.
 The models were checked (``make views``, ``scripts/model_check.tcl``): the
 top's netlist was timed with the partition's Liberty models and abstract,
 and set against the flat view of both levels' final netlists, both with the
-hand-off SDC and SPEF. The shift mode uses the shift models. Worst slack of
-the paths through the partition pins for the top of release 1.5, in ns:
+hand-off SDC and SPEF. The shift mode uses the shift models. The check
+compares the setup and hold slack of every partition pin (896 pins) and of
+every path group of the top. Worst slack of the paths through the partition
+pins for the top of release 2.0, in ns:
 
 =====  ======  ==============  ==============  ==============  ==============
 mode   corner  setup, model    setup, flat     hold, model     hold, flat
 =====  ======  ==============  ==============  ==============  ==============
-func   slow    0.693           0.689           0.606           0.574
-func   fast    3.950           3.957           0.124           0.123
-shift  slow    18.560          18.557          0.606           0.574
-shift  fast    24.812          24.810          0.124           0.123
+func   slow    0.474           0.472           0.535           0.534
+func   fast    3.823           3.823           0.234           0.235
+shift  slow    17.935          17.934          0.535           0.534
+shift  fast    24.641          24.641          0.234           0.235
 =====  ======  ==============  ==============  ==============  ==============
 
-Setup and the fast corner's hold read within 0.007 ns of the flat view. At
-the slow corner the models read hold 0.032 ns better than flat, over the
-check's limit of 0.020 ns (listed as open): the partition's models give the
-long net behind an input pin as one capacitance at the pin, so the top's
-driver of ``scan_in[1]`` reads slower through them (project checks, section
-"Model check of the hand-off views"). On other input pins with long nets
-the models read hold up to 0.18 ns better than flat (the table write pins,
-which have 1.2 ns or more of hold slack flat), so a chip that times the top
-through the partition's models should judge hold at those pins flat. The
-views of release 1.4 read the same within 0.025 ns. Release 2.0 moves each
-input's port buffer to its pin after global placement
-(``flow/lib/common.tcl``), so that the net behind an input pin stays short.
-The model check has not been run on its views.
+Every partition pin reads within 0.011 ns of the flat view in both modes at
+both corners (the largest difference u_partition3/spec_data[9], setup at
+slow, 0.010 ns optimistic), so the models may be used for every pin. Every
+port buffer of the partition stands at its pin (``flow/lib/common.tcl``). In
+release 1.5, whose buffers stood where placement left them, the models read
+hold up to 0.181 ns better than flat at the table write pins and setup up to
+0.142 ns better at the spectrum outputs (project checks, section "Model
+check of the hand-off views").
 
 Reserved Metal4 tracks
 ----------------------
@@ -242,18 +249,17 @@ section "Test mode").
 =========  ===================================  ==========  =============
 chains     contents                             clock       length
 =========  ===================================  ==========  =============
-0 to 15    chain k of partition i is chain      core_clk    851 flops each
-           4i + k
-16, 17     the top's core_clk flops             core_clk    1144, 1146 (1145
-                                                            in release 1.4)
+0 to 15    chain k of partition i is chain      core_clk    852, 852, 852
+           4i + k                                           and 853 flops
+16, 17     the top's core_clk flops             core_clk    1145, 1146
 18         the top's sensor_clk flops           sensor_clk  266
 19         the top's reg_clk flops              reg_clk     88
 =========  ===================================  ==========  =============
 
-In release 1.5 the chains hold 16,260 flops (16,259 in release 1.4), and a
-full load takes 1,146 shift cycles. Release 2.0 holds the STATUS bit 11
-flop in its netlist and is stitched anew, and its chain lengths are not
-known yet. Spare flops are on no chain until a change uses one. ``make
+In release 2.0 the chains hold 16,281 flops (16,260 in release 1.5), and a
+full load takes 1,146 shift cycles. Clock gates that synthesis inferred take
+``scan_en`` as their test enable and the RTL's own gates take ``test_mode``,
+so every gate is open in shift. Spare flops are on no chain until a change uses one. ``make
 scan-shift`` shifts patterns through every chain of the final netlists of
 both levels in simulation (runs record "Release 1.3").
 
@@ -297,12 +303,10 @@ release        revision  design                                                 
                          on tie cells
 1.5            0x02      metal-only change on the routed top of release 1.4, which   34779ff
                          adds the stray-response handling
-2.0            0x02      stray-response handling in the RTL, every layer built anew  pending
-                         with the spare plan of release 1.4, every spare free
+2.0            0x02      stray-response handling in the RTL, every layer built anew  949da0b
+                         with the spare plan of release 1.4, every spare free,
+                         clock gates for power, port buffers at their pins
 =============  ========  ==========================================================  =========
-
-Release 2.0 has not been built yet, and its commit will be entered in the
-table when it is.
 
 Revision 0x02
 -------------
@@ -360,18 +364,15 @@ Open items
 
 Every open item stands in ``signoff/pending`` with its figure and cause.
 
-* In the release 1.5 run the top's strip was at 25.1% placed utilization with
-  the spare cells (27.1% routed, 25.4% without the spares) against the
-  specification's 62%. The merge buffer and the tracks across its west edge
-  bound the strip to 67 rows (32.6% at best), and 5:2 with the partitions at
-  62% sets 84 rows (specification, section "Floorplan").
-* In the release 1.5 run the model check of the hand-off views read hold
-  at the slow corner 0.032 ns better through the partition's models than
-  flat (section "Timing views"). It has not been run on release 2.0.
-* Magic's full DRC rules passed on the partition's release 1.2 layout, with
-  Magic on one core for 93 of the check's 95 minutes on a flat input of 290
-  MB. At the top the sign-off command gives Magic the whole die flattened,
-  partitions included (4.7 GB); a run on the base of releases 1.4 and 1.5
-  was still reading it after 42 minutes and was stopped, and about 25 hours
-  are expected at the partition's rate. The kit's KLayout main, extra and
-  density rules passed at both levels.
+* The top's strip is at 24.4% placed utilization with the spare cells
+  (26.0% routed, 24.4% without the spares) against the specification's 62%.
+  The merge buffer and the tracks across its west edge bound the strip to
+  67 rows (32.6% at best), and 5:2 with the partitions at 62% sets 87 rows
+  (specification, section "Floorplan").
+* Magic's full DRC rules at the top were not run by the sign-off command,
+  which gives Magic the whole die flattened, partitions included (4.7 GB);
+  about 25 hours are expected at the partition's rate. The project's own
+  Magic run of the top's own shapes with each partition as its abstract,
+  beside the partition's full Magic run, stands in for it (project checks,
+  section "Magic at the top"). The kit's KLayout main, extra and density
+  rules passed at both levels.

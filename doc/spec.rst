@@ -730,7 +730,10 @@ record "Power recovery"):
 
 The SRAMs are enabled only to read or to write, and their power is the
 transforms' work. At the fast corner (fast_1p32V_m40C) the partition draws
-20.62 mW on the same workload (release 2.0 layout). Moving every port buffer
+20.62 mW on the same workload and the top's own cells 20.95 mW, about 103.4
+mW for the block (release 2.0 layouts, ``signoff/*_power_fast.toml``; the
+top's run counted the partitions by their models, so its figure is the top's
+own). Moving every port buffer
 to its pin, which the hand-off models need, cost 0.04 mW in the partition.
 The partition's clock gates also took 8,263 um2 of cells, so its outline
 came down by three rows to keep 62% utilization (section "Floorplan").

@@ -96,4 +96,13 @@ ifp_top, release    sign-off (PASS)  +0.662    0        +0.061    3 edges     0 
 ifp_top, release    sign-off (PASS)  +0.526    0        +0.061    3 edges     0           27.1      Release 1.5
 1.5 (revision
 0x02, metal only)
+ifp_partition,      sign-off (PASS)  +0.257    0        +0.099    0           0           62.4      Power recovery
+334 rows, clock
+gates (stopped)
+ifp_partition,      detailed route   +0.393    0        +0.080    0           0           63.6      Release 2.0
+331 rows, trial
+ifp_partition,      sign-off (PASS)  +0.219    0        +0.099    0           0           63.6      Release 2.0
+release 2.0
+ifp_top, release    sign-off (PASS)  +0.415    0        +0.072    5 edges     0           26.0      Release 2.0
+2.0
 ==================  ===============  ========  =======  ========  ==========  ==========  ========  =========================
