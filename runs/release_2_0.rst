@@ -101,6 +101,13 @@ model check (views)         12 of 12: every partition pin within 0.020 ns of fla
 Release bars
 ------------
 
-See the closing section below.
+``signoff run signoff/ifp_partition.toml --release`` and ``signoff run
+signoff/ifp_top.toml --release`` on the release's build folder, whose record
+check held every figure to the rows of ``runs/signoff.csv`` that the release
+run recorded::
 
-CI passed at commit 949da0b in 12 min 7 s.
+  SIGNOFF PASS ifp_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS ifp_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+CI passed at commit 949da0b in 12 min 7 s, and at 6a0fa18 (the stopped
+first start) in 10 min 51 s.
