@@ -49,6 +49,11 @@ Sign-off
   ifp_top  goals  power_mw: 83.996 (at most 90); die_area_um2: 6.2418e+06 (at most 6.25e+06)
   ifp_partition  goals  power_mw: 16.5975 (at most 17.6)
 
+  ifp_partition  setup/func/slow_1p08V_125C  0.21859 ns (at least 0), spec_ready to open_bursts[1]$_DFF_PP0_/D
+  ifp_top        setup/func/slow_1p08V_125C  0.41495 ns (at least 0), u_merge.u_buffer.u_macro/B_DOUT[22] to u_merge.u_buffer.read_data[22]$_DFF_P_/D
+  ifp_partition  power total  16.6 mW on the run test=workload,seed=1, mode func, corner typ_1p20V_25C (annotated 100 % of 90729 pins)
+  ifp_top        power total  84 mW on the run test=workload,seed=1, mode func, corner typ_1p20V_25C (annotated 100 % of 51068 pins)
+
 =============================  ==============  ==============  ==============  ==============
 figure                         partition 1.5   partition 2.0   top 1.5 (base)  top 2.0
 =============================  ==============  ==============  ==============  ==============
@@ -63,7 +68,9 @@ die area                       1.206 mm2       1.195 mm2       6.242 mm2       6
 mutants caught                 93.3%           93.3%           93.3%           93.3%
 =============================  ==============  ==============  ==============  ==============
 
-The top's own cells drew 17.61 mW (84.00 mW less four partitions at 16.60
+The partition's worst setup path now starts at the input spec_ready (its
+budget from the top) rather than inside the corner turn, where the clock
+gates' deeper tree took some slack. The top's own cells drew 17.61 mW (84.00 mW less four partitions at 16.60
 mW), against 19.6 mW left to them and 21.19 mW in release 1.5. Coverage was
 100% of lines and branches at the partition and 99.9% at the top. The
 mutants' survivors include one new one at both levels, ``'~write' stuck at
