@@ -68,9 +68,8 @@ die area                       1.206 mm2       1.195 mm2       6.242 mm2       6
 mutants caught                 93.3%           93.3%           93.3%           93.3%
 =============================  ==============  ==============  ==============  ==============
 
-The partition's worst setup path now starts at the input spec_ready (its
-budget from the top) rather than inside the corner turn, where the clock
-gates' deeper tree took some slack. The top's own cells drew 17.61 mW (84.00 mW less four partitions at 16.60
+The partition's worst setup path starts at the input spec_ready, under its
+budget from the top; its cause was not looked into. The top's own cells drew 17.61 mW (84.00 mW less four partitions at 16.60
 mW), against 19.6 mW left to them and 21.19 mW in release 1.5. Coverage was
 100% of lines and branches at the partition and 99.9% at the top. The
 mutants' survivors include one new one at both levels, ``'~write' stuck at
