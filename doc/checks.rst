@@ -521,9 +521,10 @@ groups, the worst figures per interface, every pin with both views' figures,
 and the worst paths. The three items of each of the four modes and corners
 are the 12 items. A miss passes the views target only where
 ``signoff/pending`` lists it as ``model_check/ifp_top/ITEM``
-(``scripts/listed.sh``). One is listed: ``model_check/ifp_top/hold``. The
-item ``setup``, which compared pin by pin fails on the release 1.3 and 1.5
-views (below), is not, so there the views target fails on it.
+(``scripts/listed.sh``). None is listed for release 2.0, whose views pass
+all 12 items: every partition pin is within 0.011 ns of flat, since every
+port buffer now stands at its pin (runs record "Release 2.0"). On the views
+of releases 1.3 and 1.5 the items ``setup`` and ``hold`` fail (below).
 
 Two causes had made the models read hold up to 0.098 ns better than flat on
 the release 1.0 layouts. The flat view had been timed with the project's
@@ -566,9 +567,9 @@ a long net behind its pin carries the same error, but that check compared
 only each view's worst, so on pins that were neither view's worst it passed
 errors larger than the one it caught. A rebuild of both levels in which the
 placement moves each input's port buffer to its pin read every input within
-0.004 ns of flat and passed all 12 items of that check. That changes the
-base's placement, so it is left for the next base, and the item is listed in
-signoff/pending.
+0.004 ns of flat and passed all 12 items of that check. That changed the
+base's placement, so it was left for the next base, release 2.0, which also
+moves the output port buffers to their pins.
 
 The comparison pin by pin was run on the hand-off views of release 1.3
 (``release13_build/views``, commit 4ffd821) and of release 1.5
