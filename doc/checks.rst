@@ -47,6 +47,10 @@ target after the sign-off command:
 * ``make bound-mutants``
 * ``make eco-checks``
 
+Two more run beside ``make signoff`` rather than in it, since each takes one
+to two hours on one core: ``make magic-partition`` and ``make magic-top``
+(section "Magic at the top").
+
 Floorplan and scan targets
 --------------------------
 
@@ -744,6 +748,10 @@ file                                            use
 ``tests/cases/checks/break_chain.tcl``          copies a level's DEF or database with
                                                 the longest run of repeaters on a chain
                                                 lengthened, cut or closed in a ring
+``tests/cases/checks/spacing_tiny.py``          a small cell with two Metal2 wires a given
+                                                gap apart, for the Magic check
+``tests/cases/checks/spacing_gds.py``           copies a level's GDS with one Metal2
+                                                rectangle 0.20 um beside a wire
 ==============================================  =========================================
 
 The small case routed with the signal layers (``CASE=route``) is the bad input
@@ -949,6 +957,69 @@ It exited 1; the unchanged copy passed. On a trial layout of release 2.0's
 top (commit 6b3adf6), ``make base-layers-case`` passed the GDS against
 itself and failed the copy with one sg13g2_buf_1 moved 0.48 um east, as it
 must.
+
+Magic at the top
+----------------
+
+The sign-off command runs Magic's full DRC rules only when asked
+(``signoff/ifp_partition_magic.toml``, ``signoff/ifp_top_magic.toml``). At
+the partition they passed on the release 1.2 layout. At the top the command
+gives Magic the whole die flattened, partitions included, as one 4.7 GB
+input, which a run cannot finish (about 25 hours at the partition's rate),
+so that item stands open in signoff/pending with a reason that starts with
+``tool:``. The project's own run stands in for it.
+
+``scripts/magic_drc.sh`` runs Magic with the kit's rules
+(``ihp-sg13g2.magicrc``, style ``drc(full)``, Euclidean distances) on a
+level's GDS, read hierarchically, with the partition (at the top) and the
+kit's SRAMs read first as their LEF abstracts, so that only the level's own
+shapes and the standard cells are checked against them. The partition's
+TopMetal1 and TopMetal2 fill is painted into its abstract
+(``scripts/magic_fill.py``), since it lies under the top's straps.
+``scripts/magic_drc.tcl`` checks the whole cell, writes every error tile
+with its cell, and names the rule of each of the level's own tiles by a
+second check of the area around it. ``scripts/magic_count.py`` counts the
+errors by rule and exits 1 on any error, and the script fails on a missing
+input, a time-out (3 hours for the partition, 6 for the top) or a crash.
+``make magic-partition`` and ``make magic-top`` run it on the build's final
+layouts; ``tests/cases/checks/spacing_gds.py`` writes a copy with one Metal2
+rectangle 0.20 um beside a wire (rule M2.b asks 0.21 um) in the level's own
+area, the bad input each run must fail on.
+
+Runs so far, each on one core:
+
+===========  =============  =========  =========================================
+layout       level          check (s)  error tiles found by the check
+===========  =============  =========  =========================================
+release 1.5  ifp_partition  3,509      111 in the partition's own cell, 644 in
+                                       the SRAM abstracts
+release 1.5  ifp_top        5,803      7,130 in the top's own cell, 486 in the
+                                       SRAM abstracts
+release 2.0  ifp_partition  3,533      108 in the partition's own cell, 644 in
+                                       the SRAM abstracts
+release 2.0  ifp_top        running    not finished at the time of this record
+===========  =============  =========  =========================================
+
+The errors inside the SRAM abstracts are Metal2 minimum area (M2.d) on the
+abstracts' pin shapes, which stand alone in a LEF, and Metal4 wide-metal
+spacing (M4.f) between their obstructions; they belong to the abstracts, not
+to the layout. The rules of the levels' own tiles were still being named
+when this record was written, so whether they are real errors or effects of
+the abstracts is not known. No run on a full layout has yet passed, and the full-layout
+copies with the planted spacing error were not run for want of time.
+
+The check was seen to fail on a small cell named ifp_partition with two
+Metal2 wires 0.20 um apart (``tests/cases/checks/spacing_tiny.py``), and to
+pass with them 0.21 um apart::
+
+  magic_drc: M2.b: 2 markers, first at ifp_partition 0.000 0.190 um: Metal2 spacing < 0.21 (M2.b)
+  magic_drc: FAIL ifp_partition: 2 markers of Magic's full rules
+  magic_drc: PASS ifp_partition: no marker of Magic's full rules outside the abstracts' own errors
+
+The first try of that case failed for another cause: with no abstract the
+script still asked Magic for a fill file, which was then missing, so it is
+only given where abstracts are read. The own check at the full layouts is
+unmet, and stands in signoff/pending beside the ``tool:`` reason.
 
 Antennas with the strict deck
 -----------------------------

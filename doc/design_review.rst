@@ -353,8 +353,8 @@ the hand-off views and of the power recovery of release 2.0.
      - The sign-off command flattens the whole top, partitions included,
        into a 4.7 GB input for Magic, which a run cannot finish.
      - moderate
-     - Magic's full rules run on the top's own shapes with each partition
-       as its abstract, beside the partition's full Magic run.
+     - Magic's full rules run on each level's own shapes with the
+       partition and the SRAMs as their abstracts.
      - make magic-top and make magic-partition (checks, section "Magic at
-       the top"), listed in signoff/pending with a reason starting with
-       tool:.
+       the top"); not passed yet, listed in signoff/pending with a reason
+       starting with tool:.

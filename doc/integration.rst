@@ -372,7 +372,8 @@ Every open item stands in ``signoff/pending`` with its figure and cause.
 * Magic's full DRC rules at the top were not run by the sign-off command,
   which gives Magic the whole die flattened, partitions included (4.7 GB);
   about 25 hours are expected at the partition's rate. The project's own
-  Magic run of the top's own shapes with each partition as its abstract,
-  beside the partition's full Magic run, stands in for it (project checks,
+  Magic run of each level's own shapes with the partition and the SRAMs as
+  abstracts stands in for it, and has not passed: it reported error tiles in
+  both levels' own cells whose rules were not yet named (project checks,
   section "Magic at the top"). The kit's KLayout main, extra and density
   rules passed at both levels.

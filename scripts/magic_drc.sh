@@ -1,0 +1,52 @@
+#!/bin/sh
+# usage: magic_drc.sh LEVEL GDS OUTDIR TIMEOUT [LEF...]
+set -u
+level=$1
+gds=$2
+out=$3
+limit=$4
+shift 4
+rc=$PDK_ROOT/ihp-sg13g2/libs.tech/magic/ihp-sg13g2.magicrc
+scripts=$(cd "$(dirname "$0")" && pwd)
+
+test -r "$rc" || { echo "magic_drc: FAIL no Magic set-up for ihp-sg13g2 at $rc"; exit 1; }
+test -r "$gds" || { echo "magic_drc: FAIL cannot read $gds"; exit 1; }
+gds=$(realpath "$gds")
+lefs=""
+for lef in "$@"; do
+  test -r "$lef" || { echo "magic_drc: FAIL cannot read $lef"; exit 1; }
+  lefs="$lefs $(realpath "$lef")"
+done
+
+# results of an earlier run must never be read as this one's
+mkdir -p "$out" && out=$(cd "$out" && pwd)
+rm -f "$out/markers.txt" "$out/$level.mag" "$out/magic.log" "$out/magic_drc.rpt" "$out/abstract_fill.txt"
+
+cells=""
+for lef in $lefs; do
+  cells="$cells $(basename "$lef" .lef)"
+done
+if [ -n "$cells" ]; then
+  ${PYTHON:-python3} "$scripts/magic_fill.py" "$gds" $cells > "$out/abstract_fill.txt" || {
+    echo "magic_drc: FAIL $level: the abstracts' fill was not read from $gds"; exit 1; }
+fi
+
+cd "$out"
+fill=""
+test -n "$cells" && fill=$out/abstract_fill.txt
+LEVEL=$level GDS=$gds MARKERS=$out/markers.txt ABSTRACTS=$lefs ABSTRACT_FILL=$fill \
+  timeout "$limit" magic -dnull -noconsole -rcfile "$rc" "$scripts/magic_drc.tcl" > magic.log 2>&1 < /dev/null
+status=$?
+if [ $status -eq 124 ]; then
+  echo "magic_drc: FAIL $level: Magic did not finish within $limit" | tee magic_drc.rpt
+  exit 1
+fi
+if [ $status -ne 0 ]; then
+  tail -5 magic.log
+  echo "magic_drc: FAIL $level: Magic stopped with exit $status" | tee magic_drc.rpt
+  exit 1
+fi
+${PYTHON:-python3} "$scripts/magic_count.py" report markers.txt "$level.mag" > magic_drc.rpt 2>&1
+status=$?
+cat magic_drc.rpt
+exit $status

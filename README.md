@@ -43,10 +43,13 @@ each with its figure and cause:
 * Magic's full DRC rules at the top (`tool:`): the sign-off command gives
   Magic the whole die flattened, partitions included, as one 4.7 GB input,
   which a run cannot finish (about 25 hours at the partition's rate). The
-  project's own Magic run of the top's own shapes with each partition as its
-  abstract, beside the partition's full Magic run, stands in for it
-  (checks, section "Magic at the top"). The KLayout main, extra and density
-  rules pass at both levels.
+  project's own Magic run of each level's own shapes with the partition and
+  the SRAMs as abstracts stands in for it, and has **not passed**: its check
+  ends in about 1 and 1.6 hours, but reported 108 error tiles in the
+  partition's own cell (release 2.0) and 7,130 in the top's (release 1.5),
+  whose rules were not yet named at this landing, and the top's run on
+  release 2.0 had not ended (checks, section "Magic at the top"). The
+  KLayout main, extra and density rules pass at both levels.
 
 CI passed at commit 949da0b in 12 min 7 s. Every figure below is from the
 release 2.0 run at commit 949da0b unless the row names another run.
@@ -75,7 +78,7 @@ release 2.0 run at commit 949da0b unless the row names another run.
 | router DRC, DRC, LVS, antennas | none | none at both levels; strict antenna deck 0 markers | sign-off, make check-antenna |
 | mutants | caught | 93.3% at both levels; one new survivor on the read registers' enable (listed) | sign-off |
 | density rules | kit's | pass at both levels with fill | sign-off |
-| Magic's full DRC rules | none | see the open item above | own Magic runs |
+| Magic's full DRC rules | none | not passed: error tiles found, rules not yet named (**open**, see above) | make magic-partition, make magic-top |
 | equivalence | proved | both final netlists equivalent to their RTL | make equiv |
 
 Figures that rest on the kit's SRAM Liberty and on one extraction model,
