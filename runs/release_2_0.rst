@@ -115,5 +115,6 @@ run recorded::
   SIGNOFF PASS ifp_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
   SIGNOFF PASS ifp_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-CI passed at commit 949da0b in 12 min 7 s, and at 6a0fa18 (the stopped
-first start) in 10 min 51 s.
+CI passed at commit 949da0b in 12 min 7 s, at 6a0fa18 (the stopped first
+start) in 10 min 51 s, and at 1e2d3c1, which adds the own Magic check's
+scripts, in 11 min 8 s.

@@ -51,8 +51,10 @@ each with its figure and cause:
   release 2.0 had not ended (checks, section "Magic at the top"). The
   KLayout main, extra and density rules pass at both levels.
 
-CI passed at commit 949da0b in 12 min 7 s. Every figure below is from the
-release 2.0 run at commit 949da0b unless the row names another run.
+CI passed at commit 949da0b in 12 min 7 s and at 1e2d3c1 (with the own
+Magic check's scripts) in 11 min 8 s; the commits after 1e2d3c1 change
+documents only. Every figure below is from the release 2.0 run at commit
+949da0b unless the row names another run.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
