@@ -989,23 +989,33 @@ area, the bad input each run must fail on.
 Runs so far, each on one core:
 
 ===========  =============  =========  =========================================
-layout       level          check (s)  error tiles found by the check
+layout       level          check (s)  result
 ===========  =============  =========  =========================================
-release 1.5  ifp_partition  3,509      111 in the partition's own cell, 644 in
-                                       the SRAM abstracts
-release 1.5  ifp_top        5,803      7,130 in the top's own cell, 486 in the
-                                       SRAM abstracts
-release 2.0  ifp_partition  3,533      108 in the partition's own cell, 644 in
-                                       the SRAM abstracts
-release 2.0  ifp_top        running    not finished at the time of this record
+release 1.5  ifp_partition  3,509      FAIL, 39 markers of its own: M2.f 12,
+                                       M3.f 15, 15 without a rule named (done
+                                       in 7,084 s)
+release 1.5  ifp_top        5,803      FAIL, 7,087 markers of its own: M2.f 3,
+                                       M3.e 1, M3.f 5, M4.e 1, M5.f 3, 7,076
+                                       without a rule named (done in 6,626 s)
+release 2.0  ifp_partition  3,533      108 error tiles in its own cell; the
+                                       rules were being named at this record
+release 2.0  ifp_top        running    not finished at this record
 ===========  =============  =========  =========================================
 
-The errors inside the SRAM abstracts are Metal2 minimum area (M2.d) on the
-abstracts' pin shapes, which stand alone in a LEF, and Metal4 wide-metal
-spacing (M4.f) between their obstructions; they belong to the abstracts, not
-to the layout. The rules of the levels' own tiles were still being named
-when this record was written, so whether they are real errors or effects of
-the abstracts is not known. No run on a full layout has yet passed, and the full-layout
+Inside the SRAM abstracts Magic finds Metal2 minimum area (M2.d) on the pin
+shapes, which stand alone in a LEF, and Metal4 wide-metal spacing (M4.f)
+between obstructions. These are the abstracts' own and are reported apart,
+not counted. The level's own markers are mostly wide-metal spacing (Mx.f,
+wires over 10 um wide with 10 um of run beside other metal under 0.6 um);
+the first partition marker (85.34, 31.58 um) stands at the corner-turn bank
+A's edge and the first unnamed top marker (1032.56, 1567.02 um) inside a
+partition's outline near its north edge, so many may come from shapes of the
+abstracts merged with the level's wires, which the flattened layout of the
+sign-off command's partition run (release 1.2, 0 violations) does not have.
+That was not settled. The naming pass names the rules of at most 50 groups
+of tiles (``NAMED_LIMIT``), so the rest are counted without a rule.
+
+No run on a full layout has yet passed, and the full-layout
 copies with the planted spacing error were not run for want of time.
 
 The check was seen to fail on a small cell named ifp_partition with two

@@ -44,11 +44,11 @@ each with its figure and cause:
   Magic the whole die flattened, partitions included, as one 4.7 GB input,
   which a run cannot finish (about 25 hours at the partition's rate). The
   project's own Magic run of each level's own shapes with the partition and
-  the SRAMs as abstracts stands in for it, and has **not passed**: its check
-  ends in about 1 and 1.6 hours, but reported 108 error tiles in the
-  partition's own cell (release 2.0) and 7,130 in the top's (release 1.5),
-  whose rules were not yet named at this landing, and the top's run on
-  release 2.0 had not ended (checks, section "Magic at the top"). The
+  the SRAMs as abstracts stands in for it, and has **not passed**: on
+  release 1.5's layouts it failed with 39 markers in the partition's own
+  cell and 7,087 in the top's, mostly wide-metal spacing or not named, perhaps
+  effects of the abstracts (not settled), and its runs on release 2.0 had
+  not ended at this landing (checks, section "Magic at the top"). The
   KLayout main, extra and density rules pass at both levels.
 
 CI passed at commit 949da0b in 12 min 7 s and at 1e2d3c1 (with the own
