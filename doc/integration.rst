@@ -373,7 +373,9 @@ Every open item stands in ``signoff/pending`` with its figure and cause.
   which gives Magic the whole die flattened, partitions included (4.7 GB);
   about 25 hours are expected at the partition's rate. The project's own
   Magic run of each level's own shapes with the partition and the SRAMs as
-  abstracts stands in for it, and has not passed: it reported error tiles in
-  both levels' own cells whose rules were not yet named (project checks,
+  abstracts stands in for it, and has not passed: on release 1.5's layouts
+  it failed with 39 markers in the partition's own cell and 7,087 in the
+  top's, mostly wide-metal spacing or not named, perhaps effects of the
+  abstracts, and its runs on release 2.0 had not ended (project checks,
   section "Magic at the top"). The kit's KLayout main, extra and density
   rules passed at both levels.
