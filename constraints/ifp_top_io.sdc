@@ -91,7 +91,7 @@ if {$mode eq "shift"} {
   set_input_delay {*}$register -min 0.0 [get_ports reg_rst_n]
 } else {
   # reset assertion is asynchronous and reaches only the synchronizer flops, so it is bounded to one period of its domain
-  set_max_delay 7.692 -ignore_clock_latency -from [get_ports core_rst_n]
+  set_max_delay [get_property [get_clocks core_clk] period] -ignore_clock_latency -from [get_ports core_rst_n]
   # no hold check on an asynchronous assertion
   set_false_path -hold -from [get_ports core_rst_n]
   # sensor reset assertion, bounded as above
@@ -111,7 +111,7 @@ if {$mode eq "shift"} {
 if {$mode eq "shift"} {
   set crossing_bound 40.0
 } else {
-  set crossing_bound 7.692
+  set crossing_bound [get_property [get_clocks core_clk] period]
 }
 
 # request

@@ -1,0 +1,104 @@
+# speed grade 140 MHz: core_clk at 7.142 ns with 3% setup uncertainty;
+# the other clocks, port budgets and outline as the 130 MHz grade
+# (specification, speed grades)
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 40000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+# clocks: functional periods first, scan shift at 25 MHz for every clock
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 7.142
+uncertainty_ns = [0.05, 0.215]
+
+[[timing.clock]]
+name = ["sensor_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# port budgets by interface
+[[timing.port]]
+name = ["m_axi_*"]
+modes = ["func"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["func"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["sensor_in*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["sensor_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 6250000
+
+# rows per second at the run's own core_clk period: the bench counts the
+# slowest row in core cycles and prints it at 130 MHz; release 2.0's 505
+# rows/s scaled by 140/130 gives 543.8, less 1.6% for added register stages
+[[goal]]
+figure = "rows_per_s"
+value = "bench_frames_per_s * 1000 / (130 * period_core_clk_ns)"
+min = 535
+
+# power at the typical corner on the bench's workload with core_clk at
+# 140 MHz (specification, speed grades): the 130 MHz grade's 90.0 mW at the
+# same energy per workload, scaled by 140/130
+[[goal]]
+figure = "power_mw"
+max = 96.9
