@@ -20,8 +20,11 @@ VIEWER := QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -exit -no_splash
 design_key = $(shell $(PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1])); v=d[sys.argv[2]]; print(" ".join(v) if isinstance(v,list) else v)' designs/$(1).json $(2) 2>/dev/null)
 DESIGN_FILES_ifp_partition ?= $(call design_key,ifp_partition,files)
 DESIGN_FILES_ifp_top ?= $(call design_key,ifp_top,files)
-SDC_ifp_partition ?= constraints/ifp_partition_func.sdc
-SDC_ifp_top ?= constraints/ifp_top_func.sdc
+# the flow closes at the 140 MHz grade (specification, section "Speed grades")
+SDC_ifp_partition ?= constraints/ifp_partition_func_140.sdc
+SDC_ifp_top ?= constraints/ifp_top_func_140.sdc
+SDC_130_ifp_partition := constraints/ifp_partition_func.sdc
+SDC_130_ifp_top := constraints/ifp_top_func.sdc
 
 export THREADS PDK_ROOT PLATFORM_DIR
 export KIT_DIR := $(abspath $(KIT))

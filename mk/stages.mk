@@ -10,6 +10,7 @@ sdc_files = $(SDC_$(1)) $(wildcard constraints/$(1)_io.sdc)
 SYNTH_BLACKBOX_ifp_partition :=
 SYNTH_BLACKBOX_ifp_top := ifp_partition
 PARTITION_VIEWS := $(BUILD)/ifp_partition/views
+PARTITION_VIEWS_130 := $(BUILD)/ifp_partition/views_130
 VIEWS_ifp_partition :=
 VIEWS_ifp_top := $(PARTITION_VIEWS)/ifp_partition.lef $(PARTITION_VIEWS)/ifp_partition_slow.lib
 GDS_ifp_partition :=
@@ -59,6 +60,9 @@ $(BUILD)/%/stamps/gds.sum: $$(call gds_inputs,$$*) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/ifp_partition/stamps/views.sum: $(BUILD)/ifp_partition/eco.odb $(COMMON_TCL) flow/lib/abstract.tcl flow/lib/corners.tcl \
   $(call sdc_files,ifp_partition) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(BUILD)/ifp_partition/stamps/views_130.sum: $(BUILD)/ifp_partition/eco.odb $(COMMON_TCL) flow/lib/abstract.tcl flow/lib/corners.tcl \
+  $(SDC_130_ifp_partition) constraints/ifp_partition_io.sdc FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/stamps/floorplan.sum
@@ -112,6 +116,19 @@ $(PARTITION_VIEWS)/ifp_partition.lef $(PARTITION_VIEWS)/ifp_partition_slow.lib: 
 	for corner in slow typ fast; do \
 	  LEVEL=ifp_partition SDC=$(abspath $(PARTITION_VIEWS))/views.sdc CORNER=$$corner \
 	  $(call layout,flow/lib/abstract.tcl,$(PARTITION_VIEWS)/$$corner.log) || exit 1; \
+	done
+
+# The flow closes at 140 MHz, and its views serve that grade's sign-off of
+# the top. The 130 MHz grade's sign-off of the top reads views of the same
+# layout written from that grade's constraints.
+.PHONY: partition-views-130
+partition-views-130: $(PARTITION_VIEWS_130)/ifp_partition_slow.lib
+$(PARTITION_VIEWS_130)/ifp_partition_slow.lib: $(BUILD)/ifp_partition/stamps/views_130.sum
+	rm -rf $(PARTITION_VIEWS_130) && mkdir -p $(PARTITION_VIEWS_130)
+	printf 'set driving_cell 0\nsource %s\n' $(SDC_130_ifp_partition) > $(PARTITION_VIEWS_130)/views.sdc
+	for corner in slow typ fast; do \
+	  LEVEL=ifp_partition SDC=$(abspath $(PARTITION_VIEWS_130))/views.sdc CORNER=$$corner OUT=$(abspath $(PARTITION_VIEWS_130)) \
+	  $(call layout,flow/lib/abstract.tcl,$(PARTITION_VIEWS_130)/$$corner.log) || exit 1; \
 	done
 
 $(BUILD)/%/pictures/$(STAGE).png: $(BUILD)/%/$(STAGE).def scripts/picture.tcl

@@ -1,5 +1,10 @@
 set clock(memories) {RM_IHPSG13_*}
-set clock(memory_advance) 0.4
+# The merge buffer's read (6.56 ns from clock to data at slow) needs about
+# 0.45 ns of lead at 140 MHz, so its walk stops at 0.48. The register
+# table's read (4.99 ns) needs none, and timing repair in this stage moved
+# its capture registers 0.34 ns later, past the plan's 0.5 ns, so it is
+# not advanced.
+set clock(memory_advance) {u_merge.u_buffer.u_macro 0.48 * 0.0}
 set clock(hold_margin) 0.1
 
 set block [ord::get_db_block]

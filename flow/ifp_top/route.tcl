@@ -1,4 +1,10 @@
 set route(hold_margin) 0.1
+# A memory clock leads its capture registers by at most this much on its
+# own buffer, by memory. The plan allows 0.5 ns; the merge buffer's read
+# (6.56 ns from clock to data at slow) needs more at 140 MHz, and the
+# specification's section "Speed grades" derives 0.6 ns for it, with the
+# setup and hold at the memory's own inputs beside it.
+set route(memory_leads) {u_merge.u_buffer.u_macro 0.6 * 0.5}
 set route(setup_margin) 0.3
 
 # Sign-off extracts with 12% more capacitance than the flow at the slow

@@ -8,9 +8,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $build/reports/clock_skew_tree.rpt
 
-# memories ahead of their capture registers
+# memories ahead of their capture registers, each by at most its limit,
+# the first pattern that matches its name counting
 foreach memory [find_macros $clock(memories)] {
-  advance_memory_clock $memory $clock(memory_advance)
+  foreach {pattern limit} $clock(memory_advance) {
+    if {[string match $pattern [$memory getName]]} {
+      advance_memory_clock $memory $limit
+      break
+    }
+  }
 }
 detailed_placement
 

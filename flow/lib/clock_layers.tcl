@@ -53,10 +53,12 @@ proc upper_clock_nets {} {
 # macro edge, and the router's way from there up to Metal4 ran as far as
 # 1.4 um beyond the pin, so the pin is kept below the last buffer level.
 # The buffer is fed from that net or the one above it and sized from the
-# clock buffers, whichever keeps the memory nearest to the lead over its
-# capture registers that the advance left. A net further down was not taken,
-# since the buffer's load slowed the registers on that branch.
-proc buffer_memory_clocks {} {
+# clock buffers, whichever gives the memory the largest lead over its
+# capture registers within its limit (the smallest lead where none is
+# within it). A net further down was not taken, since the buffer's load
+# slowed the registers on that branch. limits: a list of memory instance
+# patterns and their limits in ns, the first match counting.
+proc buffer_memory_clocks {limits} {
   global kit
   set block [ord::get_db_block]
   set count 0
@@ -68,6 +70,15 @@ proc buffer_memory_clocks {} {
         continue
       }
       set captures [capture_clock_pins $memory $port]
+      set limit ""
+      foreach {pattern value} $limits {
+        if {$limit eq "" && [string match $pattern [$memory getName]]} {
+          set limit $value
+        }
+      }
+      if {$limit eq ""} {
+        error "clock layers: no lead limit for [$memory getName]"
+      }
       estimate_parasitics -placement
       set lead [expr {[earliest_arrival $captures] - [late_arrival $iterm]}]
       set master [[ord::get_db] findMaster [lindex $kit(clock_buffers) 0]]
@@ -102,13 +113,17 @@ proc buffer_memory_clocks {} {
           $input connect $feed
           estimate_parasitics -placement
           set ahead [expr {[earliest_arrival $captures] - [late_arrival $iterm]}]
-          set miss [expr {abs($ahead - $lead)}]
-          if {$best eq "" || $miss < [lindex $best 0]} {
-            set best [list $miss $name $feed]
+          # within the limit ranks above beyond it, then the larger lead
+          # within, or the smaller beyond
+          set rank [expr {$ahead <= $limit ? -$ahead : 1000.0 + $ahead}]
+          puts [format "clock layers: %s/%s could take %s from %s, %.3f ns ahead" \
+            [$memory getName] $pin $name [$feed getName] $ahead]
+          if {$best eq "" || $rank < [lindex $best 0]} {
+            set best [list $rank $name $feed]
           }
         }
       }
-      lassign $best miss name feed
+      lassign $best rank name feed
       $buffer swapMaster [[ord::get_db] findMaster $name]
       set input [$buffer findITerm A]
       $input disconnect
@@ -208,6 +223,7 @@ proc fits_in_row {inst dx rows cells} {
 # than 1 um. A cell with no room nearby is set where it aligns and held
 # there while the cells around it are legalized.
 proc align_clock_cells {} {
+  global kit
   set block [ord::get_db_block]
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set tracks [metal4_tracks]
@@ -260,8 +276,10 @@ proc align_clock_cells {} {
       set y [[$inst getBBox] yMin]
       if {![fits_in_row $inst $dx row_spans row_cells]} {
         # a held cell may be pushed against others, but never onto a fixed
-        # one (a spare) or off its row, which legalizing could not clear
+        # one (a spare), into a fixed one's padding or off its row, which
+        # legalizing could not clear
         set box [$inst getBBox]
+        set padded [expr {[[$inst getMaster] getName] in $kit(padded_masters)}]
         set blocked 1
         foreach span $row_spans($y) {
           lassign $span start end
@@ -271,8 +289,9 @@ proc align_clock_cells {} {
         }
         foreach cell $row_cells($y) {
           lassign $cell start end other
+          set gap [expr {$padded || [[$other getMaster] getName] in $kit(padded_masters) ? $site : 0}]
           if {$other ne $inst && [$other isFixed]
-              && $start < [$box xMax] + $dx && $end > [$box xMin] + $dx} {
+              && $start < [$box xMax] + $dx + $gap && $end > [$box xMin] + $dx - $gap} {
             set blocked 1
           }
         }

@@ -15,3 +15,6 @@ extract_wires
 write_spef $build/eco.spef
 read_spef $build/eco.spef
 report_stage_timing eco
+
+# each memory's clock against its capture registers on the final database
+report_memory_clocks $build/reports/memory_clocks_eco.rpt

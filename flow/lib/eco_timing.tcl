@@ -50,11 +50,32 @@ proc eco_repair_timing {setup_margin hold_margin {prefix eco} {setup 1}} {
     set before([$inst getName]) [[$inst getMaster] getName]
   }
 
+  # Hold repair shifts cells along their rows to make room for its own.
+  # A clock cell so shifted under a routed upper clock net left that net
+  # open at 140 MHz, since the router keeps those wires as they are; the
+  # cells on the upper clock nets are locked in place while repair runs.
+  set clock_cells {}
+  foreach net [upper_clock_nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+        lappend clock_cells $inst
+      }
+    }
+  }
+  set clock_cells [lsort -unique $clock_cells]
+  foreach inst $clock_cells {
+    $inst setPlacementStatus LOCKED
+  }
+
   global_route -start_incremental
   if {$setup} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_cell_moves
   }
   repair_timing -hold -hold_margin $hold_margin
+  foreach inst $clock_cells {
+    $inst setPlacementStatus PLACED
+  }
 
   # only new and resized cells move; every other cell is held where it is
   set added 0

@@ -42,7 +42,7 @@ repair_design -slew_margin $route(slew_margin) -cap_margin $route(slew_margin)
 repair_timing -setup -skip_pin_swap -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin)
 detailed_placement
-buffer_memory_clocks
+buffer_memory_clocks $route(memory_leads)
 detailed_placement
 align_clock_cells
 global_route -end_incremental
