@@ -43,13 +43,17 @@ gds-all:
 	$(MAKE) gds picture utilization LEVEL=ifp_partition STAGE=eco
 	$(MAKE) gds picture utilization LEVEL=ifp_top STAGE=eco
 
+# hand-off views of both speed grades, each with its model check
 views:
 	$(MAKE) handoff LEVEL=ifp_partition
 	$(MAKE) handoff LEVEL=ifp_top
 	$(MAKE) model-check
+	$(MAKE) handoff LEVEL=ifp_partition HANDOFF=$(HANDOFF_140) GRADE=_140
+	$(MAKE) handoff LEVEL=ifp_top HANDOFF=$(HANDOFF_140) GRADE=_140
+	$(MAKE) model-check HANDOFF=$(HANDOFF_140)
 	$(if $(ECO_NAME),$(MAKE) views-eco)
 
 run-pictures: runs/ifp_partition.png runs/ifp_top.png
 
 clean:
-	rm -rf $(BUILD)/ifp_partition $(BUILD)/ifp_top $(BUILD)/eco $(KIT) $(HANDOFF)
+	rm -rf $(BUILD)/ifp_partition $(BUILD)/ifp_top $(BUILD)/eco $(KIT) $(HANDOFF) $(HANDOFF_140)

@@ -19,10 +19,12 @@ check-skew:
 	  $(call check_flat,CORNER=$$corner REPORT=$(FLAT_REPORTS)/skew_$$corner.rpt,check_skew) || failed=1; \
 	done; exit $$failed
 
+# both speed grades on the one layout, the 140 MHz reports named so
 check-flat-timing:
-	failed=0; for mode in func shift; do for corner in slow fast; do \
-	  $(call check_flat,MODE=$$mode CORNER=$$corner REPORT=$(FLAT_REPORTS)/flat_timing_$${mode}_$$corner.rpt,check_flat_timing) || failed=1; \
-	done; done; exit $$failed
+	failed=0; for grade in "" _140; do for mode in func shift; do for corner in slow fast; do \
+	  $(call check_flat,MODE=$$mode CORNER=$$corner SDC=$(abspath constraints)/ifp_top_$$mode$$grade.sdc \
+	    REPORT=$(FLAT_REPORTS)/flat_timing$${grade}_$${mode}_$$corner.rpt,check_flat_timing) || failed=1; \
+	done; done; done; exit $$failed
 
 # the stricter antenna deck, both levels side by side on a core each
 .PHONY: check-antenna check-antenna-ifp_partition check-antenna-ifp_top
@@ -53,3 +55,16 @@ MAGIC_CPU_ifp_top ?= $(lastword $(subst -, ,$(CPUS)))
 magic-partition magic-top: magic-%:
 	taskset -c $(MAGIC_CPU_ifp_$*) sh scripts/magic_drc.sh ifp_$* $(MAGIC_GDS_ifp_$*) $(MAGIC_OUT)/ifp_$* \
 	  $(MAGIC_TIMEOUT_ifp_$*) $(MAGIC_LEF_ifp_$*)
+
+# The worst setup paths of each level by class, on its final database and
+# the kit's Liberty (runs record "Release 3.0"). It reports and judges
+# nothing but that every endpoint below the bound falls in a class.
+PATH_SLACK_MAX ?= 0.5
+.PHONY: path-classes
+path-classes:
+	for level in $(LEVELS); do \
+	  LEVEL=$$level SDC=constraints/$${level}_func$(GRADE).sdc SLACK_MAX=$(PATH_SLACK_MAX) \
+	    REPORT=$(abspath $(BUILD))/$$level/reports/path_classes$(GRADE).rpt \
+	    $(call layout,scripts/path_classes.tcl,$(BUILD)/$$level/logs/path_classes$(GRADE).log) || exit 1; \
+	  sed -n '/^class/,/^endpoints/p' $(BUILD)/$$level/reports/path_classes$(GRADE).rpt; \
+	done

@@ -14,14 +14,23 @@ ci-model:
 ci-function:
 	$(SIGNOFF) signoff/ifp_partition.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_partition.function
 	$(SIGNOFF) signoff/ifp_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_top.function
+	$(SIGNOFF) signoff/ifp_partition_140.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_partition_140.function
+	$(SIGNOFF) signoff/ifp_top_140.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_top_140.function
+	for level in ifp_partition ifp_top; do \
+	  $(PYTHON) scripts/grade_design.py --check designs/$$level.json designs/$${level}_140.json || exit 1; \
+	done
 	$(MAKE) bound-rules
 
 ci-flow:
 	$(MAKE) route-all
 
+# the 130 MHz grade's top reads the partition's views of that grade
 ci-early: ci-flow
+	$(MAKE) partition-views-130
 	$(SIGNOFF) signoff/ifp_partition.toml --early $(BUILD)/ifp_partition/place.def -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_partition.early
 	$(SIGNOFF) signoff/ifp_top.toml --early $(BUILD)/ifp_top/place.def -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_top.early
+	$(SIGNOFF) signoff/ifp_partition_140.toml --early $(BUILD)/ifp_partition/place.def -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_partition_140.early
+	$(SIGNOFF) signoff/ifp_top_140.toml --early $(BUILD)/ifp_top/place.def -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_top_140.early
 
 ci-targets: ci-flow
 	sh scripts/listed.sh check_targets/ifp_partition -- env LEVEL=ifp_partition STAGE=place $(VIEWER) scripts/check_targets.tcl

@@ -1,13 +1,16 @@
 HANDOFF := $(BUILD)/views
+HANDOFF_140 := $(BUILD)/views_140
 SIGNOFF_OUT := $(BUILD)/signoff_runs
 SIGNOFF_JOBS ?= 8
+# the speed grade of a hand-off: empty for 130 MHz, _140 for 140 MHz
+GRADE ?=
 
 # Hand-off views of one level, from its final layout. Each corner's timing
 # view is written in a session of its own, and the manifest gives every
 # file's size, the command that wrote it and the checkout's commit.
 HANDOFF_INPUTS := $(COMMON_TCL) flow/lib/handoff.tcl flow/lib/abstract.tcl flow/lib/corners.tcl scripts/pin_order.tcl scripts/check_rules.tcl \
   scripts/spare_report.tcl \
-  scripts/check_gds.py constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc
+  scripts/check_gds.py constraints/$(LEVEL)_func$(GRADE).sdc constraints/$(LEVEL)_shift$(GRADE).sdc constraints/$(LEVEL)_io.sdc
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- 2>/dev/null || echo ' with local changes')
 handoff_env = LEVEL=$(LEVEL) OUT=$(abspath $(@D))
 # the level's constraints, one file a mode
@@ -19,20 +22,20 @@ $(HANDOFF)/$(LEVEL)/$(LEVEL).gds: $(BUILD)/$(LEVEL)/eco.gds $(BUILD)/$(LEVEL)/ec
 	manifest=$(@D)/manifest.txt; \
 	record() { command=$$1; shift; for file in "$$@"; do \
 	  printf '%-30s %11s  %s\n' $$file $$(stat -c %s $(@D)/$$file) "$$command" >> $$manifest; done; }; \
-	printf 'hand-off views of %s from %s, commit %s\n\n' $(LEVEL) $(BUILD)/$(LEVEL)/eco.odb "$(HANDOFF_COMMIT)" > $$manifest; \
+	printf 'hand-off views of %s at %s MHz from %s, commit %s\n\n' $(LEVEL) $(if $(GRADE),140,130) $(BUILD)/$(LEVEL)/eco.odb "$(HANDOFF_COMMIT)" > $$manifest; \
 	printf '%-30s %11s  %s\n' file bytes command >> $$manifest; \
 	for mode in func shift; do \
-	  $(handoff_env) SDC=$(HANDOFF_SDC)_$$mode.sdc MODE=$$mode $(call layout,flow/lib/handoff.tcl,$(@D)/logs/$$mode.log); \
-	  record "MODE=$$mode SDC=$(HANDOFF_SDC)_$$mode.sdc flow/lib/handoff.tcl" $(LEVEL)_$$mode.sdc; \
+	  $(handoff_env) SDC=$(HANDOFF_SDC)_$$mode$(GRADE).sdc MODE=$$mode $(call layout,flow/lib/handoff.tcl,$(@D)/logs/$$mode.log); \
+	  record "MODE=$$mode SDC=$(HANDOFF_SDC)_$$mode$(GRADE).sdc flow/lib/handoff.tcl" $(LEVEL)_$$mode.sdc; \
 	done; \
 	record "MODE=func flow/lib/handoff.tcl" $(LEVEL).v $(LEVEL)_supply.v $(LEVEL)_slow.spef $(LEVEL)_typ.spef $(LEVEL)_fast.spef; \
 	for corner in slow typ fast; do \
-	  $(handoff_env) SDC=$(SDC_$(LEVEL)) CORNER=$$corner $(call layout,flow/lib/abstract.tcl,$(@D)/logs/$$corner.log); \
-	  record "CORNER=$$corner flow/lib/abstract.tcl" $(LEVEL)_$$corner.lib; \
+	  $(handoff_env) SDC=$(HANDOFF_SDC)_func$(GRADE).sdc CORNER=$$corner $(call layout,flow/lib/abstract.tcl,$(@D)/logs/$$corner.log); \
+	  record "SDC=$(HANDOFF_SDC)_func$(GRADE).sdc CORNER=$$corner flow/lib/abstract.tcl" $(LEVEL)_$$corner.lib; \
 	done; \
 	record "CORNER=slow flow/lib/abstract.tcl" $(LEVEL).lef; \
 	for corner in slow typ fast; do \
-	  $(handoff_env) SDC=$(HANDOFF_SDC)_shift.sdc MODE=shift CORNER=$$corner \
+	  $(handoff_env) SDC=$(HANDOFF_SDC)_shift$(GRADE).sdc MODE=shift CORNER=$$corner \
 	    $(call layout,flow/lib/abstract.tcl,$(@D)/logs/shift_$$corner.log); \
 	  record "MODE=shift CORNER=$$corner flow/lib/abstract.tcl" $(LEVEL)_shift_$$corner.lib; \
 	done; \
@@ -71,13 +74,21 @@ ir-sources: $(BUILD)/ifp_top/eco.def scripts/ir_sources.tcl
 	cmp $(BUILD)/ir_sources/ifp_partition_sources.toml signoff/ifp_partition_sources.toml
 	cmp $(BUILD)/ir_sources/ifp_top_sources.toml signoff/ifp_top_sources.toml
 
+# One layout per level, signed off at both speed grades: each grade's top
+# run names its own grade's partition run (specification, section "Speed
+# grades").
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds-all
 	failed=0; \
 	$(MAKE) ir-sources || failed=1; \
-	signoff run signoff/ifp_partition.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/ifp_partition || failed=1; \
-	signoff run signoff/ifp_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/ifp_top || failed=1; \
+	$(MAKE) partition-views-130 || failed=1; \
+	for grade in "" _140; do \
+	  signoff run signoff/ifp_partition$$grade.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/ifp_partition$$grade || failed=1; \
+	done; \
+	for grade in "" _140; do \
+	  signoff run signoff/ifp_top$$grade.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/ifp_top$$grade || failed=1; \
+	done; \
 	$(if $(ECO_NAME),$(MAKE) eco || failed=1; \
 	signoff run signoff/ifp_top_eco.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/ifp_top_eco || failed=1;) \
 	if test -z "$(PROJECT_CHECKS)"; then echo "signoff: doc/checks.rst lists no project checks"; failed=1; fi; \
