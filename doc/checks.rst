@@ -47,6 +47,19 @@ target after the sign-off command:
 * ``make bound-mutants``
 * ``make eco-checks``
 
+CI also holds each 140 MHz design file to the one that
+``scripts/grade_design.py`` writes from its level's 130 MHz file (core_clk at
+7.142 ns, the flow's functional constraints of that grade, nothing else
+changed). That check was seen to fail on a copy of ``designs/ifp_top_140.json``
+with ``target_ns`` left at 7.692::
+
+  grade_design: /tmp/bad_top_140.json is not designs/ifp_top.json at 7.142 ns; run scripts/grade_design.py again
+
+``make path-classes GRADE=_140`` sorts each level's setup endpoints under
+0.5 ns into classes (SRAM reads, ports, butterfly, phase rotation and others)
+on its final database and the kit's Liberty. It is a report and judges
+nothing (runs record "The 140 MHz grade").
+
 Two more run beside ``make signoff`` rather than in it, since each takes one
 to two hours on one core: ``make magic-partition`` and ``make magic-top``
 (section "Magic at the top").
@@ -321,6 +334,13 @@ At slow the core_clk registers were reached between 2.282 and 2.625 ns, and
 at fast between 1.007 and 1.160 ns. The SRAM clock pins, ahead of them on
 purpose, are listed apart in the reports.
 
+Skew does not depend on the speed grade, so the check runs once on the one
+layout. The lead of each SRAM clock pin over its own capture registers is
+reported by the flow's last stage (``reports/memory_clocks_eco.rpt`` of each
+level), with the worst setup and hold slack at that memory port's own inputs
+beside it, since a lead takes setup from those inputs. The specification's
+section "Speed grades" gives the limits.
+
 The check was seen to fail, at both corners and with make exiting non-zero,
 on three bad inputs. With a partition left out of the list::
 
@@ -345,7 +365,10 @@ Flat timing
 
 ``check_flat_timing.tcl`` reads the same flat view for one mode (``MODE``
 func or shift) and one corner, with the top's SDC of that mode and its 5%
-derates. It times every path through a partition pin, in these groups:
+derates. ``make check-flat-timing`` runs it at both speed grades on the one
+layout, with each grade's constraints (``constraints/ifp_top_MODE.sdc`` and
+``constraints/ifp_top_MODE_140.sdc``); the 140 MHz reports are named
+``flat_timing_140_MODE_CORNER.rpt``. It times every path through a partition pin, in these groups:
 
 ==============================  ==============================================
 group                           partition pins
@@ -478,7 +501,9 @@ Model check of the hand-off views
 ``scripts/model_check.tcl`` is not one of the checks of the sign-off target,
 since it reads the hand-off views: the make target model-check runs it at the
 end of the views target, once for each mode and corner, in the router's timer
-(``FLAT_TIMER``). It times the top's hand-off netlist with the partition's
+(``FLAT_TIMER``). The views target writes both speed grades' views
+(``views`` and ``views_140`` in the build folder, each from its grade's
+constraints) and runs the model check on each. It times the top's hand-off netlist with the partition's
 hand-off Liberty model of the mode and corner and its abstract, the top's
 hand-off SPEF of the corner and the top's hand-off SDC of the mode, as chip
 integration would. Beside it, ``scripts/check_flat_timing.tcl`` times the

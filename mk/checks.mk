@@ -57,8 +57,7 @@ magic-partition magic-top: magic-%:
 	  $(MAGIC_TIMEOUT_ifp_$*) $(MAGIC_LEF_ifp_$*)
 
 # The worst setup paths of each level by class, on its final database and
-# the kit's Liberty (runs record "Release 3.0"). It reports and judges
-# nothing but that every endpoint below the bound falls in a class.
+# the kit's Liberty (runs record "The 140 MHz grade"). It judges nothing.
 PATH_SLACK_MAX ?= 0.5
 .PHONY: path-classes
 path-classes:

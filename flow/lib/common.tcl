@@ -288,6 +288,9 @@ proc advance_memory_clock {memory limit} {
   }
 }
 
+# Each memory port's clock against its capture registers, with the worst
+# setup and hold slack at that port's own inputs, which a lead takes from
+# and gives to.
 proc report_memory_clocks {file_name} {
   set out [open $file_name w]
   foreach memory [find_macros RM_IHPSG13_*] {
@@ -295,11 +298,34 @@ proc report_memory_clocks {file_name} {
       if {![regexp {^([AB])_CLK$} [[$clock_pin getMTerm] getName] -> port] || [$clock_pin getNet] eq "NULL"} {
         continue
       }
-      set captures [capture_clock_pins $memory $port]
-      if {[llength $captures] > 0} {
-        puts $out [format "%s/%s_CLK arrival %.3f ns, earliest capture register %.3f ns" [$memory getName] $port \
-          [late_arrival $clock_pin] [earliest_arrival $captures]]
+      set setup ""
+      set hold ""
+      foreach iterm [$memory getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![string match ${port}_* $name] || $name eq "${port}_CLK" || ![$iterm isInputSignal]
+            || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set pin [pin_of $iterm]
+        foreach {kind property} {setup slack_max hold slack_min} {
+          set slack [get_property $pin $property]
+          if {[string is double -strict $slack] && ([set $kind] eq "" || $slack < [set $kind])} {
+            set $kind $slack
+          }
+        }
       }
+      set captures [capture_clock_pins $memory $port]
+      set line [format "%s/%s_CLK arrival %.3f ns" [$memory getName] $port [late_arrival $clock_pin]]
+      if {[llength $captures] > 0} {
+        set capture [earliest_arrival $captures]
+        append line [format ", earliest capture register %.3f ns, %.3f ns ahead" $capture \
+          [expr {$capture - [late_arrival $clock_pin]}]]
+      }
+      foreach kind {setup hold} {
+        append line [expr {[set $kind] eq "" ? ", $kind at its inputs not timed" \
+          : [format ", %s at its inputs %.3f ns" $kind [set $kind]]}]
+      }
+      puts $out $line
     }
   }
   close $out

@@ -16,5 +16,7 @@ write_spef $build/eco.spef
 read_spef $build/eco.spef
 report_stage_timing eco
 
-# each memory's clock against its capture registers on the final database
+# each memory's clock against its capture registers on the final database,
+# each corner on its own wires
+read_corner_parasitics $build/eco.spef
 report_memory_clocks $build/reports/memory_clocks_eco.rpt
