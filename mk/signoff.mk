@@ -25,8 +25,8 @@ $(HANDOFF)/$(LEVEL)/$(LEVEL).gds: $(BUILD)/$(LEVEL)/eco.gds $(BUILD)/$(LEVEL)/ec
 	printf 'hand-off views of %s at %s MHz from %s, commit %s\n\n' $(LEVEL) $(if $(GRADE),140,130) $(BUILD)/$(LEVEL)/eco.odb "$(HANDOFF_COMMIT)" > $$manifest; \
 	printf '%-30s %11s  %s\n' file bytes command >> $$manifest; \
 	for mode in func shift; do \
-	  $(handoff_env) SDC=$(HANDOFF_SDC)_$$mode$(GRADE).sdc MODE=$$mode $(call layout,flow/lib/handoff.tcl,$(@D)/logs/$$mode.log); \
-	  record "MODE=$$mode SDC=$(HANDOFF_SDC)_$$mode$(GRADE).sdc flow/lib/handoff.tcl" $(LEVEL)_$$mode.sdc; \
+	  $(handoff_env) SDC=$(HANDOFF_SDC)_$${mode}$(GRADE).sdc MODE=$$mode $(call layout,flow/lib/handoff.tcl,$(@D)/logs/$$mode.log); \
+	  record "MODE=$$mode SDC=$(HANDOFF_SDC)_$${mode}$(GRADE).sdc flow/lib/handoff.tcl" $(LEVEL)_$$mode.sdc; \
 	done; \
 	record "MODE=func flow/lib/handoff.tcl" $(LEVEL).v $(LEVEL)_supply.v $(LEVEL)_slow.spef $(LEVEL)_typ.spef $(LEVEL)_fast.spef; \
 	for corner in slow typ fast; do \
