@@ -10,7 +10,9 @@ were found at the first synthesis, placement and routing. Rows E1 to E6 come
 from the review of the spare cells and of the stray-response check, which
 release 1.5 (commit 34779ff) made as a metal-only change on the release 1.4
 top and which is now part of the RTL. Rows H1 to H8 come from the review of
-the hand-off views and of the power recovery of release 2.0.
+the hand-off views and of the power recovery of release 2.0, and rows J1 to
+J9 from the review of the 140 MHz speed grade and of Magic's full rules for
+release 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -358,3 +360,75 @@ the hand-off views and of the power recovery of release 2.0.
      - make magic-top and make magic-partition (checks, section "Magic at
        the top"); not passed yet, listed in signoff/pending with a reason
        starting with tool:.
+   * - J1
+     - Release 2.0's layouts miss 140 MHz: sign-off -0.315 ns in the
+       partition (spec_ready to open_bursts) and -0.119 ns at the top
+       (merge buffer read); on the kit's Liberty the pixel sums miss by
+       0.485 ns.
+     - major
+     - The flow closes at 7.142 ns on the kit's Liberty; no RTL change,
+       since every miss is under 7% of the period and comes from sizing,
+       wiring or the merge buffer's lead.
+     - Sign-off at both grades (runs record "Release 3.0"); make path-
+       classes GRADE=_140 (runs record "The 140 MHz grade").
+   * - J2
+     - The merge buffer's read (6.56 ns from clock to data at slow) needs
+       at least 0.34 ns of clock lead at 140 MHz, more than the flow kept
+       after routing (0.05 ns).
+     - major
+     - The merge buffer's read port may lead by up to 0.7 ns, derived
+       with its inputs' setup and hold (specification, section "Speed
+       grades"); the flow aims within 0.6 ns at global routing.
+     - Sign-off slack at 140 MHz; reports/memory_clocks_eco.rpt (0.675 ns
+       lead, 3.540 ns setup at its inputs).
+   * - J3
+     - Timing repair in the clock stage moved the register table's
+       capture registers 0.34 ns later, so every choice of its clock
+       buffer put it 0.69 to 0.90 ns ahead, past the plan's 0.5 ns.
+     - moderate
+     - The register table, whose read needs no lead, is not advanced;
+       buffers in series were tried and dropped, since sign-off found
+       their nets without parasitics.
+     - reports/memory_clocks_eco.rpt (0.052 ns behind its capture
+       registers).
+   * - J4
+     - A clock cell that the clock-layer alignment holds could land
+       inside a fixed spare's padding, which failed the top's placement
+       check after global routing.
+     - moderate
+     - The held-cell test counts the padding of fixed cells.
+     - The flow's placement check at global routing (check_placement
+       fails the stage).
+   * - J5
+     - Hold repair in the routed ECO shifted a clock leaf buffer along
+       its row to make room; its upper clock net, whose wires the router
+       keeps, stayed open.
+     - major
+     - The cells on the upper clock nets are locked while the ECO
+       repairs.
+     - Extraction in the ECO stage fails on an open net (seen on the
+       trial); sign-off's parasitics check.
+   * - J6
+     - The partition view's minimum period counts the setup uncertainty,
+       so a view written from one grade's constraints misstates the
+       other's (7.071 against 7.087 ns).
+     - minor
+     - The partition's views are written per grade (views and views_130
+       in the build, views and views_140 in the hand-off).
+     - Both grades' top sign-off runs (min_period items); make views
+       (model check at each grade).
+   * - J7
+     - A grade's configuration that included the other grade's
+       configuration would be held to both grades' limits, since includes
+       add up.
+     - moderate
+     - Each grade's configuration includes its own locked limits and an
+       unlocked shared file.
+     - Each run's period_core_clk_ns figure (7.692 and 7.142 ns); signoff
+       lock.
+   * - J8
+     - The 140 MHz design file could drift from the 130 MHz one.
+     - minor
+     - scripts/grade_design.py writes it; CI checks it.
+     - CI (grade_design.py --check, seen to fail on a design file with
+       target_ns at 7.692).

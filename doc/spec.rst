@@ -651,7 +651,9 @@ Clocks, resets and modes
 clock       period     source edge       domain contents
 =========== ========== ================= ======================================
 core_clk    7.692 ns   south             gather, merge, core side of the
-                                         register port, all partitions
+            (7.142                       register port, all partitions
+            ns at 140
+            MHz)
 sensor_clk  10 ns      west              pass-through bus only
 reg_clk     40 ns      south             register port handshake side
 =========== ========== ================= ======================================
@@ -737,3 +739,82 @@ own). Moving every port buffer
 to its pin, which the hand-off models need, cost 0.04 mW in the partition.
 The partition's clock gates also took 8,263 um2 of cells, so its outline
 came down by three rows to keep 62% utilization (section "Floorplan").
+
+Speed grades
+------------
+
+One layout of each level serves two speed grades. The 140 MHz grade is the
+same silicon for payloads that need the rate, and it must still meet every
+limit of the 130 MHz grade, so the flow closes timing at 7.142 ns and both
+grades are signed off on the result. Only core_clk changes between them.
+
+===============================  ======================  ======================
+figure                           130 MHz grade           140 MHz grade
+===============================  ======================  ======================
+core_clk period                  7.692 ns                7.142 ns
+setup uncertainty (3%)           0.231 ns                0.215 ns
+hold uncertainty                 0.05 ns                 0.05 ns
+partition power budget           17.6 mW                 18.9 mW
+block power budget               90.0 mW                 96.9 mW
+rate goal                        395 rows/s              535 rows/s
+rate at the bench's cycles       505 rows/s              543.8 rows/s
+frame-store latency the 64       446 ns                  414 ns
+read IDs cover (58 cycles)
+===============================  ======================  ======================
+
+The power budgets of the 140 MHz grade are those of 130 MHz at the same
+energy per workload, scaled by 140/130. The sensor, register and shift
+clocks, every port budget, the outline, IR drop and the die goals are the
+same in both grades; the port budgets are absolute times, so at 140 MHz
+they leave the top's logic less of the period. Scan shift runs at 25 MHz in
+both. The testbench counts the slowest row in core cycles, so the rate
+scales with the clock. The latency of the frame store is counted in core
+cycles (section "Return path"), and the nanoseconds that the 64 read IDs
+cover shrink with the period.
+
+Each grade has its own constraints (``constraints/LEVEL_MODE.sdc`` and
+``constraints/LEVEL_MODE_140.sdc``), design file and sign-off configuration.
+The partition's timing views of a grade come from that grade's
+constraints, since the view's minimum period counts the setup uncertainty.
+
+An SRAM is clocked ahead of the registers that capture its read data. The
+plan allows a lead of up to 0.5 ns at slow. The merge buffer needs more at
+140 MHz: its read takes 6.56 ns from clock to data at slow, 6.89 ns with
+the 5% late derate, and the scan flop that captures it needs 0.32 ns of
+setup, so with 0.215 ns of uncertainty and about 0.06 ns for the derates on
+the two clock branches below their common buffer, the lead must be at least
+
+  6.89 + 0.32 + 0.215 + 0.06 - 7.142 = 0.34 ns
+
+against 0.19 ns to spare at 130 MHz with no lead. A lead takes the same time
+from the setup of the memory's own inputs on that port (the read address and
+enable, launched by registers on the common tree) and gives it to their
+hold. Those inputs have more than 3 ns of setup slack, so the merge buffer's
+read port may lead by up to 0.7 ns. The flow aims at the largest lead within
+0.6 ns at global routing, which grows by about 0.1 ns in the routed
+database. The other memories stay within the plan's 0.5 ns, and the register
+table (4.99 ns from clock to data) is not advanced. The layouts of release
+3.0 give these leads at slow (flow's last stage,
+``reports/memory_clocks_eco.rpt``):
+
+=======================  =========  ============  =========  ============  ============
+memory port              level      clock to      lead (ns)  setup at      hold at
+                                    data (ns)                inputs (ns)   inputs (ns)
+=======================  =========  ============  =========  ============  ============
+merge buffer, read (B)   top        6.56          0.675      3.540         0.329
+merge buffer, write (A)  top        none          none       4.067         0.123
+register table           top        4.99          -0.052     2.392         0.159
+lane bank 0              partition  5.13          0.420      0.713         0.114
+lane bank 1              partition  5.13          0.375      0.811         0.087
+corner-turn bank A       partition  6.42          0.488      2.725         0.140
+corner-turn bank B       partition  6.42          0.401      2.848         0.116
+window table             partition  4.99          0.445      2.383         0.130
+=======================  =========  ============  =========  ============  ============
+
+The slacks are at 140 MHz, setup at slow and hold the worse of slow and
+fast.
+
+Release 3.0 draws 18.03 mW in each partition and 91.05 mW in the block at
+140 MHz, and 16.84 mW and 85.44 mW at 130 MHz (release 3.0 sign-off runs).
+The flow's sizing for 140 MHz costs the 130 MHz grade 0.24 mW a partition
+against release 2.0.
