@@ -91,7 +91,7 @@ clock cell that the clock-layer alignment holds could land inside a spare's
 padding, which failed the top's placement check after global routing. Hold
 repair in the routed ECO shifted a clock leaf buffer along its row to make
 room, under the kept wires of its upper clock net, which then stayed open
-(``RCX-0577`` at extraction); the cells on the upper clock nets are now locked
+and failed extraction; the cells on the upper clock nets are now locked
 while the ECO repairs.
 
 Trials
