@@ -11,6 +11,9 @@ set_voltage_domain -power VDD -ground VSS
 
 source $flow/$level/power.tcl
 pdngen
+if {[info procs after_pdngen] ne ""} {
+  after_pdngen
+}
 source $flow/lib/reserve.tcl
 
 save_stage power
