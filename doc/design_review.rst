@@ -379,8 +379,8 @@ release 3.0.
      - The merge buffer's read port may lead by up to 0.7 ns, derived
        with its inputs' setup and hold (specification, section "Speed
        grades"); the flow aims within 0.6 ns at global routing.
-     - Sign-off slack at 140 MHz; reports/memory_clocks_eco.rpt (0.675 ns
-       lead, 3.540 ns setup at its inputs).
+     - Sign-off slack at 140 MHz; reports/memory_clocks_eco.rpt (0.687 ns
+       lead, 3.338 ns setup at its inputs).
    * - J3
      - Timing repair in the clock stage moved the register table's
        capture registers 0.34 ns later, so every choice of its clock
@@ -389,7 +389,7 @@ release 3.0.
      - The register table, whose read needs no lead, is not advanced;
        buffers in series were tried and dropped, since sign-off found
        their nets without parasitics.
-     - reports/memory_clocks_eco.rpt (0.052 ns behind its capture
+     - reports/memory_clocks_eco.rpt (0.050 ns behind its capture
        registers).
    * - J4
      - A clock cell that the clock-layer alignment holds could land

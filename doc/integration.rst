@@ -3,21 +3,23 @@ Veronica-IFP integration notes
 
 These notes are for the chip team that places ``ifp_top``. The ports,
 registers, resets and test mode are specified in the Veronica-IFP interface,
-and the function in the Veronica-IFP specification. Release 2.0 (commit
-949da0b) is revision 0x02 as a new build of every layer, with the handling of
-stray read responses in the RTL, clock gates for power, every port buffer at
-its pin and every spare cell free (section "Revisions"). Every figure below
-comes from the release 2.0 run (runs record "Release 2.0"), unless another
-run is named.
+and the function in the Veronica-IFP specification. Release 3.0 (commit
+fdb21dc) is revision 0x02 on one layout of each level that is signed off
+at two speed grades, 130 MHz and 140 MHz (section "Speed grades"). Every
+figure below comes from the release 3.0 run (runs record "Release 3.0"),
+unless another run is named.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views of both levels from the layouts of the
 flow's last stage (the routed ECO) into ``build/views/ifp_top/`` and
-``build/views/ifp_partition/``, and writes a ``manifest.txt`` in each folder
-with every file's size, the command that wrote it and the commit of the
-checkout. Nothing that it builds is committed.
+``build/views/ifp_partition/`` for the 130 MHz grade, and into
+``build/views_140/`` for the 140 MHz grade, and writes a ``manifest.txt`` in
+each folder with every file's size, the command that wrote it and the commit
+of the checkout. The two grades' folders hold the same layout, netlists and
+SPEF; their Liberty models and SDC differ, since each is written from its
+grade's constraints. Nothing that it builds is committed.
 
 =========================  ==============================================================
 file                       contents
@@ -106,9 +108,12 @@ block would cross the straps.
 
 Below the straps, the top's TopMetal1 straps (3.2 um at a 48 um pitch) carry
 the supply down to the Metal1 rails of the strip, and Metal5 straps feed its
-SRAMs. The supply pins of each partition are its own TopMetal1 straps. The
-top's TopMetal2 straps meet them in via arrays, 260 for each net in every
-partition, and these are the only way into a partition.
+SRAMs. They end 3.2 um short of the partitions, since their pitch does not
+divide the partitions' spacing and they would otherwise run over a
+partition's TopMetal1 fill. The supply pins of each partition are its own
+TopMetal1 straps. The top's TopMetal2 straps meet them in via arrays, 260
+for each net in every partition, and these are the only way into a
+partition.
 
 The specification's static IR drop of 3% per rail is shared out evenly, 1.5%
 to each level. Each level is judged where its supply enters: the top at the
@@ -138,36 +143,71 @@ places, so it bounds the drop at any cell of a partition.
 Power
 -----
 
-On the testbench's workload at the typical corner the block draws 84.00 mW,
-of which 16.60 mW in each partition and 17.61 mW in the top's own cells,
-against the specification's budgets of 90.0 mW and 17.6 mW (specification,
-section "Power"). At the fast corner a partition draws 20.62 mW and the
-top's own cells 20.95 mW. Release 1.5 drew 103.95 mW, 20.69 mW a partition.
-The power rests on the activity of one workload and on the kit's typical
-SRAM Liberty, and glitch power is left out; the figures are estimates. Most
-registers that hold are clock-gated, so a workload with more idle cycles
-draws less.
+On the testbench's workload at the typical corner the block draws 85.46 mW
+at 130 MHz, of which 16.84 mW in each partition and 18.09 mW in the top's own
+cells, and 91.07 mW at 140 MHz, of which 18.03 mW in each partition and
+18.96 mW in the top's own cells. The budgets are 90.0 mW and 17.6 mW at 130
+MHz and 96.9 mW and 18.9 mW at 140 MHz (specification, sections "Power" and
+"Speed grades"). Release 2.0 drew 84.00 mW at 130 MHz. The power rests on the
+activity of one workload and on the kit's typical SRAM Liberty, and glitch
+power is left out; the figures are estimates. Most registers that hold are
+clock-gated, so a workload with more idle cycles draws less.
 
 Clocks
 ------
 
-==========  ========================  ========  ===================  ===================
-clock       pin                       period    insertion, slow      insertion, fast
-==========  ========================  ========  ===================  ===================
-core_clk    south, x = 1975.20 um     7.692 ns  2.379 to 2.924 ns    1.104 to 1.248 ns
-sensor_clk  west, y = 116.76 um       10 ns     0.528 to 0.548 ns    0.226 to 0.234 ns
-reg_clk     south, x = 1425.60 um     40 ns     0.462 to 0.473 ns    0.199 to 0.206 ns
-==========  ========================  ========  ===================  ===================
+==========  ========================  ==================  ===================  ===================
+clock       pin                       period              insertion, slow      insertion, fast
+==========  ========================  ==================  ===================  ===================
+core_clk    south, x = 1975.20 um     7.692 or 7.142 ns   2.456 to 2.990 ns    1.142 to 1.310 ns
+sensor_clk  west, y = 116.76 um       10 ns               0.529 to 0.540 ns    0.222 to 0.230 ns
+reg_clk     south, x = 1425.60 um     40 ns               0.493 to 0.507 ns    0.211 to 0.225 ns
+==========  ========================  ==================  ===================  ===================
 
 The insertion delay is the range of late arrivals at the registers from the
 clock pin, over the top and the four partitions (15,927 registers on
-core_clk; skew 0.544 ns at slow and 0.145 ns at fast against the
-specification's 0.7 ns), on the layouts of release 2.0, read flat by
+core_clk; skew 0.534 ns at slow and 0.169 ns at fast against the
+specification's 0.7 ns), on the layouts of release 3.0, read flat by
 ``scripts/check_skew.tcl`` with sign-off's parasitics of each corner (the
-typical corner was not run). The three clocks are asynchronous to each other
-and need no phase relation. In the shift mode every clock runs at 25 MHz.
-The kit's SRAMs are clocked ahead of their capture registers on purpose; their
-clock pins are listed apart in the skew reports.
+typical corner was not run). It is the same at both speed grades. The three
+clocks are asynchronous to each other and need no phase relation. In the
+shift mode every clock runs at 25 MHz. The kit's SRAMs are clocked ahead of
+their capture registers on purpose, the top's merge buffer by 0.687 ns at
+slow (specification, section "Speed grades"); their clock pins are listed
+apart in the skew reports.
+
+Speed grades
+------------
+
+The block is one layout signed off at two speed grades, which differ only in
+core_clk. Chip integration times the block against the views of the grade
+it runs at (``build/views`` for 130 MHz, ``build/views_140`` for 140 MHz),
+with that grade's constraints; the kit's Liberty was read for both, as the
+flow and the flat check read it.
+
+================================  ======================  ==============================
+figure                            130 MHz                 140 MHz
+================================  ======================  ==============================
+core_clk period                   7.692 ns                7.142 ns
+setup uncertainty                 0.231 ns                0.215 ns
+sign-off configurations           ifp_partition, ifp_top  ifp_partition_140, ifp_top_140
+setup slack, partition            +0.626 ns               +0.092 ns
+setup slack, top                  +0.711 ns               +0.177 ns
+setup slack, flat                 +0.603 ns               +0.069 ns
+hold slack, partition and top     +0.100, +0.085 ns       +0.100, +0.085 ns
+power, partition                  16.84 mW                18.03 mW
+power, block                      85.46 mW                91.07 mW
+rate on the bench's workload      505 rows/s              543.9 rows/s
+frame-store latency of 58 cycles  446 ns                  414 ns
+================================  ======================  ==============================
+
+The slacks are those of the sign-off runs at slow (setup) and fast (hold),
+and of the flat check at slow.
+
+The AXI, stream, register-port and sensor-bus budgets are the same times at
+both grades. The frame store's latency is counted in core cycles, so a frame
+store that answers within 58 cycles at 130 MHz must answer within 414 ns at
+140 MHz to keep the full rate; a longer latency only slows the fill.
 
 Timing views
 ------------
@@ -188,26 +228,30 @@ top's netlist was timed with the partition's Liberty models and abstract,
 and set against the flat view of both levels' final netlists, both with the
 hand-off SDC and SPEF. The shift mode uses the shift models. The check
 compares the setup and hold slack of every partition pin (896 pins) and of
-every path group of the top. Worst slack of the paths through the partition
-pins for the top of release 2.0, in ns:
+every path group of the top, at each speed grade with that grade's views.
+Worst slack of the paths through the partition pins for the top of release
+3.0, in ns:
 
-=====  ======  ==============  ==============  ==============  ==============
-mode   corner  setup, model    setup, flat     hold, model     hold, flat
-=====  ======  ==============  ==============  ==============  ==============
-func   slow    0.474           0.472           0.535           0.534
-func   fast    3.823           3.823           0.234           0.235
-shift  slow    17.935          17.934          0.535           0.534
-shift  fast    24.641          24.641          0.234           0.235
-=====  ======  ==============  ==============  ==============  ==============
+=====  =====  ======  ==============  ==============  ==============  ==============
+grade  mode   corner  setup, model    setup, flat     hold, model     hold, flat
+=====  =====  ======  ==============  ==============  ==============  ==============
+130    func   slow    0.621           0.618           0.718           0.717
+130    func   fast    4.068           4.067           0.230           0.232
+140    func   slow    0.087           0.084           0.718           0.717
+140    func   fast    3.672           3.670           0.230           0.232
+both   shift  slow    18.053          18.049          0.718           0.717
+both   shift  fast    24.627          24.625          0.230           0.232
+=====  =====  ======  ==============  ==============  ==============  ==============
 
-Every partition pin reads within 0.011 ns of the flat view in both modes at
-both corners (the largest difference u_partition3/spec_data[9], setup at
-slow, 0.010 ns optimistic), so the models may be used for every pin. Every
-port buffer of the partition stands at its pin (``flow/lib/common.tcl``). In
-release 1.5, whose buffers stood where placement left them, the models read
-hold up to 0.181 ns better than flat at the table write pins and setup up to
-0.142 ns better at the spectrum outputs (project checks, section "Model
-check of the hand-off views").
+Every partition pin reads within 0.016 ns of the flat view in both modes at
+both corners and both grades (the largest difference
+u_partition3/spec_data[2], setup at slow, 0.016 ns optimistic), so the
+models may be used for every pin. Every port buffer of the partition stands
+at its pin (``flow/lib/common.tcl``). In release 1.5, whose buffers stood
+where placement left them, the models read hold up to 0.181 ns better than
+flat at the table write pins and setup up to 0.142 ns better at the
+spectrum outputs (project checks, section "Model check of the hand-off
+views").
 
 Reserved Metal4 tracks
 ----------------------
@@ -306,6 +350,8 @@ release        revision  design                                                 
 2.0            0x02      stray-response handling in the RTL, every layer built anew  949da0b
                          with the spare plan of release 1.4, every spare free,
                          clock gates for power, port buffers at their pins
+3.0            0x02      one layout signed off at 130 MHz and 140 MHz, the merge     fdb21dc
+                         buffer's clock 0.687 ns ahead of its capture registers
 =============  ========  ==========================================================  =========
 
 Revision 0x02

@@ -801,9 +801,9 @@ table (4.99 ns from clock to data) is not advanced. The layouts of release
 memory port              level      clock to      lead (ns)  setup at      hold at
                                     data (ns)                inputs (ns)   inputs (ns)
 =======================  =========  ============  =========  ============  ============
-merge buffer, read (B)   top        6.56          0.675      3.540         0.329
-merge buffer, write (A)  top        none          none       4.067         0.123
-register table           top        4.99          -0.052     2.392         0.159
+merge buffer, read (B)   top        6.56          0.687      3.338         0.340
+merge buffer, write (A)  top        none          none       3.836         0.141
+register table           top        4.99          -0.050     2.624         0.168
 lane bank 0              partition  5.13          0.420      0.713         0.114
 lane bank 1              partition  5.13          0.375      0.811         0.087
 corner-turn bank A       partition  6.42          0.488      2.725         0.140
@@ -814,7 +814,7 @@ window table             partition  4.99          0.445      2.383         0.130
 The slacks are at 140 MHz, setup at slow and hold the worse of slow and
 fast.
 
-Release 3.0 draws 18.03 mW in each partition and 91.05 mW in the block at
-140 MHz, and 16.84 mW and 85.44 mW at 130 MHz (release 3.0 sign-off runs).
+Release 3.0 draws 18.03 mW in each partition and 91.07 mW in the block at
+140 MHz, and 16.84 mW and 85.46 mW at 130 MHz (release 3.0 sign-off runs).
 The flow's sizing for 140 MHz costs the 130 MHz grade 0.24 mW a partition
 against release 2.0.

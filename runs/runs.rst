@@ -105,4 +105,18 @@ ifp_partition,      sign-off (PASS)  +0.219    0        +0.099    0           0 
 release 2.0
 ifp_top, release    sign-off (PASS)  +0.415    0        +0.072    5 edges     0           26.0      Release 2.0
 2.0
+ifp_partition,      sign-off (PASS)  +0.092    0        +0.100    0           0           63.7      The 140 MHz grade
+140 MHz trial 7
+ifp_top, 140 MHz    sign-off (PASS)  +0.201    0        +0.082    not         0           not       The 140 MHz grade
+trial 7                                                           counted                 counted
+ifp_partition,      sign-off (PASS)  +0.626    0        +0.100    0           0           63.7      Release 3.0
+release 3.0, 130
+MHz
+ifp_partition,      sign-off (PASS)  +0.092    0        +0.100    0           0           63.7      Release 3.0
+release 3.0, 140
+MHz
+ifp_top, release    sign-off (PASS)  +0.711    0        +0.085    9 edges     0           26.2      Release 3.0
+3.0, 130 MHz
+ifp_top, release    sign-off (PASS)  +0.177    0        +0.085    9 edges     0           26.2      Release 3.0
+3.0, 140 MHz
 ==================  ===============  ========  =======  ========  ==========  ==========  ========  =========================
