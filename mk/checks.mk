@@ -33,17 +33,17 @@ check-antenna-ifp_partition check-antenna-ifp_top: check-antenna-%:
 	taskset -c $(word $(if $(filter ifp_top,$*),2,1),$(subst -, ,$(CPUS))) \
 	  sh scripts/antenna_strict.sh $(BUILD)/$*/eco.gds $* $(BUILD)/$*/reports/antenna_strict
 
-# Magic's full rules on each level's own shapes, one core each, with the
-# partition and the kit's SRAMs read as their abstracts (checks, section
-# "Magic at the top"). They take one to two hours each, so make signoff
-# leaves them out and they run beside it. MAGIC_BUILD names the build folder
-# whose layouts are read.
+# Magic's full rules on each level's final GDS, one core each, with the
+# partition (at the top) and the kit's SRAMs cut down to the shapes that the
+# level's own can reach (checks, section "Magic at the top"). They take one
+# to two hours each, so make signoff leaves them out and they run beside it.
+# MAGIC_BUILD names the build folder whose layouts are read.
 MAGIC_BUILD ?= $(BUILD)
 MAGIC_OUT ?= $(BUILD)/magic
 MAGIC_GDS_ifp_partition ?= $(MAGIC_BUILD)/ifp_partition/eco.gds
 MAGIC_GDS_ifp_top ?= $(MAGIC_BUILD)/ifp_top/eco.gds
-MAGIC_LEF_ifp_partition = $(KIT_MACROS:%=$(MAGIC_BUILD)/kit/lef/%.lef)
-MAGIC_LEF_ifp_top = $(MAGIC_BUILD)/ifp_partition/views/ifp_partition.lef $(MAGIC_LEF_ifp_partition)
+MAGIC_CUT_ifp_partition = --macro $(KIT_MACROS)
+MAGIC_CUT_ifp_top = ifp_partition --macro $(KIT_MACROS)
 MAGIC_TIMEOUT_ifp_partition ?= 3h
 MAGIC_TIMEOUT_ifp_top ?= 6h
 MAGIC_CPU_ifp_partition ?= $(firstword $(subst -, ,$(CPUS)))
@@ -52,4 +52,4 @@ MAGIC_CPU_ifp_top ?= $(lastword $(subst -, ,$(CPUS)))
 .PHONY: magic-partition magic-top
 magic-partition magic-top: magic-%:
 	taskset -c $(MAGIC_CPU_ifp_$*) sh scripts/magic_drc.sh ifp_$* $(MAGIC_GDS_ifp_$*) $(MAGIC_OUT)/ifp_$* \
-	  $(MAGIC_TIMEOUT_ifp_$*) $(MAGIC_LEF_ifp_$*)
+	  $(MAGIC_TIMEOUT_ifp_$*) $(MAGIC_CUT_ifp_$*)
