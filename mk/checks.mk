@@ -49,7 +49,16 @@ MAGIC_TIMEOUT_ifp_top ?= 6h
 MAGIC_CPU_ifp_partition ?= $(firstword $(subst -, ,$(CPUS)))
 MAGIC_CPU_ifp_top ?= $(lastword $(subst -, ,$(CPUS)))
 
+# More than one CPU in MAGIC_CPU_LEVEL splits the level into as many strips,
+# one a core, each in its own folder under the level's.
 .PHONY: magic-partition magic-top
 magic-partition magic-top: magic-%:
-	taskset -c $(MAGIC_CPU_ifp_$*) sh scripts/magic_drc.sh ifp_$* $(MAGIC_GDS_ifp_$*) $(MAGIC_OUT)/ifp_$* \
-	  $(MAGIC_TIMEOUT_ifp_$*) $(MAGIC_CUT_ifp_$*)
+	@count=$(words $(MAGIC_CPU_ifp_$*)); index=0; pids=""; \
+	for cpu in $(MAGIC_CPU_ifp_$*); do \
+	  out=$(MAGIC_OUT)/ifp_$*; slice=""; \
+	  if [ $$count -gt 1 ]; then out=$$out/strip$$index; slice="$$index $$count"; fi; \
+	  MAGIC_SLICE="$$slice" taskset -c $$cpu sh scripts/magic_drc.sh ifp_$* $(MAGIC_GDS_ifp_$*) $$out \
+	    $(MAGIC_TIMEOUT_ifp_$*) $(MAGIC_CUT_ifp_$*) & pids="$$pids $$!"; \
+	  index=$$((index + 1)); \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status

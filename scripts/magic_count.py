@@ -52,6 +52,10 @@ def read_markers(path):
                 markers["style"] = fields[1]
             elif kind == "LAMBDA" and len(fields) == 2:
                 markers["lambda"] = float(fields[1])
+            elif kind == "SLICE" and len(fields) == 3:
+                index, count = (int(value) for value in fields[1].split())
+                left, right = (float(value) for value in fields[2].split())
+                markers["slice"] = (index, count, left, right)
             elif kind == "TIME" and len(fields) == 3:
                 markers["times"][fields[1]] = int(fields[2])
             elif kind == "COUNT" and len(fields) == 3:
@@ -95,7 +99,15 @@ def read_tiles(path, markers):
     expected = markers["counts"].get(markers["level"], 0)
     if len(tiles) != expected:
         fail(f"{path} holds {len(tiles)} error tiles, Magic counted {expected} in {markers['level']}")
-    return tiles, markers["lambda"] * units
+    scale = markers["lambda"] * units
+    # A strip owns the tiles whose centre lies in it, so that strips side by
+    # side count each tile once.
+    if "slice" in markers:
+        index, count, left, right = markers["slice"]
+        last = index == count - 1
+        tiles = [tile for tile in tiles
+                 if left * scale <= tile.center().x and (tile.center().x < right * scale or last)]
+    return tiles, scale
 
 
 def rule_of(reason):
@@ -110,12 +122,16 @@ def report(markers, mag):
     tiles, scale = read_tiles(mag, markers)
     times = markers["times"]
     print(f"magic_drc: {level}, style {markers['style']}, {markers['gds']}")
+    if "slice" in markers:
+        index, count, left, right = markers["slice"]
+        print(f"magic_drc: strip {index + 1} of {count}, x from {left:.3f} to {right:.3f} um")
     print(f"magic_drc: read in {times.get('read', 0)} s, checked in {times.get('check', 0)} s, "
           f"done in {markers['end']} s")
 
-    # every marker of a cell below the level, once a cell
+    # every marker of a cell below the level, once a cell (in the first strip)
     rules = {}
-    for cell, errors in sorted(markers["own"].items()):
+    own = markers["own"] if markers.get("slice", (0,))[0] == 0 else {}
+    for cell, errors in sorted(own.items()):
         for values, reason in errors:
             rules.setdefault(reason, []).append((values[1], values[0], cell))
 

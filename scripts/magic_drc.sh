@@ -1,5 +1,6 @@
 #!/bin/sh
 # usage: magic_drc.sh LEVEL GDS OUTDIR TIMEOUT [CELL...] [--macro CELL...]
+# MAGIC_SLICE="I N" checks only strip I of N vertical strips of the level.
 set -u
 level=$1
 gds=$2
@@ -29,7 +30,7 @@ if [ $# -gt 0 ]; then
 fi
 
 cd "$out"
-LEVEL=$level GDS=$gds MARKERS=$out/markers.txt PYTHON=$python \
+LEVEL=$level GDS=$gds MARKERS=$out/markers.txt PYTHON=$python SLICE=${MAGIC_SLICE:-} \
   timeout "$limit" magic -dnull -noconsole -rcfile "$rc" "$scripts/magic_drc.tcl" > magic.log 2>&1 < /dev/null
 status=$?
 if [ $status -eq 124 ]; then

@@ -35,10 +35,18 @@ if {[cellname list exists $level] eq "0"} {
 }
 set read [expr {[orig_clock seconds] - $started}]
 
-# whole check
+# whole check, or one of several strips of it side by side
 load $level
 units microns
 select top cell
+set strip ""
+if {[info exists env(SLICE)] && $env(SLICE) ne ""} {
+  lassign $env(SLICE) index count
+  lassign [box values] left bottom right top
+  set width [expr {($right - $left) / double($count)}]
+  set strip [list [expr {$left + $index * $width}] [expr {$left + ($index + 1) * $width}]]
+  box values [expr {[lindex $strip 0] - 20}] $bottom [expr {[lindex $strip 1] + 20}] $top
+}
 box grow c 10um
 set area [box values]
 drc check
@@ -55,6 +63,9 @@ set out [open $env(MARKERS) w]
 puts $out "LEVEL\t$level\t$env(GDS)"
 puts $out "STYLE\t[drc list style]"
 puts $out "LAMBDA\t$lambda"
+if {$strip ne ""} {
+  puts $out "SLICE\t$env(SLICE)\t[join $strip { }]"
+}
 puts $out "TIME\tread\t$read"
 puts $out "TIME\tcheck\t$checked"
 

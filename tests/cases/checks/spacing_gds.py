@@ -15,10 +15,10 @@ LENGTH = 1.0
 # nothing else within this distance of the new rectangle, so that it breaks
 # M2.b alone (fill keeps 0.42 um from metal)
 CLEAR = 0.6
-ABSTRACT_MARGIN = 5.0
+BLOCK_MARGIN = 5.0
 
 
-def abstracts(top):
+def blocks(top):
     boxes = db.Region()
     for instance in top.each_inst():
         name = instance.cell.name
@@ -46,7 +46,7 @@ def main():
     wire_layer = layout.find_layer(METAL2, 0)
     if wire_layer is None:
         sys.exit("spacing_gds: no Metal2 drawing layer")
-    keep_out = abstracts(top).sized(round(ABSTRACT_MARGIN / dbu))
+    keep_out = blocks(top).sized(round(BLOCK_MARGIN / dbu))
     die = top.bbox()
 
     gap, width, length, clear = (round(value / dbu) for value in (GAP, WIDTH, LENGTH, CLEAR))
