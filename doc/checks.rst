@@ -963,73 +963,102 @@ Magic at the top
 
 The sign-off command runs Magic's full DRC rules only when asked
 (``signoff/ifp_partition_magic.toml``, ``signoff/ifp_top_magic.toml``). At
-the partition they passed on the release 1.2 layout. At the top the command
-gives Magic the whole die flattened, partitions included, as one 4.7 GB
-input, which a run cannot finish (about 25 hours at the partition's rate),
-so that item stands open in signoff/pending with a reason that starts with
-``tool:``. The project's own run stands in for it.
+the partition it gives Magic the flattened layout, and on release 2.0's
+partition it passed with no marker of any rule (``No errors found.``, deck
+item in 6,343 s). At the top it gives Magic the whole die flattened,
+partitions included, as one 4.7 GB input, which a run cannot finish (about
+25 hours at the partition's rate), so that item stands open in
+signoff/pending with a reason that starts with ``tool:``. The project's own
+run stands in for it.
 
 ``scripts/magic_drc.sh`` runs Magic with the kit's rules
 (``ihp-sg13g2.magicrc``, style ``drc(full)``, Euclidean distances) on a
-level's GDS, read hierarchically, with the partition (at the top) and the
-kit's SRAMs read first as their LEF abstracts, so that only the level's own
-shapes and the standard cells are checked against them. The partition's
-TopMetal1 and TopMetal2 fill is painted into its abstract
-(``scripts/magic_fill.py``), since it lies under the top's straps.
-``scripts/magic_drc.tcl`` checks the whole cell, writes every error tile
-with its cell, and names the rule of each of the level's own tiles by a
-second check of the area around it. ``scripts/magic_count.py`` counts the
-errors by rule and exits 1 on any error, and the script fails on a missing
-input, a time-out (3 hours for the partition, 6 for the top) or a crash.
+level's GDS. Every placement of the partition (at the top) and of the kit's
+SRAMs is first replaced by the real shapes of that placement that lie within
+10 um of the level's own shapes (3 um on front-end layers), painted flat into
+the level's cell (``scripts/magic_abstract.py``). The SRAMs give only their
+metals, vias and marker layers, and the rest of the layout stays
+hierarchical. Magic therefore sees exactly what the flattened layout holds
+wherever a rule can join the level's shapes to a block's, and nothing of the
+blocks' insides, which the partition's own run and the kit already cover. The
+router's via cells are flattened into their wires, because alone they fail
+the minimum area rules. ``scripts/magic_drc.tcl`` checks the cell and names
+the rule of every error tile by a second check of the area around it, and
+``scripts/magic_count.py`` counts the markers by rule. The check fails on any
+marker, on a tile that no rule names, on a missing input, a crash or a
+time-out (3 hours for the partition, 6 for the top).
+
 ``make magic-partition`` and ``make magic-top`` run it on the build's final
-layouts; ``tests/cases/checks/spacing_gds.py`` writes a copy with one Metal2
-rectangle 0.20 um beside a wire (rule M2.b asks 0.21 um) in the level's own
-area, the bad input each run must fail on.
+layouts (``MAGIC_BUILD``, ``MAGIC_GDS_LEVEL`` and ``MAGIC_OUT`` select other
+ones). With several cores in ``MAGIC_CPU_LEVEL`` the level is split into as
+many vertical strips, one a core. Each strip checks its own width plus 20 um
+and counts the tiles whose centre lies in it, so the strips count every tile
+once. ``tests/cases/checks/spacing_gds.py`` writes a copy of a level's GDS
+with one Metal2 rectangle 0.20 um beside a wire in the level's own area (rule
+M2.b asks 0.21 um). A run on such a copy stands for the layout's own run when
+it reports the planted marker and no other, since the copy differs from the
+layout only by that rectangle. The check was also seen to fail on a small cell
+with two Metal2 wires 0.20 um apart (``tests/cases/checks/spacing_tiny.py``),
+in one piece and in strip 2 of 2, and to pass with them 0.21 um apart.
 
-Runs so far, each on one core:
+Earlier markers
+^^^^^^^^^^^^^^^
 
-===========  =============  =========  =========================================
-layout       level          check (s)  result
-===========  =============  =========  =========================================
-release 1.5  ifp_partition  3,509      FAIL, 39 markers of its own: M2.f 12,
-                                       M3.f 15, 15 without a rule named (done
-                                       in 7,084 s)
-release 1.5  ifp_top        5,803      FAIL, 7,087 markers of its own: M2.f 3,
-                                       M3.e 1, M3.f 5, M4.e 1, M5.f 3, 7,076
-                                       without a rule named (done in 6,626 s)
-release 2.0  ifp_partition  3,533      108 error tiles in its own cell; the
-                                       rules were being named at this record
-release 2.0  ifp_top        running    not finished at this record
-===========  =============  =========  =========================================
+Up to release 2.0 the check read the partition and the SRAMs as their LEF
+abstracts, with the partition's top-metal fill painted in. Magic takes an
+obstruction as wide metal and a LEF pin shape as a lone polygon, and every
+marker at the partition level came from that:
 
-Inside the SRAM abstracts Magic finds Metal2 minimum area (M2.d) on the pin
-shapes, which stand alone in a LEF, and Metal4 wide-metal spacing (M4.f)
-between obstructions. These are the abstracts' own and are reported apart,
-not counted. The level's own markers are mostly wide-metal spacing (Mx.f,
-wires over 10 um wide with 10 um of run beside other metal under 0.6 um);
-the first partition marker (85.34, 31.58 um) stands at the corner-turn bank
-A's edge and the first unnamed top marker (1032.56, 1567.02 um) inside a
-partition's outline near its north edge, so many may come from shapes of the
-abstracts merged with the level's wires, which the flattened layout of the
-sign-off command's partition run (release 1.2, 0 violations) does not have.
-That was not settled. The naming pass names the rules of at most 50 groups
-of tiles (``NAMED_LIMIT``), so the rest are counted without a rule.
+===========  =============  =====  ==========================================
+layout       level          tiles  cause
+===========  =============  =====  ==========================================
+release 1.5  ifp_partition  39     all at or inside the SRAM abstracts; a run
+                                   with their obstructions erased passed
+release 2.0  ifp_partition  108    36 at SRAM abstract edges (M2.f 9, M3.f 10,
+                                   17 unnamed), 72 inside them (M4.f 4, M2.d
+                                   68 on pin shapes)
+release 1.5  ifp_top        7,130  7,059 partition TopMetal1 fill under the
+                                   top's straps, 59 at SRAM abstracts, 12 at
+                                   the partition abstract's edge (M5.f, M3.f)
+release 2.0  ifp_top        7,050  6,981 fill under the straps, 58 at SRAM
+                                   abstracts, 11 at the partition's edge
+===========  =============  =====  ==========================================
 
-No run on a full layout has yet passed, and the full-layout
-copies with the planted spacing error were not run for want of time.
+With the cut of the real shapes, the check gives no marker on release 2.0's
+partition, in agreement with the sign-off command, rule by rule:
 
-The check was seen to fail on a small cell named ifp_partition with two
-Metal2 wires 0.20 um apart (``tests/cases/checks/spacing_tiny.py``), and to
-pass with them 0.21 um apart::
+=========================  =========  ==================  ========
+run on release 2.0's       check (s)  wall (s)            markers
+partition
+=========================  =========  ==================  ========
+sign-off command, flat     not given  6,343 (whole DRC)   0
+own check                  4,333      4,574               0
+own check, planted copy    4,524      4,956               4, M2.b
+=========================  =========  ==================  ========
 
-  magic_drc: M2.b: 2 markers, first at ifp_partition 0.000 0.190 um: Metal2 spacing < 0.21 (M2.b)
-  magic_drc: FAIL ifp_partition: 2 markers of Magic's full rules
-  magic_drc: PASS ifp_partition: no marker of Magic's full rules outside the abstracts' own errors
+The four M2.b markers of the planted copy are the two sides and the ends of
+the planted rectangle (685.53, 615.85 um) and are its only markers.
 
-The first try of that case failed for another cause: with no abstract the
-script still asked Magic for a fill file, which was then missing, so it is
-only given where abstracts are read. The own check at the full layouts is
-unmet, and stands in signoff/pending beside the ``tool:`` reason.
+One group at the top was a real fault. The 48 um pitch of the top's core-grid
+TopMetal1 straps does not divide the partitions' 993.6 um spacing, so over
+partitions 1 and 3 the straps ran beside the partition's own and across its
+TopMetal1 fill. On the flat layout this breaks the fill spacing rule
+(TM1Fil.c), which the KLayout decks do not flag. The power grid script now
+cuts the straps 3.2 um short of each partition outline and removes the
+TopMetal1 vias over a partition that land on no partition pin (main commit
+fdb21dc: 80 straps cut, 1,040 vias removed). A partition takes its supply from
+the TopMetal2 straps at its pins.
+
+Release 3.0
+^^^^^^^^^^^
+
+The runs on release 3.0's layouts had not ended at this record.
+
+Open
+^^^^
+
+The check has not yet passed on a release with the TopMetal1 fix, so it
+stands in signoff/pending beside the ``tool:`` reason.
 
 Antennas with the strict deck
 -----------------------------
