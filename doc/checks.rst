@@ -1052,13 +1052,54 @@ the TopMetal2 straps at its pins.
 Release 3.0
 ^^^^^^^^^^^
 
-The runs on release 3.0's layouts had not ended at this record.
+Release 3.0 was checked on copies of its final GDS files with the planted
+Metal2 rectangle, the partition on one core and the top in two strips on
+two cores (``make magic-top MAGIC_CPU_ifp_top="13 14"``). The unplanted
+layouts were not run.
+
+=============  =======  =========  ========  =============================
+level          strip    check (s)  wall (s)  markers
+=============  =======  =========  ========  =============================
+ifp_partition  whole    4,013      4,474     4, M2.b (planted)
+ifp_top        1 of 2   3,552      5,258     13,985, V1.c1
+ifp_top        2 of 2   4,016      5,258     4, M2.b (planted), and
+                                             14,707, V1.c1
+=============  =======  =========  ========  =============================
+
+The wall times include the cut of the blocks (219 s at the partition, 412 s
+for the top). The top's wall time is that of both strips, and strip 1 was
+slowed because its cut shared a core with another run for 20 minutes. The
+partition's run shows the planted rectangle at (747.93, 624.32 um) and
+nothing else, so it stands for release 3.0's partition, which passes. At
+the top the planted rectangle (3466.17, 162.46 um) is found, and neither
+the TopMetal1 fill markers nor the markers at the partition's edge remain::
+
+  magic_drc: M2.b: 4 markers, first at ifp_top 3466.170 162.460 um: Metal2 spacing < 0.21 (M2.b)
+  magic_drc: V1.c1 - M2.c: 14707 markers, first at ifp_top 2309.095 144.350 um: Metal1 overlap of Via1 < 0.045 in one direction (V1.c1 - M2.c)
+  magic_drc: FAIL ifp_top: 14711 markers of Magic's full rules
+
+Every V1.c1 marker lies inside the two-port SRAM (``RM_IHPSG13_2P_512x32``,
+1632.56 to 2318.05 um by 90.50 to 310.49 um), in a band 10 um wide along
+its west, north and east edges, and none touches a Metal1 or Via1 shape of
+the top's own. They are a representation effect. The cut keeps every whole
+SRAM polygon within 10 um of the top's own shapes, and that band reaches
+into the bitcell array, whose tap cells have Via1 cuts with 0.01 um of
+Metal1 on three sides (``RM_IHPSG13_2P_BITKIT_TAP``, the cut at 2308.95,
+144.40 um). The kit's SRAMs do not meet Magic's general rules inside (a
+Magic run on the kit's 256x16 SRAM alone gave 277,953 markers), and the
+sign-off command checks them as black boxes.
 
 Open
 ^^^^
 
-The check has not yet passed on a release with the TopMetal1 fix, so it
-stands in signoff/pending beside the ``tool:`` reason.
+The check has not passed at the top, so the item stays in signoff/pending
+beside the ``tool:`` reason. A shorter reach on the lower layers would not
+remove the V1.c1 markers, because the top's Metal1 fill and Metal2 wires
+come within 1 um of the SRAM's edges and the edge bitcells' Via1 cuts lie
+0.3 um inside them. The SRAM's cut has to be judged the way the sign-off
+command judges the SRAM, as a cell whose inside is the kit's, with only its
+interactions with the level's shapes counted. That representation was not
+written or run. The unplanted layouts of release 3.0 were not run either.
 
 Antennas with the strict deck
 -----------------------------
