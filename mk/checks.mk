@@ -33,10 +33,11 @@ check-antenna-ifp_partition check-antenna-ifp_top: check-antenna-%:
 	taskset -c $(word $(if $(filter ifp_top,$*),2,1),$(subst -, ,$(CPUS))) \
 	  sh scripts/antenna_strict.sh $(BUILD)/$*/eco.gds $* $(BUILD)/$*/reports/antenna_strict
 
-# Magic's full rules on each level's final GDS, one core each, with the
-# partition (at the top) and the kit's SRAMs cut down to the shapes that the
-# level's own can reach (checks, section "Magic at the top"). They take one
-# to two hours each, so make signoff leaves them out and they run beside it.
+# Magic's full rules on each level's final GDS, with the partition (at the
+# top) and the kit's SRAMs cut down to the shapes that the level's own can
+# reach (checks, section "Magic at the top"). The partition takes about 75
+# minutes on one core and the top about 90 in two strips on two cores, so
+# make signoff leaves them out and they run beside it.
 # MAGIC_BUILD names the build folder whose layouts are read.
 MAGIC_BUILD ?= $(BUILD)
 MAGIC_OUT ?= $(BUILD)/magic
