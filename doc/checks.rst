@@ -977,13 +977,13 @@ level's GDS. Every placement of the partition (at the top) and of the kit's
 SRAMs is first replaced by the real shapes of that placement that lie within
 10 um of the level's own shapes (3 um on front-end layers), painted flat into
 the level's cell (``scripts/magic_abstract.py``). The SRAMs give only their
-metals, vias and marker layers, and the rest of the layout stays
-hierarchical. Magic therefore sees exactly what the flattened layout holds
-wherever a rule can join the level's shapes to a block's, and nothing of the
-blocks' insides, which the partition's own run and the kit already cover. The
-router's via cells are flattened into their wires, because alone they fail
-the minimum area rules. ``scripts/magic_drc.tcl`` checks the cell and names
-the rule of every error tile by a second check of the area around it, and
+metals, vias and marker layers, and the rest of the layout stays hierarchical.
+Magic therefore sees what the flattened layout holds wherever a rule can join
+the level's shapes to a block's, and of the blocks' insides only that band,
+since the partition's own run and the kit cover the rest. The router's via
+cells are flattened into their wires, because alone they fail the minimum area
+rules. ``scripts/magic_drc.tcl`` checks the cell and names the rule of every
+error tile by a second check of the area around it, and
 ``scripts/magic_count.py`` counts the markers by rule. The check fails on any
 marker, on a tile that no rule names, on a missing input, a crash or a
 time-out (3 hours for the partition, 6 for the top).
