@@ -358,8 +358,9 @@ release 3.0.
      - Magic's full rules run on each level's own shapes with the
        partition and the SRAMs as their abstracts.
      - make magic-top and make magic-partition (checks, section "Magic at
-       the top"); not passed yet, listed in signoff/pending with a reason
-       starting with tool:.
+       the top"); the representation was replaced for release 3.0 (row
+       J9), the top's check has not passed, listed in signoff/pending with
+       a reason starting with tool:.
    * - J1
      - Release 2.0's layouts miss 140 MHz: sign-off -0.315 ns in the
        partition (spec_ready to open_bursts) and -0.119 ns at the top
@@ -432,3 +433,18 @@ release 3.0.
      - scripts/grade_design.py writes it; CI checks it.
      - CI (grade_design.py --check, seen to fail on a design file with
        target_ns at 7.692).
+   * - J9
+     - The top's core-grid TopMetal1 straps ran over partitions 1 and 3
+       beside the partition's own straps and across its TopMetal1 fill
+       (fill spacing on the flat layout); the KLayout decks do not flag
+       it, and the own Magic check hid it among 7,000 markers of its LEF
+       abstracts.
+     - major
+     - The straps stop 3.2 um short of each partition and the vias over a
+       partition that land on no pin are removed; the own Magic check
+       reads cuts of the real GDS shapes instead of LEF abstracts and
+       names every marker.
+     - make magic-partition and make magic-top on planted copies of
+       release 3.0's layouts (checks, section "Magic at the top"); the
+       sign-off command's Magic at the partition on release 2.0 (0
+       markers).
