@@ -5,82 +5,93 @@ hyperspectral satellite payload. It gathers the 256 optical-path-difference
 samples of every ground pixel from an external frame store over AXI4, removes
 each pixel's mean, apodizes, transforms with Mertz phase correction and sends
 one 128-bin real spectrum per pixel on a 64-bit AXI4-Stream. It is built in
-IHP SG13G2 at 130 MHz as a top level (`ifp_top`) and four identical hardened
+IHP SG13G2 at 130 MHz and 140 MHz as a top level (`ifp_top`) and four identical hardened
 partitions (`ifp_partition`) with one lane each, 22 SRAMs in all.
 
-![ifp_top of release 2.0: four partitions along the north edge, the strip with the merge buffer below](runs/ifp_top.png)
+![ifp_top of release 3.0: four partitions along the north edge, the strip with the merge buffer below](runs/ifp_top.png)
 
-## Status: release 2.0
+## Status: release 3.0
 
-**Release 2.0 is commit 949da0b**, an all-layer revision of both levels: the
-stray-response check of revision 0x02 (ID register 0x49465002) is in the
-RTL, clock gates recover power at both levels, every port buffer stands at
-its pin so that the partition's hand-off models match the flat view, the
-spare cells of release 1.4 are all free, and the partition is three rows
-lower (331) with the top's strip three rows taller (87), which keeps the
-partition at 62% utilization. It was built by one `make signoff` from a
-clean checkout with an empty build folder, followed by `make views` and
-`signoff run --release` at each level (runs record "Release 2.0").
+**Release 3.0 is commit fdb21dc**: one layout of each level, closed at 140
+MHz and signed off at two speed grades, 130 MHz and 140 MHz
+(specification, section "Speed grades"). The RTL is that of release 2.0
+(revision 0x02); the flow closes at 7.142 ns on the kit's Liberty, the
+merge buffer's clock leads its capture registers by 0.687 ns (derived in
+the specification), and the top's TopMetal1 straps stop short of the
+partitions, whose fill they crossed (a fault that Magic's rules found on
+release 2.0). It was built by one `make signoff` from a clean checkout with
+an empty build folder, followed by `make views` and `signoff run --release`
+for each level and grade (runs record "Release 3.0").
 
     SIGNOFF PASS ifp_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ifp_partition_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS ifp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS ifp_top_140: 30 passed; not applicable: frozen, rebuilt, faults, record
     with the release bars:
     SIGNOFF PASS ifp_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ifp_partition_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ifp_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS ifp_top_140: 31 passed; not applicable: frozen, rebuilt, faults
 
-Both levels are **signed off** by the sign-off command, with the kit's main,
-extra and density rules, every goal met: the partition draws 16.60 mW
-against 17.6 mW and the block 84.00 mW against 90.0 mW at the typical
-corner on the testbench's workload (the top's own cells 17.61 mW, against
-the 19.6 mW left to them). The hand-off model check passed all 12 items,
-comparing every partition pin. What is **open** stands in `signoff/pending`,
-each with its figure and cause:
+Both levels are **signed off** at **both grades** by the sign-off command,
+with the kit's main, extra and density rules and every goal met. At 140 MHz
+a partition draws 18.03 mW against 18.9 mW and the block 91.07 mW against
+96.9 mW, at 543.9 rows/s against 535; at 130 MHz 16.84 mW against 17.6 mW
+and 85.46 mW against 90.0 mW. The hand-off model check passed all 12 items
+at each grade, comparing every partition pin. What is **open** stands in
+`signoff/pending`, each with its figure and cause:
 
-* the top's strip utilization, 24.4% placed (26.0% routed with the spares,
-  24.4% without) against 62%: the merge buffer and the tracks across its
+* the top's strip utilization, 24.3% placed (26.2% routed with the spares,
+  24.6% without) against 62%: the merge buffer and the tracks across its
   west edge bound the strip to 67 rows (32.6% at best), and 5:2 with the
   partitions at 62% sets 87 rows.
 * Magic's full DRC rules at the top (`tool:`): the sign-off command gives
   Magic the whole die flattened, partitions included, as one 4.7 GB input,
-  which a run cannot finish (about 25 hours at the partition's rate). The
-  project's own Magic run of each level's own shapes with the partition and
-  the SRAMs as abstracts stands in for it, and has **not passed**: on
-  release 1.5's layouts it failed with 39 markers in the partition's own
-  cell and 7,087 in the top's, mostly wide-metal spacing or not named, perhaps
-  effects of the abstracts (not settled), and its runs on release 2.0 had
-  not ended at this landing (checks, section "Magic at the top"). The
-  KLayout main, extra and density rules pass at both levels.
+  which a run cannot finish. The project's own Magic check stands in: it now
+  reads cuts of the real partition and SRAM shapes next to each level's own
+  and names every marker. It agrees with the command on release 2.0's
+  partition (0 markers) and passes on release 3.0's partition (a planted
+  copy reports only its planted marker). It found one real fault, the top's
+  TopMetal1 straps over two partitions' fill, fixed in this release. At the
+  top it has **not passed**: beside the planted marker it reports 28,692
+  V1.c1 markers, all inside the kit's two-port SRAM, where the kit's SRAM
+  does not meet Magic's rules and the check's cut reaches into its bitcells;
+  a representation that counts only the SRAM's interactions with the top was
+  not built (checks, section "Magic at the top").
 
-CI passed at commit 949da0b in 12 min 7 s and at 1e2d3c1 (with the own
-Magic check's scripts) in 11 min 8 s; the commits after 1e2d3c1 change
-documents only. Every figure below is from the release 2.0 run at commit
-949da0b unless the row names another run.
+CI passed at commit 0c5de0c in 9 min 52 s and at 01da08a (with the own
+Magic check's new scripts) in 14 min 39 s, the latter on four cores beside
+the release runs; the commits after 01da08a change documents and the
+recorded figures only. Every figure below is from the release 3.0 run at commit fdb21dc
+unless the row names another run.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, setup 3% uncertainty | 130 MHz (7.692 ns) | setup +0.219 ns partition, +0.415 ns top | sign-off |
-| hold, 50 ps uncertainty | 0 | +0.099 ns partition, +0.072 ns top | sign-off |
+| core clock, slow corner, 5% OCV, setup 3% uncertainty | 130 MHz (7.692 ns) and 140 MHz (7.142 ns) | setup +0.626/+0.711 ns at 130 MHz, +0.092/+0.177 ns at 140 MHz (partition/top) | sign-off |
+| hold, 50 ps uncertainty | 0 | +0.100 ns partition, +0.085 ns top | sign-off |
+| SRAM clock lead | 0.5 ns (plan), 0.7 ns for the merge buffer's read (specification) | merge buffer 0.687 ns, others at most 0.488 ns | flow |
 | sensor bus, register port | 100 MHz, 25 MHz | met in both modes | sign-off |
-| scan shift mode | 25 MHz | met, 20 chains, 16,281 flops shifted, the gated ones included | sign-off, make scan-shift |
-| I/O budgets | AXI 3.1 ns, stream 3.5 ns, register port 20 ns, bus 4.0/4.5 ns | met | sign-off |
-| skew per domain | 0.7 ns | core_clk 0.544 ns flat over both levels (slow), 0.145 ns (fast) | make check-skew |
-| timing across the levels | no negative slack | func slow +0.108 ns setup, fast +0.066 ns hold between registers | make check-flat-timing |
-| hand-off timing models | none given; the model check allows 0.020 ns from flat, pin by pin | 12 of 12 items, every partition pin within 0.011 ns | make views (model check) |
-| power, typical, workload | 17.6 mW partition, 90.0 mW block | 16.60 mW, 84.00 mW (20.69, 103.95 in release 1.5); fast corner 20.62 mW partition, 20.95 mW top's own | sign-off |
+| scan shift mode | 25 MHz | met at both grades, 20 chains, the gated flops included | sign-off, make scan-shift |
+| I/O budgets | AXI 3.1 ns, stream 3.5 ns, register port 20 ns, bus 4.0/4.5 ns | met at both grades | sign-off |
+| skew per domain | 0.7 ns | core_clk 0.534 ns flat over both levels (slow), 0.169 ns (fast) | make check-skew |
+| timing across the levels | no negative slack | func slow setup +0.603 ns at 130 MHz and +0.069 ns at 140 MHz, fast hold +0.084 ns between registers | make check-flat-timing |
+| hand-off timing models | none given; the model check allows 0.020 ns from flat, pin by pin | 12 of 12 items at each grade, every partition pin within 0.016 ns | make views (model check) |
+| power, typical, workload | 17.6/90.0 mW at 130 MHz, 18.9/96.9 mW at 140 MHz | 16.84/85.46 mW at 130 MHz, 18.03/91.07 mW at 140 MHz | sign-off |
+| rate | 395 rows/s at 130 MHz, 535 rows/s at 140 MHz | 505 and 543.9 rows/s | bench workload, sign-off |
+| frame-store latency that the 64 read IDs cover | 58 cycles | 446 ns at 130 MHz, 414 ns at 140 MHz | specification |
 | outline | 5:2 | 3950.4 x 1580.04 um (2.5002:1) | flow |
 | block area, SRAMs included | 7 mm2; die goals 6.25 mm2 top, 1.21 mm2 partition | 6.242 mm2; partition 1.195 mm2 | sign-off |
-| utilization, partition | 62% | 63.6% routed with spares, 62.6% without (60.6% placed) | flow |
-| utilization, top | 62% | 24.4% placed, 26.0% routed with spares, 24.4% without (**open**) | make check-targets |
+| utilization, partition | 62% | 64.7% routed with spares, 63.7% without (61.4% placed) | flow |
+| utilization, top | 62% | 24.3% placed, 26.2% routed with spares, 24.6% without (**open**) | make check-targets |
 | spare cells | a group within reach of every logic cell | 540 a partition, 1,248 at the top, none used; farthest logic cell 162 um and 140 um from a group | make check-targets, make views |
 | channels | at most 40 um | 38.4 um | make check-targets |
-| static IR drop | 3% per rail, 1.5% per level | partition 0.078/0.090%, top 0.368/0.339% (VDD/VSS) | sign-off |
+| static IR drop | 3% per rail, 1.5% per level | at 140 MHz partition 0.096/0.098%, top 0.436/0.374% (VDD/VSS) | sign-off |
 | manufacturability rules | zero violations | clock layers 0, padding 0, reserved Metal4 tracks 0 at both levels | make check-rules, make views |
-| rate | 395 rows/s with one lane | 505 rows/s | bench workload, sign-off |
-| cells | about 26,000 partition, 20,000 top with two lanes | 20,788 partition, 8,215 top synthesized (one lane) | synthesis |
+| cells | about 26,000 partition, 20,000 top with two lanes | 21,315 partition, 8,192 top synthesized (one lane) | synthesis |
 | router DRC, DRC, LVS, antennas | none | none at both levels; strict antenna deck 0 markers | sign-off, make check-antenna |
-| mutants | caught | 93.3% at both levels; one new survivor on the read registers' enable (listed) | sign-off |
+| mutants | caught | 93.3% at both levels (the survivors of release 2.0) | sign-off |
 | density rules | kit's | pass at both levels with fill | sign-off |
-| Magic's full DRC rules | none | not passed: error tiles found, rules not yet named (**open**, see above) | make magic-partition, make magic-top |
+| Magic's full DRC rules | none | partition: 0 on release 2.0 (sign-off command and own check), only the planted marker on release 3.0; top: planted marker and 28,692 V1.c1 inside the kit's SRAM (**open**) | sign-off (partition), make magic-partition, make magic-top |
 | equivalence | proved | both final netlists equivalent to their RTL | make equiv |
 
 Figures that rest on the kit's SRAM Liberty and on one extraction model,
@@ -93,12 +104,13 @@ layouts).
 
 Each earlier release builds from its own commit with `make signoff`, and was
 judged by the signoff limits and locked testbench of its day, not by those
-of release 2.0:
+of release 3.0:
 
 | release | commit | content |
 |---|---|---|
 | 1.4 | 0232d93 | revision 0x01, the base with spare cells |
 | 1.5 | 34779ff | revision 0x02 as a metal-only change on 1.4's top (`make signoff` builds 1.4's base and the change; views of the change from 7a374eb) |
+| 2.0 | 949da0b | revision 0x02 in the RTL, every layer anew, 130 MHz only |
 
 The integration notes list every release with its revision.
 
@@ -111,8 +123,9 @@ path, the revision byte on kept tie cells (release 1.4), the stray-response
 check of revision 0x02 (release 2.0, from release 1.5's patch), and the
 clock gates of release 2.0 (the SRAM read registers' enable, the transform
 engine's datapath gate, and three gates at the top; runs record "Power
-recovery"). The partition synthesizes to 20,788 cells (3,409 flops) and the
-top to 8,215 (2,645 flops), spare cells aside.
+recovery"). No RTL changed for release 3.0. Synthesized at 140 MHz, the
+partition holds 21,315 cells (3,409 flops) and the top 8,192 (2,645 flops),
+spare cells aside.
 
 ## Layout of the repository
 
@@ -123,7 +136,7 @@ top to 8,215 (2,645 flops), spare cells aside.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the handover models |
 | `tests/cases/` | generated test data and small bad inputs of the own checks |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level, mode and speed grade |
 | `flow/`, `mk/`, `Makefile` | the Tcl layout flow and its make rules |
 | `scripts/` | the project's own checks, the pin-order view, the model check and small helpers |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -141,13 +154,14 @@ threads (default 8), so that they repeat.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what it needs, then `make ci` |
-| `make ci` | model self-check, lock, design, bench, mutants and coverage at both levels, the bound rules, the flow through detailed routing and the routed ECO, the gate on the final layouts, early sign-off, the floorplan and scan target check, and equivalence |
+| `make ci` | model self-check, lock, design, bench, mutants and coverage at both levels (lock, design and bench at 140 MHz too), the bound rules, the flow through detailed routing and the routed ECO, the gate on the final layouts, early sign-off, the floorplan and scan target check, and equivalence |
 | `make place-all`, `make route-all`, `make gds-all` | the flow at both levels to that stage |
-| `make signoff` | every level from a clean build to GDS, then the sign-off runs of both levels and the own checks of `doc/checks.rst`; it fails on any failed check, listed ones too |
-| `make views` | hand-off views of both levels into `build/views/` (database, DEF, GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, pin-order view, conformance report, spare report, manifest), then the model check |
+| `make signoff` | every level from a clean build to GDS, closed at 140 MHz, then the sign-off runs of both levels at both speed grades (`signoff/LEVEL.toml`, `signoff/LEVEL_140.toml`) and the own checks of `doc/checks.rst`; it fails on any failed check, listed ones too |
+| `make views` | hand-off views of both levels into `build/views/` for 130 MHz and `build/views_140/` for 140 MHz (database, DEF, GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, pin-order view, conformance report, spare report, manifest), each with its model check |
 | `make ECO_NAME=NAME eco` | a metal-only change, when one is open (`eco/README.rst`); `make base-layers-case` shows the base-layer check failing on a moved cell |
 | `signoff run signoff/LEVEL_power_fast.toml --only power` | the power check at the fast corner, beside the typical figure that the goals judge |
 | `make run-pictures` | the layout pictures in `runs/` |
+| `make path-classes GRADE=_140` | after the flow: each level's worst setup paths by class at 140 MHz on the kit's Liberty; a report |
 | `make fill-probe` | after `make signoff`: timing with each level's metal fill added as a grounded net, an upper bound of the fill's effect; prints figures, judges nothing |
 | `make -f model/murphi/model.mk model` | the handover models (outside CI; needs the Debian package rumur) |
 
