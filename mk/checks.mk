@@ -77,3 +77,27 @@ path-classes:
 	    $(call layout,scripts/path_classes.tcl,$(BUILD)/$$level/logs/path_classes$(GRADE).log) || exit 1; \
 	  sed -n '/^class/,/^endpoints/p' $(BUILD)/$$level/reports/path_classes$(GRADE).rpt; \
 	done
+
+# Evidence for the listed Magic markers inside the kit's two-port SRAM
+# (checks, section "Magic at the top"): the kit's KLayout deck on the SRAM as
+# drawn and on a copy without its SRAM marker layer, and the top's Magic
+# V1.c1 markers held to the copy's. It reads the top's run of make magic-top
+# under MAGIC_OUT and judges no layout of the project.
+MAGIC_KIT_CELL ?= RM_IHPSG13_2P_512x32_c2_bm_bist
+MAGIC_KIT_OUT ?= $(MAGIC_OUT)/kit_sram
+MAGIC_KIT_RULE ?= V1.c1
+KIT_DRC_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
+kit_deck = taskset -c $(CPUS) klayout -b -r $(KIT_DRC_DECK) -rd input=$(1) -rd topcell=$(MAGIC_KIT_CELL) \
+  -rd report=$(MAGIC_KIT_OUT)/$(2).lyrdb -rd threads=$(THREADS) -rd run_mode=$(3) \
+  -rd log=$(MAGIC_KIT_OUT)/$(2).log > $(MAGIC_KIT_OUT)/$(2).out 2>&1
+.PHONY: magic-kit-sram
+magic-kit-sram:
+	rm -rf $(MAGIC_KIT_OUT) && mkdir -p $(MAGIC_KIT_OUT)
+	$(PYTHON) tests/cases/checks/sram_without_marker.py \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(MAGIC_KIT_CELL).gds $(MAGIC_KIT_OUT)/without_marker.gds
+	$(call kit_deck,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(MAGIC_KIT_CELL).gds,drawn,deep)
+	$(call kit_deck,$(MAGIC_KIT_OUT)/without_marker.gds,without_marker,flat)
+	$(PYTHON) scripts/magic_kit_compare.py $(MAGIC_GDS_ifp_top) $(MAGIC_KIT_CELL) $(MAGIC_KIT_RULE) \
+	  $(MAGIC_KIT_OUT)/drawn.lyrdb $(MAGIC_KIT_OUT)/without_marker.lyrdb \
+	  $(wildcard $(MAGIC_OUT)/ifp_top/markers.txt $(MAGIC_OUT)/ifp_top/strip*/markers.txt) \
+	  > $(MAGIC_KIT_OUT)/compare.rpt; status=$$?; cat $(MAGIC_KIT_OUT)/compare.rpt; exit $$status

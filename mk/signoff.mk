@@ -62,7 +62,7 @@ $(HANDOFF)/$(LEVEL)/$(LEVEL).gds: $(BUILD)/$(LEVEL)/eco.gds $(BUILD)/$(LEVEL)/ec
 # partition first, and the run fails at the end if any step failed.
 # A target that is no check (the sign-off target itself, the views) is left
 # out, should the text name it so.
-PROJECT_CHECKS = $(filter-out signoff views handoff clean magic-partition magic-top $(if $(ECO_NAME),,eco-checks),$(shell sed -n 's/.*``make \([a-z0-9_-]*\)``.*/\1/p' doc/checks.rst 2>/dev/null | sort -u))
+PROJECT_CHECKS = $(filter-out signoff views handoff clean magic-partition magic-top magic-kit-sram $(if $(ECO_NAME),,eco-checks),$(shell sed -n 's/.*``make \([a-z0-9_-]*\)``.*/\1/p' doc/checks.rst 2>/dev/null | sort -u))
 
 # The IR drop sources are committed point lists, since sign-off reads them
 # before any layout exists. They are found again in the routed top, and a

@@ -4,7 +4,11 @@ Reads the markers that scripts/magic_drc.tcl wrote and the level's cell as
 Magic saved it after the check. "select" prints the areas around the level's
 error tiles, for Magic to name their rules; "report" counts every error by
 rule and exits 1 on any error, on a tile without a rule, or on unreadable
-input.
+input. For each rule the report also gives how many of the level's markers
+lie wholly inside the kit's SRAM marker layer (SRAMID) of the checked GDS,
+where the kit's KLayout rules judge some shapes by the SRAM's own rules and
+Magic's rules do not read the marker. That count is information only: every
+marker, inside the SRAM marker or not, counts against the check.
 """
 
 import re
@@ -17,6 +21,8 @@ RULE = re.compile(r"\(([^()]+)\)\s*$")
 # area around them.
 SQUARE = 100.0
 MARGIN = 2.0
+# the kit's SRAM marker layer
+SRAMID = (25, 0)
 
 
 def fail(text):
@@ -110,6 +116,23 @@ def read_tiles(path, markers):
     return tiles, scale
 
 
+def sram_marker(gds, scale):
+    """The SRAM marker's area of the checked GDS, in the tiles' units."""
+    layout = db.Layout()
+    try:
+        layout.read(gds)
+    except RuntimeError as error:
+        fail(f"cannot read {gds} for the SRAM marker: {error}")
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        fail(f"{gds} has {len(tops)} top cells")
+    index = layout.find_layer(*SRAMID)
+    if index is None:
+        return db.Region()
+    region = db.Region(tops[0].begin_shapes_rec(index))
+    return region.transformed(db.ICplxTrans(layout.dbu * scale)).merged()
+
+
 def rule_of(reason):
     found = RULE.search(reason)
     return found.group(1) if found else reason
@@ -133,7 +156,7 @@ def report(markers, mag):
     own = markers["own"] if markers.get("slice", (0,))[0] == 0 else {}
     for cell, errors in sorted(own.items()):
         for values, reason in errors:
-            rules.setdefault(reason, []).append((values[1], values[0], cell))
+            rules.setdefault(reason, []).append((values[1], values[0], cell, None))
 
     # the level's markers, each tile named by the reasons that touch it
     boxes = {}
@@ -150,11 +173,19 @@ def report(markers, mag):
             named.add(polygon.bbox())
         for box in found:
             if not tile_region.interacting(db.Region(box)).is_empty():
-                rules.setdefault(reason, []).append((box.bottom / scale, box.left / scale, level))
+                rules.setdefault(reason, []).append((box.bottom / scale, box.left / scale, level, box))
     unnamed = [tile for tile in tiles if tile not in named]
+    sram = sram_marker(markers["gds"], scale) if rules else db.Region()
     for reason, places in sorted(rules.items(), key=lambda item: rule_of(item[0])):
-        y, x, cell = min(places)
+        y, x, cell, _ = min(places, key=lambda place: place[:3])
         print(f"magic_drc: {rule_of(reason)}: {len(places)} markers, first at {cell} {x:.3f} {y:.3f} um: {reason}")
+        inside = 0
+        if not sram.is_empty():
+            found = db.Region([box for _, _, _, box in places if box is not None])
+            found.merged_semantics = False
+            inside = found.inside(sram).count()
+        print(f"magic_drc: {rule_of(reason)}: {inside} of them inside the kit's SRAM marker {SRAMID[0]}/{SRAMID[1]}, "
+              f"{len(places) - inside} outside it or in a cell below the level")
     print(f"magic_drc: {len(tiles)} error tiles in {level}, {len(tiles) - len(unnamed)} of them named")
     if unnamed:
         tile = unnamed[0]
