@@ -62,7 +62,8 @@ nothing (runs record "The 140 MHz grade").
 
 Two more run beside ``make signoff`` rather than in it, since each takes one
 to two hours on one core: ``make magic-partition`` and ``make magic-top``
-(section "Magic at the top").
+(section "Magic at the top"), with ``make magic-kit-sram``, which holds the
+top's markers inside the kit's SRAM to the kit's own rules.
 
 Floorplan and scan targets
 --------------------------
@@ -988,13 +989,23 @@ Magic at the top
 
 The sign-off command runs Magic's full DRC rules only when asked
 (``signoff/ifp_partition_magic.toml``, ``signoff/ifp_top_magic.toml``). At
-the partition it gives Magic the flattened layout, and on release 2.0's
-partition it passed with no marker of any rule (``No errors found.``, deck
-item in 6,343 s). At the top it gives Magic the whole die flattened,
-partitions included, as one 4.7 GB input, which a run cannot finish (about
-25 hours at the partition's rate), so that item stands open in
-signoff/pending with a reason that starts with ``tool:``. The project's own
-run stands in for it.
+the partition it gives Magic the flattened layout with the kit's SRAMs as
+black boxes; on release 2.0's partition it passed with no marker of any rule
+(``No errors found.``, deck item in 6,343 s), and on release 3.0's in 4,808
+s. At the top it takes the partition as a black box too when the top's
+configuration names a passing run of the partition on the same GDS
+(``report`` in its ``[[macro]]`` entry), as release 3.0's do. Up to release
+2.0 they named none, the command found none under its own folder, and it
+flattened the partitions into Magic's input (4.7 GB), which a run could not
+finish; that stood in signoff/pending as a ``tool:`` reason, wrongly, until
+the run was tried again on release 3.0, where it passed in 7,378 s (runs
+record "Magic on release 3.0").
+
+The project's own check reads more than the command's black boxes: the real
+shapes of the partition and the SRAMs next to each level's own. It found the
+TopMetal1 fault of release 2.0 (below), on a layout on which the command's
+Magic at the top was never run, so whether the command would have seen it
+is not known.
 
 ``scripts/magic_drc.sh`` runs Magic with the kit's rules
 (``ihp-sg13g2.magicrc``, style ``drc(full)``, Euclidean distances) on a
@@ -1079,52 +1090,76 @@ Release 3.0
 
 Release 3.0 was checked on copies of its final GDS files with the planted
 Metal2 rectangle, the partition on one core and the top in two strips on
-two cores (``make magic-top MAGIC_CPU_ifp_top="13 14"``). The unplanted
-layouts were not run.
+two cores (``make magic-top MAGIC_CPU_ifp_top="13 14"``), and later on the
+unplanted layouts (runs record "Magic on release 3.0").
 
 =============  =======  =========  ========  =============================
 level          strip    check (s)  wall (s)  markers
 =============  =======  =========  ========  =============================
+planted copy
 ifp_partition  whole    4,013      4,474     4, M2.b (planted)
 ifp_top        1 of 2   3,552      5,258     13,985, V1.c1
 ifp_top        2 of 2   4,016      5,258     4, M2.b (planted), and
                                              14,707, V1.c1
+layout
+ifp_partition  whole    3,758      3,964     none
+ifp_top        1 of 2   3,258      4,264     13,985, V1.c1
+ifp_top        2 of 2   3,501      4,264     14,707, V1.c1
 =============  =======  =========  ========  =============================
 
-The wall times include the cut of the blocks (219 s at the partition, 412 s
-for the top). The top's wall time is that of both strips, and strip 1 was
-slowed because its cut shared a core with another run for 20 minutes. The
-partition's run shows the planted rectangle at (747.93, 624.32 um) and
-nothing else, so it stands for release 3.0's partition, which passes. At
-the top the planted rectangle (3466.17, 162.46 um) is found, and neither
-the TopMetal1 fill markers nor the markers at the partition's edge remain::
+The wall times include the cut of the blocks (219 s at the partition, 382 to
+412 s for the top). The top's wall time is that of both strips; on one core
+the top takes about two hours. The partition passes. At the top the planted
+rectangle (3466.17, 162.46 um) is found, and neither the TopMetal1 fill
+markers nor the markers at the partition's edge remain::
 
-  magic_drc: M2.b: 4 markers, first at ifp_top 3466.170 162.460 um: Metal2 spacing < 0.21 (M2.b)
   magic_drc: V1.c1 - M2.c: 14707 markers, first at ifp_top 2309.095 144.350 um: Metal1 overlap of Via1 < 0.045 in one direction (V1.c1 - M2.c)
-  magic_drc: FAIL ifp_top: 14711 markers of Magic's full rules
+  magic_drc: V1.c1 - M2.c: 14707 of them inside the kit's SRAM marker 25/0, 0 outside it or in a cell below the level
+  magic_drc: FAIL ifp_top: 14707 markers of Magic's full rules
 
 Every V1.c1 marker lies inside the two-port SRAM (``RM_IHPSG13_2P_512x32``,
 1632.56 to 2318.05 um by 90.50 to 310.49 um), in a band 10 um wide along
-its west, north and east edges, and none touches a Metal1 or Via1 shape of
-the top's own. They are a representation effect. The cut keeps every whole
-SRAM polygon within 10 um of the top's own shapes, and that band reaches
-into the bitcell array, whose tap cells have Via1 cuts with 0.01 um of
-Metal1 on three sides (``RM_IHPSG13_2P_BITKIT_TAP``, the cut at 2308.95,
-144.40 um). The kit's SRAMs do not meet Magic's general rules inside (a
-Magic run on the kit's 256x16 SRAM alone gave 277,953 markers), and the
-sign-off command checks them as black boxes.
+its west, north and east edges, inside the kit's SRAM marker layer (SRAMID,
+25/0), and none touches a Metal1 or Via1 shape of the top's own. They sit on
+the bitcell array's tap cells (``RM_IHPSG13_2P_BITKIT_TAP``), whose Via1
+cuts have 0.01 um of Metal1 on three sides. The cut keeps every whole SRAM
+polygon within 10 um of the top's own shapes, and the top's Metal1 fill and
+Metal2 wires come within 1 um of the SRAM's edges, so that band reaches
+into the bitcell array.
+
+Magic's rule V1.c1 asks 0.05 um of Metal1 at the ends of every Via1, with no
+condition on any marker layer. The kit's KLayout rules judge V1.c1 only on
+the Via1 cuts outside the SRAM marker, where the SRAM's own rules hold
+instead. The two rule sets of the kit thus differ inside the kit's SRAMs,
+and the kit's SRAM layouts meet the KLayout set and not the Magic one
+(Magic on the kit's 256x16 SRAM alone gave 277,953 markers).
+``make magic-kit-sram`` shows that this difference makes every marker. It
+runs the kit's KLayout deck (the maximal rule set, as the kit ships it) on
+the kit's two-port SRAM as drawn, and flat on a copy without its SRAMID
+shapes (``tests/cases/checks/sram_without_marker.py``), and
+``scripts/magic_kit_compare.py`` moves each of the top's Magic markers of
+the rule into the SRAM's frame and looks for a marker of the copy's run
+within 0.05 um. It fails unless the SRAM as drawn has no marker of the
+rule, the copy has some, and every Magic marker is matched. On release 3.0:
+no marker as drawn, 62,976 V1.c1 on the copy, and all 28,692 Magic markers
+matched. It failed on the planted run's markers moved 0.3 um east
+(``tests/cases/checks/shift_markers.py``: 18,420 of 18,420 unmatched) and
+on the SRAM's report as drawn given in place of the copy's.
+
+The report of ``scripts/magic_count.py`` prints, for each rule, how many of
+the level's markers lie wholly inside the kit's SRAM marker. That count is
+information only: every marker fails the check, wherever it lies.
 
 Open
 ^^^^
 
-The check has not passed at the top, so the item stays in signoff/pending
-beside the ``tool:`` reason. A shorter reach on the lower layers would not
-remove the V1.c1 markers, because the top's Metal1 fill and Metal2 wires
-come within 1 um of the SRAM's edges and the edge bitcells' Via1 cuts lie
-0.3 um inside them. The SRAM's cut has to be judged the way the sign-off
-command judges the SRAM, as a cell whose inside is the kit's, with only its
-interactions with the level's shapes counted. That representation was not
-written or run. The unplanted layouts of release 3.0 were not run either.
+The own check has not passed at the top, and its 28,692 V1.c1 markers stand
+in signoff/pending (``magic_top/ifp_top/V1.c1``) with a ``tool:`` reason:
+they come from the kit's Magic rules, which judge the inside of the kit's
+SRAMs where the kit's sign-off rules do not. No filter on markers, rules or
+areas was added to remove them. The sign-off command's Magic at the top,
+which takes the kit's SRAMs as black boxes, passed the same layout, and
+every other run of Magic's full rules on release 3.0 passed.
 
 Antennas with the strict deck
 -----------------------------

@@ -11,8 +11,8 @@ from the review of the spare cells and of the stray-response check, which
 release 1.5 (commit 34779ff) made as a metal-only change on the release 1.4
 top and which is now part of the RTL. Rows H1 to H8 come from the review of
 the hand-off views and of the power recovery of release 2.0, and rows J1 to
-J9 from the review of the 140 MHz speed grade and of Magic's full rules for
-release 3.0.
+J11 from the review of the 140 MHz speed grade and of Magic's full rules for
+release 3.0 (J10 and J11 from the Magic runs on release 3.0's layouts).
 
 .. list-table::
    :header-rows: 1
@@ -359,8 +359,8 @@ release 3.0.
        partition and the SRAMs as their abstracts.
      - make magic-top and make magic-partition (checks, section "Magic at
        the top"); the representation was replaced for release 3.0 (row
-       J9), the top's check has not passed, listed in signoff/pending with
-       a reason starting with tool:.
+       J9). The failing case itself came from the configuration (row J10):
+       the sign-off command's Magic passed release 3.0's top.
    * - J1
      - Release 2.0's layouts miss 140 MHz: sign-off -0.315 ns in the
        partition (spec_ready to open_bursts) and -0.119 ns at the top
@@ -448,3 +448,29 @@ release 3.0.
        release 3.0's layouts (checks, section "Magic at the top"); the
        sign-off command's Magic at the partition on release 2.0 (0
        markers).
+   * - J10
+     - Up to release 2.0 the top's sign-off configuration named no passing
+       run of the partition on the same GDS, so the sign-off command did not
+       take the partition as a black box and gave Magic the whole die
+       flattened (4.7 GB), which no run could finish. The row in
+       signoff/pending blamed the command (tool:).
+     - moderate
+     - Release 3.0's configurations name the partition's run of the same
+       GDS (report in the partition's macro entry). The row was closed when
+       the run was tried again.
+     - The sign-off command's Magic at the top on release 3.0
+       (signoff/ifp_top_magic.toml, PASS, 7,378 s; runs record "Magic on
+       release 3.0").
+   * - J11
+     - The kit's Magic rules apply V1.c1 inside the kit's SRAM marker layer,
+       where the kit's KLayout rules do not; the own Magic check at the top,
+       which reads the two-port SRAM's real shapes near the top's own,
+       reports 28,692 V1.c1 markers on the SRAM's bitcell tap cells.
+     - minor
+     - None in the design: the markers lie on the kit's shapes and touch
+       none of the top's. They stand listed with a tool: reason and the
+       evidence; the report counts each rule's markers inside the SRAM
+       marker, as information only.
+     - make magic-kit-sram (the kit's deck: no marker on the SRAM as drawn,
+       62,976 V1.c1 without its SRAM marker, each of the 28,692 matched;
+       seen to fail on markers moved 0.3 um); make magic-top.

@@ -410,18 +410,19 @@ Open items
 
 Every open item stands in ``signoff/pending`` with its figure and cause.
 
-* The top's strip is at 24.4% placed utilization with the spare cells
-  (26.0% routed, 24.4% without the spares) against the specification's 62%.
-  The merge buffer and the tracks across its west edge bound the strip to
-  67 rows (32.6% at best), and 5:2 with the partitions at 62% sets 87 rows
-  (specification, section "Floorplan").
-* Magic's full DRC rules at the top were not run by the sign-off command,
-  which gives Magic the whole die flattened, partitions included (4.7 GB);
-  about 25 hours are expected at the partition's rate. The project's own
-  Magic run of each level's own shapes with the partition and the SRAMs as
-  abstracts stands in for it, and has not passed: on release 1.5's layouts
-  it failed with 39 markers in the partition's own cell and 7,087 in the
-  top's, mostly wide-metal spacing or not named, perhaps effects of the
-  abstracts, and its runs on release 2.0 had not ended (project checks,
-  section "Magic at the top"). The kit's KLayout main, extra and density
-  rules passed at both levels.
+* The top's strip is at 24.3% placed utilization with the spare cells
+  (26.2% routed, 24.6% without the spares, release 3.0) against the
+  specification's 62%. The merge buffer and the tracks across its west edge
+  bound the strip to 67 rows (32.6% at best), and 5:2 with the partitions at
+  62% sets 87 rows (specification, section "Floorplan").
+* Magic's full DRC rules: the sign-off command's own Magic passed release
+  3.0 at both levels, with the kit's SRAMs and, at the top, the partition as
+  black boxes. The project's own check, which reads the real partition and
+  SRAM shapes next to each level's own, passed the partition and reports at
+  the top 28,692 V1.c1 markers and nothing else, all inside the kit's SRAM
+  marker layer of the two-port SRAM, where the kit's KLayout rules do not
+  apply V1.c1 and the kit's Magic rules do (project checks, section "Magic
+  at the top"; runs record "Magic on release 3.0"). They lie on the SRAM's
+  own shapes, so chip integration sees them too if it runs Magic's full
+  rules on the flat die with the SRAM's layout; the kit's KLayout main,
+  extra and density rules pass at both levels.

@@ -124,7 +124,11 @@ model check (views)         12 of 12 at each grade: every partition pin within
 Magic's full rules          own check on planted copies: partition only the planted
                             M2.b marker (passes); top the planted marker and 28,692
                             V1.c1 inside the kit's two-port SRAM (not passed,
-                            listed; checks, section "Magic at the top")
+                            listed; checks, section "Magic at the top"); later,
+                            on this build folder, the sign-off command's Magic
+                            passed at both levels and the own check's unplanted
+                            runs gave the same (runs record "Magic on release
+                            3.0")
 ==========================  ==========================================================
 
 Release bars

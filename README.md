@@ -45,19 +45,21 @@ at each grade, comparing every partition pin. What is **open** stands in
   24.6% without) against 62%: the merge buffer and the tracks across its
   west edge bound the strip to 67 rows (32.6% at best), and 5:2 with the
   partitions at 62% sets 87 rows.
-* Magic's full DRC rules at the top (`tool:`): the sign-off command gives
-  Magic the whole die flattened, partitions included, as one 4.7 GB input,
-  which a run cannot finish. The project's own Magic check stands in: it now
-  reads cuts of the real partition and SRAM shapes next to each level's own
-  and names every marker. It agrees with the command on release 2.0's
-  partition (0 markers) and passes on release 3.0's partition (a planted
-  copy reports only its planted marker). It found one real fault, the top's
-  TopMetal1 straps over two partitions' fill, fixed in this release. At the
-  top it has **not passed**: beside the planted marker it reports 28,692
-  V1.c1 markers, all inside the kit's two-port SRAM, where the kit's SRAM
-  does not meet Magic's rules and the check's cut reaches into its bitcells;
-  a representation that counts only the SRAM's interactions with the top was
-  not built (checks, section "Magic at the top").
+* Magic's full DRC rules, the project's own check at the top (`tool:`):
+  it reads the real partition and SRAM shapes next to the top's own and
+  reports 28,692 V1.c1 markers on release 3.0's top and nothing else, all
+  inside the kit's SRAM marker layer of the two-port SRAM, on its bitcell
+  tap cells. The kit's Magic rules judge V1.c1 there and the kit's KLayout
+  rules do not: the kit's deck gives no marker on that SRAM as drawn, and
+  62,976 V1.c1 markers once its SRAM marker is taken out, among which lies
+  each of the 28,692 (`make magic-kit-sram`; runs record "Magic on release
+  3.0"). The sign-off command's own Magic, which takes the kit's SRAMs as
+  black boxes, **passed** release 3.0 at both levels (top 7,378 s,
+  partition 4,808 s), and the own check passed the partition (0 markers).
+  The earlier `tool:` reason, that the command could not finish the top,
+  was the project's fault: the top's configuration named no partition run
+  before release 3.0, so the command flattened the partitions (checks,
+  section "Magic at the top").
 
 CI passed at commit 0c5de0c in 9 min 52 s and at 01da08a (with the own
 Magic check's new scripts) in 14 min 39 s, the latter on four cores beside
@@ -91,7 +93,7 @@ unless the row names another run.
 | router DRC, DRC, LVS, antennas | none | none at both levels; strict antenna deck 0 markers | sign-off, make check-antenna |
 | mutants | caught | 93.3% at both levels (the survivors of release 2.0) | sign-off |
 | density rules | kit's | pass at both levels with fill | sign-off |
-| Magic's full DRC rules | none | partition: 0 on release 2.0 (sign-off command and own check), only the planted marker on release 3.0; top: planted marker and 28,692 V1.c1 inside the kit's SRAM (**open**) | sign-off (partition), make magic-partition, make magic-top |
+| Magic's full DRC rules | none | sign-off command: pass at both levels on release 3.0 (kit's SRAMs and, at the top, the partition as black boxes); own check: partition 0, top 28,692 V1.c1 inside the kit's SRAM marker, where the kit's KLayout rules do not apply V1.c1 (**open**, `tool:`) | sign-off (signoff/ifp_partition_magic.toml, signoff/ifp_top_magic.toml; runs record "Magic on release 3.0"), make magic-partition, make magic-top, make magic-kit-sram |
 | equivalence | proved | both final netlists equivalent to their RTL | make equiv |
 
 Figures that rest on the kit's SRAM Liberty and on one extraction model,
