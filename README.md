@@ -61,11 +61,13 @@ at each grade, comparing every partition pin. What is **open** stands in
   before release 3.0, so the command flattened the partitions (checks,
   section "Magic at the top").
 
-CI passed at commit 0c5de0c in 9 min 52 s and at 01da08a (with the own
-Magic check's new scripts) in 14 min 39 s, the latter on four cores beside
-the release runs; the commits after 01da08a change documents and the
-recorded figures only. Every figure below is from the release 3.0 run at commit fdb21dc
-unless the row names another run.
+CI passed at commit 0c5de0c in 9 min 52 s, at 01da08a (with the own Magic
+check's new scripts) in 14 min 39 s, the latter on four cores beside the
+release runs, and at bc788c2 (with the Magic runs on release 3.0 and the
+evidence for the kit's SRAM) in 10 min 21 s; the commits after it change
+documents only. Every figure below is from the release 3.0 run at commit
+fdb21dc unless the row names another run; the Magic figures are from the
+runs on that run's build folder (runs record "Magic on release 3.0").
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
