@@ -14,6 +14,7 @@ SYNTH_NETLIST_ifp_top ?= $(BUILD)/ifp_top/synth/synth.v
 SYNTH_NETLIST_ifp_partition ?= $(BUILD)/ifp_partition/synth/synth.v
 SCAN_NETLIST_ifp_top ?= $(BUILD)/ifp_top/eco.v
 SCAN_NETLIST_ifp_partition ?= $(BUILD)/ifp_partition/eco.v
+SCAN_NETLIST_ifp_top_2x2 ?= $(BUILD)/ifp_top_2x2/eco.v
 
 # Spare flops have their clock and reset tied off and join no chain, so they
 # are not counted, but for those that a change list (SPARES_USED) names.
@@ -49,7 +50,7 @@ fourstate-selftest:
 
 scan-shift:
 	mkdir -p $(SIM_DIR)
-	for netlist in $(SCAN_NETLIST_ifp_partition) $(SCAN_NETLIST_ifp_top); do \
+	for netlist in $(SCAN_NETLIST_ifp_partition) $(SCAN_NETLIST_ifp_top) $(SCAN_NETLIST_ifp_top_2x2); do \
 	  test -f $$netlist || { echo "scan shift: no stitched netlist at $$netlist, so the chains were not simulated"; exit 1; }; \
 	done
 	$(call sim_run,$(SIM_DIR)/scan_shift_partition.log,^scan shift: 4 chains pass,--top scan_shift_tb -nospecify -D LEVEL_PARTITION \
@@ -59,6 +60,10 @@ scan-shift:
 	  tools/sim/scan_shift_tb.sv $(SIM_LIBRARY) $(SCAN_NETLIST_ifp_top) $(SCAN_NETLIST_ifp_partition) \
 	  +total=$$(( $(call scan_flops,$(SCAN_NETLIST_ifp_top)) + 4 * $(call scan_flops,$(SCAN_NETLIST_ifp_partition)) )) \
 	  +max_length=$$(( $(call scan_flops,$(SCAN_NETLIST_ifp_top)) + $(call scan_flops,$(SCAN_NETLIST_ifp_partition)) )))
+	$(call sim_run,$(SIM_DIR)/scan_shift_top_2x2.log,^scan shift: 20 chains pass,--top scan_shift_tb -nospecify -D LEVEL_TOP \
+	  tools/sim/scan_shift_tb.sv $(SIM_LIBRARY) $(SCAN_NETLIST_ifp_top_2x2) $(SCAN_NETLIST_ifp_partition) \
+	  +total=$$(( $(call scan_flops,$(SCAN_NETLIST_ifp_top_2x2)) + 4 * $(call scan_flops,$(SCAN_NETLIST_ifp_partition)) )) \
+	  +max_length=$$(( $(call scan_flops,$(SCAN_NETLIST_ifp_top_2x2)) + $(call scan_flops,$(SCAN_NETLIST_ifp_partition)) )))
 
 # the hand-made netlist passes; an inverting and a broken copy of it fail
 SCAN_CASE := tests/cases/checks/scan_tiny.v
