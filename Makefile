@@ -34,26 +34,31 @@ utilization: $(BUILD)/$(LEVEL)/reports/utilization_$(STAGE).rpt
 place-all:
 	$(MAKE) place picture utilization LEVEL=ifp_partition STAGE=place
 	$(MAKE) place picture utilization LEVEL=ifp_top STAGE=place
+	$(MAKE) place picture utilization LEVEL=ifp_top_2x2 STAGE=place
 
 route-all:
 	$(MAKE) route picture utilization LEVEL=ifp_partition STAGE=route
 	$(MAKE) route picture utilization LEVEL=ifp_top STAGE=route
+	$(MAKE) route picture utilization LEVEL=ifp_top_2x2 STAGE=route
 
 gds-all:
 	$(MAKE) gds picture utilization LEVEL=ifp_partition STAGE=eco
 	$(MAKE) gds picture utilization LEVEL=ifp_top STAGE=eco
+	$(MAKE) gds picture utilization LEVEL=ifp_top_2x2 STAGE=eco
 
 # hand-off views of both speed grades, each with its model check
 views:
 	$(MAKE) handoff LEVEL=ifp_partition
 	$(MAKE) handoff LEVEL=ifp_top
+	$(MAKE) handoff LEVEL=ifp_top_2x2
 	$(MAKE) model-check
 	$(MAKE) handoff LEVEL=ifp_partition HANDOFF=$(HANDOFF_140) GRADE=_140
 	$(MAKE) handoff LEVEL=ifp_top HANDOFF=$(HANDOFF_140) GRADE=_140
+	$(MAKE) handoff LEVEL=ifp_top_2x2 HANDOFF=$(HANDOFF_140) GRADE=_140
 	$(MAKE) model-check HANDOFF=$(HANDOFF_140)
 	$(if $(ECO_NAME),$(MAKE) views-eco)
 
-run-pictures: runs/ifp_partition.png runs/ifp_top.png
+run-pictures: runs/ifp_partition.png runs/ifp_top.png runs/ifp_top_2x2.png
 
 clean:
-	rm -rf $(BUILD)/ifp_partition $(BUILD)/ifp_top $(BUILD)/eco $(KIT) $(HANDOFF) $(HANDOFF_140)
+	rm -rf $(BUILD)/ifp_partition $(BUILD)/ifp_top $(BUILD)/ifp_top_2x2 $(BUILD)/eco $(KIT) $(HANDOFF) $(HANDOFF_140)

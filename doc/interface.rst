@@ -71,6 +71,69 @@ Scan chains 0 to 15 run through the partitions (chain 4i + k is chain k of
 partition i). Chains 16 and 17 hold the top's core_clk flops, chain 18 its
 sensor_clk flops and chain 19 its reg_clk flops.
 
+Derivative top ports
+--------------------
+
+The derivative in two rows of two (specification, section "Derivative
+outline") has the same ports, clocks, budgets and chains as the block. Its
+partitions lie north and south of the top's strip, so every port is on the
+strip's west or east edge, and none on the north or south edge. The order
+column counts the groups of pins south to north along each edge. The scan
+ports of the partitions in the west column (partitions 0 and 2) and the top's
+own chains are on the west edge; those of the east column (partitions 1 and
+3) are on the east edge, beside their pin fields.
+
+=====================  =====  ==========  ======  =====  ======================================
+port                   dir    clock       edge    order  use
+=====================  =====  ==========  ======  =====  ======================================
+sensor_clk             in                 west    1      sensor bus clock, 100 MHz
+sensor_rst_n           in                 west    1      sensor bus reset, active low
+sensor_in[131:0]       in     sensor_clk  west    1      pass-through bus in
+core_clk               in                 west    2      core clock, 130 MHz
+core_rst_n             in                 west    2      core reset, active low, asynchronous
+scan_en                in                 west    2      scan shift enable
+test_mode              in                 west    2      test mode
+scan_in[3:0]           in     per chain   west    2      chains of partition 0
+scan_out[3:0]          out    per chain   west    2      chains of partition 0
+scan_in[11:8]          in     per chain   west    2      chains of partition 2
+scan_out[11:8]         out    per chain   west    2      chains of partition 2
+scan_in[19:16]         in     per chain   west    2      the top's own chains
+scan_out[19:16]        out    per chain   west    2      the top's own chains
+reg_clk                in                 west    3      register port clock, 25 MHz
+reg_rst_n              in                 west    3      register port reset, active low
+reg_req                in     reg_clk     west    3      access request
+reg_write              in     reg_clk     west    3      1 write, 0 read
+reg_addr[15:0]         in     reg_clk     west    3      byte address
+reg_wdata[31:0]        in     reg_clk     west    3      write data
+reg_ack                out    reg_clk     west    3      access acknowledge
+reg_rdata[31:0]        out    reg_clk     west    3      read data, valid while reg_ack is high
+m_axis_tdata[63:0]     out    core_clk    west    4      four bins, lowest bin in bits 15:0
+m_axis_tuser[15:0]     out    core_clk    west    4      pixel (9:0), row bits 5:0 (15:10)
+m_axis_tlast           out    core_clk    west    4      last of the 32 beats of a spectrum
+m_axis_tvalid          out    core_clk    west    4      stream valid
+m_axis_tready          in     core_clk    west    4      stream ready
+m_axi_araddr[31:0]     out    core_clk    east    1      read address
+m_axi_arid[5:0]        out    core_clk    east    1      read ID
+m_axi_arlen[7:0]       out    core_clk    east    1      always 0 (one beat)
+m_axi_arsize[2:0]      out    core_clk    east    1      always 4 (16 bytes)
+m_axi_arburst[1:0]     out    core_clk    east    1      always 1 (INCR)
+m_axi_arvalid          out    core_clk    east    1      read address valid
+m_axi_arready          in     core_clk    east    1      read address ready
+m_axi_rdata[127:0]     in     core_clk    east    1      read data, eight pixels
+m_axi_rid[5:0]         in     core_clk    east    1      read data ID
+m_axi_rresp[1:0]       in     core_clk    east    1      read response
+m_axi_rlast            in     core_clk    east    1      last beat (always 1 here, not used)
+m_axi_rvalid           in     core_clk    east    1      read data valid
+m_axi_rready           out    core_clk    east    1      high whenever the core is out of reset
+sensor_out[131:0]      out    sensor_clk  east    2      pass-through bus out, two cycles later
+scan_in[7:4]           in     per chain   east    3      chains of partition 1
+scan_out[7:4]          out    per chain   east    3      chains of partition 1
+scan_in[15:12]         in     per chain   east    3      chains of partition 3
+scan_out[15:12]        out    per chain   east    3      chains of partition 3
+=====================  =====  ==========  ======  =====  ======================================
+
+The budgets, drives and loads are those of the block's table above.
+
 AXI4 read manager
 -----------------
 

@@ -26,6 +26,13 @@ SDC_ifp_top ?= constraints/ifp_top_func_140.sdc
 SDC_130_ifp_partition := constraints/ifp_partition_func.sdc
 SDC_130_ifp_top := constraints/ifp_top_func.sdc
 
+# The derivative in two rows of two lays out the block's top module anew,
+# from the same netlist and constraints (specification, section "Derivative
+# outline").
+BASE_ifp_top_2x2 := ifp_top
+base = $(or $(BASE_$(1)),$(1))
+SDC_ifp_top_2x2 ?= $(SDC_ifp_top)
+
 export THREADS PDK_ROOT PLATFORM_DIR
 export KIT_DIR := $(abspath $(KIT))
 export BUILD_DIR := $(abspath $(BUILD))

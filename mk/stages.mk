@@ -5,7 +5,7 @@ FORCE:
 
 COMMON_TCL := flow/lib/common.tcl $(KIT)/kit.tcl
 level_tcl = flow/$(1)/setup.tcl
-sdc_files = $(SDC_$(1)) $(wildcard constraints/$(1)_io.sdc)
+sdc_files = $(SDC_$(1)) $(wildcard constraints/$(call base,$(1))_io.sdc)
 
 SYNTH_BLACKBOX_ifp_partition :=
 SYNTH_BLACKBOX_ifp_top := ifp_partition
@@ -13,8 +13,10 @@ PARTITION_VIEWS := $(BUILD)/ifp_partition/views
 PARTITION_VIEWS_130 := $(BUILD)/ifp_partition/views_130
 VIEWS_ifp_partition :=
 VIEWS_ifp_top := $(PARTITION_VIEWS)/ifp_partition.lef $(PARTITION_VIEWS)/ifp_partition_slow.lib
+VIEWS_ifp_top_2x2 := $(VIEWS_ifp_top)
 GDS_ifp_partition :=
 GDS_ifp_top := $(BUILD)/ifp_partition/eco.gds
+GDS_ifp_top_2x2 := $(GDS_ifp_top)
 
 synth_inputs = $(DESIGN_FILES_$(1)) $(call sdc_files,$(1)) $(SYNTH_INPUTS) $(KIT)/kit.tcl
 floorplan_inputs = $(BUILD)/$(1)/synth/synth.v $(COMMON_TCL) $(call level_tcl,$(1)) flow/$(1)/floorplan.tcl \
@@ -38,9 +40,15 @@ groute_inputs = $(BUILD)/$(1)/clock.odb $(COMMON_TCL) $(call level_tcl,$(1)) flo
 route_inputs = $(BUILD)/$(1)/groute.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/route.tcl flow/lib/clock_layers.tcl $(call sdc_files,$(1)) $(VIEWS_$(1))
 eco_inputs = $(BUILD)/$(1)/route.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/eco.tcl flow/lib/eco_shift.tcl \
   flow/$(1)/eco.tcl flow/lib/eco_timing.tcl flow/lib/corners.tcl flow/lib/clock_layers.tcl $(call sdc_files,$(1)) \
-  constraints/$(1)_shift.sdc $(VIEWS_$(1))
+  constraints/$(call base,$(1))_shift.sdc $(VIEWS_$(1))
 gds_inputs = $(BUILD)/$(1)/eco.def flow/lib/gds.py flow/lib/fill.py $(KIT)/kit.tcl flow/ifp_top/setup.tcl \
-  flow/ifp_top/power.tcl $(GDS_$(1)) $(VIEWS_$(1))
+  flow/ifp_top/power.tcl $(call level_tcl,$(1)) $(GDS_$(1)) $(VIEWS_$(1))
+
+# the derivative takes the block's top netlist as it is
+$(BUILD)/ifp_top_2x2/synth/synth.v: $(BUILD)/ifp_top/synth/synth.v
+	mkdir -p $(@D) $(BUILD)/ifp_top_2x2/logs $(BUILD)/ifp_top_2x2/reports
+	cp $< $@
+	cp $(BUILD)/ifp_top/reports/cell_count.rpt $(BUILD)/ifp_top_2x2/reports/cell_count.rpt
 
 $(BUILD)/%/synth/synth.v: $(BUILD)/%/stamps/synth.sum
 	mkdir -p $(@D) $(BUILD)/$*/logs $(BUILD)/$*/reports
@@ -89,17 +97,17 @@ $(BUILD)/%/route.odb: $(BUILD)/%/stamps/route.sum
 # of the result in shift mode
 $(BUILD)/%/eco.odb: $(BUILD)/%/stamps/eco.sum
 	rm -f $(addprefix $(BUILD)/$*/reports/,eco_drc.rpt eco_shift_drc.rpt eco_antenna.rpt eco_shift_antenna.rpt)
-	LEVEL=$* SDC=constraints/$*_shift.sdc ECO_SHIFT=repair \
+	LEVEL=$* SDC=constraints/$(call base,$*)_shift.sdc ECO_SHIFT=repair \
 	  $(call layout,flow/lib/eco_shift.tcl,$(BUILD)/$*/logs/eco_shift.log)
 	LEVEL=$* SDC=$(SDC_$*) $(call layout,flow/lib/eco.tcl,$(BUILD)/$*/logs/eco.log)
-	LEVEL=$* SDC=constraints/$*_shift.sdc ECO_SHIFT=report \
+	LEVEL=$* SDC=constraints/$(call base,$*)_shift.sdc ECO_SHIFT=report \
 	  $(call layout,flow/lib/eco_shift.tcl,$(BUILD)/$*/logs/eco_shift_report.log)
 
 # the functional pass writes the DEF with the database
 $(BUILD)/%/eco.def: $(BUILD)/%/eco.odb ;
 
 # levels whose GDS gets metal and active fill
-FILL_LEVELS := ifp_partition ifp_top
+FILL_LEVELS := ifp_partition ifp_top ifp_top_2x2
 
 $(BUILD)/%/eco.gds: $(BUILD)/%/stamps/gds.sum
 	LEVEL=$* DEF=$(abspath $(BUILD)/$*/eco.def) GDS=$(abspath $@) EXTRA_GDS="$(abspath $(GDS_$*))" \

@@ -24,6 +24,10 @@ set design(lane_gap) 40.0
 
 set design(pin_field) 260.0
 set design(clock_port) core_clk
+set design(port_table) "Partition ports"
+
+# the derivative mirrors its south row about the x axis
+set design(symmetry) X
 
 set design(place_density) 0.70
 

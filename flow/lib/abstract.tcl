@@ -224,6 +224,9 @@ foreach line $lines {
   if {!($in_obs && $skip)} {
     lappend out $line
   }
+  if {[info exists design(symmetry)] && [regexp {^\s*CLASS\s+BLOCK} $line]} {
+    lappend out "  SYMMETRY $design(symmetry) ;"
+  }
 }
 set file [open $views/$level.lef w]
 puts -nonewline $file [join $out "\n"]

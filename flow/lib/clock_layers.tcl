@@ -276,8 +276,8 @@ proc align_clock_cells {} {
       set y [[$inst getBBox] yMin]
       if {![fits_in_row $inst $dx row_spans row_cells]} {
         # a held cell may be pushed against others, but never onto a fixed
-        # one (a spare), into a fixed one's padding or off its row, which
-        # legalizing could not clear
+        # one (a spare) or one held before it, into such a cell's padding or
+        # off its row, which legalizing could not clear
         set box [$inst getBBox]
         set padded [expr {[[$inst getMaster] getName] in $kit(padded_masters)}]
         set blocked 1
@@ -290,7 +290,7 @@ proc align_clock_cells {} {
         foreach cell $row_cells($y) {
           lassign $cell start end other
           set gap [expr {$padded || [[$other getMaster] getName] in $kit(padded_masters) ? $site : 0}]
-          if {$other ne $inst && [$other isFixed]
+          if {$other ne $inst && ([$other isFixed] || $other in $held)
               && $start < [$box xMax] + $dx + $gap && $end > [$box xMin] + $dx - $gap} {
             set blocked 1
           }

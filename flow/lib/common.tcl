@@ -357,6 +357,33 @@ proc keep_in_bands {bands} {
   }
 }
 
+# boxes: a list of {patterns x_min y_min x_max y_max}; cells whose names
+# match are moved to the nearest place inside their box
+proc keep_in_boxes {boxes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {patterns x_min y_min x_max y_max} $boxes {
+    set moved 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set master [$inst getMaster]
+          lassign [$inst getLocation] x y
+          set new_x [expr {min(max($x, round($x_min * $dbu)), round($x_max * $dbu) - [$master getWidth])}]
+          set new_y [expr {min(max($y, round($y_min * $dbu)), round($y_max * $dbu) - [$master getHeight])}]
+          if {$new_x != $x || $new_y != $y} {
+            $inst setLocation $new_x $new_y
+            incr moved
+          }
+          break
+        }
+      }
+    }
+    puts "place: $moved cells of $patterns moved into x $x_min to $x_max um, y $y_min to $y_max um"
+  }
+}
+
 # Timing repair removes buffers that gain it nothing, port buffers on paths
 # that case analysis turns off among them, so the buffer on every port stays
 # by dont_touch.

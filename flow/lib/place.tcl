@@ -15,6 +15,9 @@ join_partition_chains $design(partition_chains)
 place_port_buffers
 place_capture_registers
 keep_in_bands $design(bands)
+if {[info exists design(boxes)]} {
+  keep_in_boxes $design(boxes)
+}
 
 estimate_parasitics -placement
 repair_design
