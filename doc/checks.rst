@@ -70,26 +70,31 @@ Floorplan and scan targets
 
 ``check_targets.tcl`` reads the placed DEF of a level and the flow's settings
 for that level (kit rules and the level's setup), and writes
-``reports/targets_STAGE.rpt`` under the level's build folder.
+``reports/targets_STAGE.rpt`` under the level's build folder. It serves the
+partition, the block's top and the derivative top alike, and takes what
+differs between them from the level's setup (below the table).
 
 ===================  ==================================================================
 item                 target
 ===================  ==================================================================
-utilization          cell area without fill, decap and tap cells over the core less
-                     macros and their halos; 62% is reported, and the check fails above
-                     65% or below 55% at placement (later stages report only)
+utilization          cell area without fill, decap and tap cells over the core (the
+                     rows' outline) less macros with their halos and hard placement
+                     blockages, an area covered twice counting once; 62% is reported,
+                     and the check fails above 65% or below 55% at placement (later
+                     stages report only)
 keep-outs            no standard cell inside the halo that the flow set around a macro
                      or partition
 macros               R0 or MX only, inside the core, no two overlapping
 pins                 every signal pin on the edge and in the order that the pin table
                      of the interface gives, and every port of the table in the layout
-pins (partition)     one field no wider than the flow's pin field and centred on the
+pins (pin field)     one field no wider than the flow's pin field and centred on the
                      edge within a twentieth of that width, core_clk in the middle
                      tenth of the field
-pins (top)           sensor_out and m_axi_* on the south half of the east edge
-channels (top)       four partitions, at most 40 um between neighbours
-chains               four chains in a partition, twenty at the top, chains 0 to 15
-                     through partition i = chain / 4, chain k = chain mod 4; every flop
+pins (east half)     no pin in the north half of the east edge
+channels             every partition that the setup names, at most 40 um between
+                     neighbours in a row
+chains               the level's own chains, and one through each scan input of each
+                     partition, numbered on from that partition's first chain; every flop
                      on exactly one chain, one clock per chain, no chain ending on a
                      synchronizer's first stage; spare flops that no ECO used are left
                      out, and a used one must be on a chain
@@ -103,6 +108,74 @@ layers               signal layers within Metal1 to Metal5 and clock layers with
                      Metal4 and Metal5 in the settings, and once routed, no signal wire
                      or via outside Metal1 to Metal5
 ===================  ==================================================================
+
+The setup of the level gives these facts, and no item looks at the level's
+name:
+
+================================  ========  ===============================================
+setup key                         item      use
+================================  ========  ===============================================
+``design(port_table)``            pins      title of the pin table's section
+``design(pin_field)``             pins      width of the one pin field, checked where set
+``design(east_pins_south_half)``  pins      1 where no pin may lie in the north half of
+                                            the east edge
+``design(scan_chains)``           chains    the level's own chains and their clocks
+``design(partition_chains)``      channels  partition instances, each with its first
+                                  chains    chain
+================================  ========  ===============================================
+
+The partitions are the instances that ``design(partition_chains)`` names, and
+every other block is a macro. A row of partitions is a set whose heights
+overlap, so the block's top has one row of four and the derivative two rows of
+two, whose channels are judged within each row. The strip between the
+derivative's rows is no channel. The derivative's east pins span the strip in
+the middle of the die, so its setup does not set the east half item.
+
+Utilization counts each blocked area once. The macros and partitions with
+their halos and every placement blockage that is not soft, clipped to the
+core, are taken as one union (``scripts/free_area.tcl``, which
+``scripts/utilization.tcl`` shares). The core is the outline of the rows, so
+the top's east margin and, in the derivative, the two rows of partitions lie
+outside it. The item and the utilization report give the blocked area split
+into macros with their halos and blockages, and the part of the blockages
+outside the halos. The blockage north of the top's merge buffer lies partly in
+the buffer's halo and the partitions', and the channel blockages partly in the
+partitions' halos. On release 3.0's layouts the item gives these figures,
+which count the spare cells:
+
+=====================  ==========  ===================  ======  ======
+layout                 free (um2)  blockages outside    before  now
+                                   the halos (um2)
+=====================  ==========  ===================  ======  ======
+ifp_partition, place   693,329     0                    61.4%   61.4%
+ifp_partition, route   693,329     0                    64.4%   64.4%
+ifp_partition, eco     693,329     0                    64.7%   64.7%
+ifp_top, place         1,062,137   85,922               24.3%   26.5%
+ifp_top, route         1,062,137   85,922               25.9%   28.3%
+ifp_top, eco           1,062,137   85,922               25.9%   28.3%
+=====================  ==========  ===================  ======  ======
+
+Before, the item took the die less the margins as the core, so the top's 14.4
+um east margin, which holds no row, counted as free (1,160,738 um2), and the
+utilization report took the rows' outline but no blockage (1,148,059 um2, 24.5%
+placed, 26.2% routed). Without the spares the top now gives 24.8% placed, 26.5%
+routed and 26.6% after the ECO stage, and the partition 60.4%, 63.4% and 63.7%
+as before.
+
+The item was seen to fail on a copy of the partition's placed DEF with a hard
+placement blockage of 73 x 600 um added beside the corner-turn banks
+(``tests/cases/checks/edit_def.py ... blockage:4.8,600,77.8,1200``), which the
+earlier item passed at 61.4%::
+
+  FAIL         utilization      65.6% (24883 cells, 425845 um2 over 649529 um2 of core less macros
+               with 8.0 um halos and placement blockages), target 62%; core 1175967 um2, macros with
+               halos 482638 um2, 1 blockages 43800 um2 (43800 um2 outside the halos), outside 55 to 65%
+
+The same rectangle as a soft blockage (``soft-blockage:``) passed at 61.4%, and
+so did a hard blockage of 100 x 40 um inside a corner-turn bank (0 um2 outside
+the halos). The derivative's placed DEF without the blockage north of the merge
+buffer (``drop-blockage:1``) gave 59.2% over 432,697 um2, against 59.5% over
+430,854 um2 with it.
 
 A chain is traced from its ``scan_in`` port to the scan data pin of each flop,
 or through a partition from its ``scan_in[k]`` to its ``scan_out[k]``, until
@@ -137,8 +210,9 @@ of ``spare_g00_sdfrbpq_1_0`` taken off its tie, reported as open), and with
 the plan file missing. Each exited 1, and the unchanged DEF passed (30 groups,
 540 cells, farthest logic cell 147.2 um from a group).
 
-The pin tables are those of the Veronica-IFP interface, sections "Top ports"
-and "Partition ports". Their order column numbers the groups of pins along
+The pin tables are those of the Veronica-IFP interface, sections "Partition
+ports", "Top ports" and "Derivative top ports", one for each level as its
+setup names it. Their order column numbers the groups of pins along
 each edge, as the floorplan scripts place them. Along an edge the order must
 never decrease, west to east on the south and north edges and south to north
 on the west and east edges. A pin that breaks it is found as one that lies
@@ -161,6 +235,32 @@ group::
 
 Both exited 1, and the unchanged DEF passed the item (670 pins, south 212 in
 3 groups, east 324 in 1 group, west 134 in 1 group).
+
+The derivative's placed DEF of commit bba578b passed every item (59.5%, pins
+west 330 in 4 groups and east 340 in 3 groups, channels of 38.40 um in 2 rows,
+20 chains). Its items were
+seen to fail on these copies, each exiting 1 (the DEF copies written by
+``break_def.py``, ``edit_def.py`` or ``break_chain.tcl`` in
+``tests/cases/checks``):
+
+=======================================  ========  ===============================================
+copy of the derivative's layout          item      result
+=======================================  ========  ===============================================
+placed, ``pin-north``                    pins      core_rst_n on the north edge, wanted west
+placed, ``move:u_partition3,4.8,10``     channels  wider than 40 um, u_partition2 to u_partition3
+                                                   43.20 um (and the partition outside the core)
+final, ``FAULTS=cut``                    chains    chain 16 stops after 369 flops, 4 repeaters on
+placed, with a setup that gives          chains    chain 4 runs through u_partition1/scan_in[0],
+partitions 1 and 2 each other's chains             expected u_partition2/scan_in[0], and so on to
+                                                   chain 11
+placed, with a setup that sets           pins      171 faults, m_axi_rdata[37] in the north half
+``design(east_pins_south_half)``                   of the east edge and others
+=======================================  ========  ===============================================
+
+The block's top, with its setup's east half item set, failed on its placed
+DEF with m_axi_rready moved up by 885 um (``move:m_axi_rready,0,885``)::
+
+  FAIL         pins             1 faults: m_axi_rready in the north half of the east edge
 
 It was seen to fail on a copy of the partition's placed DEF with four faults
 put in by ``tests/cases/checks/break_def.py`` (``macro-turned pin-north
@@ -285,14 +385,19 @@ upper clock nets lay on Metal2 and Metal3.
 Skew per clock domain
 ---------------------
 
-``check_skew.tcl`` and ``check_flat_timing.tcl`` share one flat view of the
-top, which ``scripts/flat_view.tcl`` builds. Both run in the router
+``check_skew.tcl`` and ``check_flat_timing.tcl`` share one flat view of a
+top level (``LEVEL``, ``ifp_top`` by default), which ``scripts/flat_view.tcl``
+builds. ``make check-skew`` and ``make check-flat-timing`` run them on the
+block's top and on the derivative (``TOP_LEVELS`` in ``mk/checks.mk``). Both run in the router
 (``FLAT_TIMER``, see ``tools/README.rst``), one session for each corner and
 mode. The top's final netlist and the partition's are linked with the
 hierarchy kept, because ``read_spef -path`` annotates a partition instance
 through its ports and a flat link has no such instance. The top must hold
-exactly the partition instances that ``PARTITIONS`` names (``u_partition0`` to
-``u_partition3`` by default), or the check stops. A session loads the
+exactly the partition instances that its setup names in
+``design(partition_chains)``, or those that ``PARTITIONS`` names, or the check
+stops. The module is the setup's ``design(top)``, which both tops share, and
+the partition's netlist is that of the level named as the module of the first
+partition instance. A session loads the
 libraries of one corner only, since with several corners loaded the clock
 latencies of the corners mix.
 
@@ -304,8 +409,8 @@ with these files. A file that is missing, or older than the level's netlist,
 is replaced by the flow's ``eco.spef``, which is then read at both corners.
 The report names each file and the reason it was chosen. ``TOP_NETLIST``,
 ``PARTITION_NETLIST``, ``TOP_SPEF``, ``PARTITION_SPEF`` and ``SIGNOFF_DIR``
-override the inputs, and ``FLAT_REPORTS`` the folder of the reports
-(``ifp_top/reports`` in the build folder).
+override the inputs. The reports go to ``LEVEL/reports`` under
+``FLAT_REPORTS``, the build folder by default.
 
 The skew check reads the functional SDC with the clocks propagated. For each
 clock it takes the late arrival of the active edge at the clock pin of every
@@ -361,14 +466,22 @@ that sources the functional one and adds ``set_timing_derate -late
   skew: FAIL at slow: core_clk skew 1.509 ns
   skew: FAIL at fast: core_clk skew 0.791 ns
 
+The derivative's trial layout of commit bba578b passed, with core_clk at
+0.571 ns at slow and 0.143 ns at fast over 15,927 registers (the flow's
+extraction), and failed on the first two bad inputs alike, for example::
+
+  env LEVEL=ifp_top_2x2 CORNER=slow PARTITIONS="u_partition0 u_partition1 u_partition2" ... scripts/check_skew.tcl
+  skew: FAIL ifp_top_2x2 holds the partitions {u_partition0 u_partition1 u_partition2 u_partition3}, but PARTITIONS names {u_partition0 u_partition1 u_partition2}
+
 Flat timing
 -----------
 
 ``check_flat_timing.tcl`` reads the same flat view for one mode (``MODE``
 func or shift) and one corner, with the top's SDC of that mode and its 5%
 derates. ``make check-flat-timing`` runs it at both speed grades on the one
-layout, with each grade's constraints (``constraints/ifp_top_MODE.sdc`` and
-``constraints/ifp_top_MODE_140.sdc``); the 140 MHz reports are named
+layout, with each grade's constraints of the level's module
+(``constraints/ifp_top_MODE.sdc`` and ``constraints/ifp_top_MODE_140.sdc``
+for both tops); the 140 MHz reports are named
 ``flat_timing_140_MODE_CORNER.rpt``. It times every path through a partition pin, in these groups:
 
 ==============================  ==============================================
@@ -501,7 +614,8 @@ Model check of the hand-off views
 
 ``scripts/model_check.tcl`` is not one of the checks of the sign-off target,
 since it reads the hand-off views: the make target model-check runs it at the
-end of the views target, once for each mode and corner, in the router's timer
+end of the views target, once for each top level, mode and corner, in the
+router's timer
 (``FLAT_TIMER``). The views target writes both speed grades' views
 (``views`` and ``views_140`` in the build folder, each from its grade's
 constraints) and runs the model check on each. It times the top's hand-off netlist with the partition's
@@ -679,6 +793,19 @@ in a report of the older checkout::
 
   model check: cannot check: .../no-tables.rpt has no table 'slack of each partition pin'; it must be written by this checkout's scripts/check_flat_timing.tcl
   model_check/ifp_top: exit 1 with no failed item named
+
+The check takes the level in ``LEVEL`` (``ifp_top`` by default), and the make
+target runs it for each top of ``TOP_LEVELS``, or for the one given as
+``LEVEL`` on make's command line. Pins are matched by instance and name, so
+the derivative's mirrored south row is compared as the north row is. On the
+derivative's trial layout of commit bba578b, with hand-off files written from
+it by ``flow/lib/handoff.tcl`` at 130 MHz and release 3.0's partition views,
+all 12 items passed (setup at slow through the partition pins 0.989 ns in the
+model against 0.985 ns flat, no pin or group more than 0.020 ns apart). A copy of
+its flat report without ``u_partition2/tbl_data[5]``, a pin of the mirrored
+row (``break_flat_report.py ... drop-pin``), stopped the check::
+
+  model check: cannot check: .../flat_2x2_drop.rpt lacks 1 of the model view's partition pins: {u_partition2/tbl_data[5]}
 
 The rebuild with the input port buffers at their pins showed a weakness of
 the target script's chain item, which is
@@ -1173,7 +1300,7 @@ counts the markers by rule. A ratio of up to 220 against the rule's 200 may
 stand for this copy; any marker over 220, or without a value, fails the check.
 The copy is written into the report folder and is not committed. The edit is
 checked before the run, so a kit whose deck no longer takes it fails the
-check. ``make check-antenna`` runs both levels side by side, one core each
+check. ``make check-antenna`` runs every level side by side, one core each
 (the partition about 10 minutes, the top about 25).
 
 The check was seen to fail on a copy of the top's GDS from which the 919

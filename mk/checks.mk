@@ -1,39 +1,49 @@
 include tools/sim/sim.mk
 include tools/equiv/equiv.mk
 
-LEVELS := ifp_partition ifp_top
+# the block's top and the derivative in two rows, each with the same partition
+TOP_LEVELS := ifp_top ifp_top_2x2
+LEVELS := ifp_partition $(TOP_LEVELS)
 check_layout = env LEVEL=$(1) STAGE=$(2) $(3) $(VIEWER) scripts/$(4).tcl
-FLAT_REPORTS ?= $(BUILD)/ifp_top/reports
+# the folder that holds each top's report folder, LEVEL/reports
+FLAT_REPORTS ?= $(BUILD)
 check_flat = env STAGE=eco $(1) $(FLAT_TIMER) scripts/$(2).tcl
 
 .PHONY: check-targets check-rules check-skew check-flat-timing
 
 check-targets:
-	for level in $(LEVELS); do $(call check_layout,$$level,place,,check_targets) || exit 1; done
+	failed=0; for level in $(LEVELS); do $(call check_layout,$$level,place,,check_targets) || failed=1; done; exit $$failed
 
 check-rules:
-	for level in $(LEVELS); do $(call check_layout,$$level,eco,,check_rules) || exit 1; done
+	failed=0; for level in $(LEVELS); do $(call check_layout,$$level,eco,,check_rules) || failed=1; done; exit $$failed
 
 check-skew:
-	failed=0; for corner in slow fast; do \
-	  $(call check_flat,CORNER=$$corner REPORT=$(FLAT_REPORTS)/skew_$$corner.rpt,check_skew) || failed=1; \
-	done; exit $$failed
+	failed=0; for level in $(TOP_LEVELS); do for corner in slow fast; do \
+	  $(call check_flat,LEVEL=$$level CORNER=$$corner REPORT=$(FLAT_REPORTS)/$$level/reports/skew_$$corner.rpt,check_skew) \
+	    || failed=1; \
+	done; done; exit $$failed
 
 # both speed grades on the one layout, the 140 MHz reports named so
 check-flat-timing:
-	failed=0; for grade in "" _140; do for mode in func shift; do for corner in slow fast; do \
-	  $(call check_flat,MODE=$$mode CORNER=$$corner SDC=$(abspath constraints)/ifp_top_$$mode$$grade.sdc \
-	    REPORT=$(FLAT_REPORTS)/flat_timing$${grade}_$${mode}_$$corner.rpt,check_flat_timing) || failed=1; \
-	done; done; done; exit $$failed
+	failed=0; for pair in $(foreach level,$(TOP_LEVELS),$(level):$(call base,$(level))); do \
+	  level=$${pair%%:*}; module=$${pair#*:}; \
+	  for grade in "" _140; do for mode in func shift; do for corner in slow fast; do \
+	  $(call check_flat,LEVEL=$$level MODE=$$mode CORNER=$$corner SDC=$(abspath constraints)/$${module}_$$mode$$grade.sdc \
+	    REPORT=$(FLAT_REPORTS)/$$level/reports/flat_timing$${grade}_$${mode}_$$corner.rpt,check_flat_timing) || failed=1; \
+	done; done; done; done; exit $$failed
 
-# the stricter antenna deck, both levels side by side on a core each
-.PHONY: check-antenna check-antenna-ifp_partition check-antenna-ifp_top
+# The stricter antenna deck, every level side by side on a core of its own,
+# the levels in order on the cores of CPUS. The GDS's top cell is the level's
+# module.
+cpu_list = $(shell seq $(firstword $(subst -, ,$(CPUS))) $(lastword $(subst -, ,$(CPUS))))
+level_number = $(firstword $(foreach i,$(shell seq $(words $(LEVELS))),$(if $(filter $(1),$(word $(i),$(LEVELS))),$(i))))
+.PHONY: check-antenna $(addprefix check-antenna-,$(LEVELS))
 check-antenna:
-	$(MAKE) -j2 check-antenna-ifp_partition check-antenna-ifp_top
+	$(MAKE) -j$(words $(LEVELS)) $(addprefix check-antenna-,$(LEVELS))
 
-check-antenna-ifp_partition check-antenna-ifp_top: check-antenna-%:
-	taskset -c $(word $(if $(filter ifp_top,$*),2,1),$(subst -, ,$(CPUS))) \
-	  sh scripts/antenna_strict.sh $(BUILD)/$*/eco.gds $* $(BUILD)/$*/reports/antenna_strict
+$(addprefix check-antenna-,$(LEVELS)): check-antenna-%:
+	taskset -c $(or $(word $(call level_number,$*),$(cpu_list)),$(lastword $(cpu_list))) \
+	  sh scripts/antenna_strict.sh $(BUILD)/$*/eco.gds $(call base,$*) $(BUILD)/$*/reports/antenna_strict
 
 # Magic's full rules on each level's final GDS, with the partition (at the
 # top) and the kit's SRAMs cut down to the shapes that the level's own can
@@ -71,8 +81,9 @@ magic-partition magic-top: magic-%:
 PATH_SLACK_MAX ?= 0.5
 .PHONY: path-classes
 path-classes:
-	for level in $(LEVELS); do \
-	  LEVEL=$$level SDC=constraints/$${level}_func$(GRADE).sdc SLACK_MAX=$(PATH_SLACK_MAX) \
+	for pair in $(foreach level,$(LEVELS),$(level):$(call base,$(level))); do \
+	  level=$${pair%%:*}; module=$${pair#*:}; \
+	  LEVEL=$$level SDC=constraints/$${module}_func$(GRADE).sdc SLACK_MAX=$(PATH_SLACK_MAX) \
 	    REPORT=$(abspath $(BUILD))/$$level/reports/path_classes$(GRADE).rpt \
 	    $(call layout,scripts/path_classes.tcl,$(BUILD)/$$level/logs/path_classes$(GRADE).log) || exit 1; \
 	  sed -n '/^class/,/^endpoints/p' $(BUILD)/$$level/reports/path_classes$(GRADE).rpt; \

@@ -10,11 +10,11 @@ GRADE ?=
 # file's size, the command that wrote it and the checkout's commit.
 HANDOFF_INPUTS := $(COMMON_TCL) flow/lib/handoff.tcl flow/lib/abstract.tcl flow/lib/corners.tcl scripts/pin_order.tcl scripts/check_rules.tcl \
   scripts/spare_report.tcl \
-  scripts/check_gds.py constraints/$(LEVEL)_func$(GRADE).sdc constraints/$(LEVEL)_shift$(GRADE).sdc constraints/$(LEVEL)_io.sdc
+  scripts/check_gds.py $(addprefix constraints/$(call base,$(LEVEL)),_func$(GRADE).sdc _shift$(GRADE).sdc _io.sdc)
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- 2>/dev/null || echo ' with local changes')
 handoff_env = LEVEL=$(LEVEL) OUT=$(abspath $(@D))
-# the level's constraints, one file a mode
-HANDOFF_SDC ?= constraints/$(LEVEL)
+# the constraints of the level's module, one file a mode
+HANDOFF_SDC ?= constraints/$(call base,$(LEVEL))
 
 $(HANDOFF)/$(LEVEL)/$(LEVEL).gds: $(BUILD)/$(LEVEL)/eco.gds $(BUILD)/$(LEVEL)/eco.odb $(BUILD)/$(LEVEL)/eco.def $(HANDOFF_INPUTS) $(VIEWS_$(LEVEL))
 	rm -rf $(@D) && mkdir -p $(@D)/logs
@@ -51,7 +51,7 @@ $(HANDOFF)/$(LEVEL)/$(LEVEL).gds: $(BUILD)/$(LEVEL)/eco.gds $(BUILD)/$(LEVEL)/ec
 	cp $(BUILD)/$(LEVEL)/eco.odb $(@D)/$(LEVEL).odb; \
 	cp $(BUILD)/$(LEVEL)/eco.def $(@D)/$(LEVEL).def; \
 	record "flow stage eco" $(LEVEL).odb $(LEVEL).def; \
-	$(GDS_MERGE) scripts/check_gds.py $(LEVEL) $(BUILD)/$(LEVEL)/eco.gds $(BUILD)/$(LEVEL)/eco.def > $(@D)/logs/gds.log 2>&1 \
+	$(GDS_MERGE) scripts/check_gds.py $(call base,$(LEVEL)) $(BUILD)/$(LEVEL)/eco.gds $(BUILD)/$(LEVEL)/eco.def > $(@D)/logs/gds.log 2>&1 \
 	  || { cat $(@D)/logs/gds.log; exit 1; }; \
 	cp $(BUILD)/$(LEVEL)/eco.gds $@.new; \
 	printf '%-30s %11s  %s\n' $(LEVEL).gds $$(stat -c %s $@.new) "flow stage gds, merged, scripts/check_gds.py" >> $$manifest; \
@@ -65,17 +65,23 @@ $(HANDOFF)/$(LEVEL)/$(LEVEL).gds: $(BUILD)/$(LEVEL)/eco.gds $(BUILD)/$(LEVEL)/ec
 PROJECT_CHECKS = $(filter-out signoff views handoff clean magic-partition magic-top magic-kit-sram $(if $(ECO_NAME),,eco-checks),$(shell sed -n 's/.*``make \([a-z0-9_-]*\)``.*/\1/p' doc/checks.rst 2>/dev/null | sort -u))
 
 # The IR drop sources are committed point lists, since sign-off reads them
-# before any layout exists. They are found again in the routed top, and a
+# before any layout exists. They are found again in each routed top, and a
 # change of outline or grid fails here until the new lists are committed.
+# Each top also writes the points where it feeds its partitions; the
+# partition's committed list is the block's top's.
 .PHONY: ir-sources
-ir-sources: $(BUILD)/ifp_top/eco.def scripts/ir_sources.tcl
-	mkdir -p $(BUILD)/ir_sources
-	OUT=$(abspath $(BUILD))/ir_sources $(VIEWER) scripts/ir_sources.tcl > $(BUILD)/ifp_top/logs/ir_sources.log 2>&1
-	cmp $(BUILD)/ir_sources/ifp_partition_sources.toml signoff/ifp_partition_sources.toml
-	cmp $(BUILD)/ir_sources/ifp_top_sources.toml signoff/ifp_top_sources.toml
+ir-sources: scripts/ir_sources.tcl
+	failed=0; for level in $(TOP_LEVELS); do \
+	  out=$(BUILD)/ir_sources/$$level; mkdir -p $$out; \
+	  LEVEL=$$level OUT=$(abspath $(BUILD))/ir_sources/$$level $(VIEWER) scripts/ir_sources.tcl \
+	    > $$out/ir_sources.log 2>&1 || { tail -1 $$out/ir_sources.log; failed=1; }; \
+	  cmp $$out/$${level}_sources.toml signoff/$${level}_sources.toml || failed=1; \
+	done; \
+	cmp $(BUILD)/ir_sources/ifp_top/ifp_partition_sources.toml signoff/ifp_partition_sources.toml || failed=1; \
+	exit $$failed
 
 # One layout per level, signed off at both speed grades: each grade's top
-# run names its own grade's partition run (specification, section "Speed
+# runs name their own grade's partition run (specification, section "Speed
 # grades").
 signoff:
 	$(MAKE) clean
@@ -86,9 +92,9 @@ signoff:
 	for grade in "" _140; do \
 	  signoff run signoff/ifp_partition$$grade.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/ifp_partition$$grade || failed=1; \
 	done; \
-	for grade in "" _140; do \
-	  signoff run signoff/ifp_top$$grade.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/ifp_top$$grade || failed=1; \
-	done; \
+	for level in $(TOP_LEVELS); do for grade in "" _140; do \
+	  signoff run signoff/$$level$$grade.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$$level$$grade || failed=1; \
+	done; done; \
 	$(if $(ECO_NAME),$(MAKE) eco || failed=1; \
 	signoff run signoff/ifp_top_eco.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/ifp_top_eco || failed=1;) \
 	if test -z "$(PROJECT_CHECKS)"; then echo "signoff: doc/checks.rst lists no project checks"; failed=1; fi; \
@@ -96,23 +102,25 @@ signoff:
 	exit $$failed
 
 # The hand-off models against the flat view of the same layouts, pin by pin
-# and path group by path group, one session for each mode and corner
+# and path group by path group, one session for each top, mode and corner
 # (scripts/model_check.tcl). The flat view is timed
 # here with the hand-off constraints and parasitics, so that the two differ in
 # the models alone; its own pass or fail is the project's flat timing check,
 # and only its report is read. A miss passes only if signoff/pending lists it.
+# A LEVEL given on the command line checks that top alone.
+model_check_levels = $(if $(filter command line,$(origin LEVEL)),$(LEVEL),$(TOP_LEVELS))
 .PHONY: model-check
 model-check:
-	failed=0; for mode in func shift; do for corner in slow fast; do \
-	  flat=$(abspath $(HANDOFF))/ifp_top/flat_timing_$${mode}_$$corner.rpt; rm -f $$flat; \
-	  $(call check_flat,MODE=$$mode CORNER=$$corner SDC=$(abspath $(HANDOFF))/ifp_top/ifp_top_$$mode.sdc \
-	    TOP_SPEF=$(abspath $(HANDOFF))/ifp_top/ifp_top_$$corner.spef \
-	    PARTITION_SPEF=$(abspath $(HANDOFF))/ifp_partition/ifp_partition_$$corner.spef REPORT=$$flat,check_flat_timing) \
-	    > $(HANDOFF)/ifp_top/logs/flat_timing_$${mode}_$$corner.log 2>&1; \
-	  sh scripts/listed.sh model_check/ifp_top -- env MODE=$$mode CORNER=$$corner VIEWS=$(abspath $(HANDOFF)) \
-	    FLAT_REPORT=$$flat REPORT=$(abspath $(HANDOFF))/ifp_top/model_check_$${mode}_$$corner.rpt \
+	failed=0; for level in $(model_check_levels); do for mode in func shift; do for corner in slow fast; do \
+	  views=$(abspath $(HANDOFF)); flat=$$views/$$level/flat_timing_$${mode}_$$corner.rpt; rm -f $$flat; \
+	  $(call check_flat,LEVEL=$$level MODE=$$mode CORNER=$$corner SDC=$$views/$$level/$${level}_$$mode.sdc \
+	    TOP_SPEF=$$views/$$level/$${level}_$$corner.spef \
+	    PARTITION_SPEF=$$views/ifp_partition/ifp_partition_$$corner.spef REPORT=$$flat,check_flat_timing) \
+	    > $$views/$$level/logs/flat_timing_$${mode}_$$corner.log 2>&1; \
+	  sh scripts/listed.sh model_check/$$level -- env LEVEL=$$level MODE=$$mode CORNER=$$corner VIEWS=$$views \
+	    FLAT_REPORT=$$flat REPORT=$$views/$$level/model_check_$${mode}_$$corner.rpt \
 	    $(FLAT_TIMER) scripts/model_check.tcl || failed=1; \
-	done; done; exit $$failed
+	done; done; done; exit $$failed
 
 # Fill's effect on timing, bounded from above (runs record "Release 1.3").
 # Each level's own metal fill from its GDS goes into a copy of its routed

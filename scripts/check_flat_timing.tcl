@@ -1,6 +1,6 @@
 set check "flat timing"
 source [file join [file dirname [info script]] flat_view.tcl]
-set report_file [setting REPORT $build/$top/reports/flat_timing_${mode}_$corner.rpt]
+set report_file [setting REPORT $build/$level/reports/flat_timing_${mode}_$corner.rpt]
 
 # partition pins by interface
 set groups {
@@ -181,7 +181,7 @@ if {[dict size $own_groups] == 0} {
 
 file mkdir [file dirname $report_file]
 set out [open $report_file w]
-puts $out "flat timing of $top, $mode mode at the $corner corner"
+puts $out "flat timing of $level, $mode mode at the $corner corner"
 write_inputs $out
 puts $out ""
 puts $out [format "%-32s %9s %9s %9s %9s" "paths through partition pins" "setup ns" endpoints "hold ns" endpoints]

@@ -148,17 +148,20 @@ foreach file [list $kit_dir/kit.tcl $def_file] {
   }
 }
 source $kit_dir/kit.tcl
+# the constraints are those of the level's module
 set extra_lefs {}
+set module $level
 if {[info exists ::env(EXTRA_LEFS)]} {
   set extra_lefs $::env(EXTRA_LEFS)
 } elseif {[file readable $flow_dir/$level/setup.tcl]} {
   source $flow_dir/$level/setup.tcl
   set extra_lefs $design(extra_lefs)
+  set module $design(top)
 }
 if {[info exists ::env(CLOCK_PORTS)]} {
   set clock_ports $::env(CLOCK_PORTS)
 } else {
-  set sdc $root/constraints/${level}_func.sdc
+  set sdc $root/constraints/${module}_func.sdc
   if {![file readable $sdc]} {
     result FAIL inputs "cannot read $sdc for the clock ports"
     finish
@@ -173,14 +176,23 @@ if {[llength $clock_ports] == 0} {
   finish
 }
 
+# partitions are the blocks of the extra abstracts, the levels below this one
 read_lef $kit(tech_lef)
 read_lef $kit(cell_lef)
+set partition_masters {}
 foreach lef [concat $kit(macro_lefs) $extra_lefs] {
   if {![file readable $lef]} {
     result FAIL inputs "cannot read $lef"
     finish
   }
   read_lef $lef
+  if {$lef in $extra_lefs} {
+    foreach master [[lindex [[ord::get_db] getLibs] end] getMasters] {
+      if {[$master isBlock]} {
+        lappend partition_masters [$master getName]
+      }
+    }
+  }
 }
 if {[catch {read_def $def_file} message]} {
   result FAIL inputs "read_def: $message"
@@ -518,7 +530,7 @@ set spans {}
 array set sram_boxes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] eq "ifp_partition"} {
+  if {![$master isBlock] || [$master getName] in $partition_masters} {
     continue
   }
   set outline [$inst getBBox]
@@ -651,7 +663,7 @@ foreach bterm [$block getBTerms] {
 set off_grid 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getName] eq "ifp_partition"} {
+  if {[$master getName] in $partition_masters} {
     lassign [$inst getOrigin] x y
     if {$x % $period != 0 || [$inst getOrient] ni {R0 MX}} {
       incr off_grid

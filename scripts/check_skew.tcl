@@ -1,6 +1,6 @@
 set check "skew"
 source [file join [file dirname [info script]] flat_view.tcl]
-set report_file [setting REPORT $build/$top/reports/skew_$corner.rpt]
+set report_file [setting REPORT $build/$level/reports/skew_$corner.rpt]
 
 # skew target for each clock domain
 set limit 0.7
@@ -8,16 +8,16 @@ set limit 0.7
 # The partitions run on core_clk alone, so only that domain must reach
 # registers at every level.
 set partition_clock core_clk
-set levels [concat $top $partitions]
+set levels [concat $level $partitions]
 
 proc level_of {pin} {
-  global top partitions
+  global level partitions
   foreach instance $partitions {
     if {[string match $instance/* [get_full_name $pin]]} {
       return $instance
     }
   }
-  return $top
+  return $level
 }
 
 # Every flop counts. SRAM clock pins are left out because they are clocked
@@ -29,8 +29,8 @@ foreach clock [all_clocks] {
   set flops {}
   set memories {}
   set count [dict create]
-  foreach level $levels {
-    dict set count $level 0
+  foreach where $levels {
+    dict set count $where 0
   }
   foreach edge {rise fall} {
     foreach pin [all_registers -clock_pins -${edge}_clock $clock] {
@@ -50,13 +50,13 @@ foreach clock [all_clocks] {
     }
   }
 
-  set needed [expr {$name eq $partition_clock ? $levels : [list $top]}]
-  foreach level $needed {
-    if {[dict get $count $level] == 0} {
-      lappend faults "$name reaches no register in $level"
+  set needed [expr {$name eq $partition_clock ? $levels : [list $level]}]
+  foreach where $needed {
+    if {[dict get $count $where] == 0} {
+      lappend faults "$name reaches no register in $where"
     }
   }
-  set seen [join [lmap level $levels {format "%s %d" $level [dict get $count $level]}] ", "]
+  set seen [join [lmap where $levels {format "%s %d" $where [dict get $count $where]}] ", "]
   if {[llength $flops] == 0} {
     lappend lines "$name: no register reached"
     continue
@@ -85,7 +85,7 @@ foreach clock [all_clocks] {
 
 file mkdir [file dirname $report_file]
 set out [open $report_file w]
-puts $out "clock skew per domain, $top flat with its partitions, $mode mode at the $corner corner, limit $limit ns"
+puts $out "clock skew per domain, $level flat with its partitions, $mode mode at the $corner corner, limit $limit ns"
 write_inputs $out
 puts $out ""
 foreach line $lines {

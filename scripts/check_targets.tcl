@@ -46,6 +46,8 @@ proc um {value} {
   return [format %.2f [expr {double($value) / $dbu}]]
 }
 
+source [file dirname [info script]]/free_area.tcl
+
 # inputs
 foreach file [list $kit_dir/kit.tcl $flow_dir/$level/setup.tcl $def_file] {
   if {![file readable $file]} {
@@ -83,6 +85,16 @@ set margin_y [expr {round($design(margin_y) * $dbu)}]
 set core [odb::new_Rect [expr {[$die xMin] + $margin_x}] [expr {[$die yMin] + $margin_y}] \
   [expr {[$die xMax] - $margin_x}] [expr {[$die yMax] - $margin_y}]]
 
+# partitions are the instances that the setup's partition chains run through
+set partition_names [dict keys $design(partition_chains)]
+set partition_masters {}
+foreach name $partition_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend partition_masters [[$inst getMaster] getName]
+  }
+}
+set partition_masters [lsort -unique $partition_masters]
 set macros {}
 set partitions {}
 foreach inst [$block getInsts] {
@@ -90,56 +102,13 @@ foreach inst [$block getInsts] {
   if {![$master isBlock]} {
     continue
   }
-  if {[$master getName] eq "ifp_partition"} {
+  if {[$master getName] in $partition_masters} {
     lappend partitions $inst
   } else {
     lappend macros $inst
   }
 }
 set halo [expr {round($design(halo) * $dbu)}]
-
-# rectangles are {x0 y0 x1 y1}; the union area is summed over a grid of the
-# distinct edges, which stays small for a few dozen macros
-proc union_area {rectangles} {
-  set xs {}
-  set ys {}
-  foreach rectangle $rectangles {
-    lassign $rectangle x0 y0 x1 y1
-    lappend xs $x0 $x1
-    lappend ys $y0 $y1
-  }
-  set xs [lsort -integer -unique $xs]
-  set ys [lsort -integer -unique $ys]
-  set area 0.0
-  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-    set xa [lindex $xs $i]
-    set xb [lindex $xs [expr {$i + 1}]]
-    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-      set ya [lindex $ys $j]
-      set yb [lindex $ys [expr {$j + 1}]]
-      foreach rectangle $rectangles {
-        lassign $rectangle x0 y0 x1 y1
-        if {$x0 <= $xa && $xb <= $x1 && $y0 <= $ya && $yb <= $y1} {
-          set area [expr {$area + double($xb - $xa) * ($yb - $ya)}]
-          break
-        }
-      }
-    }
-  }
-  return $area
-}
-
-proc clip {rectangle box} {
-  lassign $rectangle x0 y0 x1 y1
-  set x0 [expr {max($x0, [$box xMin])}]
-  set y0 [expr {max($y0, [$box yMin])}]
-  set x1 [expr {min($x1, [$box xMax])}]
-  set y1 [expr {min($y1, [$box yMax])}]
-  if {$x0 >= $x1 || $y0 >= $y1} {
-    return {}
-  }
-  return [list $x0 $y0 $x1 $y1]
-}
 
 proc halo_box {inst} {
   global halo
@@ -158,13 +127,6 @@ proc box_list {box} {
 }
 
 # utilization
-set blocked {}
-foreach inst [concat $macros $partitions] {
-  set rectangle [clip [halo_box $inst] $core]
-  if {$rectangle ne ""} {
-    lappend blocked $rectangle
-  }
-}
 set cell_area 0.0
 set cells 0
 foreach inst [$block getInsts] {
@@ -178,14 +140,18 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   incr cells
 }
-set core_area [expr {double([$core dx]) * [$core dy]}]
-set free_area [expr {$core_area - [union_area $blocked]}]
-if {$free_area <= 0} {
-  result FAIL utilization "no core area is left outside the macros and halos"
+set areas [free_area $block $halo]
+set free [dict get $areas free]
+if {$free <= 0} {
+  result FAIL utilization "no core area is left outside the macros, halos and placement blockages"
 } else {
-  set utilization [expr {100.0 * $cell_area / $free_area}]
-  set text [format "%.1f%% (%d cells, %.0f um2 over %.0f um2 of core less macros and %s um halos), target 62%%" \
-    $utilization $cells [expr {$cell_area / $dbu / $dbu}] [expr {$free_area / $dbu / $dbu}] $design(halo)]
+  set utilization [expr {100.0 * $cell_area / $free}]
+  set square [expr {double($dbu) * $dbu}]
+  set text [format "%.1f%% (%d cells, %.0f um2 over %.0f um2 of core less macros with %s um halos and placement blockages), target 62%%" \
+    $utilization $cells [expr {$cell_area / $square}] [expr {$free / $square}] $design(halo)]
+  append text [format "; core %.0f um2, macros with halos %.0f um2, %d blockages %.0f um2 (%.0f um2 outside the halos)" \
+    [expr {[dict get $areas core] / $square}] [expr {[dict get $areas macros] / $square}] \
+    [dict get $areas blockage_count] [expr {[dict get $areas blockages] / $square}] [expr {[dict get $areas beyond] / $square}]]
   if {$stage ne "place"} {
     result REPORT utilization "$text; the 55 to 65% band holds at placement only"
   } elseif {$utilization > 65.0 || $utilization < 55.0} {
@@ -385,10 +351,11 @@ foreach bterm $signal_pins {
   }
 }
 set interface [expr {[info exists ::env(INTERFACE)] ? $::env(INTERFACE) : "$root/doc/interface.rst"}]
-set title [expr {$level eq "ifp_top" ? "Top ports" : "Partition ports"}]
 if {$unplaced} {
   result FAIL pins "$unplaced of [llength $signal_pins] signal pins have no shape"
-} elseif {[catch {pin_table $interface $title} table]} {
+} elseif {![info exists design(port_table)]} {
+  result FAIL pins "the setup names no pin table (design(port_table))"
+} elseif {[catch {pin_table $interface $design(port_table)} table]} {
   result FAIL pins "cannot read the pin table: $table"
 } else {
 
@@ -425,8 +392,8 @@ if {$unplaced} {
     lappend groups "$edge [llength $pins] in $count group[expr {$count == 1 ? "" : "s"}]"
   }
 
-  # the partition's one field, centred, with the clock in its middle
-  if {$level eq "ifp_partition"} {
+  # one field, centred, with the clock in its middle
+  if {[info exists design(pin_field)]} {
     set xs {}
     foreach bterm $signal_pins {
       lappend xs [lindex [pin_centre $bterm] 0]
@@ -449,7 +416,8 @@ if {$unplaced} {
     } elseif {abs([lindex [pin_centre $clock] 0] - ($west + $east) / 2) > $span / 20} {
       lappend misplaced "$design(clock_port) at [um [lindex [pin_centre $clock] 0]] um, outside the middle tenth of the field"
     }
-  } else {
+  }
+  if {[info exists design(east_pins_south_half)] && $design(east_pins_south_half)} {
     set middle [expr {([$die yMin] + [$die yMax]) / 2}]
     foreach bterm $signal_pins {
       if {[pin_edge $bterm] eq "east" && [lindex [pin_centre $bterm] 1] > $middle} {
@@ -464,26 +432,39 @@ if {$unplaced} {
   }
 }
 
-# channels between partitions
-if {$level eq "ifp_top"} {
-  set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
-  set widths {}
-  set wide {}
-  for {set i 1} {$i < [llength $sorted]} {incr i} {
-    set west [lindex $sorted [expr {$i - 1}]]
-    set east [lindex $sorted $i]
-    set gap [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]
-    lappend widths [um $gap]
-    if {$gap > 40 * $dbu} {
-      lappend wide "[$west getName] to [$east getName] [um $gap] um"
+# channels between neighbouring partitions of a row
+if {[llength $partition_names]} {
+  # a row: partitions whose heights overlap the lowest one's
+  set rows {}
+  foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $partitions] {
+    set first [lindex $rows end 0]
+    if {$first ne "" && [[$inst getBBox] yMin] < [[$first getBBox] yMax]} {
+      lset rows end [concat [lindex $rows end] [list $inst]]
+    } else {
+      lappend rows [list $inst]
     }
   }
-  if {[llength $partitions] != 4} {
-    result FAIL channels "[llength $partitions] partitions, expected 4"
+  set widths {}
+  set wide {}
+  foreach row $rows {
+    set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $row]
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set west [lindex $sorted [expr {$i - 1}]]
+      set east [lindex $sorted $i]
+      set gap [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]
+      lappend widths [um $gap]
+      if {$gap > 40 * $dbu} {
+        lappend wide "[$west getName] to [$east getName] [um $gap] um"
+      }
+    }
+  }
+  set in_rows [expr {[llength $rows] > 1 ? " in [llength $rows] rows" : ""}]
+  if {[llength $partitions] != [llength $partition_names]} {
+    result FAIL channels "[llength $partitions] partitions, expected [llength $partition_names]"
   } elseif {[llength $wide]} {
     result FAIL channels "wider than 40 um: [join $wide {; }]"
   } else {
-    result PASS channels "channels of $widths um between the partitions, limit 40 um"
+    result PASS channels "channels of $widths um between the partitions$in_rows, limit 40 um"
   }
 }
 
@@ -548,7 +529,7 @@ proc is_repeater {inst} {
 # inverters (scan data pins, partition scan inputs and scan output ports),
 # and the loops and open ends met on the way
 proc chain_sinks {net inverted visited_name} {
-  global kit
+  global kit partition_masters
   upvar $visited_name visited
   set found {}
   set pending [list [list $net $inverted 0]]
@@ -582,7 +563,7 @@ proc chain_sinks {net inverted visited_name} {
       if {$master ne $kit(antenna_cell)} {
         incr loads
       }
-      if {$master eq "ifp_partition"} {
+      if {$master in $partition_masters} {
         if {[string match scan_in* $pin]} {
           lappend found [list partition $iterm $inverted $repeaters]
         }
@@ -623,8 +604,28 @@ proc first_stage {inst} {
   return [string match *first_stage* [$inst getName]]
 }
 
-# scan chains
-set chain_count [expr {$level eq "ifp_top" ? 20 : 4}]
+# scan chains: the level's own, and one through each scan input of a
+# partition, numbered on from the partition's first chain
+set through_wanted [dict create]
+set chain_faults {}
+foreach {name first} $design(partition_chains) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend chain_faults "the setup's partition $name is not in the layout"
+    continue
+  }
+  set inputs 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[string match {scan_in\[*\]} [$mterm getName]]} {
+      incr inputs
+    }
+  }
+  for {set k 0} {$k < $inputs} {incr k} {
+    dict set through_wanted [expr {$first + $k}] "$name/scan_in\[$k\]"
+  }
+}
+set chain_indices [lsort -integer -unique [concat [dict keys $design(scan_chains)] [dict keys $through_wanted]]]
+set chain_count [llength $chain_indices]
 set flops {}
 # Spare flops have their clock and reset tied off and join no chain; one
 # that an ECO put to use is listed in its change list and must be on a chain.
@@ -661,12 +662,12 @@ foreach inst $flops {
 if {!$any_stitched && !$stitched_claim} {
   result "NOT CHECKED" chains "no scan data pin is connected yet and the flow stitches after $stage, so the chains were not checked"
 } else {
-  set faults {}
+  set faults $chain_faults
   array set chain_of {}
   set summary {}
   set longest_run 0
   set longest_chain ""
-  for {set index 0} {$index < $chain_count} {incr index} {
+  foreach index $chain_indices {
     set port [$block findBTerm "scan_in\[$index\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
       lappend faults "chain $index has no scan_in port net"
@@ -778,15 +779,13 @@ if {!$any_stitched && !$stitched_claim} {
     if {[llength $members] == 0 && [llength $through] == 0} {
       lappend faults "chain $index holds no flop"
     }
-    if {$level eq "ifp_top"} {
-      if {$index < 16} {
-        set wanted "u_partition[expr {$index / 4}]/scan_in\[[expr {$index % 4}]\]"
-        if {$through ne [list $wanted]} {
-          lappend faults "chain $index runs through {$through}, expected $wanted"
-        }
-      } elseif {[llength $through]} {
-        lappend faults "chain $index runs through a partition"
+    if {[dict exists $through_wanted $index]} {
+      set wanted [dict get $through_wanted $index]
+      if {$through ne [list $wanted]} {
+        lappend faults "chain $index runs through {$through}, expected $wanted"
       }
+    } elseif {[llength $through]} {
+      lappend faults "chain $index runs through a partition"
     }
     lappend summary "$index:[llength $members][expr {[llength $through] ? "+[join $through +]" : ""}]/[join [dict keys $clocks] ,][expr {$inverted ? "/inverted" : ""}]"
   }

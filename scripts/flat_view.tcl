@@ -10,14 +10,30 @@ proc fail {text} {
 set root [pwd]
 set build [setting BUILD_DIR $root/build]
 set kit_dir [setting KIT_DIR $build/kit]
+set flow_dir [setting FLOW_DIR $root/flow]
+set level [setting LEVEL ifp_top]
+
+# The setup is read first, since it sets variables of its own (corner among
+# them).
+set ::env(BUILD_DIR) $build
+foreach file [list $kit_dir/kit.tcl $flow_dir/$level/setup.tcl] {
+  if {![file readable $file]} {
+    fail "cannot read $file, so the flat view of $level was not built"
+  }
+}
+source $kit_dir/kit.tcl
+source $flow_dir/$level/setup.tcl
+
 set signoff_dir [setting SIGNOFF_DIR $build/signoff_runs]
 set stage [setting STAGE eco]
 set mode [setting MODE func]
 set corner [setting CORNER slow]
-set top ifp_top
-set partition ifp_partition
-set partitions [setting PARTITIONS "u_partition0 u_partition1 u_partition2 u_partition3"]
+set top $design(top)
 set sdc [setting SDC $root/constraints/${top}_$mode.sdc]
+set partitions [setting PARTITIONS [dict keys $design(partition_chains)]]
+if {[llength $partitions] == 0} {
+  fail "$level has no partitions, so it has no flat view"
+}
 
 # Sign-off extracts each level once and writes a SPEF for every corner, with
 # the capacitance scaled for that corner. Those files are read when they are
@@ -39,12 +55,23 @@ proc parasitics_of {level netlist} {
   return [list [corner_spef $spef $corner] "the flow's extraction with the $corner corner's capacitance, since sign-off wrote none for $corner after the netlist"]
 }
 
-set top_netlist [setting TOP_NETLIST $build/$top/$stage.v]
+# The partition is a level of its own, named as its module, which the top's
+# netlist gives for the first partition instance.
+set top_netlist [setting TOP_NETLIST $build/$level/$stage.v]
+if {![file readable $top_netlist]} {
+  fail "cannot read $top_netlist, so the flat view of $mode at $corner was not built"
+}
+set channel [open $top_netlist]
+set found [regexp -line "^\\s*(\\S+)\\s+\\\\?[lindex $partitions 0]\\s*\\(" [read $channel] -> partition]
+close $channel
+if {!$found} {
+  fail "$top_netlist has no instance [lindex $partitions 0]"
+}
 set partition_netlist [setting PARTITION_NETLIST $build/$partition/$stage.v]
 if {[info exists ::env(TOP_SPEF)]} {
   set top_parasitics [list $::env(TOP_SPEF) "given in TOP_SPEF"]
 } else {
-  set top_parasitics [parasitics_of $top $top_netlist]
+  set top_parasitics [parasitics_of $level $top_netlist]
 }
 if {[info exists ::env(PARTITION_SPEF)]} {
   set partition_parasitics [list $::env(PARTITION_SPEF) "given in PARTITION_SPEF"]
@@ -60,7 +87,6 @@ foreach file [list $kit_dir/kit.tcl $top_netlist $partition_netlist $top_spef $p
     fail "cannot read $file, so the flat view of $mode at $corner was not built"
   }
 }
-source $kit_dir/kit.tcl
 if {![info exists kit(libs,$corner)]} {
   fail "the kit has no corner $corner"
 }
@@ -92,7 +118,8 @@ foreach cell [get_cells -quiet -filter "is_hierarchical == 1" *] {
   lappend instances [get_full_name $cell]
 }
 if {[lsort $instances] ne [lsort $partitions]} {
-  fail "$top holds the partitions \{[lsort $instances]\}, but PARTITIONS names \{$partitions\}"
+  set named [expr {[info exists ::env(PARTITIONS)] ? "PARTITIONS" : "the setup of $level"}]
+  fail "$level holds the partitions \{[lsort $instances]\}, but $named names \{$partitions\}"
 }
 
 # parasitics, then the constraints, whose port budgets use the clock arrival

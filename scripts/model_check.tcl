@@ -9,8 +9,11 @@
 # not only each view's worst.
 #
 # One mode and corner a session (MODE, CORNER), since with several corners
-# loaded the clock latencies mix. Inputs: VIEWS (the hand-off folder, with
-# ifp_partition/ and ifp_top/), FLAT_REPORT (the flat timing report), REPORT.
+# loaded the clock latencies mix. Inputs: LEVEL (a level with partitions,
+# ifp_top by default), VIEWS (the hand-off folder, with a folder for the level
+# and one for its partition), FLAT_REPORT (the flat timing report), REPORT.
+# Pins are matched by instance and name, so a mirrored partition is compared
+# as any other.
 # The check fails when an input is missing or unreadable, when a line of the
 # flat report's tables cannot be read, or when the flat report lacks a figure,
 # a pin or a group of the model view (or names one the model view has not),
@@ -37,23 +40,50 @@ proc fail {text} {
 set root [pwd]
 set build [setting BUILD_DIR $root/build]
 set kit_dir [setting KIT_DIR $build/kit]
+set flow_dir [setting FLOW_DIR $root/flow]
+set level [setting LEVEL ifp_top]
+
+# The setup is read first, since it sets variables of its own (views and
+# corner among them).
+set ::env(BUILD_DIR) $build
+foreach file [list $kit_dir/kit.tcl $flow_dir/$level/setup.tcl] {
+  if {![file readable $file]} {
+    fail "cannot read $file, so $level was not checked"
+  }
+}
+source $kit_dir/kit.tcl
+source $flow_dir/$level/setup.tcl
+set top $design(top)
+set partitions [dict keys $design(partition_chains)]
+if {[llength $partitions] == 0} {
+  fail "$level has no partitions to check"
+}
+
 set views [setting VIEWS $build/views]
 set mode [setting MODE func]
 set corner [setting CORNER slow]
 set limit [setting LIMIT 0.020]
-set top ifp_top
-set partition ifp_partition
-set partitions {u_partition0 u_partition1 u_partition2 u_partition3}
 set untimed {core_clk scan_en test_mode}
-set flat_report [setting FLAT_REPORT $build/$top/reports/flat_timing_${mode}_$corner.rpt]
-set report_file [setting REPORT $views/$top/model_check_${mode}_$corner.rpt]
+set flat_report [setting FLAT_REPORT $build/$level/reports/flat_timing_${mode}_$corner.rpt]
+set report_file [setting REPORT $views/$level/model_check_${mode}_$corner.rpt]
 
-set netlist $views/$top/$top.v
-set spef $views/$top/${top}_$corner.spef
-set sdc $views/$top/${top}_$mode.sdc
+# The partition's views are those of its own level, named as its module,
+# which the level's netlist gives for the first partition instance.
+set netlist $views/$level/$level.v
+if {![file readable $netlist]} {
+  fail "cannot read $netlist, so $mode at $corner was not checked"
+}
+set channel [open $netlist]
+set found [regexp -line "^\\s*(\\S+)\\s+\\\\?[lindex $partitions 0]\\s*\\(" [read $channel] -> partition]
+close $channel
+if {!$found} {
+  fail "$netlist has no instance [lindex $partitions 0]"
+}
+set spef $views/$level/${level}_$corner.spef
+set sdc $views/$level/${level}_$mode.sdc
 set lib $views/$partition/[expr {$mode eq "func" ? "${partition}_$corner" : "${partition}_${mode}_$corner"}].lib
 set lef $views/$partition/$partition.lef
-foreach file [list $kit_dir/kit.tcl $netlist $spef $sdc $lib $lef $flat_report] {
+foreach file [list $spef $sdc $lib $lef $flat_report] {
   if {![file readable $file]} {
     fail "cannot read $file, so $mode at $corner was not checked"
   }
@@ -61,7 +91,6 @@ foreach file [list $kit_dir/kit.tcl $netlist $spef $sdc $lib $lef $flat_report] 
 if {![string is double -strict $limit] || $limit < 0} {
   fail "LIMIT $limit is no tolerance in ns"
 }
-source $kit_dir/kit.tcl
 if {![info exists kit(libs,$corner)]} {
   fail "the kit has no corner $corner"
 }
@@ -422,7 +451,7 @@ foreach kind {setup hold} {
 
 file mkdir [file dirname $report_file]
 set out [open $report_file w]
-puts $out "model check of $top, $mode mode at the $corner corner"
+puts $out "model check of $level, $mode mode at the $corner corner"
 puts $out "model view: $netlist with $lib and $lef, parasitics $spef, constraints $sdc"
 puts $out "flat view: $flat_report"
 puts $out [format "tolerance: %.3f ns (LIMIT). A partition pin or path group whose slack in the model view is" $limit]

@@ -16,7 +16,8 @@ load_stage eco $corner
 source $flow/lib/corners.tcl
 read_spef [corner_spef $build/eco.spef $corner]
 
-# name, start pattern, end pattern (port: a port of the level)
+# name, start pattern, end pattern (port: a port of the level), by the
+# level's module, so that every top of the same module takes the same classes
 set classes(ifp_partition) {
   "SRAM read: lane banks"          *u_bank?.u_macro*          *
   "SRAM read: corner-turn banks"   *u_corner_turn.u_bank_?.u_macro* *
@@ -59,6 +60,11 @@ set classes(ifp_top) {
   "other"                          *                          *
 }
 
+if {![info exists classes($design(top))]} {
+  puts "path classes: no classes for $design(top), the module of $level"
+  exit 1
+}
+
 proc point_name {pin} {
   if {[get_property $pin is_port]} {
     return "port:[get_full_name $pin]"
@@ -67,8 +73,8 @@ proc point_name {pin} {
 }
 
 proc class_of {start end} {
-  global classes level
-  foreach {name start_pattern end_pattern} $classes($level) {
+  global classes design
+  foreach {name start_pattern end_pattern} $classes($design(top)) {
     if {[string match $start_pattern $start] && [string match $end_pattern $end]} {
       return $name
     }

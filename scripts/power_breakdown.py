@@ -1,7 +1,9 @@
 """usage: power_breakdown.py RUN [SYNTH]
 
-RUN is a sign-off run folder of ifp_partition or ifp_top, and SYNTH that
-level's synthesized netlist, against which the resized cells are counted.
+RUN is a sign-off run folder of a level, and SYNTH that level's synthesized
+netlist, against which the resized cells are counted. The units and buses
+are those of the level's module, which the run's report names, so that every
+top of the same module takes the same.
 The tables go to standard output as reStructuredText.
 """
 

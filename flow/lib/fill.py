@@ -54,18 +54,41 @@ def read_rules():
     return table, extra
 
 
-def read_settings():
-    script = ("source $env(KIT_DIR)/kit.tcl\n"
-              "source $env(FLOW_DIR)/ifp_top/setup.tcl\n"
-              "puts [list $design(top) $kit(reserved_layer) $kit(reserved_every) $kit(reserved_phase) "
-              "$design(strip_height) $design(margin_y) $design(top_strap_width) $design(top_strap_pitch)]\n")
-    answer = subprocess.run(["tclsh", "/dev/stdin"], input=script, capture_output=True, text=True, check=True)
-    words = answer.stdout.split()
-    names = ["chip_top", "reserved_layer", "reserved_every", "reserved_phase", "strip_height", "margin_y",
-             "strap_width", "strap_pitch"]
+def read_setup(level, values):
+    # one Tcl expression a value, read in the level's setup
+    lines = ["source $env(KIT_DIR)/kit.tcl", f"source $env(FLOW_DIR)/{level}/setup.tcl"]
+    lines += [f"puts [{value}]" for value in values]
+    answer = subprocess.run(["tclsh", "/dev/stdin"], input="\n".join(lines) + "\n", capture_output=True, text=True)
+    if answer.returncode != 0:
+        raise SystemExit(f"fill: cannot read the setup of {level}: {answer.stderr.strip()}")
+    return answer.stdout.split("\n")[:len(values)]
+
+
+def read_settings(level):
+    names = ["reserved_layer", "reserved_every", "reserved_phase"]
+    words = read_setup(level, ["set kit(reserved_layer)", "set kit(reserved_every)", "set kit(reserved_phase)"])
     settings = dict(zip(names, words))
-    for name in names[2:]:
+    for name in names[1:]:
         settings[name] = float(settings[name])
+
+    # Every top that places this level as a partition, found by the level's
+    # abstract among its own, crosses it with its TopMetal2 straps.
+    settings["tops"] = []
+    flow = os.environ["FLOW_DIR"]
+    for name in sorted(os.listdir(flow)):
+        if name == level or not os.path.isfile(os.path.join(flow, name, "setup.tcl")):
+            continue
+        abstracts, = read_setup(name, ["lmap lef $design(extra_lefs) {file tail $lef}"])
+        if f"{level}.lef" not in abstracts.split():
+            continue
+        # A top whose setup gives no phase has its straps a quarter pitch above
+        # its origin and its partitions standing on its strip, as the block's.
+        phase, width, pitch = read_setup(name, [
+            "expr {[info exists design(partition_strap_phase)] ? $design(partition_strap_phase)"
+            " : $design(top_strap_pitch) / 4 - ($design(strip_height) + $design(margin_y))}",
+            "set design(top_strap_width)", "set design(top_strap_pitch)"])
+        settings["tops"].append({"name": name, "phase": float(phase), "strap_width": float(width),
+                                 "strap_pitch": float(pitch)})
     return settings
 
 
@@ -90,7 +113,7 @@ def metal_plan(name, layer, table, extra):
     }
 
 
-def make_plans(table, extra, settings, level):
+def make_plans(table, extra, settings):
     # active and poly
     plans["Activ"] = {
         "layer": ACTIV,
@@ -149,7 +172,7 @@ def make_plans(table, extra, settings, level):
     centre = TRACK_PITCH * settings["reserved_phase"]
     half = table["Mn_a"] / 2 + table["MFil_c"]
     reserved = plans[settings["reserved_layer"]]
-    reserved["bands"] = ("x", centre, period, half)
+    reserved["bands"] = [("x", centre, period, half)]
     reserved["columns"] = period - 2 * half
     reserved["origin"] = (centre, 0.0)
     reserved["tile"] = (round(TILE / period) * period, TILE)
@@ -170,23 +193,30 @@ def make_plans(table, extra, settings, level):
             ],
         }
 
-    # In a partition, TopMetal2 fill keeps clear of the top's supply straps,
-    # which cross it from edge to edge. Their centres lie a quarter pitch
-    # above the top's origin and then every half pitch, one net after the
-    # other (flow/ifp_top/power.tcl), and the partition stands on the strip.
-    if level != settings["chip_top"]:
-        step = settings["strap_pitch"] / 2
-        offset = settings["strip_height"] + settings["margin_y"]
-        centre = (settings["strap_pitch"] / 4 - offset) % step
-        half = settings["strap_width"] / 2 + table["TM2Fil_c"]
-        straps = plans["TopMetal2"]
-        straps["bands"] = ("y", centre, step, half)
+    # In a partition, TopMetal2 fill keeps clear of the supply straps of every
+    # top that places it, which cross it from edge to edge every half pitch,
+    # one net after the other, at the phase that the top's setup gives above
+    # the partition's origin. Tops whose straps fall on the same bands add no
+    # more.
+    straps = plans["TopMetal2"]
+    for top_level in settings["tops"]:
+        step = top_level["strap_pitch"] / 2
+        half = top_level["strap_width"] / 2 + table["TM2Fil_c"]
+        band = ("y", top_level["phase"] % step, step, half)
+        if not any(same_band(band, other) for other in straps.get("bands", [])):
+            straps.setdefault("bands", []).append(band)
+    if "bands" in straps:
+        centre, step = straps["bands"][0][1:3]
         straps["origin"] = (0.0, centre)
         straps["tile"] = (TILE, round(TILE / step) * step)
 
     for plan in plans.values():
         plan["boxes"] = box_sizes(plan)
         plan["edge"] = max(distance for _, _, distance in plan["keep"])
+
+
+def same_band(first, second):
+    return first[0] == second[0] and all(abs(a - b) < 1e-6 for a, b in zip(first[1:], second[1:]))
 
 
 def box_sizes(plan):
@@ -269,8 +299,8 @@ def free_area(plan, tile):
 
     if "pins" in plan:
         blocked += job["pins"] & db.Region(search)
-    if "bands" in plan:
-        blocked += bands(search, *plan["bands"])
+    for band in plan.get("bands", []):
+        blocked += bands(search, *band)
     if "after" in plan:
         name, distance = plan["after"]
         blocked += (job["placed"][name] & db.Region(search)).sized(um(distance), um(distance), 4)
@@ -387,14 +417,13 @@ def draw(target_layout, target, level, threads):
     layout, top = target_layout, target
     start = time.time()
     table, extra = read_rules()
-    settings = read_settings()
-    make_plans(table, extra, settings, level)
 
     # die, pins and macros
     die = target.bbox()
     index = layout.find_layer(189, 4)
     if index is not None and not target.shapes(index).is_empty():
         die = db.Region(target.shapes(index)).bbox()
+    make_plans(table, extra, read_settings(level))
     pins = pin_windows(die)
     margin = um(table["MFil_c"] + table["Mn_a"])
     job.update(die=die, grid=max(1, round(0.005 / layout.dbu)), macro_layers=macro_layers(), placed={},
