@@ -16,6 +16,8 @@ ci-function:
 	$(SIGNOFF) signoff/ifp_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_top.function
 	$(SIGNOFF) signoff/ifp_partition_140.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_partition_140.function
 	$(SIGNOFF) signoff/ifp_top_140.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_top_140.function
+	$(SIGNOFF) signoff/ifp_top_2x2.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_top_2x2.function
+	$(SIGNOFF) signoff/ifp_top_2x2_140.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_top_2x2_140.function
 	for level in ifp_partition ifp_top; do \
 	  $(PYTHON) scripts/grade_design.py --check designs/$$level.json designs/$${level}_140.json || exit 1; \
 	done
@@ -31,18 +33,22 @@ ci-early: ci-flow
 	$(SIGNOFF) signoff/ifp_top.toml --early $(BUILD)/ifp_top/place.def -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_top.early
 	$(SIGNOFF) signoff/ifp_partition_140.toml --early $(BUILD)/ifp_partition/place.def -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_partition_140.early
 	$(SIGNOFF) signoff/ifp_top_140.toml --early $(BUILD)/ifp_top/place.def -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_top_140.early
+	$(SIGNOFF) signoff/ifp_top_2x2.toml --early $(BUILD)/ifp_top_2x2/place.def -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_top_2x2.early
+	$(SIGNOFF) signoff/ifp_top_2x2_140.toml --early $(BUILD)/ifp_top_2x2/place.def -j $(SIGNOFF_CORES) --out $(CI_DIR)/ifp_top_2x2_140.early
 
 ci-targets: ci-flow
 	sh scripts/listed.sh check_targets/ifp_partition -- env LEVEL=ifp_partition STAGE=place $(VIEWER) scripts/check_targets.tcl
 	sh scripts/listed.sh check_targets/ifp_top -- env LEVEL=ifp_top STAGE=place $(VIEWER) scripts/check_targets.tcl
+	sh scripts/listed.sh check_targets/ifp_top_2x2 -- env LEVEL=ifp_top_2x2 STAGE=place $(VIEWER) scripts/check_targets.tcl
 
 ci-equiv: ci-flow
 	$(MAKE) equiv
 
 # the routed ECO is the flow's last stage, and its database is the one handed on
-ci-gate: ci-flow $(BUILD)/ifp_partition/eco.odb $(BUILD)/ifp_top/eco.odb
+ci-gate: ci-flow $(BUILD)/ifp_partition/eco.odb $(BUILD)/ifp_top/eco.odb $(BUILD)/ifp_top_2x2/eco.odb
 	sh scripts/listed.sh flow/ifp_partition -- env LEVEL=ifp_partition STAGE=eco $(VIEWER) scripts/flow_gate.tcl
 	sh scripts/listed.sh flow/ifp_top -- env LEVEL=ifp_top STAGE=eco $(VIEWER) scripts/flow_gate.tcl
+	sh scripts/listed.sh flow/ifp_top_2x2 -- env LEVEL=ifp_top_2x2 STAGE=eco $(VIEWER) scripts/flow_gate.tcl
 
 # a metal-only change on the routed top, while one is open (ECO_NAME): its
 # testbench, mutants and coverage on the patched RTL, its layout through the

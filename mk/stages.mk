@@ -41,8 +41,8 @@ route_inputs = $(BUILD)/$(1)/groute.odb $(COMMON_TCL) $(call level_tcl,$(1)) flo
 eco_inputs = $(BUILD)/$(1)/route.odb $(COMMON_TCL) $(call level_tcl,$(1)) flow/lib/eco.tcl flow/lib/eco_shift.tcl \
   flow/$(1)/eco.tcl flow/lib/eco_timing.tcl flow/lib/corners.tcl flow/lib/clock_layers.tcl $(call sdc_files,$(1)) \
   constraints/$(call base,$(1))_shift.sdc $(VIEWS_$(1))
-gds_inputs = $(BUILD)/$(1)/eco.def flow/lib/gds.py flow/lib/fill.py $(KIT)/kit.tcl flow/ifp_top/setup.tcl \
-  flow/ifp_top/power.tcl $(call level_tcl,$(1)) $(GDS_$(1)) $(VIEWS_$(1))
+gds_inputs = $(BUILD)/$(1)/eco.def flow/lib/gds.py flow/lib/fill.py $(KIT)/kit.tcl $(wildcard flow/*/setup.tcl) \
+  $(GDS_$(1)) $(VIEWS_$(1))
 
 # the derivative takes the block's top netlist as it is
 $(BUILD)/ifp_top_2x2/synth/synth.v: $(BUILD)/ifp_top/synth/synth.v
@@ -110,7 +110,7 @@ $(BUILD)/%/eco.def: $(BUILD)/%/eco.odb ;
 FILL_LEVELS := ifp_partition ifp_top ifp_top_2x2
 
 $(BUILD)/%/eco.gds: $(BUILD)/%/stamps/gds.sum
-	LEVEL=$* DEF=$(abspath $(BUILD)/$*/eco.def) GDS=$(abspath $@) EXTRA_GDS="$(abspath $(GDS_$*))" \
+	LEVEL=$* CELL=$(call base,$*) DEF=$(abspath $(BUILD)/$*/eco.def) GDS=$(abspath $@) EXTRA_GDS="$(abspath $(GDS_$*))" \
 	FILL=$(if $(filter $*,$(FILL_LEVELS)),1,0) \
 	EXTRA_LEFS="$(abspath $(filter %.lef,$(VIEWS_$*)))" \
 	  $(GDS_MERGE) flow/lib/gds.py > $(BUILD)/$*/logs/gds.log 2>&1

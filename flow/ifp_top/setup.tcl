@@ -40,6 +40,7 @@ set design(bands) [list {u_sensor_pipe.* u_sensor_reset_sync.*} 0.0 300.0]
 
 set design(clock_port) core_clk
 set design(port_table) "Top ports"
+set design(east_pins_south_half) 1
 
 set design(place_density) 0.70
 

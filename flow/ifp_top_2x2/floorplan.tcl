@@ -43,24 +43,26 @@ place_memory $table $table_x [expr {$strip_bottom + $design(buffer_channel)}] MX
 
 cut_rows -halo_width_x $design(halo) -halo_width_y $design(halo)
 
-# The channels between the partitions of a row carry nothing of the top's.
-# Their rows go, and a placement blockage and a routing obstruction cover
-# each, so that no cell or wire is put there.
+# The channels between the partitions of a row carry no cell or signal wire
+# of the top's. Their rows go, and a placement blockage and routing
+# obstructions up to Metal5 cover each. The grid's TopMetal1 straps run
+# along them (flow/ifp_top_2x2/power.tcl).
 set channel_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set channel_x0 [expr {round($design(partition_width) * $dbu)}]
+set channel_x1 [expr {round(($design(partition_width) + $design(partition_channel)) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= round($strip_bottom * $dbu) || [$box yMin] >= round($strip_top * $dbu)} {
+  if {[$box yMax] <= round($strip_bottom * $dbu) || [$box yMin] >= round($strip_top * $dbu)
+      || ([$box xMin] >= $channel_x0 && [$box xMax] <= $channel_x1)} {
     odb::dbRow_destroy $row
   }
 }
 foreach {y0 y1} [list 0.0 $strip_bottom $strip_top $design(height)] {
-  set x0 [expr {round($design(partition_width) * $dbu)}]
-  set x1 [expr {round(($design(partition_width) + $design(partition_channel)) * $dbu)}]
   set y0 [expr {round($y0 * $dbu)}]
   set y1 [expr {round($y1 * $dbu)}]
-  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  odb::dbBlockage_create $block $channel_x0 $y0 $channel_x1 $y1
   foreach layer $channel_layers {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $channel_x0 $y0 $channel_x1 $y1
   }
 }
 

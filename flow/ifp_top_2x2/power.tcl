@@ -6,7 +6,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $design(rail_width) -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $design(strap_width) -pitch $design(strap_pitch) -offset $offset
 add_pdn_stripe -grid core -layer TopMetal2 -width $design(top_strap_width) -pitch $design(top_strap_pitch) \
-  -offset $design(top_strap_offset) -extend_to_boundary
+  -offset $design(top_strap_offset) -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -14,9 +14,11 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partitions -macro -cells {ifp_partition} -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
-# The TopMetal1 straps stay in the strip and stop a strap width short of
-# both rows, so that none runs over a partition's fill or along a channel.
-# Vias over a partition that land on none of its supply pins go with them.
+# The TopMetal1 straps over the partitions' columns stay in the strip and
+# stop a strap width short of both rows, so that none runs over a
+# partition's fill. Those in the channels run the die's height, as in the
+# block, and join the rows' TopMetal2 straps to the strip's. Vias over a
+# partition that land on none of its supply pins go.
 proc after_pdngen {} {
   global design
   set block [ord::get_db_block]
@@ -27,15 +29,21 @@ proc after_pdngen {} {
   set strip_top [lindex [lsort -integer [lmap inst $partitions {[$inst getBBox] yMin}]] end]
   set low [expr {$strip_bottom + $gap}]
   set high [expr {$strip_top - $gap}]
+  set outlines {}
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    lappend outlines [list [expr {[$box xMin] - $gap}] [expr {[$box yMin] - $gap}] \
+      [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]]
+  }
 
   # TopMetal2 over the north row: each strap, with its vias and its pin,
-  # moves by the least step into the row's fill bands
-  set step [expr {round($design(top_strap_pitch) / 2 * $dbu)}]
+  # moves by the least step that puts it on its own net's band
+  set step [expr {round($design(top_strap_pitch) * $dbu)}]
   set margin [expr {round($design(top_strap_width) / 2 * $dbu)}]
-  set phase [expr {$strip_top + round($design(partition_strap_phase) * $dbu)}]
   set moved 0
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
+    set phase [expr {$strip_top + round(($design(partition_strap_phase) + ($net_name eq "VSS" ? 50.0 : 0.0)) * $dbu)}]
     set shifts {}
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
@@ -111,7 +119,14 @@ proc after_pdngen {} {
             set via [$box getBlockVia]
           }
           lassign [$box getViaXY] x y
-          if {[[$via getBottomLayer] getName] ne "TopMetal1" || ($y > $low && $y < $high)} {
+          set over 0
+          foreach outline $outlines {
+            lassign $outline x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+              set over 1
+            }
+          }
+          if {[[$via getBottomLayer] getName] ne "TopMetal1" || !$over} {
             continue
           }
           set on_pin 0
@@ -127,7 +142,14 @@ proc after_pdngen {} {
           }
           continue
         }
-        if {[[$box getTechLayer] getName] ne "TopMetal1" || ([$box yMin] >= $low && [$box yMax] <= $high)} {
+        set beside 1
+        foreach outline $outlines {
+          lassign $outline x0 y0 x1 y1
+          if {[$box xMin] < $x1 && [$box xMax] > $x0} {
+            set beside 0
+          }
+        }
+        if {[[$box getTechLayer] getName] ne "TopMetal1" || $beside || ([$box yMin] >= $low && [$box yMax] <= $high)} {
           continue
         }
         set y0 [expr {max([$box yMin], $low)}]
@@ -140,7 +162,7 @@ proc after_pdngen {} {
       }
     }
   }
-  puts "power: $moved TopMetal2 straps moved into the north row's bands, $cut TopMetal1 straps cut to the strip, $removed vias off the strip removed"
+  puts "power: $moved TopMetal2 straps moved into the north row's bands, $cut TopMetal1 straps cut to the strip, $removed vias over the partitions removed"
 }
 
 # Merge buffer: two groups of Metal5 straps near its south and north edges.

@@ -16,7 +16,7 @@ set design(row_height) 3.78
 set design(partition_width) 955.2
 set design(partition_height) 1251.18
 set design(partition_channel) 38.4
-set design(strip_rows) 90
+set design(strip_rows) 92
 set design(strip_height) [expr {$design(strip_rows) * $design(row_height)}]
 set design(strip_bottom) $design(partition_height)
 set design(strip_top) [expr {$design(strip_bottom) + $design(strip_height)}]
@@ -42,6 +42,14 @@ set design(bands) [list {u_sensor_pipe.* u_sensor_reset_sync.*} 0.0 300.0]
 set steering_x [expr {$design(width) / 2 + 351.0}]
 set design(boxes) [list {u_gather.beat_data*} $steering_x [expr {$design(strip_bottom) + $design(halo)}] \
   [expr {$steering_x + 80.0}] [expr {$design(strip_top) - $design(halo)}]]
+
+# The core reset's synchronizer stands in the middle of the strip, below the
+# merge buffer, so that its release reaches both ends of the strip within a
+# cycle. Beside its port at the west edge, the recovery check at the read
+# port's registers, 1,900 um away, missed by 0.010 ns at 140 MHz.
+set centre_x [expr {$design(width) / 2}]
+lappend design(boxes) {u_core_reset_sync.*} [expr {$centre_x - 50.0}] [expr {$design(strip_bottom) + $design(halo)}] \
+  [expr {$centre_x + 50.0}] [expr {$design(strip_bottom) + 60.0}]
 
 set design(clock_port) core_clk
 set design(port_table) "Derivative top ports"
@@ -78,11 +86,11 @@ set design(strap_offset) [expr {fmod($strap_centre - $design(margin_x) - $design
 set design(top_strap_width) 10.0
 set design(top_strap_pitch) 100.0
 
-# The partition's TopMetal2 fill keeps clear of bands 50 um apart, centred
-# 46.14 um above its origin, where the block's TopMetal2 straps cross it.
-# The grid's straps fall into those bands over the south row, and those
-# over the north row are moved into its own.
+# The block's TopMetal2 straps cross the partition with VDD 46.14 um above
+# its origin and every 100 um, and VSS halfway between, and the partition's
+# fill keeps clear of them. The grid's straps fall on the same places over
+# the mirrored south row, and those over the north row are moved onto them.
 set design(partition_strap_phase) 46.14
-set design(top_strap_offset) [expr {fmod($design(partition_height) - $design(partition_strap_phase), $design(top_strap_pitch) / 2)}]
+set design(top_strap_offset) [expr {fmod($design(partition_height) - $design(partition_strap_phase), $design(top_strap_pitch))}]
 set design(memory_strap_width) 3.0
 set design(memory_strap_pitch) 20.0

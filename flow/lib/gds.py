@@ -36,9 +36,11 @@ config.macro_resolution_mode = 2
 config.macro_layouts = [library]
 design.read(os.environ["DEF"], options)
 
-top = design.cell(level)
+# a derivative level keeps the name of the module it lays out
+cell_name = os.environ.get("CELL", level)
+top = design.cell(cell_name)
 if top is None:
-    sys.exit(f"gds: no cell {level} in {os.environ['DEF']}")
+    sys.exit(f"gds: no cell {cell_name} in {os.environ['DEF']}")
 
 # A cell that stayed empty had no layout in the library. The memories' own
 # GDS holds a few empty bit-cell kit cells, which are allowed.
@@ -54,4 +56,4 @@ if os.environ.get("FILL") == "1":
 save = db.SaveLayoutOptions()
 save.gds2_write_timestamps = False
 design.write(os.environ["GDS"], save)
-print(f"gds: {level} with {design.cells() - 1} cells below it written to {os.environ['GDS']}")
+print(f"gds: {level} ({cell_name}) with {design.cells() - 1} cells below it written to {os.environ['GDS']}")
