@@ -12,7 +12,9 @@ release 1.5 (commit 34779ff) made as a metal-only change on the release 1.4
 top and which is now part of the RTL. Rows H1 to H8 come from the review of
 the hand-off views and of the power recovery of release 2.0, and rows J1 to
 J11 from the review of the 140 MHz speed grade and of Magic's full rules for
-release 3.0 (J10 and J11 from the Magic runs on release 3.0's layouts).
+release 3.0 (J10 and J11 from the Magic runs on release 3.0's layouts). Rows
+T1 to T5 come from the review of the derivative in two rows of two (release
+3.1) and T6 to T8 from its first layouts.
 
 .. list-table::
    :header-rows: 1
@@ -474,3 +476,85 @@ release 3.0 (J10 and J11 from the Magic runs on release 3.0's layouts).
      - make magic-kit-sram (the kit's deck: no marker on the SRAM as drawn,
        62,976 V1.c1 without its SRAM marker, each of the 28,692 matched;
        seen to fail on markers moved 0.3 um); make magic-top.
+   * - T1
+     - The target script counted the channels' placement blockages as free
+       area. In the derivative the two channel columns add about 56,000 um2,
+       so 62% by that measure fills the rows that cells can use to about
+       71%, above the flow's placement density. A die bound of 5.56 mm2 drawn
+       from 277,121 um2 fitted neither measure.
+     - serious
+     - Utilization is taken over the rows' outline less the macros with
+       their halos and the hard placement blockages, found by query, at
+       every level, and the block's figures are restated (top 26.5% placed,
+       28.3% and 26.6% routed with and without spares; partition
+       unchanged). The die bound is 5,600,000 um2.
+     - The target script's utilization item on the derivative and the
+       block, seen to fail on a partition with a hard blockage added
+       (tests/cases/checks/edit_def.py); the derivative's trial table
+       (specification, section "Derivative outline").
+   * - T2
+     - The die bound was set before any layout showed that the strip
+       routes; in the block no strip below 84 rows routed across the merge
+       buffer's span.
+     - serious
+     - Trial layouts at 88, 90, 91, 92 and 93 rows came before the
+       specification's section was final. 91 rows left 20 violations after
+       detailed routing; 90, 92 and 93 rows routed clean, and 92 rows sit in
+       the middle of the 62% to 65% band.
+     - The trial table (specification, section "Derivative outline"); the
+       derivative's sign-off routing check at both grades.
+   * - T3
+     - The block's grid script keeps each TopMetal1 strap only south of the
+       last partition that it overlaps, which in two rows would run a strap
+       over a south-row partition's fill or delete it from the strip. The
+       feed-point script read the block's folders by fixed path.
+     - serious
+     - The derivative has its own power and route files; its straps over
+       the partitions' columns stay in the strip and stop 3.2 um short of
+       both rows, found by query. Every script that reads a level's files
+       takes the level.
+     - The derivative's grid and IR drop checks at sign-off; make
+       ir-sources, which finds the derivative's feed points in its own DEF.
+   * - T4
+     - The interface put the stream, register port, clock, reset and scan
+       on the south edge, and the target script chose the port table and
+       chain count by the level's name.
+     - serious
+     - The interface gains the derivative's port table; the target script
+       takes the table, the chain count and the east-edge rule from the
+       level's setup.
+     - The target script on the derivative: 670 pins in the table's edges
+       and groups, 20 chains; seen to fail on a pin moved to the north edge.
+   * - T5
+     - With the two derivative limits locked and not yet in the repository,
+       every CI run failed the lock.
+     - minor
+     - Copying the limits in was the job's first commit.
+     - CI on the first landing of the derivative.
+   * - T6
+     - In the first layout of the derivative the supply was in three pieces
+       for each net: the rows' TopMetal2 straps met the strip's grid nowhere,
+       since the TopMetal1 straps were cut out of the channels as well (the
+       sign-off grid, IR drop and LVS checks failed).
+     - serious
+     - One TopMetal1 strap of each net runs along each channel, as in the
+       block, and the rows left in the channels are removed.
+     - The derivative's grid, IR drop and LVS checks at sign-off.
+   * - T7
+     - Over the mirrored south row the grid put VDD where the block puts VSS
+       on the partition, so the partition's committed feed points did not
+       hold for two of the four partitions.
+     - moderate
+     - The straps start with VDD at the south row's places, and those over
+       the north row move onto the block's places for their own net.
+     - make ir-sources, which finds all four partitions fed at the
+       partition's committed points.
+   * - T8
+     - Two clock cells that the Metal4 alignment held in place in the same
+       round were set onto each other, and global routing stopped at the
+       placement check.
+     - minor
+     - A held cell is kept off every cell held before it in the round, and
+       off its padding.
+     - The derivative's flow through global routing; the block's layouts
+       rebuilt byte for byte.

@@ -450,7 +450,9 @@ The block is 3950.4 x 1580.04 um (5:2, 6.24 mm2). The four partitions stand
 in a row along the north edge, 38.4 um apart, and a strip of 87 rows along
 the south holds the top's logic, the merge buffer and the registration
 table. Utilization is the standard-cell area, without fill, decap and tap
-cells, over the core less the macros and their 8 um halos.
+cells, over the core (the outline of its rows) less the macros with their
+8 um halos and the hard placement blockages, an area covered twice counting
+once.
 
 Partition
 ^^^^^^^^^
@@ -628,6 +630,139 @@ Release 1.5 made the check as a metal-only change on the release 1.4 top
 with 76 spares (runs record "Release 1.5"). In release 2.0 the check is part
 of the RTL, both levels are placed and routed anew with the same spare plan,
 and every spare at both levels is free.
+
+Derivative outline
+------------------
+
+The derivative is the same function for a chip that offers a near-square
+slot. It keeps the RTL of release 3.0 (revision 0x02) and places the
+partition of release 3.0, unchanged, in two rows of two, with the top's strip
+between the rows. Only the top is laid out anew, as the flow level
+``ifp_top_2x2``. The block of 3950.4 x 1580.04 um stays the design of record
+for its own outline.
+
+==============================  ==========================================
+figure                          value
+==============================  ==========================================
+outline                         1948.8 x 2850.12 um, 5,554,314 um2
+partitions                      955.2 x 1251.18 um, two a row, 38.4 um apart
+north row                       R0 at y = 1598.94 um, partitions 0 and 1
+south row                       MX at y = 0, partitions 2 and 3
+strip                           92 rows, 347.76 um, y = 1251.18 to 1598.94 um
+merge buffer                    R0, centred, against the north row's halo
+registration table              MX, 120 um from the east edge
+==============================  ==========================================
+
+Partitions
+^^^^^^^^^^
+
+Each partition is release 3.0's GDS, byte for byte (sha256
+aa9637a83494651c2fe23697504cfc784bf01b8fd3f59adb9e6c50f7d54dc9f6). Its
+abstract now states ``SYMMETRY X``, which allows the south row's mirrored
+placement, and is otherwise unchanged. Even partitions stand in the west
+column and odd ones in the east. Mirroring the south row about the x axis
+turns its pin fields and clock pins north, so all four pin fields face the
+strip. A partition's x position is a multiple of 2.4 um, so its reserved
+Metal4 tracks meet the top's, and mirroring in y leaves them in place.
+
+Strip
+^^^^^
+
+The strip holds the top's logic, the merge buffer and the registration
+table. Its utilization is counted as at every level (section "Floorplan").
+The rows beside and between the partitions are removed, so the core is the
+outline of the strip's rows, and the blocked area is the two macros with
+their halos and the rows shut in between the merge buffer and the north
+row. Each row adds 7,367 um2 of free area. The height
+follows from the routed cell area without spares, about 277,600 um2, and the
+band of 62% to 65%: 62% allows at most 447,700 um2 of free area and 65%
+needs at least 427,100 um2, so the strip has 91 to 93 rows. Trial layouts
+of the flow at four heights gave these figures in the final stage:
+
+======  ============  ===============  ===============  ================  ===========================
+rows    strip (um)    free area (um2)  without spares   with spares       routing
+======  ============  ===============  ===============  ================  ===========================
+90      340.20        420,111          66.1%            68.3%             clean, setup +0.276 ns
+91      343.98                                                            20 violations left
+92      347.76        434,844          63.8%            66.0%             clean, setup +0.116 ns
+93      351.54        442,211          62.2%            64.3%             clean, setup +0.084 ns
+======  ============  ===============  ===============  ================  ===========================
+
+The setup slack is the flow's at 140 MHz. The strip has 92 rows, the middle
+of the band, and the outline is then 5.55 mm2. Global routing leaves about
+150 gcell edges with a wire or two more than their free tracks, and detailed
+routing ends with no violation, every west-east net crossing the merge
+buffer's span.
+
+The merge buffer stands at the middle of the strip, between the west and
+east pin fields (x 348 to 607 um and 1342 to 1601 um), against the north
+row's halo with its pins facing south, as in the block. The spectrum ports
+lie 25 to 60 um beyond the buffer's west end in the west column and 250 to
+285 um beyond its east end in the east column. The rows between the buffer
+and the north row are closed, as in the block.
+
+The steering register (``u_gather.beat_data``), which drives each beat to
+all four pin fields, stands against the merge buffer's east end, within
+250 um of the east column's fields and 720 um of the west column's, instead
+of beside the read port, 1,400 um from the west fields. A trial with the
+register below the buffer, midway between all four fields, took global
+routing to 208% under the buffer's pins (912 nets for 964 tracks), so that
+place was not taken. The core reset's synchronizer stands in the middle of
+the strip below the buffer. Beside its port at the west edge, the recovery
+check at the read port's registers, 1,900 um away, missed by 0.010 ns at
+140 MHz.
+
+Spare groups stand on the block's grid of 150 um by 42 rows over the strip,
+two rows of 13 groups of the block's 24 cells (624 cells), each within 200
+um of every logic cell (section "Spare cells").
+
+The channels between the two partitions of a row carry no cell or signal
+wire of the top's. Their rows are removed, and a hard placement blockage and
+routing obstructions on Metal1 to Metal5 cover each. The supply straps are
+the only top wires in them (section "Power grid" below).
+
+Ports
+^^^^^
+
+Every port is on the strip's west or east edge, in the groups of the
+interface's derivative table. The sensor bus enters on the west and leaves
+on the east beside the AXI read port, as in the block. The stream, the
+register port, the clocks and resets, the scan controls and the chains of
+partitions 0 and 2 and of the top are on the west edge. The chains of
+partitions 1 and 3 are on the east edge beside their fields. No port is on
+the north or south edge.
+
+Clock
+^^^^^
+
+The core_clk trunk is an H of eight buffers from the port in the middle of
+the west edge: one at the port, one at the middle of the strip below the
+merge buffer, one between the two clock pins of each column, and one beside
+each partition's clock pin, so that all four branches have the same length.
+The top's own registers are balanced against the trunk as in the block.
+
+Power grid
+^^^^^^^^^^
+
+The grid has the block's layers and widths: Metal1 rails, TopMetal1 straps
+of 3.2 um every 48 um, TopMetal2 straps of 10 um every 50 um (VDD and VSS
+alternating) from the west edge to the east, and Metal5 straps on the
+memories. Over the partitions' columns the TopMetal1 straps stay in the
+strip and stop 3.2 um short of both rows, so none runs over a partition. In
+the two channels one strap of each net runs the die's height, as in the
+block's channels, and joins the rows' TopMetal2 straps to the strip's;
+without them the supply was in three pieces.
+
+The block's TopMetal2 straps cross the partition with VDD 46.14 um above
+its origin and every 100 um, and VSS halfway between, and the partition's
+fill keeps clear of them. Over the mirrored south row these places lie at
+y = 5.04 um + 100 k (VDD) and 55.04 um + 100 k (VSS) in the die, and over
+the north row at 1645.08 um + 100 k and 1695.08 um + 100 k. The grid's
+straps are drawn at the south row's places, and the 25 straps over the north
+row are moved 40.04 um up with their vias and pins. Every partition is then
+fed at the same points as in the block, and its sign-off's list of feed
+points holds for all four. One set of places for both rows would need a
+strip of 357.72 um (94.6 rows), which gives about 60%.
 
 Data formats
 ------------
