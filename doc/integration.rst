@@ -1,20 +1,23 @@
 Veronica-IFP integration notes
 ==============================
 
-These notes are for the chip team that places ``ifp_top``. The ports,
-registers, resets and test mode are specified in the Veronica-IFP interface,
-and the function in the Veronica-IFP specification. Release 3.0 (commit
-fdb21dc) is revision 0x02 on one layout of each level that is signed off
-at two speed grades, 130 MHz and 140 MHz (section "Speed grades"). Every
+These notes are for the chip team that places ``ifp_top`` or its
+derivative ``ifp_top_2x2`` (section "Derivative in two rows of two"). The
+ports, registers, resets and test mode are specified in the Veronica-IFP
+interface, and the function in the Veronica-IFP specification. Release 3.1
+(commit 84edc2d) is revision 0x02 on one layout of each level, signed off
+at two speed grades, 130 MHz and 140 MHz (section "Speed grades"); its
+partition and block top are release 3.0's layouts, byte for byte. Every
 figure below comes from the release 3.0 run (runs record "Release 3.0"),
-unless another run is named.
+which release 3.1 reproduced, unless another run is named.
 
 Hand-off views
 --------------
 
-``make views`` builds the views of both levels from the layouts of the
-flow's last stage (the routed ECO) into ``build/views/ifp_top/`` and
-``build/views/ifp_partition/`` for the 130 MHz grade, and into
+``make views`` builds the views of each level from the layouts of the
+flow's last stage (the routed ECO) into ``build/views/ifp_top/``,
+``build/views/ifp_top_2x2/`` and ``build/views/ifp_partition/`` for the 130
+MHz grade, and into
 ``build/views_140/`` for the 140 MHz grade, and writes a ``manifest.txt`` in
 each folder with every file's size, the command that wrote it and the commit
 of the checkout. The two grades' folders hold the same layout, netlists and
@@ -352,6 +355,8 @@ release        revision  design                                                 
                          clock gates for power, port buffers at their pins
 3.0            0x02      one layout signed off at 130 MHz and 140 MHz, the merge     fdb21dc
                          buffer's clock 0.687 ns ahead of its capture registers
+3.1            0x02      release 3.0's block, and the derivative in two rows of      84edc2d
+                         two (``ifp_top_2x2``) on release 3.0's partition
 =============  ========  ==========================================================  =========
 
 Revision 0x02
@@ -405,13 +410,81 @@ edge two sensor_clk cycles later. From the second pipeline stage the bus runs
 unregistered along the south strip, so the chip must leave the output budget
 of 4.5 ns to the receiver.
 
+Derivative in two rows of two
+-----------------------------
+
+The derivative (flow level ``ifp_top_2x2``, release 3.1) is the same
+function for a near-square slot: release 3.0's partition, byte for byte, in
+two rows of two, with the top's strip between the rows (specification,
+section "Derivative outline"). Ports, registers, clocks, budgets, scan
+chains, spare plan and resets are those of the block, and the sections
+above hold for it except where this one differs.
+
+=================  ======================  ===============  =========================
+level              die (um)                area (mm2)       placed at
+=================  ======================  ===============  =========================
+ifp_top_2x2        1948.80 x 2850.12       5.554            by the chip, R0 or MX
+ifp_partition      955.20 x 1251.18        1.195            inside the top: R0 at
+                                                            x = 0, 993.6 um,
+                                                            y = 1598.94 um
+                                                            (partitions 0, 1); MX at
+                                                            x = 0, 993.6 um, y = 0
+                                                            (partitions 2, 3)
+=================  ======================  ===============  =========================
+
+Every signal pin is on the west or east edge, within the strip's height
+(y = 1259.18 to 1590.94 um), in the groups of the interface specification's
+section "Derivative top ports"; ``ifp_top_2x2_pin_order.txt`` lists them.
+The north and south edges have none. The core_clk pin is in the middle of
+the west edge, on Metal3.
+
+The supply pins are the TopMetal2 straps, 10 um wide, from the west edge to
+the east edge: VDD at y = 5.04 + 100 k um and VSS at 55.04 + 100 k um up to
+the strip, and VDD at 1645.08 + 100 k um and VSS at 1695.08 + 100 k um over
+the north row. The chip's ring meets both ends of every strap, as for the
+block (``signoff/ifp_top_2x2_sources.toml``). The partitions are fed at the
+same via arrays as in the block, so the partition's sign-off and its IR drop
+hold for all four.
+
+The views are written by ``make views`` into ``build/views/ifp_top_2x2/``
+(130 MHz) and ``build/views_140/ifp_top_2x2/`` (140 MHz), each with its
+manifest, pin order, conformance report and model check, and every file is
+named after the level (``ifp_top_2x2.lef``, ``ifp_top_2x2_slow.lib`` with
+library ``ifp_top_2x2_slow``). Inside them the cell keeps the module's name,
+``ifp_top``, in the LEF macro, the Liberty cell, the netlist and the GDS top
+cell, as in the block's views. Chip integration tells the two apart by the
+folder, the file and library names, the LEF's size (1948.8 by 2850.12 um
+against 3950.4 by 1580.04 um) and the manifest's first line. The two cannot
+stand in one chip library, since their cells share a name.
+
+The partition's abstract states ``SYMMETRY X``, which the south row's
+mirrored placement needs; the block's views carry the same line. The
+derivative's width is a multiple of 2.4 um, so its reserved Metal4 tracks lie
+where the block's do for each orientation (section "Outline and
+orientation").
+
+================================  ======================  ======================
+figure                            130 MHz                 140 MHz
+================================  ======================  ======================
+sign-off configurations           ifp_top_2x2             ifp_top_2x2_140
+setup slack, top                  +0.663 ns               +0.129 ns
+hold slack, top                   +0.080 ns               +0.080 ns
+power, derivative                 84.27 mW                89.86 mW
+IR drop, top, VDD and VSS         0.357%, 0.303%          0.363%, 0.310%
+merge buffer read lead            0.507 ns                0.507 ns
+================================  ======================  ======================
+
+The figures are those of the release 3.1 sign-off runs, and the lead that of
+the flow's last stage (``reports/memory_clocks_eco.rpt``).
+
 Open items
 ----------
 
 Every open item stands in ``signoff/pending`` with its figure and cause.
 
-* The top's strip is at 24.3% placed utilization with the spare cells
-  (26.2% routed, 24.6% without the spares, release 3.0) against the
+* The top's strip is at 26.5% placed utilization with the spare cells
+  (28.3% routed, 26.6% without the spares, release 3.0's layout, counted
+  over the core less the macros, halos and channel blockages) against the
   specification's 62%. The merge buffer and the tracks across its west edge
   bound the strip to 67 rows (32.6% at best), and 5:2 with the partitions at
   62% sets 87 rows (specification, section "Floorplan").

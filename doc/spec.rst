@@ -529,7 +529,11 @@ rows    strip (um)    free area (um2)  utilization
 87      328.86        1,148,821        24.1%
 ======  ============  ===============  ==============
 
-The utilization is that of the routed cell area, 277,121 um2. The 62%
+The table counts the free area as it was counted up to release 3.0, with
+the channels' placement blockages as free. On the measure of section
+"Floorplan" release 3.0's top reads 26.5% placed with the spares, and 28.3%
+and 26.6% routed with and without them (release 3.1 run). The utilization
+in the table is that of the routed cell area, 277,121 um2. The 62%
 target would need 446,969 um2 of free area, a strip of about 40 rows, which
 is lower than the buffer itself, so the top cannot reach 62% while the
 merge buffer stands in the strip. At 5:2 the strip is set by the partitions'

@@ -119,4 +119,20 @@ ifp_top, release    sign-off (PASS)  +0.711    0        +0.085    9 edges     0 
 3.0, 130 MHz
 ifp_top, release    sign-off (PASS)  +0.177    0        +0.085    9 edges     0           26.2      Release 3.0
 3.0, 140 MHz
+ifp_top_2x2, 88     detailed route   -0.047    -0.065   +0.057    8 edges     0           66.7      Derivative strip
+rows, first trial
+ifp_top_2x2, 90     routed ECO       +0.276    0        +0.091    not         0           66.1      Derivative strip
+rows                                                              counted
+ifp_top_2x2, 91     detailed route   not       not      not       not         20          not       Derivative strip
+rows                (fails)          timed     timed    timed     counted                 counted
+ifp_top_2x2, 92     routed ECO       +0.116    0        +0.089    144 edges   0           63.8      Derivative strip
+rows
+ifp_top_2x2, 93     routed ECO       +0.084    0        +0.084    not         0           62.2      Derivative strip
+rows                                                              counted
+ifp_top_2x2,        sign-off (PASS)  +0.663    0        +0.080    144 edges   0           63.8      Release 3.1
+release 3.1, 130
+MHz
+ifp_top_2x2,        sign-off (PASS)  +0.129    0        +0.080    144 edges   0           63.8      Release 3.1
+release 3.1, 140
+MHz
 ==================  ===============  ========  =======  ========  ==========  ==========  ========  =========================

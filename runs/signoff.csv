@@ -88,3 +88,40 @@ ifp_top_140,setup_slack_ns,0.176496
 ifp_top_140,synth_cells,8192
 ifp_top_140,timed_endpoints,14196
 ifp_top_140,wire_length_um,2.3186e+06
+ifp_top_2x2,bench_cycles,275287
+ifp_top_2x2,bench_frames_per_s,505
+ifp_top_2x2,bench_merge_port_occupancy_pct,25.5
+ifp_top_2x2,bench_scene_end_ns,2.30377e+06
+ifp_top_2x2,bench_scene_start_ns,186262
+ifp_top_2x2,cell_area_um2,286933
+ifp_top_2x2,core_area_um2,633516
+ifp_top_2x2,die_area_um2,5.55431e+06
+ifp_top_2x2,excepted_endpoints,844
+ifp_top_2x2,exceptions,20
+ifp_top_2x2,hold_slack_ns,0.079955
+ifp_top_2x2,max_delays_ns,57.692
+ifp_top_2x2,period_ns,7.692
+ifp_top_2x2,power_mw,84.2671
+ifp_top_2x2,setup_slack_ns,0.662641
+ifp_top_2x2,synth_cells,8192
+ifp_top_2x2,timed_endpoints,14196
+ifp_top_2x2,wire_length_um,1.82318e+06
+ifp_top_2x2_140,bench_cycles,275287
+ifp_top_2x2_140,bench_frames_per_s,505
+ifp_top_2x2_140,bench_merge_port_occupancy_pct,25.5
+ifp_top_2x2_140,bench_scene_end_ns,2.15236e+06
+ifp_top_2x2_140,bench_scene_start_ns,186263
+ifp_top_2x2_140,cell_area_um2,286933
+ifp_top_2x2_140,core_area_um2,633516
+ifp_top_2x2_140,die_area_um2,5.55431e+06
+ifp_top_2x2_140,excepted_endpoints,844
+ifp_top_2x2_140,exceptions,20
+ifp_top_2x2_140,hold_slack_ns,0.079955
+ifp_top_2x2_140,max_delays_ns,57.142
+ifp_top_2x2_140,period_ns,7.142
+ifp_top_2x2_140,power_mw,89.857
+ifp_top_2x2_140,rows_per_s,543.911
+ifp_top_2x2_140,setup_slack_ns,0.128642
+ifp_top_2x2_140,synth_cells,8192
+ifp_top_2x2_140,timed_endpoints,14196
+ifp_top_2x2_140,wire_length_um,1.82318e+06
