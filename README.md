@@ -5,69 +5,87 @@ hyperspectral satellite payload. It gathers the 256 optical-path-difference
 samples of every ground pixel from an external frame store over AXI4, removes
 each pixel's mean, apodizes, transforms with Mertz phase correction and sends
 one 128-bin real spectrum per pixel on a 64-bit AXI4-Stream. It is built in
-IHP SG13G2 at 130 MHz and 140 MHz as a top level (`ifp_top`) and four identical hardened
-partitions (`ifp_partition`) with one lane each, 22 SRAMs in all.
+IHP SG13G2 at 130 MHz and 140 MHz as a top level (`ifp_top`) and four
+identical hardened partitions (`ifp_partition`) with one lane each, 22 SRAMs
+in all, and as a derivative top (`ifp_top_2x2`) that places the same
+partitions in two rows of two.
 
-![ifp_top of release 3.0: four partitions along the north edge, the strip with the merge buffer below](runs/ifp_top.png)
+![ifp_top of releases 3.0 and 3.1: four partitions along the north edge, the strip with the merge buffer below](runs/ifp_top.png)
 
-## Status: release 3.0
+## Status: release 3.1
 
-**Release 3.0 is commit fdb21dc**: one layout of each level, closed at 140
-MHz and signed off at two speed grades, 130 MHz and 140 MHz
-(specification, section "Speed grades"). The RTL is that of release 2.0
-(revision 0x02); the flow closes at 7.142 ns on the kit's Liberty, the
-merge buffer's clock leads its capture registers by 0.687 ns (derived in
-the specification), and the top's TopMetal1 straps stop short of the
-partitions, whose fill they crossed (a fault that Magic's rules found on
-release 2.0). It was built by one `make signoff` from a clean checkout with
-an empty build folder, followed by `make views` and `signoff run --release`
-for each level and grade (runs record "Release 3.0").
+**Release 3.1 is commit 84edc2d.** It holds two outlines of one design,
+each signed off at two speed grades, 130 MHz and 140 MHz (specification,
+section "Speed grades"):
+
+* the block, `ifp_top` (3950.4 x 1580.04 um, 5:2), the design of record for
+  its outline, whose layouts are those of release 3.0, byte for byte;
+* the derivative, `ifp_top_2x2` (1948.8 x 2850.12 um, 5.55 mm2), release
+  3.0's partition in two rows of two with the top laid out anew between
+  them, for a near-square slot (specification, section "Derivative
+  outline"; the layout picture is `runs/ifp_top_2x2.png`).
+
+The RTL is release 2.0's (revision 0x02) at both. One `make signoff` from a
+clean checkout with an empty build folder built the partition once and both
+tops and signed off all six configurations, followed by `make views` and
+`signoff run --release` for each (runs record "Release 3.1"):
 
     SIGNOFF PASS ifp_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS ifp_partition_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS ifp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
     SIGNOFF PASS ifp_top_140: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS ifp_top_2x2: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS ifp_top_2x2_140: 30 passed; not applicable: frozen, rebuilt, faults, record
     with the release bars:
     SIGNOFF PASS ifp_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ifp_partition_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ifp_top: 31 passed; not applicable: frozen, rebuilt, faults
     SIGNOFF PASS ifp_top_140: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS ifp_top_2x2: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS ifp_top_2x2_140: 31 passed; not applicable: frozen, rebuilt, faults
 
-Both levels are **signed off** at **both grades** by the sign-off command,
-with the kit's main, extra and density rules and every goal met. At 140 MHz
-a partition draws 18.03 mW against 18.9 mW and the block 91.07 mW against
-96.9 mW, at 543.9 rows/s against 535; at 130 MHz 16.84 mW against 17.6 mW
-and 85.46 mW against 90.0 mW. The hand-off model check passed all 12 items
-at each grade, comparing every partition pin. What is **open** stands in
-`signoff/pending`, each with its figure and cause:
+All six configurations are **signed off** by the sign-off command, with
+the kit's main, extra and density rules and every goal met. The partition
+and the block's top rebuilt byte for byte from this commit (GDS sha256
+aa9637a8... and b3bd110c..., as in release 3.0), and their figures are
+release 3.0's. The derivative is 1948.8 x 2850.12 um (5.55 mm2 against the
+5.6 mm2 goal), its strip of 92 rows is at 63.8% utilization routed without
+spares (66.0% with), and it draws 84.27 mW at 130 MHz and 89.86 mW at 140
+MHz (goals 90.0 and 96.9 mW), with setup slack +0.663 and +0.129 ns. The
+sign-off command's Magic passed the derivative's top on the release's build
+folder (5,301 s). The hand-off model check passed 12 of 12 items at each
+grade for both tops.
 
-* the top's strip utilization, 24.3% placed (26.2% routed with the spares,
-  24.6% without) against 62%: the merge buffer and the tracks across its
-  west edge bound the strip to 67 rows (32.6% at best), and 5:2 with the
-  partitions at 62% sets 87 rows.
-* Magic's full DRC rules, the project's own check at the top (`tool:`):
-  it reads the real partition and SRAM shapes next to the top's own and
-  reports 28,692 V1.c1 markers on release 3.0's top and nothing else, all
-  inside the kit's SRAM marker layer of the two-port SRAM, on its bitcell
-  tap cells. The kit's Magic rules judge V1.c1 there and the kit's KLayout
-  rules do not: the kit's deck gives no marker on that SRAM as drawn, and
-  62,976 V1.c1 markers once its SRAM marker is taken out, among which lies
-  each of the 28,692 (`make magic-kit-sram`; runs record "Magic on release
-  3.0"). The sign-off command's own Magic, which takes the kit's SRAMs as
-  black boxes, **passed** release 3.0 at both levels (top 7,378 s,
-  partition 4,808 s), and the own check passed the partition (0 markers).
-  The earlier `tool:` reason, that the command could not finish the top,
-  was the project's fault: the top's configuration named no partition run
-  before release 3.0, so the command flattened the partitions (checks,
-  section "Magic at the top").
+What is **open** stands in `signoff/pending`, each with its figure and
+cause:
 
-CI passed at commit 0c5de0c in 9 min 52 s, at 01da08a (with the own Magic
-check's new scripts) in 14 min 39 s, the latter on four cores beside the
-release runs, and at bc788c2 (with the Magic runs on release 3.0 and the
-evidence for the kit's SRAM) in 10 min 21 s; the commits after it change
-documents only. Every figure below is from the release 3.0 run at commit
-fdb21dc unless the row names another run; the Magic figures are from the
-runs on that run's build folder (runs record "Magic on release 3.0").
+* the block's strip utilization, 26.5% placed (28.3% routed with the spares,
+  26.6% without) against 62%, on the measure that subtracts the channels'
+  placement blockages: the merge buffer and the tracks across its west edge
+  bound the strip to 67 rows, and 5:2 with the partitions at 62% sets 87
+  rows. The derivative meets the target (63.8% routed without spares).
+* Magic's full DRC rules, the project's own check at the block's top
+  (`tool:`): it reads the real partition and SRAM shapes next to the top's
+  own and reports 28,692 V1.c1 markers on release 3.0's top and nothing
+  else, all inside the kit's SRAM marker layer of the two-port SRAM, on its
+  bitcell tap cells. The kit's Magic rules judge V1.c1 there and the kit's
+  KLayout rules do not: the kit's deck gives no marker on that SRAM as
+  drawn, and 62,976 V1.c1 markers once its SRAM marker is taken out, among
+  which lies each of the 28,692 (`make magic-kit-sram`; runs record "Magic
+  on release 3.0"). The sign-off command's own Magic, which takes the kit's
+  SRAMs as black boxes, **passed** release 3.0 at both levels and the
+  derivative's top of release 3.1 (runs record "Release 3.1"). The own
+  check was not run on the derivative's top.
+
+CI passed at commit a2d8dc0, which holds release 3.1's flow and
+configurations with the derivative's lock, design, bench, early sign-off,
+flow, targets, gate and equivalence, in 16 min 36 s; the commits after it
+change records and documents only. Every figure below is from the release
+3.1 run at commit 84edc2d
+unless the row names another run; the block's figures are release 3.0's,
+whose layouts it rebuilt unchanged.
+
+### The block, `ifp_top`
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -86,7 +104,7 @@ runs on that run's build folder (runs record "Magic on release 3.0").
 | outline | 5:2 | 3950.4 x 1580.04 um (2.5002:1) | flow |
 | block area, SRAMs included | 7 mm2; die goals 6.25 mm2 top, 1.21 mm2 partition | 6.242 mm2; partition 1.195 mm2 | sign-off |
 | utilization, partition | 62% | 64.7% routed with spares, 63.7% without (61.4% placed) | flow |
-| utilization, top | 62% | 24.3% placed, 26.2% routed with spares, 24.6% without (**open**) | make check-targets |
+| utilization, top | 62% | 26.5% placed, 28.3% routed with spares, 26.6% without, over the core less the macros, halos and the channels' placement blockages (**open**) | make check-targets |
 | spare cells | a group within reach of every logic cell | 540 a partition, 1,248 at the top, none used; farthest logic cell 162 um and 140 um from a group | make check-targets, make views |
 | channels | at most 40 um | 38.4 um | make check-targets |
 | static IR drop | 3% per rail, 1.5% per level | at 140 MHz partition 0.096/0.098%, top 0.436/0.374% (VDD/VSS) | sign-off |
@@ -96,7 +114,30 @@ runs on that run's build folder (runs record "Magic on release 3.0").
 | mutants | caught | 93.3% at both levels (the survivors of release 2.0) | sign-off |
 | density rules | kit's | pass at both levels with fill | sign-off |
 | Magic's full DRC rules | none | sign-off command: pass at both levels on release 3.0 (kit's SRAMs and, at the top, the partition as black boxes); own check: partition 0, top 28,692 V1.c1 inside the kit's SRAM marker, where the kit's KLayout rules do not apply V1.c1 (**open**, `tool:`) | sign-off (signoff/ifp_partition_magic.toml, signoff/ifp_top_magic.toml; runs record "Magic on release 3.0"), make magic-partition, make magic-top, make magic-kit-sram |
-| equivalence | proved | both final netlists equivalent to their RTL | make equiv |
+| equivalence | proved | the final netlists of the partition and both tops equivalent to their RTL | make equiv |
+
+### The derivative, `ifp_top_2x2`
+
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| outline and die | 5,600,000 um2 | 1948.8 x 2850.12 um, 5,554,314 um2; partitions in two rows of two, the south row mirrored | sign-off |
+| partition | release 3.0's GDS, byte for byte | sha256 aa9637a8... in all four places; abstract with `SYMMETRY X` | release 3.1 run |
+| core clock, slow corner, 5% OCV | 130 MHz and 140 MHz | setup +0.663 ns and +0.129 ns (merge buffer read), hold +0.080 ns | sign-off |
+| I/O budgets, sensor bus, register port, scan | as the block | met at both grades | sign-off |
+| skew per domain | 0.7 ns | core_clk 0.603 ns flat over both levels (slow), 0.211 ns (fast); merge buffer read lead 0.507 ns | make check-skew, flow |
+| timing across the levels | no negative slack | PASS at both grades, func and shift | make check-flat-timing |
+| hand-off timing models | 0.020 ns from flat, pin by pin | 12 of 12 items at each grade, mirrored partitions included | make views (model check) |
+| power, typical, workload | 90.0 mW at 130 MHz, 96.9 mW at 140 MHz | 84.27 mW and 89.86 mW | sign-off |
+| rate | 395 and 535 rows/s | 505 and 543.9 rows/s | bench workload, sign-off |
+| utilization, strip | 62% to 65% without spares, routed | 63.8% (66.0% with spares; 59.0% placed), 92 rows | make check-targets, flow |
+| ports | west and east edges only | 670 pins in the derivative table's groups; none north or south | make check-targets |
+| channels | at most 40 um | 38.4 um in both rows | make check-targets |
+| spare cells | a group within reach of every logic cell | 26 groups of 24 cells, none used; farthest logic cell 125.8 um | make check-targets |
+| static IR drop | 1.5% per level | 0.363% VDD, 0.310% VSS at 140 MHz; partitions fed at the block's points | sign-off, make ir-sources |
+| manufacturability rules | zero violations | clock layers 0, padding 0, reserved Metal4 tracks 0 | make check-rules |
+| router DRC, DRC, LVS, antennas, density | none | none; strict antenna deck 0 markers | sign-off, make check-antenna |
+| Magic's full DRC rules | none | sign-off command: pass (5,301 s, partition and kit's SRAMs as black boxes); own check not run | signoff/ifp_top_2x2_magic.toml |
+| scan shift, equivalence | pass | 20 chains of 16,281 flops; final netlist equivalent to the RTL | make scan-shift, make equiv |
 
 Figures that rest on the kit's SRAM Liberty and on one extraction model,
 scaled by 1.12 and 0.88 for the slow and fast corners, are estimates of what
@@ -108,13 +149,14 @@ layouts).
 
 Each earlier release builds from its own commit with `make signoff`, and was
 judged by the signoff limits and locked testbench of its day, not by those
-of release 3.0:
+of release 3.1:
 
 | release | commit | content |
 |---|---|---|
 | 1.4 | 0232d93 | revision 0x01, the base with spare cells |
 | 1.5 | 34779ff | revision 0x02 as a metal-only change on 1.4's top (`make signoff` builds 1.4's base and the change; views of the change from 7a374eb) |
 | 2.0 | 949da0b | revision 0x02 in the RTL, every layer anew, 130 MHz only |
+| 3.0 | fdb21dc | one layout of each level signed off at 130 MHz and 140 MHz; its partition and top are release 3.1's block, byte for byte |
 
 The integration notes list every release with its revision.
 
@@ -127,7 +169,7 @@ path, the revision byte on kept tie cells (release 1.4), the stray-response
 check of revision 0x02 (release 2.0, from release 1.5's patch), and the
 clock gates of release 2.0 (the SRAM read registers' enable, the transform
 engine's datapath gate, and three gates at the top; runs record "Power
-recovery"). No RTL changed for release 3.0. Synthesized at 140 MHz, the
+recovery"). No RTL changed for releases 3.0 and 3.1. Synthesized at 140 MHz, the
 partition holds 21,315 cells (3,409 flops) and the top 8,192 (2,645 flops),
 spare cells aside.
 
@@ -158,12 +200,13 @@ threads (default 8), so that they repeat.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what it needs, then `make ci` |
-| `make ci` | model self-check, lock, design, bench, mutants and coverage at both levels (lock, design and bench at 140 MHz too), the bound rules, the flow through detailed routing and the routed ECO, the gate on the final layouts, early sign-off, the floorplan and scan target check, and equivalence |
-| `make place-all`, `make route-all`, `make gds-all` | the flow at both levels to that stage |
-| `make signoff` | every level from a clean build to GDS, closed at 140 MHz, then the sign-off runs of both levels at both speed grades (`signoff/LEVEL.toml`, `signoff/LEVEL_140.toml`) and the own checks of `doc/checks.rst`; it fails on any failed check, listed ones too |
-| `make views` | hand-off views of both levels into `build/views/` for 130 MHz and `build/views_140/` for 140 MHz (database, DEF, GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, pin-order view, conformance report, spare report, manifest), each with its model check |
+| `make ci` | model self-check, lock, design, bench, mutants and coverage of the partition and the block's top (lock, design and bench at 140 MHz and for the derivative's two configurations too), the bound rules, the flow of every level through detailed routing and the routed ECO, the gate on the final layouts, early sign-off, the floorplan and scan target check, and equivalence |
+| `make place-all`, `make route-all`, `make gds-all` | the flow of the partition, the block's top and the derivative's top to that stage |
+| `make signoff` | every level from a clean build to GDS, closed at 140 MHz, then the six sign-off runs, the partition and both tops at both speed grades (`signoff/LEVEL.toml`, `signoff/LEVEL_140.toml`), and the own checks of `doc/checks.rst`; it fails on any failed check, listed ones too |
+| `make views` | hand-off views of the partition and both tops into `build/views/LEVEL/` for 130 MHz and `build/views_140/LEVEL/` for 140 MHz (database, DEF, GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, pin-order view, conformance report, spare report, manifest), each top with its model check |
 | `make ECO_NAME=NAME eco` | a metal-only change, when one is open (`eco/README.rst`); `make base-layers-case` shows the base-layer check failing on a moved cell |
 | `signoff run signoff/LEVEL_power_fast.toml --only power` | the power check at the fast corner, beside the typical figure that the goals judge |
+| `signoff run signoff/LEVEL_magic.toml --only drc` | Magic's full rules with the partition and the kit's SRAMs as black boxes (about two hours at a top), outside `make signoff` |
 | `make run-pictures` | the layout pictures in `runs/` |
 | `make path-classes GRADE=_140` | after the flow: each level's worst setup paths by class at 140 MHz on the kit's Liberty; a report |
 | `make fill-probe` | after `make signoff`: timing with each level's metal fill added as a grounded net, an upper bound of the fill's effect; prints figures, judges nothing |
