@@ -195,7 +195,7 @@ core_clk period                   7.692 ns                7.142 ns
 setup uncertainty                 0.231 ns                0.215 ns
 sign-off configurations           ifp_partition, ifp_top  ifp_partition_140, ifp_top_140
 setup slack, partition            +0.626 ns               +0.092 ns
-setup slack, top                  +0.711 ns               +0.177 ns
+setup slack, top                  +0.710 ns               +0.176 ns
 setup slack, flat                 +0.603 ns               +0.069 ns
 hold slack, partition and top     +0.100, +0.085 ns       +0.100, +0.085 ns
 power, partition                  16.84 mW                18.03 mW

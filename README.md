@@ -89,7 +89,7 @@ whose layouts it rebuilt unchanged.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, setup 3% uncertainty | 130 MHz (7.692 ns) and 140 MHz (7.142 ns) | setup +0.626/+0.711 ns at 130 MHz, +0.092/+0.177 ns at 140 MHz (partition/top) | sign-off |
+| core clock, slow corner, 5% OCV, setup 3% uncertainty | 130 MHz (7.692 ns) and 140 MHz (7.142 ns) | setup +0.626/+0.710 ns at 130 MHz, +0.092/+0.176 ns at 140 MHz (partition/top) | sign-off |
 | hold, 50 ps uncertainty | 0 | +0.100 ns partition, +0.085 ns top | sign-off |
 | SRAM clock lead | 0.5 ns (plan), 0.7 ns for the merge buffer's read (specification) | merge buffer 0.687 ns, others at most 0.488 ns | flow |
 | sensor bus, register port | 100 MHz, 25 MHz | met in both modes | sign-off |
