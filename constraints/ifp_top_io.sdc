@@ -141,20 +141,8 @@ set_false_path -hold -from $acknowledge -to $acknowledge_first_stage
 # read data
 set core_read_data [get_cells u_regport.u_core.read_data*]
 set read_data [get_cells u_regport.reg_rdata*]
-# the core's read data is held until the acknowledge is seen low, so one core period bounds it
+# the core's read data has no reset and is held until the acknowledge is seen low, so one core period bounds it
 set_max_delay $crossing_bound -ignore_clock_latency -from $core_read_data -to $read_data
 # the read data cannot change near the register side's loading edge, so hold is not checked
 set_false_path -hold -from $core_read_data -to $read_data
 
-# core reset on reg_clk
-# In functional mode the synchronized core reset also resets the register
-# side's own core reset synchronizer. Test mode takes that path from the pin,
-# where it is timed as an input.
-if {$mode eq "func"} {
-  set core_reset [get_cells u_core_reset_sync.second_stage*]
-  set core_reset_on_reg_clk [get_cells u_regport.u_core_reset_on_reg_clk.*]
-  # reset assertion into a synchronizer, bounded to one core period as at the pins
-  set_max_delay $crossing_bound -ignore_clock_latency -from $core_reset -to $core_reset_on_reg_clk
-  # the synchronizer releases on its own clock, so removal is not checked
-  set_false_path -hold -from $core_reset -to $core_reset_on_reg_clk
-}

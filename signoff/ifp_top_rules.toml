@@ -37,11 +37,6 @@ from = ["u_regport.request", "u_regport.u_core.acknowledge"]
 reason = "the four-phase request and acknowledge, each through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.second_stage"]
-reason = "the synchronized core reset also clears the register side's acknowledge synchronizer, through a synchronizer of its own on reg_clk"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_regport.hold_address", "u_regport.hold_data", "u_regport.hold_write"]
 reason = "request fields held from the request's rise until the acknowledge is seen low; the core samples them on the synchronized request"
@@ -50,7 +45,7 @@ reason = "request fields held from the request's rise until the acknowledge is s
 scheme = "qualified"
 from = ["u_regport.u_core.read_data"]
 to = ["u_regport.reg_rdata"]
-reason = "the core's read data is held until the acknowledge is seen low; the register side loads it on the synchronized acknowledge"
+reason = "the core's read data has no reset and is held from the acknowledge's rise until the request is seen low, through a core reset too; the register side loads it on the synchronized acknowledge, whose synchronizer only the register side's reset clears"
 
 [[allow]]
 what = "constant_output"

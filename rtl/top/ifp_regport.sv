@@ -3,7 +3,6 @@ module ifp_regport (
   input  logic        reg_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
-  input  logic        test_mode,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [15:0] reg_addr,
@@ -33,8 +32,6 @@ module ifp_regport (
   logic        request_sync;
   logic        acknowledge;
   logic        acknowledge_sync;
-  logic        core_rst_n_reg;
-  logic        acknowledge_rst_n;
   logic        port_ready;
   logic        capture;
   logic        hold_write;
@@ -91,21 +88,17 @@ module ifp_regport (
     .q     (request_sync)
   );
 
-  // a core reset also clears the acknowledge synchronizer, so an acknowledge
-  // in flight never raises reg_ack during that reset, and none is lost
-  // because the core holds it as a level until the request falls
-  ifp_reset_sync u_core_reset_on_reg_clk (
-    .clk        (reg_clk),
-    .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (core_rst_n_reg)
-  );
-
-  assign acknowledge_rst_n = reg_rst_n && core_rst_n_reg;
-
+  // Only the port's own reset clears the acknowledge synchronizer, as it
+  // clears every register that takes the synchronizer's output, so that
+  // output changes on reg_clk edges alone. A core reset reaches this side
+  // only as the acknowledge falling into the synchronizer's first stage; the
+  // core's read data has no reset and holds through it. An acknowledge that
+  // the core raised before its reset is therefore answered in the first
+  // reg_clk cycles of the reset, with the data that it loaded, and an access
+  // whose acknowledge the reset took first waits and is served after it.
   ifp_sync u_acknowledge_sync (
     .clk   (reg_clk),
-    .rst_n (acknowledge_rst_n),
+    .rst_n (reg_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_sync)
   );

@@ -84,16 +84,27 @@ module ifp_regport_core (
   assign idle = !running && !busy_any;
 
   // access handshake
-  assign access = request && !acknowledge;
+  // The access is taken, and its read data loaded, one cycle before the
+  // acknowledge rises. The read data has no reset, so a core reset that
+  // meets the cycle of the access may spoil it, but that reset then holds
+  // the acknowledge low, and the access is served again after the reset.
+  // An acknowledge that rises has data loaded before any reset.
+  logic served;
+
+  assign access = request && !served;
   assign write_access = access && hold_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      served <= 1'b0;
       acknowledge <= 1'b0;
-    end else if (access) begin
-      acknowledge <= 1'b1;
-    end else if (!request) begin
-      acknowledge <= 1'b0;
+    end else begin
+      if (access) begin
+        served <= 1'b1;
+      end else if (!request) begin
+        served <= 1'b0;
+      end
+      acknowledge <= served;
     end
   end
 

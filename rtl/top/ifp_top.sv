@@ -115,7 +115,6 @@ module ifp_top (
     .reg_rst_n     (reg_rst_n_sync),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n_sync),
-    .test_mode     (test_mode),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
