@@ -183,6 +183,8 @@ packet. TVALID, once high, stays high with TDATA, TUSER and TLAST stable until
 TREADY. TREADY may stay low for any time, and the block then stops reading
 the frame store once its buffers are full. Packets of one group come out in
 tag order, but the order between groups of different partitions is free.
+The merge buffer's 32-bit read port gives one beat every second core cycle,
+so a packet takes 63 cycles with TREADY high.
 
 Register port
 -------------
@@ -197,7 +199,9 @@ block lowers ``reg_ack``. A new access may start once ``reg_ack`` is low.
 nominal periods. The first access after a register-port reset that abandoned
 an access may take up to 24 reg_clk cycles, since the core's acknowledge of
 the abandoned access must fall first. While the core is in reset, ``reg_ack``
-does not rise.
+rises only at the first three reg_clk edges of the reset, for an access that
+the core served before it (section "Resets"). ``reg_clk`` may stop while no
+access is in flight, a scene included.
 
 Registers
 ^^^^^^^^^
@@ -217,7 +221,10 @@ address      name          access  reset        fields
 0x0010       ROW_COUNT     R/W     0            15:0 rows in the scene
 0x0014       ZPD_STEP      R/W     128          7:0 zero-path step z
 0x0018       BIN_SHIFT     R/W     4            3:0 output scale S (bin = DFT / 2^S)
-0x001C       ROW           R       0            15:0 row being gathered, the last row after a scene
+0x001C       ROW           R       0            15:0 row being gathered, the last row after a scene;
+                                                it steps to the next row once the previous row's
+                                                last read has been issued, which can be before
+                                                that read is on the read address channel
 0x0020       ERR_COUNT     R       0            15:0 error responses, saturating
 0x0024       ERR_FIRST     R       0            5:0 ID, 15:8 step, 31:16 row of the first error
 0x0400+4s    REG_TABLE[s]  W                    15:0 frame offset of step s (s = 0..255)
@@ -233,8 +240,13 @@ STATUS:
 ===  ================  ===============================================================
 bit  name              meaning
 ===  ================  ===============================================================
-0    RUNNING           a scene is running, from START until its last packet has left
-1    BUSY              at least one partition holds or processes a group
+0    RUNNING           a scene is running, from START until its last packet has left;
+                       it clears within two core cycles after the last beat of the
+                       last packet is taken
+1    BUSY              at least one partition holds or processes a group, from the
+                       first beat of a group written into a partition until the
+                       partition has handed the group's last spectrum word to the
+                       merge buffer
 2    REG_TABLE_LOADED  REG_TABLE[255] has been written since the last core reset
 3    WINDOW_LOADED     WINDOW[255] has been written since the last core reset
 8    AXI_ERROR         sticky: an error response was received
@@ -245,17 +257,19 @@ bit  name              meaning
 
 Writing 1 to a sticky bit clears it, and a write to STATUS takes effect at any
 time. Clearing AXI_ERROR also clears ERR_COUNT and lets ERR_FIRST record the
-next error. A stray beat taken in the cycle in which a write clears
+next error. ERR_FIRST keeps its record until then. A stray beat taken in the cycle in which a write clears
 STRAY_RESPONSE leaves the bit set.
 
-The tables are write-only and read as 0. They are loaded in the order of
-their entries, so the loaded bit is set once entry 255 is written.
+The tables are write-only and read as 0. Each write sets the entry that it
+addresses, and a write of entry 255 sets the loaded bit, so entry 255 is
+written last.
 
 Idle writes, conflicts and refusals
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The block is idle when RUNNING and BUSY are both 0. The following cases can
-meet on one register or resource, and their outcome is fixed:
+The block is idle when RUNNING and BUSY are both 0, as they stand in the core
+cycle that serves the access. The following cases can meet on one register or
+resource, and their outcome is fixed:
 
 ==============================================  ===================================================
 case                                            outcome
@@ -271,6 +285,8 @@ error response in the cycle that a write        the error is recorded, and the w
 clears AXI_ERROR                                the bits that were set before it
 read of a register in the cycle that it         the read returns either the old or the new value
 changes
+write or START that meets the end of a scene    either outcome, and WRITE_IGNORED or START_REFUSED
+                                                shows which
 ==============================================  ===================================================
 
 Resets
@@ -286,10 +302,14 @@ core_rst_n     160 ns          Every core register returns to its reset value: t
                                clear, so a START is refused until both tables are loaded again.
                                m_axi_arvalid, m_axi_rready and m_axis_tvalid are low from the
                                assertion until two core_clk edges after the release, and
-                               m_axi_rready is high from the fourth edge after it. The
-                               register port's own side is not reset. An access in flight waits
-                               and is served after the core leaves reset. A write that meets a
-                               core reset may or may not take effect. The sensor bus runs on.
+                               m_axi_rready rises at the third or fourth core_clk edge after
+                               the release. The register port's own side is not reset. An
+                               access whose acknowledge the core raised before the assertion
+                               may be answered at the first three reg_clk edges of the reset,
+                               with the data read before it. Any other access in flight waits
+                               and is served after the core leaves reset. Either way it is
+                               answered once. A write that meets a core reset may or may not
+                               take effect. The sensor bus runs on.
 reg_rst_n      80 ns           The register port's reg_clk side returns to idle and holds
                                reg_ack low. An access in flight is abandoned at the port, but a
                                write may still take effect in the core. After the release the
@@ -297,7 +317,8 @@ reg_rst_n      80 ns           The register port's reg_clk side returns to idle 
                                abandoned one has fallen. A request held high across the release
                                is served as a new access.
 sensor_rst_n   20 ns           Both sensor pipeline stages clear, so sensor_out is 0 from the
-                               assertion until two sensor_clk edges after the release.
+                               assertion until the fourth sensor_clk edge after the release,
+                               or the fifth when the release comes too close to the first.
 =============  ==============  =================================================================
 
 The minimum of core_rst_n covers four reg_clk periods, so that a register
@@ -318,8 +339,8 @@ differences:
 
 * Each reset pin acts on the registers of its domain directly, with no
   synchronizer. The domain is in reset while the pin is low and leaves it at
-  the release, so ``m_axi_rready`` is high from the second core_clk edge after
-  the release, and ``sensor_out`` is 0 up to the second sensor_clk edge and
+  the release, so ``m_axi_rready`` rises at the first or second core_clk edge
+  after the release, and ``sensor_out`` is 0 up to the second sensor_clk edge and
   follows ``sensor_in`` from the third. A reset needs no clock edge. The
   minimum lengths of section "Resets" still apply.
 * Every clock gate is open, so every register behind a gate loads in every

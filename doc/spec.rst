@@ -193,7 +193,9 @@ from unweighted samples because the ramp's odd part would distort it beside
 strong lines.
 
 The window table holds the ramp indexed by step, so the user loads it centred
-on *z*. A mean-free pixel gives a zero spectrum whatever its brightness.
+on *z*. A mean-free pixel gives a zero spectrum whatever its brightness, apart
+from the rounding of the transform that it shares with the other pixel of its
+pair.
 
 Transform banks
 ^^^^^^^^^^^^^^^
@@ -347,7 +349,8 @@ cycle), while the stream reads the other half (port B). Slot *t mod 4* of the
 half takes the spectrum of tag *t*. When a burst is complete, its spectra leave
 as packets of 32 beats, each beat ``{word 2i+1, word 2i}``, with ``tlast`` on
 the 32nd beat and ``tuser`` giving the pixel index ``8g + t`` in bits 9:0 and
-the low six bits of the row in bits 15:10. Packet order between pixels is free.
+the low six bits of the row in bits 15:10. Packets of one group come out in
+tag order, but the order between groups of different partitions is free.
 Grants rotate among the partitions that wait.
 
 Schedule
@@ -419,8 +422,9 @@ ifp_merge                    burst grant, the merge buffer's ports and   476    
                              a two-beat buffer
 ifp_regport                  handshake on reg_clk, hold and read-data    88     0       356
                              registers, request and acknowledge
-                             synchronizers, the core reset's
-                             synchronizer on reg_clk
+                             synchronizers (release 1.3 also had a
+                             synchronizer of the core reset on reg_clk,
+                             two flops)
 ifp_regport_core             control and status registers, table         172    0       793
                              loads, error count and first error
 ifp_sensor_pipe              both stages of the 132-bit bus              264    0       264
@@ -805,7 +809,11 @@ four-phase request/acknowledge handshake with two-flop synchronizers on the
 request and the acknowledge. Its address, data and direction registers, and
 the core's read-data register, have no reset and hold from the request's rise
 until the acknowledge is seen low, so a reset of the other side cannot change
-an access in flight.
+an access in flight. Each synchronizer is cleared only by the reset of the
+side that reads it, so a core reset reaches the reg_clk registers only as the
+acknowledge falling into its synchronizer. The core loads the read data one
+cycle before it raises the acknowledge, so an acknowledge never rises on data
+that a core reset met.
 
 Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode``
 are 1 and every clock runs at 25 MHz. In ``func`` both are 0. ``test_mode``
