@@ -30,7 +30,7 @@ sim_run = $(SIM) $(3) > $(1) 2>&1; status=$$?; grep -E 'FAIL|ERROR|error:' $(1) 
 sim_fails = $(SIM) $(2) > $(1) 2>&1; status=$$?; grep -E 'FAIL|ERROR' $(1) | head -5; \
   if test $$status -eq 0; then echo "$(1): passed on a bad input"; exit 1; fi
 
-.PHONY: fourstate fourstate-selftest scan-shift scan-shift-selftest
+.PHONY: fourstate fourstate-selftest scan-shift scan-shift-selftest regport-reset regport-reset-selftest
 
 fourstate:
 	mkdir -p $(SIM_DIR)
@@ -79,6 +79,24 @@ scan-shift-selftest:
 	$(call sim_run,$(SIM_DIR)/scan_tiny.log,^scan shift: 2 chains pass,$(call SCAN_CASE_RUN,$(SCAN_CASE)))
 	$(call sim_fails,$(SIM_DIR)/scan_tiny_inverted.log,$(call SCAN_CASE_RUN,$(SIM_DIR)/scan_tiny_inverted.v))
 	$(call sim_fails,$(SIM_DIR)/scan_tiny_broken.log,$(call SCAN_CASE_RUN,$(SIM_DIR)/scan_tiny_broken.v))
+
+# release 3.1's register port, restored by the patch, must fail at the reset
+# edge on an unknown or a second answer
+REGPORT_DIR := $(BUILD)/checks/regport
+REGPORT_RELEASE := tests/cases/checks/regport_release.patch
+REGPORT_RUN = --top regport_reset_tb tools/sim/regport_reset_tb.sv $(SIM_LIBRARY) $(1)
+
+regport-reset:
+	mkdir -p $(REGPORT_DIR)
+	$(call sim_run,$(REGPORT_DIR)/regport_reset.log,^regport reset: [0-9]* cases pass,$(call REGPORT_RUN,$(DESIGN_FILES_ifp_top)))
+
+regport-reset-selftest:
+	rm -rf $(REGPORT_DIR)/release && mkdir -p $(REGPORT_DIR)/release
+	cp -r rtl $(REGPORT_DIR)/release/
+	patch -d $(REGPORT_DIR)/release -p1 --forward --no-backup-if-mismatch --quiet < $(REGPORT_RELEASE)
+	$(call sim_fails,$(REGPORT_DIR)/regport_reset_release.log,$(call REGPORT_RUN,$(patsubst rtl/%,$(REGPORT_DIR)/release/rtl/%,$(DESIGN_FILES_ifp_top))))
+	grep -qE 'FAIL read, core reset [0-9.]+ ns before the edge after the acknowledge synchronizer rose.*(unknown|answered [2-9])' \
+	  $(REGPORT_DIR)/regport_reset_release.log || { echo "regport reset: the release failed, but not at the reset edge"; exit 1; }
 
 # Bound rules: the bench runs below with tb/ifp_bound_rules.sv, whose checkers
 # are bound into the design's modules, on the RTL and on each mutant patch.

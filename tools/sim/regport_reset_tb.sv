@@ -1,0 +1,487 @@
+`timescale 1ns/1ps
+
+module regport_reset_tb;
+
+  localparam real CORE_PERIOD = 7.692;
+  localparam real SENSOR_PERIOD = 10.0;
+  localparam real REG_PERIOD = 40.0;
+
+  // minimum low times of the resets
+  localparam real CORE_RESET = 160.0;
+  localparam real REG_RESET = 80.0;
+  localparam real SENSOR_RESET = 20.0;
+
+  // a change this close before a reg_clk edge, other than by the edge itself,
+  // breaks the setup of the flops that sample it, and the unknowns go in 1 ps
+  // after the edge, once its own update is done
+  localparam real SETUP_WINDOW = 0.2;
+  localparam real RESET_LEAD = 0.05;
+  localparam real DEPOSIT_DELAY = 0.001;
+
+  localparam int SETTLE_EDGES = 3;
+  localparam int ACCESS_LIMIT = 40;
+  localparam int IDLE_CYCLES = 16;
+  localparam int LATEST_ANSWER_EDGE = 3;
+  localparam int PRINTED_PER_CASE = 3;
+  localparam int PRINTED_LIMIT = 40;
+  localparam real TIME_LIMIT = 2.0e6;
+
+  localparam logic [15:0] ADDRESS_ID = 16'h0000;
+  localparam logic [15:0] ADDRESS_FRAME_BASE = 16'h000C;
+  localparam logic [31:0] IDENTIFICATION = 32'h4946_5002;
+  localparam logic [31:0] FRAME_BASE_RESET = 32'd0;
+
+  typedef enum {NO_RESET, AFTER_ACKNOWLEDGE, BEFORE_EDGE} placement_t;
+
+  logic core_clk = 1'b0;
+  logic sensor_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic core_rst_n = 1'bx;
+  logic sensor_rst_n = 1'bx;
+  logic reg_rst_n = 1'bx;
+
+  logic        reg_req = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+
+  wire [31:0]  m_axi_araddr;
+  wire [5:0]   m_axi_arid;
+  wire [7:0]   m_axi_arlen;
+  wire [2:0]   m_axi_arsize;
+  wire [1:0]   m_axi_arburst;
+  wire         m_axi_arvalid;
+  wire         m_axi_rready;
+  wire [63:0]  m_axis_tdata;
+  wire [15:0]  m_axis_tuser;
+  wire         m_axis_tlast;
+  wire         m_axis_tvalid;
+  wire         reg_ack;
+  wire [31:0]  reg_rdata;
+  wire [131:0] sensor_out;
+  wire [19:0]  scan_out;
+
+  initial begin
+    #(CORE_PERIOD * 0.3);
+    forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(SENSOR_PERIOD * 0.1);
+    forever #(SENSOR_PERIOD / 2) sensor_clk = ~sensor_clk;
+  end
+
+  initial begin
+    #(REG_PERIOD * 0.7);
+    forever #(REG_PERIOD / 2) reg_clk = ~reg_clk;
+  end
+
+  ifp_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .sensor_clk    (sensor_clk),
+    .sensor_rst_n  (sensor_rst_n),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arid    (m_axi_arid),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arsize  (m_axi_arsize),
+    .m_axi_arburst (m_axi_arburst),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (1'b1),
+    .m_axi_rdata   ('0),
+    .m_axi_rid     ('0),
+    .m_axi_rresp   ('0),
+    .m_axi_rlast   (1'b0),
+    .m_axi_rvalid  (1'b0),
+    .m_axi_rready  (m_axi_rready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (1'b1),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .sensor_in     ({33{4'b1010}}),
+    .sensor_out    (sensor_out),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       ('0),
+    .scan_out      (scan_out)
+  );
+
+  string case_name = "";
+  bit checking = 0;
+  bit resolution = 0;
+  int cases = 0;
+  int failed_cases = 0;
+  int case_faults = 0;
+  int printed = 0;
+  int answers = 0;
+  int access_edges = 0;
+  bit in_access = 0;
+  bit reading = 0;
+  int core_reset_edges = 0;
+  bit reset_placed = 0;
+  bit case_resolved = 0;
+  bit case_deposited = 0;
+  bit case_answered_in_reset = 0;
+
+  // fault counts by check
+  int unknown_faults = 0;
+  int unrequested_faults = 0;
+  int answer_faults = 0;
+  int data_faults = 0;
+  int late_faults = 0;
+  int stall_faults = 0;
+
+  // tallies for the log
+  int resolved_cases = 0;
+  int deposited_cases = 0;
+  int answered_in_reset_cases = 0;
+
+  task automatic fault(inout int count, input string message);
+    count++;
+    case_faults++;
+    if (case_faults <= PRINTED_PER_CASE && printed < PRINTED_LIMIT) begin
+      $error("FAIL %s: %s at %0.3f ns", case_name, message, $realtime);
+      printed++;
+    end
+  endtask
+
+  // last change of each signal that reg_clk registers sample
+  realtime acknowledge_changed = -1.0;
+  realtime acknowledge_sync_changed = -1.0;
+  realtime read_data_changed = -1.0;
+  logic [31:0] read_data_seen = 'x;
+  logic [31:0] read_data_before = 'x;
+
+  always @(dut.u_regport.acknowledge) acknowledge_changed = $realtime;
+
+  always @(dut.u_regport.acknowledge_sync) acknowledge_sync_changed = $realtime;
+
+  always @(dut.u_regport.core_read_data) begin
+    read_data_changed = $realtime;
+    read_data_before = read_data_seen;
+    read_data_seen = dut.u_regport.core_read_data;
+  end
+
+  // setup window
+  always @(posedge reg_clk) begin
+    bit sync_late;
+    bit data_late;
+    bit first_late;
+    logic [31:0] held;
+    logic [31:0] loaded;
+    logic [31:0] unsettled;
+    logic [31:0] mixed;
+
+    held = dut.u_regport.reg_rdata;
+    loaded = dut.u_regport.core_read_data;
+    sync_late = $realtime - acknowledge_sync_changed < SETUP_WINDOW;
+    data_late = dut.u_regport.request !== 1'b0 && dut.u_regport.acknowledge_sync !== 1'b0
+                && $realtime - read_data_changed < SETUP_WINDOW;
+    first_late = dut.u_regport.u_acknowledge_sync.rst_n === 1'b1
+                 && $realtime - acknowledge_changed < SETUP_WINDOW;
+
+    // each data flop takes either of the two values it may see
+    unsettled = '0;
+    for (int i = 0; i < 32; i++) begin
+      if (sync_late && dut.u_regport.request !== 1'b0 && held[i] !== loaded[i]) unsettled[i] = 1'b1;
+      if (data_late && read_data_before[i] !== loaded[i]) unsettled[i] = 1'b1;
+    end
+
+    if (sync_late || data_late || first_late) begin
+      #(DEPOSIT_DELAY);
+
+      if (sync_late && dut.u_regport.reg_rst_n === 1'b1) begin
+        force dut.u_regport.request = 1'bx;
+        force dut.u_regport.reg_ack = 1'bx;
+        release dut.u_regport.request;
+        release dut.u_regport.reg_ack;
+        case_deposited = 1;
+      end
+
+      if (unsettled != '0) begin
+        for (int i = 0; i < 32; i++) begin
+          mixed[i] = unsettled[i] ? 1'bx : dut.u_regport.reg_rdata[i];
+        end
+        force dut.u_regport.reg_rdata = mixed;
+        release dut.u_regport.reg_rdata;
+        case_deposited = 1;
+      end
+
+      // a synchronizer's first stage settles, to the value this pass gives it
+      if (first_late) begin
+        force dut.u_regport.u_acknowledge_sync.first_stage = resolution;
+        release dut.u_regport.u_acknowledge_sync.first_stage;
+        case_resolved = 1;
+      end
+    end
+  end
+
+  // edges of the access and of the core reset
+  always @(posedge reg_clk) begin
+    if (in_access) access_edges++;
+    if (core_rst_n === 1'b0) begin
+      core_reset_edges++;
+    end else begin
+      core_reset_edges = 0;
+    end
+  end
+
+  // answers
+  logic reg_ack_before = 1'b0;
+
+  always @(reg_ack) begin
+    if (checking && reg_ack === 1'b1 && reg_ack_before !== 1'b1) begin
+      answers++;
+      if (reg_req !== 1'b1) fault(unrequested_faults, "reg_ack rose with reg_req low");
+      if (core_rst_n === 1'b0) begin
+        case_answered_in_reset = 1;
+        if (core_reset_edges > LATEST_ANSWER_EDGE) begin
+          fault(late_faults, $sformatf("reg_ack rose at reg_clk edge %0d of the core reset", core_reset_edges));
+        end
+      end
+    end
+    reg_ack_before = reg_ack;
+  end
+
+  // known state
+  always @(negedge reg_clk) begin
+    if (checking) begin
+      if ($isunknown(dut.u_regport.request)) fault(unknown_faults, "request is unknown");
+      if ($isunknown(reg_ack)) fault(unknown_faults, "reg_ack is unknown");
+      if (reading && reg_ack !== 1'b0 && $isunknown(reg_rdata)) begin
+        fault(unknown_faults, $sformatf("reg_rdata is %h while reg_ack is high", reg_rdata));
+      end
+    end
+  end
+
+  // resets low before the first clock edge
+  initial begin
+    #1.0;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    sensor_rst_n = 1'b0;
+  end
+
+  task automatic reset_all();
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    sensor_rst_n = 1'b0;
+    fork
+      begin
+        #(SENSOR_RESET) sensor_rst_n = 1'b1;
+      end
+      begin
+        #(REG_RESET) reg_rst_n = 1'b1;
+      end
+      begin
+        #(CORE_RESET) core_rst_n = 1'b1;
+      end
+    join
+    repeat (SETTLE_EDGES) @(posedge reg_clk);
+    @(negedge reg_clk);
+  endtask
+
+  // one four-phase access, from a falling reg_clk edge to the falling edge
+  // at which reg_ack is seen low again
+  task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data);
+    int cycles;
+    string kind;
+    kind = $sformatf("%s of 0x%04h", write ? "write" : "read", address);
+    read_data = 'x;
+    answers = 0;
+    access_edges = 0;
+    in_access = 1;
+    reading = !write;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+
+    cycles = 0;
+    while (reg_ack !== 1'b1 && cycles < ACCESS_LIMIT) begin
+      @(negedge reg_clk);
+      cycles++;
+    end
+    if (reg_ack !== 1'b1) begin
+      fault(stall_faults, $sformatf("no reg_ack %0d reg_clk cycles into the %s", cycles, kind));
+    end
+    read_data = reg_rdata;
+    reg_req = 1'b0;
+
+    cycles = 0;
+    while (reg_ack !== 1'b0 && cycles < ACCESS_LIMIT) begin
+      @(negedge reg_clk);
+      cycles++;
+    end
+    if (reg_ack !== 1'b0) begin
+      fault(stall_faults, $sformatf("reg_ack still high %0d reg_clk cycles after the %s", cycles, kind));
+    end
+    in_access = 0;
+    reading = 0;
+
+    if (answers != 1) fault(answer_faults, $sformatf("the %s was answered %0d times", kind, answers));
+  endtask
+
+  task automatic place_reset(input placement_t placement, input int edge_number, input real lead);
+    int cycles;
+    case (placement)
+      AFTER_ACKNOWLEDGE: begin
+        cycles = 0;
+        while (dut.u_regport.acknowledge_sync !== 1'b1 && cycles < ACCESS_LIMIT) begin
+          @(negedge reg_clk);
+          cycles++;
+        end
+        if (dut.u_regport.acknowledge_sync !== 1'b1) begin
+          fault(stall_faults, "the acknowledge synchronizer never rose, so no reset was placed");
+          reset_placed = 1;
+          return;
+        end
+        #(REG_PERIOD / 2 - lead);
+      end
+      BEFORE_EDGE: begin
+        #(REG_PERIOD / 2 + (edge_number - 1) * REG_PERIOD - lead);
+      end
+      default: begin
+        reset_placed = 1;
+        return;
+      end
+    endcase
+    core_rst_n = 1'b0;
+    #(CORE_RESET);
+    core_rst_n = 1'b1;
+    reset_placed = 1;
+  endtask
+
+  function automatic string hex(input logic [31:0] value);
+    return $sformatf("0x%08h", value);
+  endfunction
+
+  // edge 1 is the first rising reg_clk edge after reg_req rises
+  task automatic run_case(input bit write, input placement_t placement, input int edge_number,
+                          input real lead, input bit first_stage, output int swept_edges);
+    logic [31:0] written;
+    logic [31:0] rewritten;
+    logic [31:0] data;
+    int cycles;
+
+    written = 32'hC3A5_0000 + cases;
+    rewritten = 32'h3C5A_8000 + cases;
+    resolution = first_stage;
+    case (placement)
+      NO_RESET: case_name = $sformatf("%s, no core reset", write ? "write" : "read");
+      AFTER_ACKNOWLEDGE: case_name = $sformatf("%s, core reset %0.2f ns before the edge after the acknowledge synchronizer rose, first stage %0d",
+                                               write ? "write" : "read", lead, first_stage);
+      default: case_name = $sformatf("%s, core reset %0.2f ns before edge %0d, first stage %0d",
+                                     write ? "write" : "read", lead, edge_number, first_stage);
+    endcase
+    checking = 0;
+    case_faults = 0;
+    case_resolved = 0;
+    case_deposited = 0;
+    case_answered_in_reset = 0;
+
+    reset_all();
+    checking = 1;
+    access(1'b1, ADDRESS_FRAME_BASE, written, data);
+    access(1'b0, ADDRESS_FRAME_BASE, '0, data);
+    if (data !== written) fault(data_faults, $sformatf("FRAME_BASE read back %s, written %s", hex(data), hex(written)));
+
+    // reg_rdata then holds a value other than the one that the swept read loads
+    access(1'b0, ADDRESS_ID, '0, data);
+    if (data !== IDENTIFICATION) fault(data_faults, $sformatf("ID read %s, not %s", hex(data), hex(IDENTIFICATION)));
+
+    // the swept access and the core reset start together
+    reset_placed = 0;
+    fork
+      place_reset(placement, edge_number, lead);
+    join_none
+    access(write, ADDRESS_FRAME_BASE, rewritten, data);
+    swept_edges = access_edges;
+    if (!write && data !== written && data !== FRAME_BASE_RESET) begin
+      fault(data_faults, $sformatf("FRAME_BASE read %s, neither %s nor its reset value", hex(data), hex(written)));
+    end
+
+    if (write) begin
+      access(1'b0, ADDRESS_FRAME_BASE, '0, data);
+      if (data !== rewritten && data !== FRAME_BASE_RESET) begin
+        fault(data_faults, $sformatf("FRAME_BASE read %s after the write, neither %s nor its reset value",
+                                     hex(data), hex(rewritten)));
+      end
+    end else begin
+      access(1'b0, ADDRESS_ID, '0, data);
+      if (data !== IDENTIFICATION) fault(data_faults, $sformatf("ID read %s, not %s", hex(data), hex(IDENTIFICATION)));
+    end
+
+    // a late or second answer shows as one without a request
+    cycles = 0;
+    while (!reset_placed && cycles < ACCESS_LIMIT) begin
+      @(negedge reg_clk);
+      cycles++;
+    end
+    if (!reset_placed) fault(stall_faults, "the core reset did not end");
+    repeat (IDLE_CYCLES) @(negedge reg_clk);
+
+    cases++;
+    if (case_faults) failed_cases++;
+    if (case_resolved) resolved_cases++;
+    if (case_deposited) deposited_cases++;
+    if (case_answered_in_reset) answered_in_reset_cases++;
+  endtask
+
+  initial begin
+    int read_edges;
+    int write_edges;
+    int swept_edges;
+
+    // the accesses without a reset give the edges to sweep
+    run_case(1'b0, NO_RESET, 0, 0.0, 1'b0, read_edges);
+    run_case(1'b1, NO_RESET, 0, 0.0, 1'b0, write_edges);
+    $display("regport reset: a read spans %0d reg_clk edges and a write %0d", read_edges, write_edges);
+    if (read_edges < 4 || write_edges < 4) begin
+      $fatal(1, "regport reset: FAIL, the accesses without a reset did not complete");
+    end
+
+    for (int first_stage = 0; first_stage < 2; first_stage++) begin
+      run_case(1'b0, AFTER_ACKNOWLEDGE, 0, RESET_LEAD, first_stage, swept_edges);
+      run_case(1'b1, AFTER_ACKNOWLEDGE, 0, RESET_LEAD, first_stage, swept_edges);
+    end
+
+    // one edge past the access, since the phase of core_clk differs between cases
+    for (int write = 0; write < 2; write++) begin
+      for (int edge_number = 1; edge_number <= (write ? write_edges : read_edges) + 1; edge_number++) begin
+        for (int first_stage = 0; first_stage < 2; first_stage++) begin
+          run_case(write, BEFORE_EDGE, edge_number, RESET_LEAD, first_stage, swept_edges);
+          run_case(write, BEFORE_EDGE, edge_number, REG_PERIOD / 2, first_stage, swept_edges);
+        end
+      end
+    end
+
+    $display("regport reset: the first stage settled in %0d cases, unknowns were deposited in %0d, reg_ack rose during the core reset in %0d",
+             resolved_cases, deposited_cases, answered_in_reset_cases);
+    if (failed_cases) begin
+      $error("regport reset: FAIL, %0d of %0d cases (unknown %0d, unrequested %0d, answers %0d, data %0d, late %0d, stalled %0d)",
+             failed_cases, cases, unknown_faults, unrequested_faults, answer_faults, data_faults, late_faults, stall_faults);
+    end else begin
+      $display("regport reset: %0d cases pass", cases);
+    end
+    $finish;
+  end
+
+  initial begin
+    #(TIME_LIMIT);
+    $fatal(1, "regport reset: FAIL, the cases did not finish");
+  end
+
+endmodule
