@@ -4,7 +4,8 @@ Project checks
 The sign-off command measures timing, layout, power and the decks at each
 level on its own. The project's own checks cover what it leaves out: the
 floorplan and scan targets, the manufacturability rules, skew and timing
-across the levels, two netlist simulations, and rules of the RTL's internals
+across the levels, two netlist simulations, a simulation of the register port
+under a core reset, and rules of the RTL's internals
 that the testbench checks by bound assertions (testbench README, section
 "Bound rules"). Every check exits non-zero on
 a failure and on any input that it cannot read, so a missing layout, report
@@ -20,6 +21,7 @@ flat timing            ``scripts/check_flat_timing.tcl``  final netlists and SPE
 clock slew             none                               does not apply
 four-state simulation  ``tools/sim/fourstate_tb.sv``      top RTL, synthesized netlists
 scan shift             ``tools/sim/scan_shift_tb.sv``     stitched final netlists
+register port reset    ``tools/sim/regport_reset_tb.sv``  top RTL, and release 3.1's port
 antennas, strict deck  ``scripts/antenna_strict.sh``      final GDS of each level
 bound rules            ``tb/ifp_bound_rules.sv``          RTL under the testbench, and mutants
 =====================  =================================  =======================================
@@ -29,8 +31,9 @@ The layout scripts run in OpenROAD from the root of the checkout
 which run in the router's timer (see the tools' README). They read the LEF files of the kit's
 run-time copy and the DEF, and take the level from ``LEVEL`` and the stage
 from ``STAGE`` (``DEF``, ``REPORT`` and ``REPORTS`` override the paths). The
-simulations are the make targets ``fourstate`` and ``scan-shift``, and their
-bad inputs run under ``fourstate-selftest`` and ``scan-shift-selftest``.
+simulations are the make targets ``fourstate``, ``scan-shift`` and
+``regport-reset``, and their bad inputs run under ``fourstate-selftest``,
+``scan-shift-selftest`` and ``regport-reset-selftest``.
 
 The Makefile's sign-off target runs each check through its make
 target after the sign-off command:
@@ -41,6 +44,8 @@ target after the sign-off command:
 * ``make check-flat-timing``
 * ``make fourstate``
 * ``make scan-shift``
+* ``make regport-reset``
+* ``make regport-reset-selftest``
 * ``make equiv``
 * ``make check-antenna``
 * ``make bound-rules``
@@ -363,24 +368,102 @@ The reserved tracks are every fifth Metal4 track of one grid from the die
 origin, at x = (2 + 5k) x 0.48 um, as the kit rules set. A shape blocks a track
 when it comes closer to the track's centre line than half the Metal4 wire
 width plus the Metal4 spacing (0.31 um), so that the chip's wire could not be
-drawn there. Every Metal4 wire, via enclosure, patch, supply wire, supply via
-and pin that the flow drew is counted. At the top each partition must also sit
-on a multiple of 2.4 um in x, in R0 or MX, so that its own reserved tracks meet
-the top's.
+drawn there. A track is blocked when any stretch of it is, and the item fails
+on one blocked track. At the top each partition must also sit on a multiple
+of 2.4 um in x, in R0 or MX, so that its own reserved tracks meet the top's.
 
-The kit SRAMs carry their own Metal4 (supply pins and obstructions). That
-metal is not counted. Its spans on reserved tracks (instance, track, y range)
-are written to ``reserved_tracks_sram.rpt`` for the integration notes. The
-flow's Via4 stacks on the SRAMs' Metal4 supply pins lie wholly on that metal
-and take no track that was free, so they are counted apart and reported, not
-as violations.
+The item counts the Metal4 that a chip router sees, from four sources:
 
-The rule was seen to fail on the small routed case with one Metal4 wire added
-on the reserved track at x = 24.96 um (``break_def.py ... reserved-wire``),
-with one blocked track reported. The padding rule was seen to fail on the same
-case with an inverter moved against a scan flop (``crowded``), and the clock
-rule on the same case routed with the signal layers, where 27 shapes of the
-upper clock nets lay on Metal2 and Metal3.
+==================  ============================================================
+source              shapes counted
+==================  ============================================================
+flow                every Metal4 wire, via enclosure, patch, supply wire, supply
+                    via and pin of the DEF
+kit SRAM            the Metal4 pins and obstructions of each placed kit SRAM's
+                    LEF
+SRAM outlines       the outline of each kit SRAM of the level, which the level's
+                    hand-off abstract obstructs whole on Metal4
+partition abstract  at a top, the Metal4 pins and obstructions of each placed
+                    partition's abstract, which obstructs the partition's SRAM
+                    outlines
+==================  ============================================================
+
+A flow shape that lies wholly on an SRAM's own Metal4, such as a Via4 of the
+power grid on an SRAM supply pin, counts like any other and is only told
+apart in the count. A block in an orientation other than R0, MX, MY or R180
+fails the item, since its Metal4 is not read. The result line gives the
+tracks blocked of the total, their blocked length against the tracks' whole
+length, the number of blocked spans and the shapes on reserved tracks from
+each source. Below it the report gives the tracks and length of each source
+and the first 20 flow shapes. Every blocked stretch, merged for each owner
+(instance, net or pin), is listed by source and track in
+``reserved_tracks_sram.rpt`` and at the end of ``conformance.rpt``.
+
+Up to release 3.1 the item counted the flow's shapes alone and left out
+those that lay wholly on SRAM Metal4. It listed the kit SRAMs' own spans as a
+note and did not read the SRAM outlines or the partition abstract, so it
+passed layouts on which the SRAMs took most reserved tracks. ``make
+check-rules`` at commit ce05739 with the present item gives these figures on
+the eco DEFs whose SHA-256 begins 5297073e (partition), 8137c4e7 (block's
+top) and 9925a91c (derivative):
+
+=============  ===============  =====================  ==============================
+level          tracks blocked   blocked length (um)    shapes on reserved tracks
+=============  ===============  =====================  ==============================
+ifp_partition  327 of 398       178,231 of 497,970     flow 3,688 of 46,921, kit SRAM
+                                                       1,333 (5 SRAMs), outlines 5
+ifp_top        1,395 of 1,646   787,419 of 2,600,746   flow 720 of 69,775, kit SRAM
+                                                       338 (2 SRAMs), outlines 2,
+                                                       partition abstract 20
+ifp_top_2x2    741 of 812       787,419 of 2,314,297   flow 720 of 66,500, kit SRAM
+                                                       338 (2 SRAMs), outlines 2,
+                                                       partition abstract 20
+=============  ===============  =====================  ==============================
+
+Every flow shape on a reserved track at each level is a Via4 enclosure of
+the supply grid that lies wholly on kit SRAM Metal4. Each run exited 1 with
+the track item as its only failure. The item before the change passed the
+same three DEFs and exited 0, with 3,688, 720 and 720 flow shapes wholly on
+SRAM Metal4 left out and 1,577, 536 and 536 SRAM spans listed. The
+partition's 1,577 spans are the kit SRAM rows of the new list.
+
+The item was seen to fail and pass on the small routed case
+(``CASE=route``) and on copies of it written by ``break_def.py`` and
+``edit_def.py``. The small case fails the clock rule by design (section
+"Test inputs"), so each of these runs exits 1, and the table gives the track
+item alone:
+
+=========================================  ======================  ==========================
+input                                      item before the change  item now
+=========================================  ======================  ==========================
+small case, no Metal4                      PASS                    PASS, none of 20 blocked
+a Metal4 wire at x = 25.44 um, one track   PASS                    PASS, none of 20 blocked,
+east of the reserved one at 24.96 um                               1 shape drawn
+(``wire:Metal4,25.44,10,30``)
+a Metal4 wire on the track at 24.96 um     FAIL, 1 on reserved     FAIL, 1 of 20, flow 1
+(``reserved-wire``)                        tracks
+die grown to 288 x 124.74 um, a 256x16     PASS, 135 SRAM spans    FAIL, 99 of 120, kit SRAM
+SRAM placed at (48, 3.78) um               listed, not counted     113, outlines 1, flow 0
+the same with a Metal4 wire at x = 58.56   PASS, 1 wholly on SRAM  FAIL, 99 of 120, flow 1
+um, wholly on the SRAM's VSS pin           Metal4, not counted     (1 wholly on kit SRAM
+                                                                   Metal4), kit SRAM 113
+=========================================  ======================  ==========================
+
+The last copy was written and checked with::
+
+  python3 tests/cases/checks/edit_def.py build/checks/tiny/route.def scratch/sram_wire.def \
+    die:288,124.74 place:u_sram,RM_IHPSG13_1P_256x16_c2_bm_bist,48,3.78 wire:Metal4,58.56,20,30
+  env LEVEL=scan_tiny STAGE=route DEF=scratch/sram_wire.def CLOCK_PORTS=core_clk \
+    openroad -exit -no_init scripts/check_rules.tcl
+  FAIL   tracks     120 tracks every 2.400 um from x 0.960 um, keep-out 0.310 um each side: 99
+         blocked over 11759.220 of 14968.800 um in 99 spans, shapes on reserved tracks from the
+         flow 1 of 1 (1 wholly on kit SRAM Metal4), kit SRAM 113, SRAM outlines 1, partition
+         abstract 0, and 0 partitions off the grid, 0 blocks turned and not read
+
+The padding rule was seen to fail on the small case with an inverter moved
+against a scan flop (``crowded``), and the clock rule on the same case routed
+with the signal layers, where 27 shapes of the upper clock nets lay on Metal2
+and Metal3.
 
 Skew per clock domain
 ---------------------
@@ -881,6 +964,108 @@ with the inverter replaced by a buffer (chain 1 inverted) and one with a scan
 data pin taken off the chain (chain 0 never shows the marker, three flops
 missing from the count).
 
+Register port under a core reset
+--------------------------------
+
+In a zero-delay simulation every flop samples the same settled value at a
+clock edge, so a signal that changes just before a reg_clk edge, other than by
+that edge, passes unseen. The testbench ``regport_reset_tb`` runs the top's
+RTL in the simulator and adds a model of the setup window at the register
+port's crossing. At every rising reg_clk edge it looks at the signals that
+reg_clk registers sample, and where one of them changed within 0.2 ns before
+the edge, it deposits the outcome 1 ps after the edge, once the edge's own
+update is done:
+
+====================================  ================================================
+signal changed in the window          deposit after the edge
+====================================  ================================================
+``acknowledge_sync``                  ``request`` and ``reg_ack`` unknown, and each bit
+                                      of ``reg_rdata`` unknown that differs between its
+                                      held and loaded value while ``request`` is high
+``core_read_data``, with ``request``  each bit of ``reg_rdata`` unknown that changed
+and ``acknowledge_sync`` high
+``acknowledge``                       the acknowledge synchronizer's first stage set to
+                                      0 in one pass and to 1 in the other
+====================================  ================================================
+
+A deposit stays until the next assignment, so an unknown spreads as real logic
+would. No deposit is made in a register that is held in reset. The monitor
+names only signals of ``u_regport`` that release 3.1's port and the current
+one both have, so the same testbench runs on either.
+
+Each case drives all three resets low for their minimum lengths (interface
+specification, section "Resets") with the clocks at their nominal periods and
+unrelated phases. It then writes FRAME_BASE, reads it back and reads ID, so
+that reg_rdata holds a value other than the next one. The swept access
+follows, a read of FRAME_BASE or a write of a new value to it, and core_rst_n
+is dropped for 160 ns during it. The next access starts at the falling edge at
+which reg_ack of the swept one is seen low, a read of ID after the read and a
+read of FRAME_BASE after the write.
+
+The fault that the test was written for is a reset 0.05 ns before the edge
+after the one at which acknowledge_sync rises, the edge at which request falls,
+reg_ack rises and reg_rdata loads. That placement runs for both accesses, and
+so does a sweep of the reset at 0.05 ns and at 20 ns before each reg_clk edge
+from the first after reg_req rises to one edge past the fall of reg_ack. An
+access without a reset spans 7 edges, so the sweep covers edges 1 to 8. Every
+placement runs with both values of the first stage, and two cases without a
+reset come first, which gives 70 cases.
+
+A case fails on any of these:
+
+* request or reg_ack is unknown at a falling reg_clk edge, or reg_rdata is
+  unknown while reg_ack is high in a read.
+* reg_ack rises while reg_req is low, or later than the third reg_clk edge of
+  the core reset.
+* An access is answered other than exactly once, or takes more than 40
+  reg_clk cycles to be answered or to end.
+* A read of FRAME_BASE returns a value other than the one before the reset or
+  its reset value 0 (after the swept write, the written value or 0), or ID
+  reads other than 0x49465002.
+
+Each failure is reported with its case and counted by check, and the run exits
+1 on any of them, on accesses without a reset that do not complete, and when
+the cases do not end within 2 ms of simulated time. ``make regport-reset`` runs
+the testbench on the RTL of the checkout and passes only on an exit of 0 and
+the line ``regport reset: N cases pass``. On the RTL of commit 6d460bd it
+passed in 1.2 s::
+
+  regport reset: a read spans 7 reg_clk edges and a write 7
+  regport reset: the first stage settled in 16 cases, unknowns were deposited in 0, reg_ack rose during the core reset in 22
+  regport reset: 70 cases pass
+
+In 22 cases reg_ack rose while core_rst_n was low, at the latest on the third
+reg_clk edge of the reset and with the data loaded before it, as the interface
+specification's section "Resets" allows.
+
+``make regport-reset-selftest`` applies ``tests/cases/checks/regport_release.patch``
+to a copy of ``rtl``, which restores release 3.1's register port, whose core
+reset also cleared the acknowledge synchronizer through a reset synchronizer
+on reg_clk. The target passes only when the testbench fails there, with an
+unknown or a second answer in the read whose reset falls 0.05 ns before the
+edge after acknowledge_sync rises. It failed in 16 of the 70 cases, the 16 in
+which unknowns were deposited (that placement for both accesses, and the
+reset 0.05 ns before edges 4, 5 and 6, of which edge 4 is the edge of the
+fault). The run took 1.6 s, the copy included::
+
+  FAIL read, core reset 0.05 ns before the edge after the acknowledge synchronizer rose, first stage 0: request is unknown at 6068.000 ns
+  FAIL read, core reset 0.05 ns before the edge after the acknowledge synchronizer rose, first stage 0: reg_ack is unknown at 6068.000 ns
+  FAIL read, core reset 0.05 ns before the edge after the acknowledge synchronizer rose, first stage 0: reg_rdata is XXXXX002 while reg_ack is high at 6068.000 ns
+  regport reset: FAIL, 16 of 70 cases (unknown 5528, unrequested 0, answers 24, data 20, late 0, stalled 56)
+
+The unknown reg_rdata is the mixture of ID (0x49465002) and the FRAME_BASE
+value of the case (0xC3A50002).
+
+The test is a sweep of fixed placements and no proof. It models a setup window
+only, with no hold window, clock-to-output delay, or recovery and removal of
+the reset pins, and nothing on the core_clk side, such as the request
+synchronizer's first stage or the core's registers at the reset's assertion.
+Unknowns are deposited only for the three signals in the table. The
+registers request and reg_ack take an unknown whatever the port's state, which
+is pessimistic where their next value does not depend on acknowledge_sync. On the release, edges 5
+and 6 fail in this way on the fall of reg_ack after reg_req has fallen, where
+the unknown stands for a metastable reg_ack rather than a wrong answer.
+
 Test inputs
 -----------
 
@@ -896,6 +1081,9 @@ file                                            use
                                                 flow's track and reserve scripts, and
                                                 writes its DEF, netlist and SPEF
 ``tests/cases/checks/break_def.py``             copies a DEF with named faults put in
+``tests/cases/checks/edit_def.py``              copies a DEF with blockages, moves, turns,
+                                                a new die corner, an added component or an
+                                                added wire
 ``tests/cases/checks/break_flat_report.py``     copies a flat timing report with one fault
                                                 in the tables the model check reads
 ``tests/cases/checks/break_chain.tcl``          copies a level's DEF or database with
@@ -905,6 +1093,8 @@ file                                            use
                                                 gap apart, for the Magic check
 ``tests/cases/checks/spacing_gds.py``           copies a level's GDS with one Metal2
                                                 rectangle 0.20 um beside a wire
+``tests/cases/checks/regport_release.patch``    restores release 3.1's register port in
+                                                a copy of ``rtl``
 ==============================================  =========================================
 
 The small case routed with the signal layers (``CASE=route``) is the bad input

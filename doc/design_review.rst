@@ -14,7 +14,8 @@ the hand-off views and of the power recovery of release 2.0, and rows J1 to
 J11 from the review of the 140 MHz speed grade and of Magic's full rules for
 release 3.0 (J10 and J11 from the Magic runs on release 3.0's layouts). Rows
 T1 to T5 come from the review of the derivative in two rows of two (release
-3.1) and T6 to T8 from its first layouts.
+3.1) and T6 to T8 from its first layouts. Row V1 was found in release 3.1's register
+port after its layouts.
 
 .. list-table::
    :header-rows: 1
@@ -127,10 +128,13 @@ T1 to T5 come from the review of the derivative in two rows of two (release
      - The kit's SRAMs carry Metal4 over much of their footprint, so a count
        of all metal on reserved tracks can never reach zero.
      - serious
-     - The free-track rule covers the metal that the flow draws. The SRAM
-       spans are listed in the integration notes.
-     - Conformance script on every routed database, seen to fail once on a
-       wire placed on a reserved track.
+     - The free-track rule counts all Metal4 that a chip router sees, the
+       SRAMs' own and the abstract's obstruction over their outlines
+       included, and the tracks that the SRAMs block stand as an open miss
+       with their figures in the integration notes. Up to release 3.1 the
+       rule counted only the flow's metal and reported zero.
+     - Conformance script on every routed database, seen to fail on a wire
+       placed on a reserved track and on a small case with one SRAM.
    * - R14
      - The two-port merge buffer blocks Metal1 to Metal3 over 685 x 220 um,
        where about 300 bits must cross.
@@ -558,3 +562,18 @@ T1 to T5 come from the review of the derivative in two rows of two (release
        off its padding.
      - The derivative's flow through global routing; the block's layouts
        rebuilt byte for byte.
+   * - V1
+     - A core reset cleared the register side's acknowledge synchronizer
+       through a reset synchronizer on reg_clk with asynchronous assertion,
+       while request, reg_ack and reg_rdata, which sample its output, have
+       no core reset. A core reset at the reg_clk edge that completes an
+       access could leave reg_ack high with the request pending, answer the
+       next access with the old one's data, or load a mixture into
+       reg_rdata.
+     - serious
+     - Only the port's reset clears the acknowledge synchronizer. The core's
+       read data has no reset, and the core raises the acknowledge one cycle
+       after it loads that data. An access already acknowledged is answered
+       in the reset's first three reg_clk cycles.
+     - make regport-reset (passes), make regport-reset-selftest (the port
+       of release 3.1 fails), the sign-off command's crossing check.

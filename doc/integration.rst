@@ -32,7 +32,7 @@ file                       contents
                            level's fill (section "Fill"); the top's holds the four
                            partitions as well
 ``LEVEL.lef``              abstract: outline, signal pins, supply pins, obstructions that
-                           leave the reserved Metal4 tracks open
+                           leave the reserved Metal4 tracks open outside the SRAM outlines
 ``LEVEL_slow.lib``,        timing models at the slow (1.08 V, 125 C), typical (1.2 V,
 ``_typ.lib``, ``_fast``    25 C) and fast (1.32 V, -40 C) corners, each written in a
                            session of its own
@@ -259,15 +259,46 @@ views").
 Reserved Metal4 tracks
 ----------------------
 
-One Metal4 track in five is left free for the chip's own sensor-head routes:
-vertical tracks at x = 0.96 + 2.4 k um from the top's west edge, unplaced
-(the partitions' own grid starts at 0.96 um too, and they stand on multiples
-of 2.4 um). The flow draws no wire, via or supply shape on them at either
-level; ``conformance.rpt`` counts them (1,646 tracks at the top, 398 in a
-partition). The kit's SRAMs carry their own Metal4 over part of their
-footprint, and those shapes cover some reserved tracks inside the macro
-outlines. The chip's routes must avoid the macro outlines there;
-``reserved_tracks_sram.rpt`` lists the spans for each level.
+The specification keeps one Metal4 track in five free, block-wide, for the
+chip's own sensor-head routes: vertical tracks at x = 0.96 + 2.4 k um from the
+block's west edge in R0 (section "Outline and orientation" gives them for
+the other orientations). The partitions' own grid starts at 0.96 um too, and
+they stand on multiples of 2.4 um. The block and the derivative miss this
+rule. Most reserved tracks are blocked over part of the die's height, and a
+chip route along such a track must leave it there.
+
+=============  ======  =======  ====================  ==============================
+level          tracks  blocked  blocked length (um)   blocked by
+=============  ======  =======  ====================  ==============================
+ifp_partition  398     327      178,231 of 497,970    its five SRAMs, x = 87.36 to
+                                                      869.76 um
+ifp_top        1,646   1,395    787,419 of 2,600,746  the partitions' SRAMs (1,308
+                                                      tracks, 327 in each) and the
+                                                      top's two SRAMs (384 tracks)
+ifp_top_2x2    812     741      787,419 of 2,314,297  the partitions' SRAMs (654
+                                                      tracks, 327 in each column)
+                                                      and the top's two SRAMs (384
+                                                      tracks)
+=============  ======  =======  ====================  ==============================
+
+The cause is the kit's SRAMs. Each blocks every reserved track across its
+width, which is 236.8 to 784.5 um against 2.4 um between reserved tracks. Its
+own Metal4 (supply pins and obstructions in the kit's LEF) covers those tracks
+over nearly its whole height, and the hand-off abstract obstructs its whole
+outline on Metal4, which is what the chip's router sees. That Metal4 is part
+of the kit's macro and cannot be moved off the grid, so no placement of the
+SRAMs keeps the tracks free. The flow's own metal blocks no track outside the
+SRAMs' own Metal4. Its Metal4 shapes on reserved tracks (3,688 in the
+partition, 720 at either top) are the supply grid's Via4 landings on the
+SRAMs' Metal4 supply pins and lie wholly on that metal. Outside the SRAM
+outlines every reserved track is free.
+
+The figures are those of the manufacturability check (project checks,
+section "Reserved Metal4 tracks") on the layouts checked at commit ce05739,
+and the miss stands in ``signoff/pending``. ``reserved_tracks_sram.rpt`` lists
+every blocked stretch of each level by source, instance and track. Up to
+release 3.1 the check left out the SRAMs' Metal4 and outlines and reported no
+blocked track.
 
 Fill
 ----
@@ -393,7 +424,9 @@ domain, so the chip may release them at any time, in any order; the
 interface specification gives the effect of each alone and their minimum low
 times: core 160 ns, register port 80 ns, sensor bus 20 ns. The logic leaves
 reset on the second edge of its own clock after the pin rises. In test mode
-the synchronizers are bypassed.
+the synchronizers are bypassed. A register access that meets a core reset is
+answered exactly once, either at one of the reset's first three reg_clk edges
+with the data read before it, or after the reset.
 
 The frame store interconnect must be reset together with ``core_rst_n``. A
 response to a read issued before a core reset is dropped as stray only until

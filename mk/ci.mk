@@ -22,6 +22,7 @@ ci-function:
 	  $(PYTHON) scripts/grade_design.py --check designs/$$level.json designs/$${level}_140.json || exit 1; \
 	done
 	$(MAKE) bound-rules
+	$(MAKE) regport-reset regport-reset-selftest
 
 ci-flow:
 	$(MAKE) route-all

@@ -38,8 +38,8 @@ proc detail {text} {
 array set checked {
   clock   "Every wire and via of the clock nets above the last buffer level, traced from the clock ports of the functional constraints, lies on Metal4 or Metal5 (a via by its lower metal), but for stubs within 1 um of a pin of the net."
   padding "Every cell with five or more signal pins has at least one site free to its neighbours on both sides in its row. Fill and decap cells are not neighbours."
-  tracks  "No Metal4 wire, via, patch, supply shape or pin of the layout comes closer to a reserved track than half a wire width plus the spacing. The tracks are every fifth Metal4 track from the die origin, and a partition must sit on their grid."
-  sram    "The kit SRAMs carry Metal4 of their own over part of their outlines, which covers some reserved tracks. The rule cannot apply there, and those spans are listed below, not counted."
+  tracks  "No Metal4 comes closer to a reserved track than half a wire width plus the spacing, over any part of the die's height. Counted are the wires, vias, patches, supply shapes and pins of the layout, the kit SRAMs' own Metal4 (their LEF obstructions and pins), the SRAM outlines that the hand-off abstract obstructs on Metal4, and the Metal4 of each placed partition's abstract. The tracks are every fifth Metal4 track from the die origin, and a partition must sit on their grid. The figure is the number of tracks blocked."
+  spans   "Each blocked stretch of a reserved track is listed below by source, owner (instance, net or pin) and track, merged for each owner."
 }
 
 # the layout's identity: its file, checksum and date, the checkout, and
@@ -124,8 +124,8 @@ proc finish {} {
   puts $out $verdict
   if {[llength $spans]} {
     puts $out ""
-    puts $out "kit SRAM Metal4 on reserved tracks (um)"
-    puts $out [format "%-48s %-34s %10s %10s %10s" instance master track y_from y_to]
+    puts $out "Metal4 on reserved tracks by source (um)"
+    puts $out [format "%-10s %-48s %-34s %10s %10s %10s" source owner master track y_from y_to]
     foreach span $spans {
       puts $out $span
     }
@@ -525,20 +525,30 @@ proc reserved_between {x0 x1} {
   return $tracks
 }
 
-# spans of the kit SRAMs' own Metal4 on reserved tracks, for the integration notes
-set spans {}
-array set sram_boxes {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] in $partition_masters} {
-    continue
+# Every stretch of a reserved track that some Metal4 takes, by source, as
+# cover(x) {source owner master y0 y1}. A chip router sees a kit SRAM by its
+# LEF and a partition by its abstract, and the hand-off abstract obstructs the
+# whole outline of every kit SRAM on Metal4, so all of these count.
+array set cover {}
+array set counted {flow 0 sram 0 abstract 0 partition 0}
+proc take {source owner master x0 y0 x1 y1} {
+  global cover counted
+  set tracks [reserved_between $x0 $x1]
+  foreach x $tracks {
+    lappend cover($x) [list $source $owner $master $y0 $y1]
   }
+  if {[llength $tracks]} {
+    incr counted($source)
+  }
+  return $tracks
+}
+
+# Metal4 of a placed block's LEF, obstructions and pins, in the level's frame
+proc block_metal4 {inst} {
+  global layer
+  set master [$inst getMaster]
   set outline [$inst getBBox]
   set orient [$inst getOrient]
-  if {$orient ni {R0 MX MY R180}} {
-    result FAIL sram "[$inst getName] is turned $orient, so its spans were not listed"
-    continue
-  }
   set boxes {}
   foreach box [$master getObstructions] {
     if {[$box getTechLayer] eq $layer} {
@@ -554,7 +564,7 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  array unset covered
+  set placed {}
   foreach box $boxes {
     if {$orient in {R0 MX}} {
       set x0 [expr {[$outline xMin] + [$box xMin]}]
@@ -570,33 +580,55 @@ foreach inst [$block getInsts] {
       set y0 [expr {[$outline yMax] - [$box yMax]}]
       set y1 [expr {[$outline yMax] - [$box yMin]}]
     }
-    foreach x [reserved_between $x0 $x1] {
-      lappend covered($x) [list $y0 $y1]
-      lappend sram_boxes($x) [list $x0 $y0 $x1 $y1]
-    }
+    lappend placed [list $x0 $y0 $x1 $y1]
   }
-  foreach x [lsort -integer [array names covered]] {
-    set merged {}
-    foreach interval [lsort -integer -index 0 $covered($x)] {
-      lassign $interval y0 y1
-      if {[llength $merged] && $y0 <= [lindex $merged end 1]} {
-        lset merged end 1 [expr {max($y1, [lindex $merged end 1])}]
-      } else {
-        lappend merged [list $y0 $y1]
-      }
-    }
-    foreach interval $merged {
-      lappend spans [format "%-48s %-34s %10s %10s %10s" [$inst getName] [$master getName] [um $x] [um [lindex $interval 0]] [um [lindex $interval 1]]]
-    }
-  }
+  return $placed
 }
-set blocked 0
+
+# kit SRAMs and partitions
+array set sram_boxes {}
+set srams 0
+set partitions 0
+set turned 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[$inst getOrient] ni {R0 MX MY R180}} {
+    incr turned
+    detail "[$inst getName] is turned [$inst getOrient], so its Metal4 was not read"
+    continue
+  }
+  if {[$master getName] in $partition_masters} {
+    incr partitions
+    foreach box [block_metal4 $inst] {
+      take partition [$inst getName] [$master getName] {*}$box
+    }
+    continue
+  }
+  incr srams
+  foreach box [block_metal4 $inst] {
+    foreach x [take sram [$inst getName] [$master getName] {*}$box] {
+      lappend sram_boxes($x) $box
+    }
+  }
+  set outline [$inst getBBox]
+  take abstract [$inst getName] [$master getName] [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]
+}
+
 # A flow shape that lies wholly on an SRAM's own Metal4 (the vias on its
-# supply pins) takes no track that was free, so it is counted apart.
+# supply pins) counts too. It is told apart only in the report.
 set on_sram 0
-proc count_block {what x0 y0 x1 y1} {
-  global blocked on_sram sram_boxes
-  set tracks [reserved_between $x0 $x1]
+proc count_block {owner kind what x0 y0 x1 y1} {
+  global on_sram sram_boxes counted
+  set tracks [take flow $owner $kind $x0 $y0 $x1 $y1]
+  if {[llength $tracks] == 0} {
+    return
+  }
+  if {$counted(flow) <= 20} {
+    detail "track [um [lindex $tracks 0]]: $what at ([um $x0] [um $y0]) ([um $x1] [um $y1])"
+  }
   foreach x $tracks {
     if {![info exists sram_boxes($x)]} {
       continue
@@ -609,12 +641,6 @@ proc count_block {what x0 y0 x1 y1} {
       }
     }
   }
-  if {[llength $tracks]} {
-    incr blocked
-    if {$blocked <= 20} {
-      detail "track [um [lindex $tracks 0]]: $what at ([um $x0] [um $y0]) ([um $x1] [um $y1])"
-    }
-  }
 }
 
 set metal4_shapes 0
@@ -623,7 +649,7 @@ foreach net [$block getNets] {
     lassign $shape name x0 y0 x1 y1
     if {$name eq [$layer getName]} {
       incr metal4_shapes
-      count_block "net [$net getName]" $x0 $y0 $x1 $y1
+      count_block [$net getName] net "net [$net getName]" $x0 $y0 $x1 $y1
     }
   }
   foreach swire [$net getSWires] {
@@ -637,13 +663,13 @@ foreach net [$block getNets] {
         foreach via_box [$via getBoxes] {
           if {[$via_box getTechLayer] eq $layer} {
             incr metal4_shapes
-            count_block "supply [$net getName] via [$via getName]" [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
-              [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]
+            count_block [$net getName] supply "supply [$net getName] via [$via getName]" [expr {$x + [$via_box xMin]}] \
+              [expr {$y + [$via_box yMin]}] [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]
           }
         }
       } elseif {[$box getTechLayer] eq $layer} {
         incr metal4_shapes
-        count_block "supply [$net getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        count_block [$net getName] supply "supply [$net getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]
       }
     }
   }
@@ -653,7 +679,7 @@ foreach bterm [$block getBTerms] {
     foreach box [$bpin getBoxes] {
       if {[$box getTechLayer] eq $layer} {
         incr metal4_shapes
-        count_block "pin [$bterm getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        count_block [$bterm getName] pin "pin [$bterm getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]
       }
     }
   }
@@ -672,22 +698,91 @@ foreach inst [$block getInsts] {
   }
 }
 
-set text "$reserved_count tracks every [um $period] um from x [um $origin] um, keep-out [um $keep_out] um each side, $metal4_shapes Metal4 shapes drawn, $on_sram wholly on SRAM Metal4 and not counted"
-if {$blocked || $off_grid} {
-  result FAIL tracks "$text: $blocked on reserved tracks, $off_grid partitions off the grid"
+proc merged {intervals} {
+  set result {}
+  foreach interval [lsort -integer -index 0 $intervals] {
+    lassign $interval y0 y1
+    if {[llength $result] && $y0 <= [lindex $result end 1]} {
+      lset result end 1 [expr {max($y1, [lindex $result end 1])}]
+    } else {
+      lappend result [list $y0 $y1]
+    }
+  }
+  return $result
+}
+
+proc length_of {intervals} {
+  set length 0
+  foreach interval $intervals {
+    incr length [expr {[lindex $interval 1] - [lindex $interval 0]}]
+  }
+  return $length
+}
+
+# blocked length of each track, over all sources and by source
+set sources {flow sram abstract partition}
+array set source_tracks {flow 0 sram 0 abstract 0 partition 0}
+array set source_length {flow 0 sram 0 abstract 0 partition 0}
+array set source_spans {flow 0 sram 0 abstract 0 partition 0}
+set blocked_length 0
+set blocked_spans 0
+set span_rows {}
+foreach x [array names cover] {
+  array unset by_owner
+  array unset by_source
+  set all {}
+  foreach entry $cover($x) {
+    lassign $entry source owner master y0 y1
+    lappend by_owner([list $source $owner $master]) [list $y0 $y1]
+    lappend by_source($source) [list $y0 $y1]
+    lappend all [list $y0 $y1]
+  }
+  foreach key [array names by_owner] {
+    lassign $key source owner master
+    foreach interval [merged $by_owner($key)] {
+      lappend span_rows [list [lsearch $sources $source] $owner $master $x {*}$interval]
+      incr source_spans($source)
+    }
+  }
+  foreach source [array names by_source] {
+    incr source_tracks($source)
+    incr source_length($source) [length_of [merged $by_source($source)]]
+  }
+  set all [merged $all]
+  incr blocked_spans [llength $all]
+  incr blocked_length [length_of $all]
+}
+set blocked [array size cover]
+set span_rows [lsort -integer -index 3 $span_rows]
+set span_rows [lsort -integer -index 0 [lsort -dictionary -index 1 $span_rows]]
+set spans {}
+foreach row $span_rows {
+  lassign $row source owner master x y0 y1
+  lappend spans [format "%-10s %-48s %-34s %10s %10s %10s" [lindex $sources $source] $owner $master [um $x] [um $y0] [um $y1]]
+}
+
+detail "flow's own: $counted(flow) of $metal4_shapes Metal4 shapes on $source_tracks(flow) tracks over [um $source_length(flow)] um, $on_sram of them wholly on kit SRAM Metal4"
+detail "kit SRAM Metal4: $counted(sram) shapes of $srams SRAMs on $source_tracks(sram) tracks over [um $source_length(sram)] um"
+detail "SRAM outlines that the abstract obstructs: $counted(abstract) on $source_tracks(abstract) tracks over [um $source_length(abstract)] um"
+detail "partition abstract: $counted(partition) shapes of $partitions partitions on $source_tracks(partition) tracks over [um $source_length(partition)] um"
+set track_length [expr {$reserved_count * ([$die yMax] - [$die yMin])}]
+set text "$reserved_count tracks every [um $period] um from x [um $origin] um, keep-out [um $keep_out] um each side"
+set shape_counts "from the flow $counted(flow) of $metal4_shapes ($on_sram wholly on kit SRAM Metal4), kit SRAM $counted(sram), SRAM outlines $counted(abstract), partition abstract $counted(partition)"
+if {$blocked || $off_grid || $turned} {
+  result FAIL tracks "$text: $blocked blocked over [um $blocked_length] of [um $track_length] um in $blocked_spans spans, shapes on reserved tracks $shape_counts, and $off_grid partitions off the grid, $turned blocks turned and not read"
 } else {
-  result PASS tracks "$text: none on a reserved track"
+  result PASS tracks "$text: none blocked, $metal4_shapes Metal4 shapes drawn"
 }
 
 file mkdir $reports
 set out [open $reports/reserved_tracks_sram.rpt w]
-puts $out "kit SRAM Metal4 on reserved tracks, $level at $stage (um)"
+puts $out "Metal4 on reserved tracks by source, $level at $stage (um)"
 puts $out ""
-puts $out [format "%-48s %-34s %10s %10s %10s" instance master track y_from y_to]
+puts $out [format "%-10s %-48s %-34s %10s %10s %10s" source owner master track y_from y_to]
 foreach span $spans {
   puts $out $span
 }
 close $out
-result NOTE sram "[llength $spans] spans of kit SRAM Metal4 on reserved tracks, not counted, listed in reserved_tracks_sram.rpt and at the end of conformance.rpt"
+result NOTE spans "[llength $spans] spans on reserved tracks (flow $source_spans(flow), kit SRAM $source_spans(sram), SRAM outlines $source_spans(abstract), partition abstract $source_spans(partition)), listed in reserved_tracks_sram.rpt and at the end of conformance.rpt"
 
 finish

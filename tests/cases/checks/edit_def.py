@@ -6,6 +6,9 @@ EDIT is one of these, with lengths in um:
   drop-blockage:N            the Nth placement blockage, counted from 1, taken out
   move:NAME,DX,DY            a component or a pin moved
   turn:NAME,ORIENT           a component given another orientation, as DEF names it (N, FS, FN)
+  die:X1,Y1                  the die's north-east corner moved
+  place:NAME,MASTER,X,Y      a component added, fixed in N
+  wire:LAYER,X,Y0,Y1         a vertical wire of default width added to the first routed net
 """
 
 import re
@@ -72,12 +75,45 @@ def turn(text, values):
     return text[:found.start(3)] + orient + text[found.end(3):]
 
 
+def die(text, values):
+    dbu = units(text)
+    x1, y1 = (round(float(value) * dbu) for value in values.split(","))
+    found = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    print(f"die corner moved to {values} um")
+    return text[:found.start(3)] + f"{x1} {y1}" + text[found.end(4):]
+
+
+def place(text, values):
+    name, master, x, y = values.split(",")
+    dbu = units(text)
+    header = re.search(r"^COMPONENTS (\d+) ;\n", text, re.M)
+    line = f"    - {name} {master} + FIXED ( {round(float(x) * dbu)} {round(float(y) * dbu)} ) N ;\n"
+    print(f"{name} ({master}) placed at {x}, {y} um")
+    count = int(header.group(1)) + 1
+    return text[:header.start()] + f"COMPONENTS {count} ;\n" + line + text[header.end():]
+
+
+def wire(text, values):
+    layer, x, y0, y1 = values.split(",")
+    dbu = units(text)
+    x, y0, y1 = (round(float(value) * dbu) for value in (x, y0, y1))
+    routed = re.compile(r"\+ ROUTED ").search(text, text.index("\nNETS "))
+    if not routed:
+        sys.exit("edit_def: no routed net in the DEF")
+    end = text.index("\n", routed.start())
+    print(f"{layer} wire at x {x / dbu} um from y {y0 / dbu} to {y1 / dbu} um")
+    return text[:end] + f"\n      NEW {layer} ( {x} {y0} ) ( * {y1} )" + text[end:]
+
+
 EDITS = {
     "blockage": lambda text, values: add_blockage(text, values, False),
     "soft-blockage": lambda text, values: add_blockage(text, values, True),
     "drop-blockage": drop_blockage,
     "move": move,
     "turn": turn,
+    "die": die,
+    "place": place,
+    "wire": wire,
 }
 
 
