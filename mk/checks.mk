@@ -98,9 +98,10 @@ MAGIC_KIT_CELL ?= RM_IHPSG13_2P_512x32_c2_bm_bist
 MAGIC_KIT_OUT ?= $(MAGIC_OUT)/kit_sram
 MAGIC_KIT_RULE ?= V1.c1
 KIT_DRC_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
+# the kit's deck takes a relative report path from the input's folder
 kit_deck = taskset -c $(CPUS) klayout -b -r $(KIT_DRC_DECK) -rd input=$(1) -rd topcell=$(MAGIC_KIT_CELL) \
-  -rd report=$(MAGIC_KIT_OUT)/$(2).lyrdb -rd threads=$(THREADS) -rd run_mode=$(3) \
-  -rd log=$(MAGIC_KIT_OUT)/$(2).log > $(MAGIC_KIT_OUT)/$(2).out 2>&1
+  -rd report=$(abspath $(MAGIC_KIT_OUT))/$(2).lyrdb -rd threads=$(THREADS) -rd run_mode=$(3) \
+  -rd log=$(abspath $(MAGIC_KIT_OUT))/$(2).log > $(MAGIC_KIT_OUT)/$(2).out 2>&1
 .PHONY: magic-kit-sram
 magic-kit-sram:
 	rm -rf $(MAGIC_KIT_OUT) && mkdir -p $(MAGIC_KIT_OUT)
