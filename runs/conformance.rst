@@ -6,49 +6,48 @@ Conformance to the manufacturability rules
 ``scripts/check_rules.tcl`` on the routed DEF of the eco stage and names that
 file with its size, date and SHA-256, the commit of the checkout, and whether
 the last sign-off run read the same file. Each rule is given with what was
-checked and its count. The reserved Metal4 tracks under the kit SRAMs, where
-the track rule cannot apply, follow as spans (instance, track, y range).
+checked and its count, and every blocked stretch of a reserved Metal4 track
+follows by source, owner and track.
 
-The excerpt below is from the layouts of the release 1.3 run (runs record
-"Release 1.3"), written by ``make handoff`` at commit 4ffd821 from the same
-DEF files that the release's sign-off runs judged (each report compares
-the DEF's SHA-256 with the one that the sign-off run's record names). The
-release 1.0 excerpt that stood here before gave 185 upper clock nets and
-70,184 Metal4 shapes at the top; the releases since changed the top's
-layout.
+The excerpt below is from the layouts of the release 3.2 run (runs record
+"Release 3.2"), written by ``make views`` at commit 7aca4dc from the same
+DEF files that the release's sign-off runs judged. The checkout shows local
+changes because the sign-off runs had written their figures into
+``runs/signoff.csv``. Up to release 3.1 the track item left out the SRAMs'
+Metal4 and passed with no track blocked (release 1.3's excerpt, which stood
+here before, gave 0 of 398 and 0 of 1,646 with the SRAM spans listed apart).
 
-=============  ================  =============================  ==========  =============  =================
-level          layout sha256     clock layers                   padding     reserved       SRAM spans, not
-                                                                            tracks         counted
-=============  ================  =============================  ==========  =============  =================
-ifp_partition  4f9e84191504...   0 shapes on 146 upper nets     0 of 6,543  0 of 398       1,577 (5 SRAMs)
-ifp_top        43d6fab9bf54...   0 shapes on 190 upper nets     0 of 4,380  0 of 1,646     536 (2 SRAMs)
-=============  ================  =============================  ==========  =============  =================
+=============  ================  =============================  ==========  ===============
+level          layout sha256     clock layers                   padding     reserved tracks
+                                                                            blocked
+=============  ================  =============================  ==========  ===============
+ifp_partition  5297073e7ce1...   0 shapes on 356 upper nets     0 of 6,010  327 of 398
+ifp_top        8137c4e7e8b4...   0 shapes on 207 upper nets     0 of 4,635  1,395 of 1,646
+ifp_top_2x2    9925a91c2815...   0 shapes on 211 upper nets     0 of 4,531  741 of 812
+=============  ================  =============================  ==========  ===============
 
 .. code-block:: text
 
    manufacturability rules, ifp_partition at eco
-   layout: build/ifp_partition/eco.def, 29629683 bytes, written 2026-12-24 21:50 UTC
-   sha256: 4f9e8419150483cfbf4539ec82eb2270df2a809dad620d855f6b3460720d629c
-   checkout: commit 4ffd821
+   sha256: 5297073e7ce1714815e80caef6f7af64ea698d42987af7804982d84e0c4db878
+   checkout: commit 7aca4dc, with local changes
    sign-off: this layout, verdict PASS (build/signoff_runs/ifp_partition/report.json)
-   PASS   clock      146 upper clock nets of 781 from core_clk, 146 routed: all on Metal4 and Metal5 but 10299 stub shapes within 1.000 um of their pins
-   PASS   padding    all 6543 cells with five or more signal pins have one site (0.480 um) free on each side
-   PASS   tracks     398 tracks every 2.400 um from x 0.960 um, keep-out 0.310 um each side, 47164 Metal4 shapes drawn, 3688 wholly on SRAM Metal4 and not counted: none on a reserved track
-   NOTE   sram       1577 spans of kit SRAM Metal4 on reserved tracks, not counted, listed in reserved_tracks_sram.rpt and at the end of conformance.rpt
+   PASS   clock      356 upper clock nets of 1242 from core_clk, 356 routed: all on Metal4 and Metal5 but 17710 stub shapes within 1.000 um of their pins
+   PASS   padding    all 6010 cells with five or more signal pins have one site (0.480 um) free on each side
+   FAIL   tracks     398 tracks every 2.400 um from x 0.960 um, keep-out 0.310 um each side: 327 blocked over 178231.020 of 497969.640 um in 1101 spans, shapes on reserved tracks from the flow 3688 of 46921 (3688 wholly on kit SRAM Metal4), kit SRAM 1333, SRAM outlines 5, partition abstract 0, and 0 partitions off the grid, 0 blocks turned and not read
+   NOTE   spans      7876 spans on reserved tracks (flow 5198, kit SRAM 1577, SRAM outlines 1101, partition abstract 0), listed in reserved_tracks_sram.rpt and at the end of conformance.rpt
 
    manufacturability rules, ifp_top at eco
-   layout: build/ifp_top/eco.def, 25443530 bytes, written 2026-12-24 21:37 UTC
-   sha256: 43d6fab9bf54347a7519580b6b59f29d33d13e7e8c1482c2e7b2d9197c8c9746
-   checkout: commit 4ffd821
+   sha256: 8137c4e7e8b4c241c2c5f652c7b1718b779a0d2ffa4c4a1dd404f67600114da8
+   checkout: commit 7aca4dc, with local changes
    sign-off: this layout, verdict PASS (build/signoff_runs/ifp_top/report.json)
-   PASS   clock      190 upper clock nets of 728 from core_clk sensor_clk reg_clk, 190 routed: all on Metal4 and Metal5 but 11064 stub shapes within 1.000 um of their pins
-   PASS   padding    all 4380 cells with five or more signal pins have one site (0.480 um) free on each side
-   PASS   tracks     1646 tracks every 2.400 um from x 0.960 um, keep-out 0.310 um each side, 67137 Metal4 shapes drawn, 720 wholly on SRAM Metal4 and not counted: none on a reserved track
-   NOTE   sram       536 spans of kit SRAM Metal4 on reserved tracks, not counted, listed in reserved_tracks_sram.rpt and at the end of conformance.rpt
+   PASS   clock      207 upper clock nets of 772 from core_clk sensor_clk reg_clk, 207 routed: all on Metal4 and Metal5 but 11804 stub shapes within 1.000 um of their pins
+   PASS   padding    all 4635 cells with five or more signal pins have one site (0.480 um) free on each side
+   FAIL   tracks     1646 tracks every 2.400 um from x 0.960 um, keep-out 0.310 um each side: 1395 blocked over 787418.740 of 2600745.840 um in 4788 spans, shapes on reserved tracks from the flow 720 of 69775 (720 wholly on kit SRAM Metal4), kit SRAM 338, SRAM outlines 2, partition abstract 20, and 0 partitions off the grid, 0 blocks turned and not read
+   NOTE   spans      6620 spans on reserved tracks (flow 1296, kit SRAM 536, SRAM outlines 384, partition abstract 4404), listed in reserved_tracks_sram.rpt and at the end of conformance.rpt
 
-The SRAM spans lie inside each macro's outline. In x they run over these
-reserved tracks (level coordinates, um):
+The kit SRAMs' own spans lie inside each macro's outline. In x they run
+over these reserved tracks (level coordinates, um):
 
 =============  ================================  ===============================  =====  ===============
 level          instance                          master                           spans  tracks
@@ -62,9 +61,10 @@ ifp_top        u_merge.u_buffer.u_macro          RM_IHPSG13_2P_512x32_c2_bm_bist
 ifp_top        u_gather.u_reg_table.u_macro      RM_IHPSG13_1P_256x16_c2_bm_bist  134    3596.16 to 3828.96
 =============  ================================  ===============================  =====  ===============
 
-The top's report lists its own two SRAMs. The partitions' SRAMs are listed in
-the partition's report, in the partition's coordinates, and repeat in each of
-the four instances.
+The top's report lists its own two SRAMs by their kit shapes and the four
+partitions by their abstracts. The partitions' own SRAM shapes are listed in
+the partition's report, in the partition's coordinates, and repeat in each
+of the four instances.
 
-Every rule is met at both levels. The counts are those of the rule script, whose
-rules were not changed for the report.
+The clock layer and padding rules are met at every level. The reserved track
+rule is not, at any level, and the miss stands in ``signoff/pending``.

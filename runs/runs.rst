@@ -135,4 +135,14 @@ MHz
 ifp_top_2x2,        sign-off (PASS)  +0.129    0        +0.080    144 edges   0           63.8      Release 3.1
 release 3.1, 140
 MHz
+ifp_top, release    sign-off (PASS)  +0.616    0        +0.068    4 edges     0           26.4      Release 3.2
+3.2, 130 MHz
+ifp_top, release    sign-off (PASS)  +0.082    0        +0.068    4 edges     0           26.4      Release 3.2
+3.2, 140 MHz
+ifp_top_2x2,        sign-off (PASS)  +0.795    0        +0.055    39 edges    0           63.2      Release 3.2
+release 3.2, 130
+MHz
+ifp_top_2x2,        sign-off (PASS)  +0.261    0        +0.055    39 edges    0           63.2      Release 3.2
+release 3.2, 140
+MHz
 ==================  ===============  ========  =======  ========  ==========  ==========  ========  =========================
