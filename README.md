@@ -10,25 +10,29 @@ identical hardened partitions (`ifp_partition`) with one lane each, 22 SRAMs
 in all, and as a derivative top (`ifp_top_2x2`) that places the same
 partitions in two rows of two.
 
-![ifp_top of releases 3.0 and 3.1: four partitions along the north edge, the strip with the merge buffer below](runs/ifp_top.png)
+![ifp_top of release 3.2: four partitions along the north edge, the strip with the merge buffer below](runs/ifp_top.png)
 
-## Status: release 3.1
+## Status: release 3.2
 
-**Release 3.1 is commit 84edc2d.** It holds two outlines of one design,
-each signed off at two speed grades, 130 MHz and 140 MHz (specification,
-section "Speed grades"):
+**Release 3.2 is commit 7aca4dc.** It mends the register port's answer to a
+core reset (interface specification, section "Resets") and lays out both
+tops anew, and it counts the kit SRAMs' Metal4 on the reserved tracks, which
+makes that rule an open miss. It holds two outlines of one design, each
+signed off at two speed grades, 130 MHz and 140 MHz (specification, section
+"Speed grades"):
 
 * the block, `ifp_top` (3950.4 x 1580.04 um, 5:2), the design of record for
-  its outline, whose layouts are those of release 3.0, byte for byte;
-* the derivative, `ifp_top_2x2` (1948.8 x 2850.12 um, 5.55 mm2), release
-  3.0's partition in two rows of two with the top laid out anew between
-  them, for a near-square slot (specification, section "Derivative
-  outline"; the layout picture is `runs/ifp_top_2x2.png`).
+  its outline;
+* the derivative, `ifp_top_2x2` (1948.8 x 2850.12 um, 5.55 mm2), the same
+  partitions in two rows of two with the top between them, for a
+  near-square slot (specification, section "Derivative outline"; the
+  layout picture is `runs/ifp_top_2x2.png`).
 
-The RTL is release 2.0's (revision 0x02) at both. One `make signoff` from a
-clean checkout with an empty build folder built the partition once and both
-tops and signed off all six configurations, followed by `make views` and
-`signoff run --release` for each (runs record "Release 3.1"):
+The partition is release 3.0's layout, byte for byte (GDS sha256
+aa9637a8...), since its RTL did not change. One `make signoff` from a clean
+checkout with an empty build folder built the partition once and both tops
+and signed off all six configurations, followed by `make views` and
+`signoff run --release` for each (runs record "Release 3.2"):
 
     SIGNOFF PASS ifp_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS ifp_partition_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -45,99 +49,106 @@ tops and signed off all six configurations, followed by `make views` and
     SIGNOFF PASS ifp_top_2x2_140: 31 passed; not applicable: frozen, rebuilt, faults
 
 All six configurations are **signed off** by the sign-off command, with
-the kit's main, extra and density rules and every goal met. The partition
-and the block's top rebuilt byte for byte from this commit (GDS sha256
-aa9637a8... and b3bd110c..., as in release 3.0), and their figures are
-release 3.0's. The derivative is 1948.8 x 2850.12 um (5.55 mm2 against the
-5.6 mm2 goal), its strip of 92 rows is at 63.8% utilization routed without
-spares (66.0% with), and it draws 84.27 mW at 130 MHz and 89.86 mW at 140
-MHz (goals 90.0 and 96.9 mW), with setup slack +0.663 and +0.129 ns. The
-sign-off command's Magic passed the derivative's top on the release's build
-folder (5,301 s). The hand-off model check passed 12 of 12 items at each
-grade for both tops.
+the kit's main, extra and density rules and every goal met. The block's top
+meets setup by +0.616 ns at 130 MHz and +0.082 ns at 140 MHz and draws
+85.24 and 90.83 mW; the derivative meets setup by +0.795 and +0.261 ns and
+draws 83.60 and 89.14 mW, with its strip at 63.2% utilization routed without
+spares. The hand-off model check passed 12 of 12 items at each grade for
+both tops. The sign-off command's Magic, with the partition and the kit's
+SRAMs as black boxes, passed both tops of this run (9,594 s and 5,349 s);
+the partition's passed on release 3.0, whose layout it is.
+
+The register port's mend is in both tops' layouts. The project's test of it
+(`make regport-reset`) passes 70 cases on this RTL, and its run on release
+3.1's port (`make regport-reset-selftest`) fails 16 of them with an unknown
+`reg_ack` and a mixed `reg_rdata` at the reset edge, as it must. The
+sign-off command's crossing check passes with the corrected waiver.
 
 What is **open** stands in `signoff/pending`, each with its figure and
 cause:
 
-* the block's strip utilization, 26.5% placed (28.3% routed with the spares,
-  26.6% without) against 62%, on the measure that subtracts the channels'
+* the reserved Metal4 tracks: the specification keeps every fifth Metal4
+  track free block-wide, and the kit SRAMs' own Metal4, with the hand-off
+  abstract's obstruction over their outlines, blocks 327 of the partition's
+  398 tracks, 1,395 of the block's 1,646 and 741 of the derivative's 812,
+  each over part of the die's height. The flow's own metal takes no track
+  outside the SRAMs' Metal4. The SRAMs are far wider than five tracks, so no
+  placement meets the rule (integration notes, section "Reserved Metal4
+  tracks").
+* the block's strip utilization, 26.7% placed (28.2% routed with the spares,
+  26.4% without) against 62%, on the measure that subtracts the channels'
   placement blockages: the merge buffer and the tracks across its west edge
   bound the strip to 67 rows, and 5:2 with the partitions at 62% sets 87
-  rows. The derivative meets the target (63.8% routed without spares).
+  rows. The derivative meets the target.
 * Magic's full DRC rules, the project's own check at the block's top
   (`tool:`): it reads the real partition and SRAM shapes next to the top's
-  own and reports 28,692 V1.c1 markers on release 3.0's top and nothing
-  else, all inside the kit's SRAM marker layer of the two-port SRAM, on its
-  bitcell tap cells. The kit's Magic rules judge V1.c1 there and the kit's
-  KLayout rules do not: the kit's deck gives no marker on that SRAM as
-  drawn, and 62,976 V1.c1 markers once its SRAM marker is taken out, among
-  which lies each of the 28,692 (`make magic-kit-sram`; runs record "Magic
-  on release 3.0"). The sign-off command's own Magic, which takes the kit's
-  SRAMs as black boxes, **passed** release 3.0 at both levels and the
-  derivative's top of release 3.1 (runs record "Release 3.1"). The own
-  check was not run on the derivative's top.
+  own and reports 28,690 V1.c1 markers on release 3.2's top and nothing
+  else, all inside the kit's SRAM marker layer, where the kit's KLayout rules
+  do not judge V1.c1 (`make magic-kit-sram`; runs record "Magic on release
+  3.0" and "Release 3.2"). The sign-off command's own Magic, which takes
+  the kit's SRAMs as black boxes, passed both tops. The own check was not
+  run on the derivative's top.
 
-CI passed at commit a2d8dc0, which holds release 3.1's flow and
-configurations with the derivative's lock, design, bench, early sign-off,
-flow, targets, gate and equivalence, in 16 min 36 s; the commits after it
-change records and documents only. Every figure below is from the release
-3.1 run at commit 84edc2d
-unless the row names another run; the block's figures are release 3.0's,
-whose layouts it rebuilt unchanged.
+CI passed at commit 7aca4dc, the release commit, in 16 minutes. The
+commits after it change records and documents, and the paths that `make
+magic-kit-sram` (outside CI and `make signoff`) gives the kit's deck. Every
+figure below is from the release 3.2 run at commit 7aca4dc unless the row
+names another run.
 
 ### The block, `ifp_top`
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, setup 3% uncertainty | 130 MHz (7.692 ns) and 140 MHz (7.142 ns) | setup +0.626/+0.710 ns at 130 MHz, +0.092/+0.176 ns at 140 MHz (partition/top) | sign-off |
-| hold, 50 ps uncertainty | 0 | +0.100 ns partition, +0.085 ns top | sign-off |
-| SRAM clock lead | 0.5 ns (plan), 0.7 ns for the merge buffer's read (specification) | merge buffer 0.687 ns, others at most 0.488 ns | flow |
+| core clock, slow corner, 5% OCV, setup 3% uncertainty | 130 MHz (7.692 ns) and 140 MHz (7.142 ns) | setup +0.626/+0.616 ns at 130 MHz, +0.092/+0.082 ns at 140 MHz (partition/top) | sign-off |
+| hold, 50 ps uncertainty | 0 | +0.100 ns partition, +0.068 ns top | sign-off |
+| SRAM clock lead | 0.5 ns (plan), 0.7 ns for the merge buffer's read (specification) | merge buffer 0.528 ns, others at most 0.488 ns | flow |
 | sensor bus, register port | 100 MHz, 25 MHz | met in both modes | sign-off |
 | scan shift mode | 25 MHz | met at both grades, 20 chains, the gated flops included | sign-off, make scan-shift |
 | I/O budgets | AXI 3.1 ns, stream 3.5 ns, register port 20 ns, bus 4.0/4.5 ns | met at both grades | sign-off |
-| skew per domain | 0.7 ns | core_clk 0.534 ns flat over both levels (slow), 0.169 ns (fast) | make check-skew |
-| timing across the levels | no negative slack | func slow setup +0.603 ns at 130 MHz and +0.069 ns at 140 MHz, fast hold +0.084 ns between registers | make check-flat-timing |
-| hand-off timing models | none given; the model check allows 0.020 ns from flat, pin by pin | 12 of 12 items at each grade, every partition pin within 0.016 ns | make views (model check) |
-| power, typical, workload | 17.6/90.0 mW at 130 MHz, 18.9/96.9 mW at 140 MHz | 16.84/85.46 mW at 130 MHz, 18.03/91.07 mW at 140 MHz | sign-off |
+| skew per domain | 0.7 ns | core_clk 0.630 ns flat over both levels (slow), 0.153 ns (fast) | make check-skew |
+| timing across the levels | no negative slack | func slow setup +0.594 ns at 130 MHz and +0.060 ns at 140 MHz, fast hold +0.084 ns between registers | make check-flat-timing |
+| hand-off timing models | none given; the model check allows 0.020 ns from flat, pin by pin | 12 of 12 items at each grade, every partition pin within 0.014 ns | make views (model check) |
+| power, typical, workload | 17.6/90.0 mW at 130 MHz, 18.9/96.9 mW at 140 MHz | 16.84/85.24 mW at 130 MHz, 18.03/90.83 mW at 140 MHz | sign-off |
 | rate | 395 rows/s at 130 MHz, 535 rows/s at 140 MHz | 505 and 543.9 rows/s | bench workload, sign-off |
 | frame-store latency that the 64 read IDs cover | 58 cycles | 446 ns at 130 MHz, 414 ns at 140 MHz | specification |
 | outline | 5:2 | 3950.4 x 1580.04 um (2.5002:1) | flow |
 | block area, SRAMs included | 7 mm2; die goals 6.25 mm2 top, 1.21 mm2 partition | 6.242 mm2; partition 1.195 mm2 | sign-off |
 | utilization, partition | 62% | 64.7% routed with spares, 63.7% without (61.4% placed) | flow |
-| utilization, top | 62% | 26.5% placed, 28.3% routed with spares, 26.6% without, over the core less the macros, halos and the channels' placement blockages (**open**) | make check-targets |
+| utilization, top | 62% | 26.7% placed, 28.2% routed with spares, 26.4% without, over the core less the macros, halos and the channels' placement blockages (**open**) | make check-targets |
 | spare cells | a group within reach of every logic cell | 540 a partition, 1,248 at the top, none used; farthest logic cell 162 um and 140 um from a group | make check-targets, make views |
 | channels | at most 40 um | 38.4 um | make check-targets |
-| static IR drop | 3% per rail, 1.5% per level | at 140 MHz partition 0.096/0.098%, top 0.436/0.374% (VDD/VSS) | sign-off |
-| manufacturability rules | zero violations | clock layers 0, padding 0, reserved Metal4 tracks 0 at both levels | make check-rules, make views |
-| cells | about 26,000 partition, 20,000 top with two lanes | 21,315 partition, 8,192 top synthesized (one lane) | synthesis |
+| static IR drop | 3% per rail, 1.5% per level | at 140 MHz partition 0.096/0.098%, top 0.418/0.400% (VDD/VSS) | sign-off |
+| manufacturability rules | zero violations | clock layers 0, padding 0; reserved Metal4 tracks blocked by the SRAMs: 327 of 398 in the partition, 1,395 of 1,646 block-wide (**open**) | make check-rules, make views |
+| cells | about 26,000 partition, 20,000 top with two lanes | 21,315 partition, 8,198 top synthesized (one lane) | synthesis |
 | router DRC, DRC, LVS, antennas | none | none at both levels; strict antenna deck 0 markers | sign-off, make check-antenna |
-| mutants | caught | 93.3% at both levels (the survivors of release 2.0) | sign-off |
+| mutants | caught | 93.3% at both levels | sign-off |
 | density rules | kit's | pass at both levels with fill | sign-off |
-| Magic's full DRC rules | none | sign-off command: pass at both levels on release 3.0 (kit's SRAMs and, at the top, the partition as black boxes); own check: partition 0, top 28,692 V1.c1 inside the kit's SRAM marker, where the kit's KLayout rules do not apply V1.c1 (**open**, `tool:`) | sign-off (signoff/ifp_partition_magic.toml, signoff/ifp_top_magic.toml; runs record "Magic on release 3.0"), make magic-partition, make magic-top, make magic-kit-sram |
+| Magic's full DRC rules | none | sign-off command: pass at the top on release 3.2 (9,594 s) and at the partition on release 3.0, the same layout (kit's SRAMs and, at the top, the partition as black boxes); own check: partition 0, top 28,690 V1.c1 inside the kit's SRAM marker, where the kit's KLayout rules do not apply V1.c1 (**open**, `tool:`) | sign-off (signoff/ifp_partition_magic.toml, signoff/ifp_top_magic.toml), make magic-partition, make magic-top, make magic-kit-sram |
 | equivalence | proved | the final netlists of the partition and both tops equivalent to their RTL | make equiv |
+| register port under a core reset | each access answered once (interface, "Resets") | 70 cases pass; release 3.1's port fails 16 | make regport-reset, make regport-reset-selftest |
 
 ### The derivative, `ifp_top_2x2`
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | outline and die | 5,600,000 um2 | 1948.8 x 2850.12 um, 5,554,314 um2; partitions in two rows of two, the south row mirrored | sign-off |
-| partition | release 3.0's GDS, byte for byte | sha256 aa9637a8... in all four places; abstract with `SYMMETRY X` | release 3.1 run |
-| core clock, slow corner, 5% OCV | 130 MHz and 140 MHz | setup +0.663 ns and +0.129 ns (merge buffer read), hold +0.080 ns | sign-off |
+| partition | the block's partition, byte for byte | GDS sha256 aa9637a8... in all four places; abstract with `SYMMETRY X` | release 3.2 run |
+| core clock, slow corner, 5% OCV | 130 MHz and 140 MHz | setup +0.795 ns and +0.261 ns, hold +0.055 ns | sign-off |
 | I/O budgets, sensor bus, register port, scan | as the block | met at both grades | sign-off |
-| skew per domain | 0.7 ns | core_clk 0.603 ns flat over both levels (slow), 0.211 ns (fast); merge buffer read lead 0.507 ns | make check-skew, flow |
-| timing across the levels | no negative slack | PASS at both grades, func and shift | make check-flat-timing |
-| hand-off timing models | 0.020 ns from flat, pin by pin | 12 of 12 items at each grade, mirrored partitions included | make views (model check) |
-| power, typical, workload | 90.0 mW at 130 MHz, 96.9 mW at 140 MHz | 84.27 mW and 89.86 mW | sign-off |
+| skew per domain | 0.7 ns | core_clk 0.441 ns flat over both levels (slow), 0.240 ns (fast); merge buffer read lead 0.657 ns | make check-skew, flow |
+| timing across the levels | no negative slack | func slow setup +0.603 ns at 130 MHz and +0.069 ns at 140 MHz, fast hold +0.076 ns between registers | make check-flat-timing |
+| hand-off timing models | 0.020 ns from flat, pin by pin | 12 of 12 items at each grade, mirrored partitions included, every pin within 0.008 ns | make views (model check) |
+| power, typical, workload | 90.0 mW at 130 MHz, 96.9 mW at 140 MHz | 83.60 mW and 89.14 mW | sign-off |
 | rate | 395 and 535 rows/s | 505 and 543.9 rows/s | bench workload, sign-off |
-| utilization, strip | 62% to 65% without spares, routed | 63.8% (66.0% with spares; 59.0% placed), 92 rows | make check-targets, flow |
+| utilization, strip | 62% to 65% without spares, routed | 63.2% (65.3% with spares; 58.8% placed), 92 rows | make check-targets, flow |
 | ports | west and east edges only | 670 pins in the derivative table's groups; none north or south | make check-targets |
 | channels | at most 40 um | 38.4 um in both rows | make check-targets |
 | spare cells | a group within reach of every logic cell | 26 groups of 24 cells, none used; farthest logic cell 125.8 um | make check-targets |
-| static IR drop | 1.5% per level | 0.363% VDD, 0.310% VSS at 140 MHz; partitions fed at the block's points | sign-off, make ir-sources |
-| manufacturability rules | zero violations | clock layers 0, padding 0, reserved Metal4 tracks 0 | make check-rules |
+| static IR drop | 1.5% per level | 0.333% VDD, 0.259% VSS at 140 MHz; partitions fed at the block's points | sign-off, make ir-sources |
+| manufacturability rules | zero violations | clock layers 0, padding 0; reserved Metal4 tracks blocked by the SRAMs: 741 of 812 (**open**) | make check-rules |
 | router DRC, DRC, LVS, antennas, density | none | none; strict antenna deck 0 markers | sign-off, make check-antenna |
-| Magic's full DRC rules | none | sign-off command: pass (5,301 s, partition and kit's SRAMs as black boxes); own check not run | signoff/ifp_top_2x2_magic.toml |
-| scan shift, equivalence | pass | 20 chains of 16,281 flops; final netlist equivalent to the RTL | make scan-shift, make equiv |
+| Magic's full DRC rules | none | sign-off command: pass (5,349 s, partition and kit's SRAMs as black boxes); own check not run | signoff/ifp_top_2x2_magic.toml |
+| scan shift, equivalence | pass | 20 chains of 16,280 flops; final netlist equivalent to the RTL | make scan-shift, make equiv |
 
 Figures that rest on the kit's SRAM Liberty and on one extraction model,
 scaled by 1.12 and 0.88 for the slow and fast corners, are estimates of what
@@ -149,16 +160,15 @@ layouts).
 
 Each earlier release builds from its own commit with `make signoff`, and was
 judged by the signoff limits and locked testbench of its day, not by those
-of release 3.1:
+of release 3.2:
 
 | release | commit | content |
 |---|---|---|
 | 1.4 | 0232d93 | revision 0x01, the base with spare cells |
 | 1.5 | 34779ff | revision 0x02 as a metal-only change on 1.4's top (`make signoff` builds 1.4's base and the change; views of the change from 7a374eb) |
 | 2.0 | 949da0b | revision 0x02 in the RTL, every layer anew, 130 MHz only |
-| 3.0 | fdb21dc | one layout of each level signed off at 130 MHz and 140 MHz; its partition and top are release 3.1's block, byte for byte |
-
-The integration notes list every release with its revision.
+| 3.0 | fdb21dc | one layout of each level signed off at 130 MHz and 140 MHz |
+| 3.1 | 84edc2d | release 3.0's block and the derivative in two rows of two; its register port is the one that release 3.2 mends, and its rule check counted no SRAM Metal4 on the reserved tracks |
 
 ## RTL freeze
 
@@ -169,9 +179,11 @@ path, the revision byte on kept tie cells (release 1.4), the stray-response
 check of revision 0x02 (release 2.0, from release 1.5's patch), and the
 clock gates of release 2.0 (the SRAM read registers' enable, the transform
 engine's datapath gate, and three gates at the top; runs record "Power
-recovery"). No RTL changed for releases 3.0 and 3.1. Synthesized at 140 MHz, the
-partition holds 21,315 cells (3,409 flops) and the top 8,192 (2,645 flops),
-spare cells aside.
+recovery"), and release 3.2's register port, whose acknowledge synchronizer
+a core reset no longer clears (design review, row V1). Synthesized at 140
+MHz, the partition holds 21,315 cells (3,409 flops) and the top 8,198 (2,644
+flops), spare cells aside. The revision byte stays 0x02, as the testbench's
+locked revision file gives it.
 
 ## Layout of the repository
 
@@ -200,7 +212,7 @@ threads (default 8), so that they repeat.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what it needs, then `make ci` |
-| `make ci` | model self-check, lock, design, bench, mutants and coverage of the partition and the block's top (lock, design and bench at 140 MHz and for the derivative's two configurations too), the bound rules, the flow of every level through detailed routing and the routed ECO, the gate on the final layouts, early sign-off, the floorplan and scan target check, and equivalence |
+| `make ci` | model self-check, lock, design, bench, mutants and coverage of the partition and the block's top (lock, design and bench at 140 MHz and for the derivative's two configurations too), the bound rules, the register port's core reset test and its run on release 3.1's port, the flow of every level through detailed routing and the routed ECO, the gate on the final layouts, early sign-off, the floorplan and scan target check, and equivalence |
 | `make place-all`, `make route-all`, `make gds-all` | the flow of the partition, the block's top and the derivative's top to that stage |
 | `make signoff` | every level from a clean build to GDS, closed at 140 MHz, then the six sign-off runs, the partition and both tops at both speed grades (`signoff/LEVEL.toml`, `signoff/LEVEL_140.toml`), and the own checks of `doc/checks.rst`; it fails on any failed check, listed ones too |
 | `make views` | hand-off views of the partition and both tops into `build/views/LEVEL/` for 130 MHz and `build/views_140/LEVEL/` for 140 MHz (database, DEF, GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, pin-order view, conformance report, spare report, manifest), each top with its model check |
