@@ -89,8 +89,9 @@ cause:
   the kit's SRAMs as black boxes, passed both tops. The own check was not
   run on the derivative's top.
 
-CI passed at commit 7aca4dc, the release commit, in 16 minutes. The
-commits after it change records and documents, and the paths that `make
+CI passed at commit 7aca4dc, the release commit, in 16 minutes, and at
+commit a87b101, which holds these records, in 15 minutes. The commits
+between them change records and documents, and the paths that `make
 magic-kit-sram` (outside CI and `make signoff`) gives the kit's deck. Every
 figure below is from the release 3.2 run at commit 7aca4dc unless the row
 names another run.
