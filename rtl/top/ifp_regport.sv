@@ -32,37 +32,50 @@ module ifp_regport (
   logic        request_sync;
   logic        acknowledge;
   logic        acknowledge_sync;
-  logic        port_ready;
   logic        capture;
   logic        hold_write;
   logic [13:0] hold_address;
   logic [31:0] hold_data;
   logic [31:0] core_read_data;
 
-  // requests are taken from the second cycle out of reset, so the hold
-  // registers never load while the core may still serve an abandoned access
-  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
-      port_ready <= 1'b0;
-    end else begin
-      port_ready <= 1'b1;
+  // The port is idle and ready (open) from the first cycle out of reset
+  // while request and reg_ack are low, so requests are taken from the second
+  // cycle out of reset, and the hold registers never load while the core may
+  // still serve an abandoned access. The hold registers have no reset and
+  // the core reads them across a reset of this side, so their enable takes
+  // one register of this side's state, open, which a reset can only lower;
+  // the acknowledge's synchronizer, the other register in it, is high while
+  // the port is open only after a reset that abandoned an access, when no
+  // access waits in the core.
+  // request side: idle (request 0, ack 0), waiting (1, 0), done (0, 1)
+  logic request_next;
+  logic reg_ack_next;
+  logic open;
+
+  assign capture = open && reg_req && !acknowledge_sync;
+
+  always_comb begin
+    request_next = request;
+    reg_ack_next = reg_ack;
+    if (capture) begin
+      request_next = 1'b1;
+    end else if (request && acknowledge_sync) begin
+      request_next = 1'b0;
+      reg_ack_next = 1'b1;
+    end else if (reg_ack && !reg_req && !acknowledge_sync) begin
+      reg_ack_next = 1'b0;
     end
   end
 
-  // request side: idle (request 0, ack 0), waiting (1, 0), done (0, 1)
-  assign capture = port_ready && reg_req && !request && !reg_ack && !acknowledge_sync;
-
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       request <= 1'b0;
       reg_ack <= 1'b0;
-    end else if (capture) begin
-      request <= 1'b1;
-    end else if (request && acknowledge_sync) begin
-      request <= 1'b0;
-      reg_ack <= 1'b1;
-    end else if (reg_ack && !reg_req && !acknowledge_sync) begin
-      reg_ack <= 1'b0;
+      open <= 1'b0;
+    end else begin
+      request <= request_next;
+      reg_ack <= reg_ack_next;
+      open <= !request_next && !reg_ack_next;
     end
   end
 

@@ -84,12 +84,19 @@ module ifp_regport_core (
   assign idle = !running && !busy_any;
 
   // access handshake
-  // The access is taken, and its read data loaded, one cycle before the
-  // acknowledge rises. The read data has no reset, so a core reset that
-  // meets the cycle of the access may spoil it, but that reset then holds
-  // the acknowledge low, and the access is served again after the reset.
-  // An acknowledge that rises has data loaded before any reset.
+  // A read is taken at one edge, its read data loaded at the next under the
+  // enable read_load, and the acknowledge raised at the one after. The read
+  // data has no reset, so its enable is the output of one register, which a
+  // core reset can only lower: the reset's assertion reaches the core's
+  // registers and the request synchronizer at different moments, and an
+  // enable made from several of them could rise for a moment and reload the
+  // read data from registers the same reset is clearing. A reset that meets
+  // the load holds the acknowledge low, and the access is served again after
+  // the reset. Once the acknowledge may rise, read_load is low and stays low
+  // through a core reset, so the data that an acknowledge is answered with
+  // does not change.
   logic served;
+  logic read_load;
 
   assign access = request && !served;
   assign write_access = access && hold_write;
@@ -97,6 +104,7 @@ module ifp_regport_core (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       served <= 1'b0;
+      read_load <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       if (access) begin
@@ -104,7 +112,8 @@ module ifp_regport_core (
       end else if (!request) begin
         served <= 1'b0;
       end
-      acknowledge <= served;
+      read_load <= access && !hold_write;
+      acknowledge <= served && !read_load;
     end
   end
 
@@ -248,7 +257,7 @@ module ifp_regport_core (
                    window_loaded, reg_table_loaded, busy_any, running};
 
   always_ff @(posedge clk) begin
-    if (access && !hold_write) begin
+    if (read_load) begin
       read_data <= 32'd0;
       if (register_page) begin
         case (hold_address[3:0])
