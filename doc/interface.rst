@@ -184,7 +184,9 @@ TREADY. TREADY may stay low for any time, and the block then stops reading
 the frame store once its buffers are full. Packets of one group come out in
 tag order, but the order between groups of different partitions is free.
 The merge buffer's 32-bit read port gives one beat every second core cycle,
-so a packet takes 63 cycles with TREADY high.
+so a packet takes 63 cycles while TREADY stays high. Beats held while TREADY
+was low leave in consecutive cycles, so a packet that follows a stall takes 62
+to 64.
 
 Register port
 -------------
