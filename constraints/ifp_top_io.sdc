@@ -141,7 +141,7 @@ set_false_path -hold -from $acknowledge -to $acknowledge_first_stage
 # read data
 set core_read_data [get_cells u_regport.u_core.read_data*]
 set read_data [get_cells u_regport.reg_rdata*]
-# the core's read data has no reset and is held until the acknowledge is seen low, so one core period bounds it
+# the core's read data has no reset, loads a core cycle before the acknowledge rises under one register's enable, which a core reset only lowers, and is held until the request is seen low, so one core period bounds it
 set_max_delay $crossing_bound -ignore_clock_latency -from $core_read_data -to $read_data
 # the read data cannot change near the register side's loading edge, so hold is not checked
 set_false_path -hold -from $core_read_data -to $read_data

@@ -305,13 +305,13 @@ core_rst_n     160 ns          Every core register returns to its reset value: t
                                m_axi_arvalid, m_axi_rready and m_axis_tvalid are low from the
                                assertion until two core_clk edges after the release, and
                                m_axi_rready rises at the third or fourth core_clk edge after
-                               the release. The register port's own side is not reset. An
-                               access whose acknowledge the core raised before the assertion
-                               may be answered at the first three reg_clk edges of the reset,
-                               with the data read before it. Any other access in flight waits
-                               and is served after the core leaves reset. Either way it is
-                               answered once. A write that meets a core reset may or may not
-                               take effect. The sensor bus runs on.
+                               the release. The register port's own side is not reset. An access
+                               whose acknowledge the core raised before the assertion may be
+                               answered at the first three reg_clk edges of the reset, with the
+                               data read before it, which the reset leaves unchanged. Any other
+                               access in flight waits and is served after the core leaves reset.
+                               Either way it is answered once. A write that meets a core reset
+                               may or may not take effect. The sensor bus runs on.
 reg_rst_n      80 ns           The register port's reg_clk side returns to idle and holds
                                reg_ack low. An access in flight is abandoned at the port, but a
                                write may still take effect in the core. After the release the

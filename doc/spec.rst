@@ -812,9 +812,17 @@ the core's read-data register, have no reset and hold from the request's rise
 until the acknowledge is seen low, so a reset of the other side cannot change
 an access in flight. Each synchronizer is cleared only by the reset of the
 side that reads it, so a core reset reaches the reg_clk registers only as the
-acknowledge falling into its synchronizer. The core loads the read data one
-cycle before it raises the acknowledge, so an acknowledge never rises on data
-that a core reset met.
+acknowledge falling into its synchronizer. A reset's assertion reaches the
+registers of its domain at slightly different moments, so an enable made of
+several of them can open for a moment. The core's read data therefore loads
+under the output of one register, which a core reset can only lower: the core
+takes a read at one edge, loads the read data at the next and raises the
+acknowledge at the one after, and the read data does not change from then
+until the request is seen low, through a core reset too. The address, data
+and direction registers load under the port's idle register, which a port
+reset can only lower, with ``reg_req`` and the acknowledge's synchronizer. That
+synchronizer is high while the port is idle only after a port reset abandoned
+an access, and the core then reads nothing from them.
 
 Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode``
 are 1 and every clock runs at 25 MHz. In ``func`` both are 0. ``test_mode``

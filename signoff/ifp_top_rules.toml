@@ -39,13 +39,13 @@ reason = "the four-phase request and acknowledge, each through a two-flop synchr
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.hold_address", "u_regport.hold_data", "u_regport.hold_write"]
-reason = "request fields held from the request's rise until the acknowledge is seen low; the core samples them on the synchronized request"
+reason = "request fields loaded under the port's idle register, which a port reset only lowers, and held from the request's rise until the acknowledge is seen low; the core samples them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.u_core.read_data"]
 to = ["u_regport.reg_rdata"]
-reason = "the core's read data has no reset and is held from the acknowledge's rise until the request is seen low, through a core reset too; the register side loads it on the synchronized acknowledge, whose synchronizer only the register side's reset clears"
+reason = "the core's read data has no reset and loads under one register's enable, which a core reset only lowers, a core cycle before the acknowledge rises; it is held from then until the request is seen low, through a core reset too; the register side loads it on the synchronized acknowledge, whose synchronizer only the register side's reset clears"
 
 [[allow]]
 what = "constant_output"
