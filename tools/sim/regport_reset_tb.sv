@@ -16,12 +16,14 @@ module regport_reset_tb;
   // after the edge, once its own update is done
   localparam real SETUP_WINDOW = 0.2;
   localparam real RESET_LEAD = 0.05;
+  localparam real CORE_LEAD = 0.15;
   localparam real DEPOSIT_DELAY = 0.001;
 
   localparam int SETTLE_EDGES = 3;
   localparam int ACCESS_LIMIT = 40;
   localparam int IDLE_CYCLES = 16;
   localparam int LATEST_ANSWER_EDGE = 3;
+  localparam int CORE_EDGES = int'($ceil(3 * REG_PERIOD / CORE_PERIOD));
   localparam int PRINTED_PER_CASE = 3;
   localparam int PRINTED_LIMIT = 40;
   localparam real TIME_LIMIT = 2.0e6;
@@ -31,7 +33,8 @@ module regport_reset_tb;
   localparam logic [31:0] IDENTIFICATION = 32'h4946_5002;
   localparam logic [31:0] FRAME_BASE_RESET = 32'd0;
 
-  typedef enum {NO_RESET, AFTER_ACKNOWLEDGE, BEFORE_EDGE} placement_t;
+  typedef enum {NO_RESET, AFTER_ACKNOWLEDGE, BEFORE_EDGE, AFTER_CORE_ACKNOWLEDGE} placement_t;
+  typedef enum {TOGETHER, SYNCHRONIZER_LATE, CORE_LATE} skew_t;
 
   logic core_clk = 1'b0;
   logic sensor_clk = 1'b0;
@@ -126,11 +129,13 @@ module regport_reset_tb;
   int access_edges = 0;
   bit in_access = 0;
   bit reading = 0;
+  bit access_answered_in_reset = 0;
   int core_reset_edges = 0;
   bit reset_placed = 0;
   bit case_resolved = 0;
   bit case_deposited = 0;
   bit case_answered_in_reset = 0;
+  bit case_read_data_deposited = 0;
 
   // fault counts by check
   int unknown_faults = 0;
@@ -144,6 +149,7 @@ module regport_reset_tb;
   int resolved_cases = 0;
   int deposited_cases = 0;
   int answered_in_reset_cases = 0;
+  int read_data_deposited_cases = 0;
 
   task automatic fault(inout int count, input string message);
     count++;
@@ -225,6 +231,29 @@ module regport_reset_tb;
     end
   end
 
+  // read data load racing the core reset
+  // a core_clk edge this close after the reset's assertion may take the read
+  // data's enable either way, so each bit that the edge changed goes unknown
+  realtime core_reset_dropped = -1.0;
+
+  always @(posedge core_clk) begin
+    logic [31:0] previous;
+    logic [31:0] mixed;
+
+    if (core_reset_dropped >= 0.0 && $realtime - core_reset_dropped < SETUP_WINDOW) begin
+      previous = dut.u_regport.u_core.read_data;
+      #(DEPOSIT_DELAY);
+      for (int i = 0; i < 32; i++) begin
+        mixed[i] = dut.u_regport.u_core.read_data[i] !== previous[i] ? 1'bx : dut.u_regport.u_core.read_data[i];
+      end
+      if (mixed !== dut.u_regport.u_core.read_data) begin
+        force dut.u_regport.u_core.read_data = mixed;
+        release dut.u_regport.u_core.read_data;
+        case_read_data_deposited = 1;
+      end
+    end
+  end
+
   // edges of the access and of the core reset
   always @(posedge reg_clk) begin
     if (in_access) access_edges++;
@@ -244,6 +273,7 @@ module regport_reset_tb;
       if (reg_req !== 1'b1) fault(unrequested_faults, "reg_ack rose with reg_req low");
       if (core_rst_n === 1'b0) begin
         case_answered_in_reset = 1;
+        access_answered_in_reset = 1;
         if (core_reset_edges > LATEST_ANSWER_EDGE) begin
           fault(late_faults, $sformatf("reg_ack rose at reg_clk edge %0d of the core reset", core_reset_edges));
         end
@@ -301,6 +331,7 @@ module regport_reset_tb;
     kind = $sformatf("%s of 0x%04h", write ? "write" : "read", address);
     read_data = 'x;
     answers = 0;
+    access_answered_in_reset = 0;
     access_edges = 0;
     in_access = 1;
     reading = !write;
@@ -334,8 +365,54 @@ module regport_reset_tb;
     if (answers != 1) fault(answer_faults, $sformatf("the %s was answered %0d times", kind, answers));
   endtask
 
-  task automatic place_reset(input placement_t placement, input int edge_number, input real lead);
+  // skew of the core reset's assertion
+  // poppy applies a force on an instance's reset port to the whole net, so a
+  // late synchronizer keeps its two flops through the window instead, and a
+  // late core gets core_rst_n late with the synchronizer cleared first
+  task automatic drop_core_reset(input skew_t skew, output realtime pin_dropped);
+    logic first_stage;
+    logic last_stage;
+
+    first_stage = dut.u_regport.u_request_sync.first_stage;
+    last_stage = dut.u_regport.u_request_sync.q;
+    core_reset_dropped = $realtime;
+    case (skew)
+      SYNCHRONIZER_LATE: begin
+        force dut.u_regport.u_request_sync.first_stage = first_stage;
+        force dut.u_regport.u_request_sync.q = last_stage;
+        core_rst_n = 1'b0;
+      end
+      CORE_LATE: begin
+        force dut.u_regport.u_request_sync.first_stage = 1'b0;
+        force dut.u_regport.u_request_sync.q = 1'b0;
+      end
+      default: core_rst_n = 1'b0;
+    endcase
+    pin_dropped = $realtime;
+    if (skew == TOGETHER) return;
+
+    #(SETUP_WINDOW / 2);
+    if (dut.u_regport.u_core.request !== (skew == SYNCHRONIZER_LATE ? last_stage : 1'b0)
+        || dut.u_regport.u_core.rst_n !== (skew == CORE_LATE)) begin
+      $fatal(1, "regport reset: FAIL, the core reset could not be skewed between the synchronizer and the core");
+    end
+
+    #(SETUP_WINDOW / 2);
+    if (skew == CORE_LATE) begin
+      core_rst_n = 1'b0;
+      pin_dropped = $realtime;
+    end
+    force dut.u_regport.u_request_sync.first_stage = 1'b0;
+    force dut.u_regport.u_request_sync.q = 1'b0;
+    release dut.u_regport.u_request_sync.first_stage;
+    release dut.u_regport.u_request_sync.q;
+  endtask
+
+  task automatic place_reset(input placement_t placement, input int edge_number, input real lead,
+                             input skew_t skew);
     int cycles;
+    realtime deadline;
+    realtime pin_dropped;
     case (placement)
       AFTER_ACKNOWLEDGE: begin
         cycles = 0;
@@ -353,13 +430,25 @@ module regport_reset_tb;
       BEFORE_EDGE: begin
         #(REG_PERIOD / 2 + (edge_number - 1) * REG_PERIOD - lead);
       end
+      AFTER_CORE_ACKNOWLEDGE: begin
+        deadline = $realtime + ACCESS_LIMIT * REG_PERIOD;
+        while (dut.u_regport.acknowledge !== 1'b1 && $realtime < deadline) begin
+          @(dut.u_regport.acknowledge or posedge core_clk);
+        end
+        if (dut.u_regport.acknowledge !== 1'b1) begin
+          fault(stall_faults, "the core's acknowledge never rose, so no reset was placed");
+          reset_placed = 1;
+          return;
+        end
+        #(edge_number * CORE_PERIOD - lead);
+      end
       default: begin
         reset_placed = 1;
         return;
       end
     endcase
-    core_rst_n = 1'b0;
-    #(CORE_RESET);
+    drop_core_reset(skew, pin_dropped);
+    #(CORE_RESET - ($realtime - pin_dropped));
     core_rst_n = 1'b1;
     reset_placed = 1;
   endtask
@@ -368,13 +457,24 @@ module regport_reset_tb;
     return $sformatf("0x%08h", value);
   endfunction
 
-  // edge 1 is the first rising reg_clk edge after reg_req rises
+  function automatic string skew_name(input skew_t skew);
+    case (skew)
+      SYNCHRONIZER_LATE: return $sformatf("the synchronizer %0.2f ns after the core", SETUP_WINDOW);
+      CORE_LATE: return $sformatf("the core %0.2f ns after the synchronizer", SETUP_WINDOW);
+      default: return "both at once";
+    endcase
+  endfunction
+
+  // edge 1 is the first rising reg_clk edge after reg_req rises, or for
+  // AFTER_CORE_ACKNOWLEDGE the first core_clk edge after the acknowledge rises
   task automatic run_case(input bit write, input placement_t placement, input int edge_number,
-                          input real lead, input bit first_stage, output int swept_edges);
+                          input real lead, input bit first_stage, input skew_t skew,
+                          output int swept_edges);
     logic [31:0] written;
     logic [31:0] rewritten;
     logic [31:0] data;
     int cycles;
+    bit swept_in_reset;
 
     written = 32'hC3A5_0000 + cases;
     rewritten = 32'h3C5A_8000 + cases;
@@ -383,6 +483,8 @@ module regport_reset_tb;
       NO_RESET: case_name = $sformatf("%s, no core reset", write ? "write" : "read");
       AFTER_ACKNOWLEDGE: case_name = $sformatf("%s, core reset %0.2f ns before the edge after the acknowledge synchronizer rose, first stage %0d",
                                                write ? "write" : "read", lead, first_stage);
+      AFTER_CORE_ACKNOWLEDGE: case_name = $sformatf("%s, core reset %0.2f ns before core_clk edge %0d after the acknowledge rose, %s, first stage %0d",
+                                                    write ? "write" : "read", lead, edge_number, skew_name(skew), first_stage);
       default: case_name = $sformatf("%s, core reset %0.2f ns before edge %0d, first stage %0d",
                                      write ? "write" : "read", lead, edge_number, first_stage);
     endcase
@@ -391,6 +493,8 @@ module regport_reset_tb;
     case_resolved = 0;
     case_deposited = 0;
     case_answered_in_reset = 0;
+    case_read_data_deposited = 0;
+    core_reset_dropped = -1.0;
 
     reset_all();
     checking = 1;
@@ -405,11 +509,16 @@ module regport_reset_tb;
     // the swept access and the core reset start together
     reset_placed = 0;
     fork
-      place_reset(placement, edge_number, lead);
+      place_reset(placement, edge_number, lead, skew);
     join_none
     access(write, ADDRESS_FRAME_BASE, rewritten, data);
     swept_edges = access_edges;
-    if (!write && data !== written && data !== FRAME_BASE_RESET) begin
+    swept_in_reset = access_answered_in_reset;
+
+    // an answer during the core reset carries the data read before it
+    if (!write && swept_in_reset && data !== written) begin
+      fault(data_faults, $sformatf("FRAME_BASE read %s during the core reset, not %s", hex(data), hex(written)));
+    end else if (!write && data !== written && data !== FRAME_BASE_RESET) begin
       fault(data_faults, $sformatf("FRAME_BASE read %s, neither %s nor its reset value", hex(data), hex(written)));
     end
 
@@ -438,6 +547,7 @@ module regport_reset_tb;
     if (case_resolved) resolved_cases++;
     if (case_deposited) deposited_cases++;
     if (case_answered_in_reset) answered_in_reset_cases++;
+    if (case_read_data_deposited) read_data_deposited_cases++;
   endtask
 
   initial begin
@@ -446,30 +556,42 @@ module regport_reset_tb;
     int swept_edges;
 
     // the accesses without a reset give the edges to sweep
-    run_case(1'b0, NO_RESET, 0, 0.0, 1'b0, read_edges);
-    run_case(1'b1, NO_RESET, 0, 0.0, 1'b0, write_edges);
+    run_case(1'b0, NO_RESET, 0, 0.0, 1'b0, TOGETHER, read_edges);
+    run_case(1'b1, NO_RESET, 0, 0.0, 1'b0, TOGETHER, write_edges);
     $display("regport reset: a read spans %0d reg_clk edges and a write %0d", read_edges, write_edges);
     if (read_edges < 4 || write_edges < 4) begin
       $fatal(1, "regport reset: FAIL, the accesses without a reset did not complete");
     end
 
     for (int first_stage = 0; first_stage < 2; first_stage++) begin
-      run_case(1'b0, AFTER_ACKNOWLEDGE, 0, RESET_LEAD, first_stage, swept_edges);
-      run_case(1'b1, AFTER_ACKNOWLEDGE, 0, RESET_LEAD, first_stage, swept_edges);
+      run_case(1'b0, AFTER_ACKNOWLEDGE, 0, RESET_LEAD, first_stage, TOGETHER, swept_edges);
+      run_case(1'b1, AFTER_ACKNOWLEDGE, 0, RESET_LEAD, first_stage, TOGETHER, swept_edges);
     end
 
     // one edge past the access, since the phase of core_clk differs between cases
     for (int write = 0; write < 2; write++) begin
       for (int edge_number = 1; edge_number <= (write ? write_edges : read_edges) + 1; edge_number++) begin
         for (int first_stage = 0; first_stage < 2; first_stage++) begin
-          run_case(write, BEFORE_EDGE, edge_number, RESET_LEAD, first_stage, swept_edges);
-          run_case(write, BEFORE_EDGE, edge_number, REG_PERIOD / 2, first_stage, swept_edges);
+          run_case(write, BEFORE_EDGE, edge_number, RESET_LEAD, first_stage, TOGETHER, swept_edges);
+          run_case(write, BEFORE_EDGE, edge_number, REG_PERIOD / 2, first_stage, TOGETHER, swept_edges);
+        end
+      end
+    end
+
+    // a read waiting for its answer, up to three reg_clk periods after the
+    // acknowledge, the latest that reg_ack rises
+    for (int edge_number = 1; edge_number <= CORE_EDGES; edge_number++) begin
+      for (int skew = TOGETHER; skew <= CORE_LATE; skew++) begin
+        for (int first_stage = 0; first_stage < 2; first_stage++) begin
+          run_case(1'b0, AFTER_CORE_ACKNOWLEDGE, edge_number, RESET_LEAD, first_stage, skew_t'(skew), swept_edges);
+          run_case(1'b0, AFTER_CORE_ACKNOWLEDGE, edge_number, CORE_LEAD, first_stage, skew_t'(skew), swept_edges);
         end
       end
     end
 
     $display("regport reset: the first stage settled in %0d cases, unknowns were deposited in %0d, reg_ack rose during the core reset in %0d",
              resolved_cases, deposited_cases, answered_in_reset_cases);
+    $display("regport reset: unknowns were deposited in the core's read data in %0d cases", read_data_deposited_cases);
     if (failed_cases) begin
       $error("regport reset: FAIL, %0d of %0d cases (unknown %0d, unrequested %0d, answers %0d, data %0d, late %0d, stalled %0d)",
              failed_cases, cases, unknown_faults, unrequested_faults, answer_faults, data_faults, late_faults, stall_faults);

@@ -30,7 +30,8 @@ sim_run = $(SIM) $(3) > $(1) 2>&1; status=$$?; grep -E 'FAIL|ERROR|error:' $(1) 
 sim_fails = $(SIM) $(2) > $(1) 2>&1; status=$$?; grep -E 'FAIL|ERROR' $(1) | head -5; \
   if test $$status -eq 0; then echo "$(1): passed on a bad input"; exit 1; fi
 
-.PHONY: fourstate fourstate-selftest scan-shift scan-shift-selftest regport-reset regport-reset-selftest
+.PHONY: fourstate fourstate-selftest scan-shift scan-shift-selftest regport-reset regport-reset-selftest \
+  regport-reset-core-selftest
 
 fourstate:
 	mkdir -p $(SIM_DIR)
@@ -80,11 +81,16 @@ scan-shift-selftest:
 	$(call sim_fails,$(SIM_DIR)/scan_tiny_inverted.log,$(call SCAN_CASE_RUN,$(SIM_DIR)/scan_tiny_inverted.v))
 	$(call sim_fails,$(SIM_DIR)/scan_tiny_broken.log,$(call SCAN_CASE_RUN,$(SIM_DIR)/scan_tiny_broken.v))
 
-# release 3.1's register port, restored by the patch, must fail at the reset
-# edge on an unknown or a second answer
+# regport_release_3_2.patch restores release 3.2's register port, and
+# regport_release.patch after it release 3.1's. Release 3.1 must fail at the
+# reset edge on an unknown or a second answer, and release 3.2 on the data of
+# a read answered during a core reset that reached the request synchronizer
+# after the core.
 REGPORT_DIR := $(BUILD)/checks/regport
+REGPORT_RELEASE_3_2 := tests/cases/checks/regport_release_3_2.patch
 REGPORT_RELEASE := tests/cases/checks/regport_release.patch
 REGPORT_RUN = --top regport_reset_tb tools/sim/regport_reset_tb.sv $(SIM_LIBRARY) $(1)
+REGPORT_COPY = $(patsubst rtl/%,$(REGPORT_DIR)/$(1)/rtl/%,$(DESIGN_FILES_ifp_top))
 
 regport-reset:
 	mkdir -p $(REGPORT_DIR)
@@ -93,10 +99,19 @@ regport-reset:
 regport-reset-selftest:
 	rm -rf $(REGPORT_DIR)/release && mkdir -p $(REGPORT_DIR)/release
 	cp -r rtl $(REGPORT_DIR)/release/
+	patch -d $(REGPORT_DIR)/release -p1 --forward --no-backup-if-mismatch --quiet < $(REGPORT_RELEASE_3_2)
 	patch -d $(REGPORT_DIR)/release -p1 --forward --no-backup-if-mismatch --quiet < $(REGPORT_RELEASE)
-	$(call sim_fails,$(REGPORT_DIR)/regport_reset_release.log,$(call REGPORT_RUN,$(patsubst rtl/%,$(REGPORT_DIR)/release/rtl/%,$(DESIGN_FILES_ifp_top))))
+	$(call sim_fails,$(REGPORT_DIR)/regport_reset_release.log,$(call REGPORT_RUN,$(call REGPORT_COPY,release)))
 	grep -qE 'FAIL read, core reset [0-9.]+ ns before the edge after the acknowledge synchronizer rose.*(unknown|answered [2-9])' \
 	  $(REGPORT_DIR)/regport_reset_release.log || { echo "regport reset: the release failed, but not at the reset edge"; exit 1; }
+
+regport-reset-core-selftest:
+	rm -rf $(REGPORT_DIR)/release_3_2 && mkdir -p $(REGPORT_DIR)/release_3_2
+	cp -r rtl $(REGPORT_DIR)/release_3_2/
+	patch -d $(REGPORT_DIR)/release_3_2 -p1 --forward --no-backup-if-mismatch --quiet < $(REGPORT_RELEASE_3_2)
+	$(call sim_fails,$(REGPORT_DIR)/regport_reset_release_3_2.log,$(call REGPORT_RUN,$(call REGPORT_COPY,release_3_2)))
+	grep -qE 'FAIL read, core reset [0-9.]+ ns before core_clk edge [0-9]+ after the acknowledge rose, the synchronizer [0-9.]+ ns after the core.*(reg_rdata is [0-9a-fA-FxXzZ]*[xX]|during the core reset)' \
+	  $(REGPORT_DIR)/regport_reset_release_3_2.log || { echo "regport reset: release 3.2 failed, but not on the data of a read during the core reset"; exit 1; }
 
 # Bound rules: the bench runs below with tb/ifp_bound_rules.sv, whose checkers
 # are bound into the design's modules, on the RTL and on each mutant patch.
