@@ -21,7 +21,8 @@ flat timing            ``scripts/check_flat_timing.tcl``  final netlists and SPE
 clock slew             none                               does not apply
 four-state simulation  ``tools/sim/fourstate_tb.sv``      top RTL, synthesized netlists
 scan shift             ``tools/sim/scan_shift_tb.sv``     stitched final netlists
-register port reset    ``tools/sim/regport_reset_tb.sv``  top RTL, and release 3.1's port
+register port reset    ``tools/sim/regport_reset_tb.sv``  top RTL, and the ports of releases
+                                                          3.1 and 3.2
 antennas, strict deck  ``scripts/antenna_strict.sh``      final GDS of each level
 bound rules            ``tb/ifp_bound_rules.sv``          RTL under the testbench, and mutants
 =====================  =================================  =======================================
@@ -33,7 +34,8 @@ run-time copy and the DEF, and take the level from ``LEVEL`` and the stage
 from ``STAGE`` (``DEF``, ``REPORT`` and ``REPORTS`` override the paths). The
 simulations are the make targets ``fourstate``, ``scan-shift`` and
 ``regport-reset``, and their bad inputs run under ``fourstate-selftest``,
-``scan-shift-selftest`` and ``regport-reset-selftest``.
+``scan-shift-selftest``, ``regport-reset-selftest`` and
+``regport-reset-core-selftest``.
 
 The Makefile's sign-off target runs each check through its make
 target after the sign-off command:
@@ -46,6 +48,7 @@ target after the sign-off command:
 * ``make scan-shift``
 * ``make regport-reset``
 * ``make regport-reset-selftest``
+* ``make regport-reset-core-selftest``
 * ``make equiv``
 * ``make check-antenna``
 * ``make bound-rules``
@@ -989,9 +992,26 @@ and ``acknowledge_sync`` high
 ====================================  ================================================
 
 A deposit stays until the next assignment, so an unknown spreads as real logic
-would. No deposit is made in a register that is held in reset. The monitor
-names only signals of ``u_regport`` that release 3.1's port and the current
-one both have, so the same testbench runs on either.
+would. No deposit is made in a register that is held in reset.
+
+The core_clk side has a model of the core reset's assertion, which may reach
+the request synchronizer (``u_request_sync``) and the core's registers
+(``u_core``) up to 0.2 ns apart, in either order. Where the synchronizer is
+late, its two flops keep their values for 0.2 ns after core_rst_n falls and
+are then cleared. Only one core_clk edge fits in that time, and the core
+samples the flops before it, so holding them stands for flops that have not
+yet seen the reset. Where the core is late, the synchronizer's flops are
+cleared at the assertion and core_rst_n falls 0.2 ns later. A force on the
+reset port of one of the two instances cannot be used, because the simulator
+applies it to the whole reset net. Each skewed case therefore checks that only
+the chosen side saw the reset, and the run stops with a failure if the other
+did. A core_clk edge within 0.2 ns after the assertion may take the enable of
+the core's read data (``u_core.read_data``, which has no reset) either way, so
+every bit of the read data that such an edge changes is made unknown 1 ps
+after it. This holds whatever the enable is made of.
+
+The testbench names only signals that the register ports of releases 3.1 and
+3.2 and the current one all have, so the same testbench runs on each.
 
 Each case drives all three resets low for their minimum lengths (interface
 specification, section "Resets") with the clocks at their nominal periods and
@@ -1002,14 +1022,22 @@ is dropped for 160 ns during it. The next access starts at the falling edge at
 which reg_ack of the swept one is seen low, a read of ID after the read and a
 read of FRAME_BASE after the write.
 
-The fault that the test was written for is a reset 0.05 ns before the edge
-after the one at which acknowledge_sync rises, the edge at which request falls,
-reg_ack rises and reg_rdata loads. That placement runs for both accesses, and
-so does a sweep of the reset at 0.05 ns and at 20 ns before each reg_clk edge
-from the first after reg_req rises to one edge past the fall of reg_ack. An
-access without a reset spans 7 edges, so the sweep covers edges 1 to 8. Every
-placement runs with both values of the first stage, and two cases without a
-reset come first, which gives 70 cases.
+The fault that the reg_clk side was written for is a reset 0.05 ns before the
+edge after the one at which acknowledge_sync rises, the edge at which request
+falls, reg_ack rises and reg_rdata loads. That placement runs for both
+accesses, and so does a sweep of the reset at 0.05 ns and at 20 ns before each
+reg_clk edge from the first after reg_req rises to one edge past the fall of
+reg_ack. An access without a reset spans 7 edges, so the sweep covers edges 1
+to 8. Every placement runs with both values of the first stage, and two cases
+without a reset come first, which gives 70 cases.
+
+The core_clk side is swept with the read, once the core has raised its
+acknowledge. The reset is placed 0.05 ns and 0.15 ns before each of the first
+16 core_clk edges after ``acknowledge`` rises, which covers the three reg_clk
+periods before reg_ack rises in any phase of the two clocks. Each placement
+runs with the reset reaching both sides together, the synchronizer late and
+the core late, and with both values of the first stage. That gives 192 cases,
+and 262 in all.
 
 A case fails on any of these:
 
@@ -1019,52 +1047,84 @@ A case fails on any of these:
   the core reset.
 * An access is answered other than exactly once, or takes more than 40
   reg_clk cycles to be answered or to end.
-* A read of FRAME_BASE returns a value other than the one before the reset or
-  its reset value 0 (after the swept write, the written value or 0), or ID
-  reads other than 0x49465002.
+* The swept read is answered while core_rst_n is low and returns other than
+  the FRAME_BASE value written before the reset.
+* Any other read of FRAME_BASE returns a value other than the one before the
+  reset or its reset value 0 (after the swept write, the written value or 0),
+  or ID reads other than 0x49465002.
 
 Each failure is reported with its case and counted by check, and the run exits
 1 on any of them, on accesses without a reset that do not complete, and when
 the cases do not end within 2 ms of simulated time. ``make regport-reset`` runs
 the testbench on the RTL of the checkout and passes only on an exit of 0 and
-the line ``regport reset: N cases pass``. On the RTL of commit 6d460bd it
-passed in 1.2 s::
+the line ``regport reset: N cases pass``. On the RTL of commit 982c433 it
+passed in 3.1 s::
 
   regport reset: a read spans 7 reg_clk edges and a write 7
-  regport reset: the first stage settled in 16 cases, unknowns were deposited in 0, reg_ack rose during the core reset in 22
-  regport reset: 70 cases pass
+  regport reset: the first stage settled in 17 cases, unknowns were deposited in 0, reg_ack rose during the core reset in 136
+  regport reset: unknowns were deposited in the core's read data in 0 cases
+  regport reset: 262 cases pass
 
-In 22 cases reg_ack rose while core_rst_n was low, at the latest on the third
-reg_clk edge of the reset and with the data loaded before it, as the interface
-specification's section "Resets" allows.
+In 136 cases reg_ack rose while core_rst_n was low, at the latest on the third
+reg_clk edge of the reset and with the data read before it, as the interface
+specification's section "Resets" requires. The core's read data loads under a
+single register that the reset clears, so no edge after the assertion changed
+it.
 
-``make regport-reset-selftest`` applies ``tests/cases/checks/regport_release.patch``
-to a copy of ``rtl``, which restores release 3.1's register port, whose core
-reset also cleared the acknowledge synchronizer through a reset synchronizer
-on reg_clk. The target passes only when the testbench fails there, with an
-unknown or a second answer in the read whose reset falls 0.05 ns before the
-edge after acknowledge_sync rises. It failed in 16 of the 70 cases, the 16 in
-which unknowns were deposited (that placement for both accesses, and the
-reset 0.05 ns before edges 4, 5 and 6, of which edge 4 is the edge of the
-fault). The run took 1.6 s, the copy included::
+``make regport-reset-selftest`` applies ``tests/cases/checks/regport_release_3_2.patch``
+and then ``tests/cases/checks/regport_release.patch`` to a copy of ``rtl``,
+which restores release 3.1's register port, whose core reset also cleared the
+acknowledge synchronizer through a reset synchronizer on reg_clk. The target
+passes only when the testbench fails there, with an unknown or a second answer
+in the read whose reset falls 0.05 ns before the edge after acknowledge_sync
+rises. It failed in 17 of the 262 cases, the 17 in which unknowns were
+deposited at the reg_clk crossing. Sixteen are those of the reg_clk sweep (that
+placement for both accesses, and the reset 0.05 ns before edges 4, 5 and 6, of
+which edge 4 is the edge of the fault). The other is a read with the reset
+0.15 ns before core_clk edge 13, reaching both sides together, where the
+acknowledge synchronizer was cleared just before a reg_clk edge. The run took
+4.0 s, the copy included::
 
   FAIL read, core reset 0.05 ns before the edge after the acknowledge synchronizer rose, first stage 0: request is unknown at 6068.000 ns
   FAIL read, core reset 0.05 ns before the edge after the acknowledge synchronizer rose, first stage 0: reg_ack is unknown at 6068.000 ns
   FAIL read, core reset 0.05 ns before the edge after the acknowledge synchronizer rose, first stage 0: reg_rdata is XXXXX002 while reg_ack is high at 6068.000 ns
-  regport reset: FAIL, 16 of 70 cases (unknown 5528, unrequested 0, answers 24, data 20, late 0, stalled 56)
+  regport reset: FAIL, 17 of 262 cases (unknown 6028, unrequested 0, answers 26, data 22, late 0, stalled 60)
 
 The unknown reg_rdata is the mixture of ID (0x49465002) and the FRAME_BASE
 value of the case (0xC3A50002).
 
+``make regport-reset-core-selftest`` applies only
+``tests/cases/checks/regport_release_3_2.patch``, which restores release 3.2's
+register port. Its core loaded the read data while the request synchronizer's
+output was high and the flop ``served`` was low, two registers that the core
+reset clears. The target passes only when the testbench fails there on an
+unknown or wrong reg_rdata, in a read whose reset reached the synchronizer
+after the core. It failed in 39 of the 262 cases, all of that order, with the
+reset before core_clk edges 2 to 11 after the acknowledge rose. In each,
+``served`` cleared while the synchronizer's output was still high, the edge
+reloaded the read data from the FRAME_BASE register that the reset was
+clearing, and the read was answered during the reset with the changed bits
+unknown. The run took 3.0 s, the copy included::
+
+  FAIL read, core reset 0.05 ns before core_clk edge 2 after the acknowledge rose, the synchronizer 0.20 ns after the core, first stage 0: reg_rdata is XXXX00XX while reg_ack is high at 213348.000 ns
+  FAIL read, core reset 0.05 ns before core_clk edge 2 after the acknowledge rose, the synchronizer 0.20 ns after the core, first stage 0: FRAME_BASE read 0xXXXX00XX during the core reset, not 0xc3a50056 at 213388.000 ns
+  regport reset: FAIL, 39 of 262 cases (unknown 58, unrequested 0, answers 0, data 39, late 0, stalled 0)
+
+The unknown bits are those in which the FRAME_BASE value of the case
+(0xC3A50056) differs from its reset value 0.
+
 The test is a sweep of fixed placements and no proof. It models a setup window
 only, with no hold window, clock-to-output delay, or recovery and removal of
-the reset pins, and nothing on the core_clk side, such as the request
-synchronizer's first stage or the core's registers at the reset's assertion.
-Unknowns are deposited only for the three signals in the table. The
+the reset pins. On the core_clk side the skew lies between the request
+synchronizer and the core as a whole, not between registers within the core,
+and it is swept only in reads of FRAME_BASE whose acknowledge has risen. Only
+the core's read data is made unknown at an edge that races the assertion.
+Unknowns are deposited only for the signals named above. The
 registers request and reg_ack take an unknown whatever the port's state, which
-is pessimistic where their next value does not depend on acknowledge_sync. On the release, edges 5
-and 6 fail in this way on the fall of reg_ack after reg_req has fallen, where
-the unknown stands for a metastable reg_ack rather than a wrong answer.
+is pessimistic where their next value does not depend on acknowledge_sync. On
+release 3.1, edges 5 and 6 fail in this way on the fall of reg_ack after
+reg_req has fallen, where the unknown stands for a metastable reg_ack rather
+than a wrong answer.
 
 Test inputs
 -----------
@@ -1094,7 +1154,9 @@ file                                            use
 ``tests/cases/checks/spacing_gds.py``           copies a level's GDS with one Metal2
                                                 rectangle 0.20 um beside a wire
 ``tests/cases/checks/regport_release.patch``    restores release 3.1's register port in
-                                                a copy of ``rtl``
+                                                a copy of ``rtl`` after
+                                                ``regport_release_3_2.patch`` beside it,
+                                                which restores release 3.2's
 ==============================================  =========================================
 
 The small case routed with the signal layers (``CASE=route``) is the bad input
