@@ -15,7 +15,7 @@ J11 from the review of the 140 MHz speed grade and of Magic's full rules for
 release 3.0 (J10 and J11 from the Magic runs on release 3.0's layouts). Rows
 T1 to T5 come from the review of the derivative in two rows of two (release
 3.1) and T6 to T8 from its first layouts. Row V1 was found in release 3.1's register
-port after its layouts.
+port after its layouts, and row V2 in release 3.2's.
 
 .. list-table::
    :header-rows: 1
@@ -577,3 +577,20 @@ port after its layouts.
        in the reset's first three reg_clk cycles.
      - make regport-reset (passes), make regport-reset-selftest (the port
        of release 3.1 fails), the sign-off command's crossing check.
+   * - V2
+     - The core's read data, which has no reset, loaded under request &&
+       !served, the request synchronizer's output and a flop of the core,
+       both cleared by the core reset at slightly different moments. With a
+       served read waiting for its answer, a core_clk edge between the two
+       clears reloaded the read data from registers that the reset was
+       clearing, and the read was answered during the reset with that value.
+       The hold registers on reg_clk loaded under four flops that the port
+       reset clears.
+     - serious
+     - The read data loads under read_load, one register that a core reset
+       can only lower, and the acknowledge rises a cycle after the load. The
+       hold registers load under the port's idle register with reg_req and
+       the acknowledge's synchronizer.
+     - make regport-reset (passes), make regport-reset-core-selftest (the
+       port of release 3.2 fails), make regport-reset-selftest (the port of
+       release 3.1 fails). No test skews the port reset's assertion.
