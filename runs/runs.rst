@@ -145,4 +145,14 @@ MHz
 ifp_top_2x2,        sign-off (PASS)  +0.261    0        +0.055    39 edges    0           63.2      Release 3.2
 release 3.2, 140
 MHz
+ifp_top, release    sign-off (PASS)  +0.566    0        +0.059    3 edges     0           26.4      Release 3.3
+3.3, 130 MHz
+ifp_top, release    sign-off (PASS)  +0.032    0        +0.059    3 edges     0           26.4      Release 3.3
+3.3, 140 MHz
+ifp_top_2x2,        sign-off (PASS)  +0.619    0        +0.062    69 edges    0           63.3      Release 3.3
+release 3.3, 130
+MHz
+ifp_top_2x2,        sign-off (PASS)  +0.085    0        +0.062    69 edges    0           63.3      Release 3.3
+release 3.3, 140
+MHz
 ==================  ===============  ========  =======  ========  ==========  ==========  ========  =========================

@@ -38,19 +38,19 @@ ifp_top,bench_frames_per_s,505
 ifp_top,bench_merge_port_occupancy_pct,25.5
 ifp_top,bench_scene_end_ns,2.30377e+06
 ifp_top,bench_scene_start_ns,186262
-ifp_top,cell_area_um2,299583
+ifp_top,cell_area_um2,299283
 ifp_top,core_area_um2,6.21904e+06
 ifp_top,die_area_um2,6.24179e+06
-ifp_top,excepted_endpoints,838
+ifp_top,excepted_endpoints,842
 ifp_top,exceptions,18
-ifp_top,hold_slack_ns,0.06825
+ifp_top,hold_slack_ns,0.058717
 ifp_top,max_delays_ns,57.692
 ifp_top,period_ns,7.692
-ifp_top,power_mw,85.2437
-ifp_top,setup_slack_ns,0.615928
+ifp_top,power_mw,85.1882
+ifp_top,setup_slack_ns,0.56647
 ifp_top,synth_cells,8198
-ifp_top,timed_endpoints,14191
-ifp_top,wire_length_um,2.33519e+06
+ifp_top,timed_endpoints,14199
+ifp_top,wire_length_um,2.31079e+06
 ifp_top-eco,bench_cycles,275287
 ifp_top-eco,bench_frames_per_s,505
 ifp_top-eco,bench_merge_port_occupancy_pct,25.5
@@ -74,54 +74,54 @@ ifp_top_140,bench_frames_per_s,505
 ifp_top_140,bench_merge_port_occupancy_pct,25.5
 ifp_top_140,bench_scene_end_ns,2.15236e+06
 ifp_top_140,bench_scene_start_ns,186263
-ifp_top_140,cell_area_um2,299583
+ifp_top_140,cell_area_um2,299283
 ifp_top_140,core_area_um2,6.21904e+06
 ifp_top_140,die_area_um2,6.24179e+06
-ifp_top_140,excepted_endpoints,838
+ifp_top_140,excepted_endpoints,842
 ifp_top_140,exceptions,18
-ifp_top_140,hold_slack_ns,0.06825
+ifp_top_140,hold_slack_ns,0.058717
 ifp_top_140,max_delays_ns,57.142
 ifp_top_140,period_ns,7.142
-ifp_top_140,power_mw,90.8337
+ifp_top_140,power_mw,90.7702
 ifp_top_140,rows_per_s,543.911
-ifp_top_140,setup_slack_ns,0.081928
+ifp_top_140,setup_slack_ns,0.03247
 ifp_top_140,synth_cells,8198
-ifp_top_140,timed_endpoints,14191
-ifp_top_140,wire_length_um,2.33519e+06
+ifp_top_140,timed_endpoints,14199
+ifp_top_140,wire_length_um,2.31079e+06
 ifp_top_2x2,bench_cycles,275287
 ifp_top_2x2,bench_frames_per_s,505
 ifp_top_2x2,bench_merge_port_occupancy_pct,25.5
 ifp_top_2x2,bench_scene_end_ns,2.30377e+06
 ifp_top_2x2,bench_scene_start_ns,186262
-ifp_top_2x2,cell_area_um2,284166
+ifp_top_2x2,cell_area_um2,284698
 ifp_top_2x2,core_area_um2,633516
 ifp_top_2x2,die_area_um2,5.55431e+06
-ifp_top_2x2,excepted_endpoints,838
+ifp_top_2x2,excepted_endpoints,842
 ifp_top_2x2,exceptions,18
-ifp_top_2x2,hold_slack_ns,0.055415
+ifp_top_2x2,hold_slack_ns,0.062346
 ifp_top_2x2,max_delays_ns,57.692
 ifp_top_2x2,period_ns,7.692
-ifp_top_2x2,power_mw,83.5986
-ifp_top_2x2,setup_slack_ns,0.794782
+ifp_top_2x2,power_mw,83.995
+ifp_top_2x2,setup_slack_ns,0.619313
 ifp_top_2x2,synth_cells,8198
-ifp_top_2x2,timed_endpoints,14191
-ifp_top_2x2,wire_length_um,1.71611e+06
+ifp_top_2x2,timed_endpoints,14199
+ifp_top_2x2,wire_length_um,1.77392e+06
 ifp_top_2x2_140,bench_cycles,275287
 ifp_top_2x2_140,bench_frames_per_s,505
 ifp_top_2x2_140,bench_merge_port_occupancy_pct,25.5
 ifp_top_2x2_140,bench_scene_end_ns,2.15236e+06
 ifp_top_2x2_140,bench_scene_start_ns,186263
-ifp_top_2x2_140,cell_area_um2,284166
+ifp_top_2x2_140,cell_area_um2,284698
 ifp_top_2x2_140,core_area_um2,633516
 ifp_top_2x2_140,die_area_um2,5.55431e+06
-ifp_top_2x2_140,excepted_endpoints,838
+ifp_top_2x2_140,excepted_endpoints,842
 ifp_top_2x2_140,exceptions,18
-ifp_top_2x2_140,hold_slack_ns,0.055415
+ifp_top_2x2_140,hold_slack_ns,0.062346
 ifp_top_2x2_140,max_delays_ns,57.142
 ifp_top_2x2_140,period_ns,7.142
-ifp_top_2x2_140,power_mw,89.1435
+ifp_top_2x2_140,power_mw,89.5715
 ifp_top_2x2_140,rows_per_s,543.911
-ifp_top_2x2_140,setup_slack_ns,0.260783
+ifp_top_2x2_140,setup_slack_ns,0.085314
 ifp_top_2x2_140,synth_cells,8198
-ifp_top_2x2_140,timed_endpoints,14191
-ifp_top_2x2_140,wire_length_um,1.71611e+06
+ifp_top_2x2_140,timed_endpoints,14199
+ifp_top_2x2_140,wire_length_um,1.77392e+06
