@@ -535,8 +535,8 @@ rows    strip (um)    free area (um2)  utilization
 
 The table counts the free area as it was counted up to release 3.0, with
 the channels' placement blockages as free. On the measure of section
-"Floorplan" release 3.2's top reads 26.7% placed with the spares, and 28.2%
-and 26.4% routed with and without them (release 3.2 run). The utilization
+"Floorplan" release 3.3's top reads 26.6% placed with the spares, and 28.2%
+and 26.4% routed with and without them (release 3.3 run). The utilization
 in the table is that of the routed cell area, 277,121 um2. The 62%
 target would need 446,969 um2 of free area, a strip of about 40 rows, which
 is lower than the buffer itself, so the top cannot reach 62% while the
@@ -697,8 +697,8 @@ rows    strip (um)    free area (um2)  without spares   with spares       routin
 ======  ============  ===============  ===============  ================  ===========================
 
 The setup slack is the flow's at 140 MHz. The strip has 92 rows, the middle
-of the band, and the outline is then 5.55 mm2. Release 3.2's layout, with
-the mended register port, is at 63.2% without spares and 65.3% with them. Global routing leaves about
+of the band, and the outline is then 5.55 mm2. Release 3.3's layout is at
+63.3% without spares and 65.5% with them. Global routing leaves about
 150 gcell edges with a wire or two more than their free tracks, and detailed
 routing ends with no violation, every west-east net crossing the merge
 buffer's span.
@@ -945,21 +945,21 @@ the two clock branches below their common buffer, the lead must be at least
 against 0.19 ns to spare at 130 MHz with no lead. A lead takes the same time
 from the setup of the memory's own inputs on that port (the read address and
 enable, launched by registers on the common tree) and gives it to their
-hold. Those inputs have more than 3 ns of setup slack, so the merge buffer's
-read port may lead by up to 0.7 ns. The flow aims at the largest lead within
-0.6 ns at global routing, which grows by about 0.1 ns in the routed
-database. The other memories stay within the plan's 0.5 ns, and the register
+hold. Those inputs have more than 2.8 ns of setup slack, so the merge
+buffer's read port may lead by up to 0.7 ns. The flow aims at the largest
+lead within 0.6 ns at global routing, which moves by up to about 0.1 ns
+either way in the routed database. The other memories stay within the plan's 0.5 ns, and the register
 table (4.99 ns from clock to data) is not advanced. The block's layouts of
-release 3.2 give these leads at slow (flow's last stage,
+release 3.3 give these leads at slow (flow's last stage,
 ``reports/memory_clocks_eco.rpt``):
 
 =======================  =========  ============  =========  ============  ============
 memory port              level      clock to      lead (ns)  setup at      hold at
                                     data (ns)                inputs (ns)   inputs (ns)
 =======================  =========  ============  =========  ============  ============
-merge buffer, read (B)   top        6.56          0.528      3.738         0.207
-merge buffer, write (A)  top        none          none       3.439         0.102
-register table           top        4.99          -0.019     2.673         0.249
+merge buffer, read (B)   top        6.56          0.444      2.839         0.252
+merge buffer, write (A)  top        none          none       3.603         0.097
+register table           top        4.99          -0.020     1.881         0.135
 lane bank 0              partition  5.13          0.420      0.713         0.114
 lane bank 1              partition  5.13          0.375      0.811         0.087
 corner-turn bank A       partition  6.42          0.488      2.725         0.140
@@ -970,7 +970,7 @@ window table             partition  4.99          0.445      2.383         0.130
 The slacks are at 140 MHz, setup at slow and hold the worse of slow and
 fast.
 
-Release 3.2 draws 18.03 mW in each partition and 90.83 mW in the block at
-140 MHz, and 16.84 mW and 85.24 mW at 130 MHz (release 3.2 sign-off runs).
+Release 3.3 draws 18.03 mW in each partition and 90.77 mW in the block at
+140 MHz, and 16.84 mW and 85.19 mW at 130 MHz (release 3.3 sign-off runs).
 The flow's sizing for 140 MHz costs the 130 MHz grade 0.24 mW a partition
 against release 2.0.
