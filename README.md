@@ -100,10 +100,10 @@ The block's 140 MHz margin is thin: +0.032 ns at sign-off and +0.015 ns in
 the flat timing check, on the merge buffer's read, whose clock lead the flow
 gave as 0.444 ns (release 3.2: 0.528 ns). It was not tuned.
 
-CI passed at commit 87388ea, the release commit, in 20 minutes. The
-commits after it change records and documents only. Every figure below is
-from the release 3.3 run at commit 87388ea unless the row names another
-run.
+CI passed at commit 87388ea, the release commit, in 20 minutes, and at
+commit a877e85, which holds these records, in 15 minutes. The commits after
+the release change records and documents only. Every figure below is from
+the release 3.3 run at commit 87388ea unless the row names another run.
 
 ### The block, `ifp_top`
 
