@@ -42,11 +42,12 @@ module ifp_regport (
   // while request and reg_ack are low, so requests are taken from the second
   // cycle out of reset, and the hold registers never load while the core may
   // still serve an abandoned access. The hold registers have no reset and
-  // the core reads them across a reset of this side, so their enable takes
-  // one register of this side's state, open, which a reset can only lower;
-  // the acknowledge's synchronizer, the other register in it, is high while
-  // the port is open only after a reset that abandoned an access, when no
-  // access waits in the core.
+  // the core reads them across a reset of this side, as it reads the
+  // request, so their enable and the request's rise take open, which a reset
+  // can only lower. They also take the acknowledge's synchronizer inverted,
+  // which this reset clears, but that synchronizer is low whenever the port
+  // is open, since the reset's minimum length covers the core's acknowledge
+  // falling, so clearing it first opens neither.
   // request side: idle (request 0, ack 0), waiting (1, 0), done (0, 1)
   logic request_next;
   logic reg_ack_next;

@@ -85,18 +85,25 @@ module ifp_regport_core (
 
   // access handshake
   // A read is taken at one edge, its read data loaded at the next under the
-  // enable read_load, and the acknowledge raised at the one after. The read
-  // data has no reset, so its enable is the output of one register, which a
-  // core reset can only lower: the reset's assertion reaches the core's
-  // registers and the request synchronizer at different moments, and an
-  // enable made from several of them could rise for a moment and reload the
-  // read data from registers the same reset is clearing. A reset that meets
-  // the load holds the acknowledge low, and the access is served again after
-  // the reset. Once the acknowledge may rise, read_load is low and stays low
-  // through a core reset, so the data that an acknowledge is answered with
-  // does not change.
+  // enable read_load, and the acknowledge raised at the one after; a write
+  // is applied when taken and acknowledged at the next edge. The read data
+  // has no reset and the acknowledge crosses to reg_clk, whose side samples
+  // it through a core reset, so each takes its next value only from
+  // registers that a core reset can only lower, and falls or holds when any
+  // of them falls: the reset's assertion reaches the core's registers and
+  // the request synchronizer at different moments, and a next value that
+  // rose when one of them cleared could reload the read data, or raise the
+  // acknowledge at a load edge that the reset had already taken, from
+  // registers the same reset is clearing. The read data loads under
+  // read_load. The acknowledge rises from ready, which the load or the write
+  // sets for one cycle, and holds while the request is high. A reset that
+  // meets the load or the write holds the acknowledge low, and the access is
+  // served again after the reset. Once the acknowledge may rise, read_load
+  // is low and stays low through a core reset, so the data that an
+  // acknowledge is answered with does not change.
   logic served;
   logic read_load;
+  logic ready;
 
   assign access = request && !served;
   assign write_access = access && hold_write;
@@ -105,6 +112,7 @@ module ifp_regport_core (
     if (!rst_n) begin
       served <= 1'b0;
       read_load <= 1'b0;
+      ready <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       if (access) begin
@@ -113,7 +121,8 @@ module ifp_regport_core (
         served <= 1'b0;
       end
       read_load <= access && !hold_write;
-      acknowledge <= served && !read_load;
+      ready <= write_access || read_load;
+      acknowledge <= ready || (acknowledge && request);
     end
   end
 
