@@ -28,6 +28,14 @@ module regport_reset_tb;
   localparam int PRINTED_LIMIT = 40;
   localparam real TIME_LIMIT = 2.0e6;
 
+  // two core resets, the second meeting the read's load edge
+  localparam real FIRST_RESET_DELAY = 0.5;
+  localparam real SECOND_RESET_LEAD = 0.1;
+  localparam real RELEASE_LEAD = CORE_PERIOD / 4;
+  localparam real NEAR_GAP = 0.012;
+  localparam real FAR_GAP = 3.0;
+  localparam real TIME_TOLERANCE = 0.0005;
+
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
   localparam logic [15:0] ADDRESS_FRAME_BASE = 16'h000C;
   localparam logic [31:0] IDENTIFICATION = 32'h4946_5002;
@@ -35,6 +43,7 @@ module regport_reset_tb;
 
   typedef enum {NO_RESET, AFTER_ACKNOWLEDGE, BEFORE_EDGE, AFTER_CORE_ACKNOWLEDGE} placement_t;
   typedef enum {TOGETHER, SYNCHRONIZER_LATE, CORE_LATE} skew_t;
+  typedef enum {EVERY_FLOP, READ_LOAD_FIRST, SERVED_FIRST} reach_t;
 
   logic core_clk = 1'b0;
   logic sensor_clk = 1'b0;
@@ -64,9 +73,21 @@ module regport_reset_tb;
   wire [131:0] sensor_out;
   wire [19:0]  scan_out;
 
+  // the two clocks' phase drifts by only 8 ps in 200 ns, so a case that needs
+  // a core_clk edge at a given distance from a reg_clk edge stretches one low
+  // phase of core_clk while the core is in reset
+  realtime core_low_stretch = 0.0;
+
   initial begin
     #(CORE_PERIOD * 0.3);
-    forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
+    forever begin
+      #(CORE_PERIOD / 2) core_clk = 1'b1;
+      #(CORE_PERIOD / 2) core_clk = 1'b0;
+      if (core_low_stretch > 0.0) begin
+        #(core_low_stretch);
+        core_low_stretch = 0.0;
+      end
+    end
   end
 
   initial begin
@@ -253,6 +274,14 @@ module regport_reset_tb;
       end
     end
   end
+
+  // latest rising edges
+  realtime core_rise_time = -1.0;
+  realtime reg_rise_time = -1.0;
+
+  always @(posedge core_clk) core_rise_time = $realtime;
+
+  always @(posedge reg_clk) reg_rise_time = $realtime;
 
   // edges of the access and of the core reset
   always @(posedge reg_clk) begin
@@ -465,29 +494,8 @@ module regport_reset_tb;
     endcase
   endfunction
 
-  // edge 1 is the first rising reg_clk edge after reg_req rises, or for
-  // AFTER_CORE_ACKNOWLEDGE the first core_clk edge after the acknowledge rises
-  task automatic run_case(input bit write, input placement_t placement, input int edge_number,
-                          input real lead, input bit first_stage, input skew_t skew,
-                          output int swept_edges);
-    logic [31:0] written;
-    logic [31:0] rewritten;
-    logic [31:0] data;
-    int cycles;
-    bit swept_in_reset;
-
-    written = 32'hC3A5_0000 + cases;
-    rewritten = 32'h3C5A_8000 + cases;
-    resolution = first_stage;
-    case (placement)
-      NO_RESET: case_name = $sformatf("%s, no core reset", write ? "write" : "read");
-      AFTER_ACKNOWLEDGE: case_name = $sformatf("%s, core reset %0.2f ns before the edge after the acknowledge synchronizer rose, first stage %0d",
-                                               write ? "write" : "read", lead, first_stage);
-      AFTER_CORE_ACKNOWLEDGE: case_name = $sformatf("%s, core reset %0.2f ns before core_clk edge %0d after the acknowledge rose, %s, first stage %0d",
-                                                    write ? "write" : "read", lead, edge_number, skew_name(skew), first_stage);
-      default: case_name = $sformatf("%s, core reset %0.2f ns before edge %0d, first stage %0d",
-                                     write ? "write" : "read", lead, edge_number, first_stage);
-    endcase
+  task automatic begin_case(input string name);
+    case_name = name;
     checking = 0;
     case_faults = 0;
     case_resolved = 0;
@@ -498,6 +506,66 @@ module regport_reset_tb;
 
     reset_all();
     checking = 1;
+  endtask
+
+  task automatic end_case();
+    int cycles;
+
+    // a late or second answer shows as one without a request
+    cycles = 0;
+    while (!reset_placed && cycles < ACCESS_LIMIT) begin
+      @(negedge reg_clk);
+      cycles++;
+    end
+    if (!reset_placed) fault(stall_faults, "the core reset did not end");
+    repeat (IDLE_CYCLES) @(negedge reg_clk);
+
+    cases++;
+    if (case_faults) failed_cases++;
+    if (case_resolved) resolved_cases++;
+    if (case_deposited) deposited_cases++;
+    if (case_answered_in_reset) answered_in_reset_cases++;
+    if (case_read_data_deposited) read_data_deposited_cases++;
+  endtask
+
+  function automatic bit near(input realtime first, input realtime second);
+    return first - second < TIME_TOLERANCE && second - first < TIME_TOLERANCE;
+  endfunction
+
+  task automatic misplaced(input string what);
+    $fatal(1, "regport reset: FAIL %s: %s at %0.3f ns, so the case was not placed", case_name, what, $realtime);
+  endtask
+
+  function automatic string reach_name(input reach_t reach);
+    case (reach)
+      READ_LOAD_FIRST: return $sformatf("reaching read_load %0.2f ns before the rest", SETUP_WINDOW);
+      SERVED_FIRST: return $sformatf("reaching served %0.2f ns before the rest", SETUP_WINDOW);
+      default: return "reaching every flop at once";
+    endcase
+  endfunction
+
+  // edge 1 is the first rising reg_clk edge after reg_req rises, or for
+  // AFTER_CORE_ACKNOWLEDGE the first core_clk edge after the acknowledge rises
+  task automatic run_case(input bit write, input placement_t placement, input int edge_number,
+                          input real lead, input bit first_stage, input skew_t skew,
+                          output int swept_edges);
+    logic [31:0] written;
+    logic [31:0] rewritten;
+    logic [31:0] data;
+    bit swept_in_reset;
+
+    written = 32'hC3A5_0000 + cases;
+    rewritten = 32'h3C5A_8000 + cases;
+    resolution = first_stage;
+    case (placement)
+      NO_RESET: begin_case($sformatf("%s, no core reset", write ? "write" : "read"));
+      AFTER_ACKNOWLEDGE: begin_case($sformatf("%s, core reset %0.2f ns before the edge after the acknowledge synchronizer rose, first stage %0d",
+                                              write ? "write" : "read", lead, first_stage));
+      AFTER_CORE_ACKNOWLEDGE: begin_case($sformatf("%s, core reset %0.2f ns before core_clk edge %0d after the acknowledge rose, %s, first stage %0d",
+                                                   write ? "write" : "read", lead, edge_number, skew_name(skew), first_stage));
+      default: begin_case($sformatf("%s, core reset %0.2f ns before edge %0d, first stage %0d",
+                                    write ? "write" : "read", lead, edge_number, first_stage));
+    endcase
     access(1'b1, ADDRESS_FRAME_BASE, written, data);
     access(1'b0, ADDRESS_FRAME_BASE, '0, data);
     if (data !== written) fault(data_faults, $sformatf("FRAME_BASE read back %s, written %s", hex(data), hex(written)));
@@ -533,22 +601,122 @@ module regport_reset_tb;
       if (data !== IDENTIFICATION) fault(data_faults, $sformatf("ID read %s, not %s", hex(data), hex(IDENTIFICATION)));
     end
 
-    // a late or second answer shows as one without a request
-    cycles = 0;
-    while (!reset_placed && cycles < ACCESS_LIMIT) begin
-      @(negedge reg_clk);
-      cycles++;
-    end
-    if (!reset_placed) fault(stall_faults, "the core reset did not end");
-    repeat (IDLE_CYCLES) @(negedge reg_clk);
-
-    cases++;
-    if (case_faults) failed_cases++;
-    if (case_resolved) resolved_cases++;
-    if (case_deposited) deposited_cases++;
-    if (case_answered_in_reset) answered_in_reset_cases++;
-    if (case_read_data_deposited) read_data_deposited_cases++;
+    end_case();
   endtask
+
+  // release 3.2 and older have no read_load, so their self-tests define
+  // REGPORT_WITHOUT_READ_LOAD to build the bench without these cases
+`ifndef REGPORT_WITHOUT_READ_LOAD
+  // core_clk edge 1 is the first after the first reset ends, the read is
+  // taken at edge 5 and its data loaded at edge 6
+  task automatic place_two_resets(input int met_edge, input reach_t reach, input real gap);
+    realtime first_dropped;
+    realtime first_edge;
+    realtime reg_edge;
+    realtime taken;
+    realtime met;
+    realtime pin_dropped;
+    int periods;
+
+    // first reset, before the request reaches the core
+    @(posedge reg_clk);
+    #(FIRST_RESET_DELAY);
+    if (dut.u_regport.request !== 1'b1 || dut.u_regport.u_core.request !== 1'b0
+        || dut.u_regport.u_core.served !== 1'b0) begin
+      misplaced("the request had not risen, or had already reached the core");
+    end
+    first_dropped = $realtime;
+    core_reset_dropped = first_dropped;
+    core_rst_n = 1'b0;
+
+    // release placed for the met edge to fall gap before a reg_clk edge
+    @(posedge core_clk);
+    reg_edge = reg_rise_time + REG_PERIOD;
+    first_edge = reg_edge - gap - (met_edge - 1) * CORE_PERIOD;
+    while (first_edge - RELEASE_LEAD < first_dropped + CORE_RESET || first_edge < $realtime + CORE_PERIOD) begin
+      reg_edge += REG_PERIOD;
+      first_edge += REG_PERIOD;
+    end
+    periods = int'($floor((first_edge - $realtime - CORE_PERIOD) / CORE_PERIOD));
+    core_low_stretch = first_edge - $realtime - CORE_PERIOD - periods * CORE_PERIOD;
+    #(first_edge - RELEASE_LEAD - $realtime);
+    core_rst_n = 1'b1;
+
+    @(posedge core_clk);
+    if (!near($realtime, first_edge)) misplaced("core_clk edge 1 is off its time");
+    repeat (3) @(posedge core_clk);
+    #(DEPOSIT_DELAY);
+    if (dut.u_regport.u_core.request !== 1'b1 || dut.u_regport.u_core.served !== 1'b0) begin
+      misplaced("the request did not reach the core at core_clk edge 4");
+    end
+    @(posedge core_clk);
+    taken = $realtime;
+    #(DEPOSIT_DELAY);
+    if (dut.u_regport.u_core.served !== 1'b1 || dut.u_regport.u_core.read_load !== 1'b1) begin
+      misplaced("the core did not take the read at core_clk edge 5");
+    end
+
+    // second reset, reaching one flop early by a force
+    met = taken + (met_edge - 5) * CORE_PERIOD;
+    #(met - SECOND_RESET_LEAD - $realtime);
+    if (!near(core_rise_time, met - CORE_PERIOD)) misplaced($sformatf("core_clk edge %0d is off its time", met_edge - 1));
+    core_reset_dropped = $realtime;
+    case (reach)
+      READ_LOAD_FIRST: force dut.u_regport.u_core.read_load = 1'b0;
+      SERVED_FIRST: force dut.u_regport.u_core.served = 1'b0;
+      default: core_rst_n = 1'b0;
+    endcase
+    pin_dropped = $realtime;
+    if (reach != EVERY_FLOP) begin
+      #(SETUP_WINDOW);
+      core_rst_n = 1'b0;
+      pin_dropped = $realtime;
+      if (reach == READ_LOAD_FIRST) begin
+        release dut.u_regport.u_core.read_load;
+      end else begin
+        release dut.u_regport.u_core.served;
+      end
+    end
+
+    if ($realtime < reg_edge + DEPOSIT_DELAY) #(reg_edge + DEPOSIT_DELAY - $realtime);
+    if (!near(core_rise_time, met) || !near(reg_rise_time, reg_edge) || !near(reg_edge - met, gap)) begin
+      misplaced($sformatf("core_clk edge %0d is not %0.3f ns before the reg_clk edge at %0.3f ns (latest edges at %0.3f and %0.3f ns)",
+                          met_edge, gap, reg_edge, core_rise_time, reg_rise_time));
+    end
+    #(CORE_RESET - ($realtime - pin_dropped));
+    core_rst_n = 1'b1;
+    reset_placed = 1;
+  endtask
+
+  // a read of ID waits through one core reset, and a second one meets its
+  // load edge or the edge after
+  task automatic run_two_reset_case(input int met_edge, input reach_t reach, input real gap, input bit first_stage);
+    logic [31:0] written;
+    logic [31:0] data;
+
+    written = 32'hC3A5_0000 + cases;
+    resolution = first_stage;
+    begin_case($sformatf("read, two core resets, the second %0.2f ns before core_clk edge %0d after the first, %s, reg_clk edge %0.3f ns after that edge, first stage %0d",
+                         SECOND_RESET_LEAD, met_edge, reach_name(reach), gap, first_stage));
+
+    // the core's read data then holds the written value
+    access(1'b1, ADDRESS_FRAME_BASE, written, data);
+    access(1'b0, ADDRESS_FRAME_BASE, '0, data);
+    if (data !== written) fault(data_faults, $sformatf("FRAME_BASE read back %s, written %s", hex(data), hex(written)));
+
+    reset_placed = 0;
+    fork
+      place_two_resets(met_edge, reach, gap);
+    join_none
+    access(1'b0, ADDRESS_ID, '0, data);
+    if (data !== IDENTIFICATION) fault(data_faults, $sformatf("ID read %s, not %s", hex(data), hex(IDENTIFICATION)));
+
+    access(1'b0, ADDRESS_FRAME_BASE, '0, data);
+    if (data !== FRAME_BASE_RESET) fault(data_faults, $sformatf("FRAME_BASE read %s after the resets, not its reset value", hex(data)));
+
+    end_case();
+  endtask
+`endif
 
   initial begin
     int read_edges;
@@ -588,6 +756,19 @@ module regport_reset_tb;
         end
       end
     end
+
+`ifndef REGPORT_WITHOUT_READ_LOAD
+    for (int met_edge = 6; met_edge <= 7; met_edge++) begin
+      for (int reach = EVERY_FLOP; reach <= SERVED_FIRST; reach++) begin
+        for (int first_stage = 0; first_stage < 2; first_stage++) begin
+          run_two_reset_case(met_edge, reach_t'(reach), NEAR_GAP, first_stage);
+          run_two_reset_case(met_edge, reach_t'(reach), FAR_GAP, first_stage);
+        end
+      end
+    end
+`else
+    $display("regport reset: the cases with two core resets are left out");
+`endif
 
     $display("regport reset: the first stage settled in %0d cases, unknowns were deposited in %0d, reg_ack rose during the core reset in %0d",
              resolved_cases, deposited_cases, answered_in_reset_cases);

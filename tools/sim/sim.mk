@@ -31,7 +31,7 @@ sim_fails = $(SIM) $(2) > $(1) 2>&1; status=$$?; grep -E 'FAIL|ERROR' $(1) | hea
   if test $$status -eq 0; then echo "$(1): passed on a bad input"; exit 1; fi
 
 .PHONY: fourstate fourstate-selftest scan-shift scan-shift-selftest regport-reset regport-reset-selftest \
-  regport-reset-core-selftest
+  regport-reset-core-selftest regport-reset-two-resets-selftest
 
 fourstate:
 	mkdir -p $(SIM_DIR)
@@ -81,15 +81,19 @@ scan-shift-selftest:
 	$(call sim_fails,$(SIM_DIR)/scan_tiny_inverted.log,$(call SCAN_CASE_RUN,$(SIM_DIR)/scan_tiny_inverted.v))
 	$(call sim_fails,$(SIM_DIR)/scan_tiny_broken.log,$(call SCAN_CASE_RUN,$(SIM_DIR)/scan_tiny_broken.v))
 
-# regport_release_3_2.patch restores release 3.2's register port, and
-# regport_release.patch after it release 3.1's. Release 3.1 must fail at the
-# reset edge on an unknown or a second answer, and release 3.2 on the data of
-# a read answered during a core reset that reached the request synchronizer
-# after the core.
+# regport_release_3_3.patch restores release 3.3's register port,
+# regport_release_3_2.patch after it release 3.2's, and regport_release.patch
+# after that release 3.1's. Release 3.1 must fail at the reset edge on an
+# unknown or a second answer, release 3.2 on the data of a read answered
+# during a core reset that reached the request synchronizer after the core,
+# and release 3.3 on the data of a read answered during a second core reset
+# that reached read_load before the acknowledge.
 REGPORT_DIR := $(BUILD)/checks/regport
+REGPORT_RELEASE_3_3 := tests/cases/checks/regport_release_3_3.patch
 REGPORT_RELEASE_3_2 := tests/cases/checks/regport_release_3_2.patch
 REGPORT_RELEASE := tests/cases/checks/regport_release.patch
 REGPORT_RUN = --top regport_reset_tb tools/sim/regport_reset_tb.sv $(SIM_LIBRARY) $(1)
+REGPORT_WITHOUT_READ_LOAD := -D REGPORT_WITHOUT_READ_LOAD
 REGPORT_COPY = $(patsubst rtl/%,$(REGPORT_DIR)/$(1)/rtl/%,$(DESIGN_FILES_ifp_top))
 
 regport-reset:
@@ -99,19 +103,29 @@ regport-reset:
 regport-reset-selftest:
 	rm -rf $(REGPORT_DIR)/release && mkdir -p $(REGPORT_DIR)/release
 	cp -r rtl $(REGPORT_DIR)/release/
+	patch -d $(REGPORT_DIR)/release -p1 --forward --no-backup-if-mismatch --quiet < $(REGPORT_RELEASE_3_3)
 	patch -d $(REGPORT_DIR)/release -p1 --forward --no-backup-if-mismatch --quiet < $(REGPORT_RELEASE_3_2)
 	patch -d $(REGPORT_DIR)/release -p1 --forward --no-backup-if-mismatch --quiet < $(REGPORT_RELEASE)
-	$(call sim_fails,$(REGPORT_DIR)/regport_reset_release.log,$(call REGPORT_RUN,$(call REGPORT_COPY,release)))
+	$(call sim_fails,$(REGPORT_DIR)/regport_reset_release.log,$(call REGPORT_RUN,$(REGPORT_WITHOUT_READ_LOAD) $(call REGPORT_COPY,release)))
 	grep -qE 'FAIL read, core reset [0-9.]+ ns before the edge after the acknowledge synchronizer rose.*(unknown|answered [2-9])' \
 	  $(REGPORT_DIR)/regport_reset_release.log || { echo "regport reset: the release failed, but not at the reset edge"; exit 1; }
 
 regport-reset-core-selftest:
 	rm -rf $(REGPORT_DIR)/release_3_2 && mkdir -p $(REGPORT_DIR)/release_3_2
 	cp -r rtl $(REGPORT_DIR)/release_3_2/
+	patch -d $(REGPORT_DIR)/release_3_2 -p1 --forward --no-backup-if-mismatch --quiet < $(REGPORT_RELEASE_3_3)
 	patch -d $(REGPORT_DIR)/release_3_2 -p1 --forward --no-backup-if-mismatch --quiet < $(REGPORT_RELEASE_3_2)
-	$(call sim_fails,$(REGPORT_DIR)/regport_reset_release_3_2.log,$(call REGPORT_RUN,$(call REGPORT_COPY,release_3_2)))
+	$(call sim_fails,$(REGPORT_DIR)/regport_reset_release_3_2.log,$(call REGPORT_RUN,$(REGPORT_WITHOUT_READ_LOAD) $(call REGPORT_COPY,release_3_2)))
 	grep -qE 'FAIL read, core reset [0-9.]+ ns before core_clk edge [0-9]+ after the acknowledge rose, the synchronizer [0-9.]+ ns after the core.*(reg_rdata is [0-9a-fA-FxXzZ]*[xX]|during the core reset)' \
 	  $(REGPORT_DIR)/regport_reset_release_3_2.log || { echo "regport reset: release 3.2 failed, but not on the data of a read during the core reset"; exit 1; }
+
+regport-reset-two-resets-selftest:
+	rm -rf $(REGPORT_DIR)/release_3_3 && mkdir -p $(REGPORT_DIR)/release_3_3
+	cp -r rtl $(REGPORT_DIR)/release_3_3/
+	patch -d $(REGPORT_DIR)/release_3_3 -p1 --forward --no-backup-if-mismatch --quiet < $(REGPORT_RELEASE_3_3)
+	$(call sim_fails,$(REGPORT_DIR)/regport_reset_release_3_3.log,$(call REGPORT_RUN,$(call REGPORT_COPY,release_3_3)))
+	grep -qE 'FAIL read, two core resets, .*reaching read_load [0-9.]+ ns before the rest.*: ID read 0x[0-9a-fA-F]{8}, not 0x49465002' \
+	  $(REGPORT_DIR)/regport_reset_release_3_3.log || { echo "regport reset: release 3.3 failed, but not on the data of a read during the second core reset"; exit 1; }
 
 # Bound rules: the bench runs below with tb/ifp_bound_rules.sv, whose checkers
 # are bound into the design's modules, on the RTL and on each mutant patch.
