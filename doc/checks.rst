@@ -22,7 +22,7 @@ clock slew             none                               does not apply
 four-state simulation  ``tools/sim/fourstate_tb.sv``      top RTL, synthesized netlists
 scan shift             ``tools/sim/scan_shift_tb.sv``     stitched final netlists
 register port reset    ``tools/sim/regport_reset_tb.sv``  top RTL, and the ports of releases
-                                                          3.1 and 3.2
+                                                          3.1, 3.2 and 3.3
 antennas, strict deck  ``scripts/antenna_strict.sh``      final GDS of each level
 bound rules            ``tb/ifp_bound_rules.sv``          RTL under the testbench, and mutants
 =====================  =================================  =======================================
@@ -34,8 +34,8 @@ run-time copy and the DEF, and take the level from ``LEVEL`` and the stage
 from ``STAGE`` (``DEF``, ``REPORT`` and ``REPORTS`` override the paths). The
 simulations are the make targets ``fourstate``, ``scan-shift`` and
 ``regport-reset``, and their bad inputs run under ``fourstate-selftest``,
-``scan-shift-selftest``, ``regport-reset-selftest`` and
-``regport-reset-core-selftest``.
+``scan-shift-selftest``, ``regport-reset-selftest``,
+``regport-reset-core-selftest`` and ``regport-reset-two-resets-selftest``.
 
 The Makefile's sign-off target runs each check through its make
 target after the sign-off command:
@@ -49,6 +49,7 @@ target after the sign-off command:
 * ``make regport-reset``
 * ``make regport-reset-selftest``
 * ``make regport-reset-core-selftest``
+* ``make regport-reset-two-resets-selftest``
 * ``make equiv``
 * ``make check-antenna``
 * ``make bound-rules``
@@ -1010,8 +1011,11 @@ the core's read data (``u_core.read_data``, which has no reset) either way, so
 every bit of the read data that such an edge changes is made unknown 1 ps
 after it. This holds whatever the enable is made of.
 
-The testbench names only signals that the register ports of releases 3.1 and
-3.2 and the current one all have, so the same testbench runs on each.
+The testbench names only signals that the register ports of releases 3.1,
+3.2 and 3.3 and the current one all have, except the group of two core
+resets below, which names ``read_load`` and ``served`` of the core. Releases
+3.1 and 3.2 have no ``read_load``, so their runs define
+``REGPORT_WITHOUT_READ_LOAD`` and build the testbench without that group.
 
 Each case drives all three resets low for their minimum lengths (interface
 specification, section "Resets") with the clocks at their nominal periods and
@@ -1036,8 +1040,24 @@ acknowledge. The reset is placed 0.05 ns and 0.15 ns before each of the first
 16 core_clk edges after ``acknowledge`` rises, which covers the three reg_clk
 periods before reg_ack rises in any phase of the two clocks. Each placement
 runs with the reset reaching both sides together, the synchronizer late and
-the core late, and with both values of the first stage. That gives 192 cases,
-and 262 in all.
+the core late, and with both values of the first stage. That gives 192 cases.
+
+The last group holds a read of ID through one core reset and meets it with
+a second. The first reset falls 0.5 ns after the reg_clk edge at which the
+port's request rises, before the core sees it. Its release is placed a
+quarter core period before core_clk edge 1, so that edges 1 and 2 release the
+core's reset synchronizer, edges 3 and 4 pass the request through its
+synchronizer, edge 5 takes the read and edge 6 loads its data. The two clocks'
+phase drifts by only 8 ps in 200 ns, so one low phase of core_clk is
+stretched during the first reset to put edge 6, or edge 7 in the other half
+of the cases, 0.012 ns or 3 ns before a reg_clk edge. A slower clock is
+harmless, and every phase of two asynchronous clocks occurs. The second reset
+falls 0.1 ns before that edge and reaches every core flop at once, or
+``read_load`` or ``served`` 0.2 ns before the rest (a force on the flop,
+then the pin). Each runs with both values of the first stage, which gives 24
+cases, and 286 in all. Every placement is checked as it is made, the read
+taken at edge 5 and the met edge at its distance from the reg_clk edge, and
+the run stops with a failure where one is missed.
 
 A case fails on any of these:
 
@@ -1049,6 +1069,8 @@ A case fails on any of these:
   reg_clk cycles to be answered or to end.
 * The swept read is answered while core_rst_n is low and returns other than
   the FRAME_BASE value written before the reset.
+* In the group of two core resets, the read of ID returns other than
+  0x49465002, or the read of FRAME_BASE after it other than its reset value.
 * Any other read of FRAME_BASE returns a value other than the one before the
   reset or its reset value 0 (after the swept write, the written value or 0),
   or ID reads other than 0x49465002.
@@ -1057,23 +1079,43 @@ Each failure is reported with its case and counted by check, and the run exits
 1 on any of them, on accesses without a reset that do not complete, and when
 the cases do not end within 2 ms of simulated time. ``make regport-reset`` runs
 the testbench on the RTL of the checkout and passes only on an exit of 0 and
-the line ``regport reset: N cases pass``. On the RTL of commit 982c433 it
-passed in 3.1 s::
+the line ``regport reset: N cases pass``. At commit c7b7365 it passed in
+3.6 s::
 
   regport reset: a read spans 7 reg_clk edges and a write 7
-  regport reset: the first stage settled in 17 cases, unknowns were deposited in 0, reg_ack rose during the core reset in 136
-  regport reset: unknowns were deposited in the core's read data in 0 cases
-  regport reset: 262 cases pass
+  regport reset: the first stage settled in 20 cases, unknowns were deposited in 0, reg_ack rose during the core reset in 138
+  regport reset: unknowns were deposited in the core's read data in 4 cases
+  regport reset: 286 cases pass
 
-In 136 cases reg_ack rose while core_rst_n was low, at the latest on the third
+In 138 cases reg_ack rose while core_rst_n was low, at the latest on the third
 reg_clk edge of the reset and with the data read before it, as the interface
-specification's section "Resets" requires. The core's read data loads under a
-single register that the reset clears, so no edge after the assertion changed
-it.
+specification's section "Resets" requires. Two of them are reads of ID in the
+group of two core resets, where the second reset met edge 7, after the load.
+The four deposits in the core's read data are in that group too, where the
+second reset reached ``served`` first and edge 6 loaded the read data within
+0.2 ns of its assertion. The read was served again after the reset.
 
-``make regport-reset-selftest`` applies ``tests/cases/checks/regport_release_3_2.patch``
-and then ``tests/cases/checks/regport_release.patch`` to a copy of ``rtl``,
-which restores release 3.1's register port, whose core reset also cleared the
+``make regport-reset-two-resets-selftest`` applies
+``tests/cases/checks/regport_release_3_3.patch`` to a copy of ``rtl``, which
+restores release 3.3's register port. Its core raised the acknowledge from
+``served`` and ``read_load``, two registers that the core reset clears. The
+target passes only when the testbench fails there on the data of the read of
+ID in the group of two core resets, with the second reset reaching
+``read_load`` first. It failed in 1 of the 286 cases, the one of that reach
+with the load edge 0.012 ns before the reg_clk edge and the first stage
+settling to 1. The acknowledge rose at the load edge, whose enable the reset
+had already cleared, and the read of ID was answered at the reset's third
+reg_clk edge with the FRAME_BASE value read before it. With the first stage
+settling to 0, with a gap of 3 ns, or with the second reset at edge 7, the
+read was answered with ID. The run took 4.1 s, the copy included::
+
+  FAIL read, two core resets, the second 0.10 ns before core_clk edge 6 after the first, reaching read_load 0.20 ns before the rest, reg_clk edge 0.012 ns after that edge, first stage 1: ID read 0xc3a5010c, not 0x49465002 at 644828.000 ns
+  regport reset: FAIL, 1 of 286 cases (unknown 0, unrequested 0, answers 0, data 1, late 0, stalled 0)
+
+``make regport-reset-selftest`` applies ``tests/cases/checks/regport_release_3_3.patch``,
+``tests/cases/checks/regport_release_3_2.patch`` and then
+``tests/cases/checks/regport_release.patch`` to a copy of ``rtl``, which
+restores release 3.1's register port, whose core reset also cleared the
 acknowledge synchronizer through a reset synchronizer on reg_clk. The target
 passes only when the testbench fails there, with an unknown or a second answer
 in the read whose reset falls 0.05 ns before the edge after acknowledge_sync
@@ -1083,7 +1125,7 @@ placement for both accesses, and the reset 0.05 ns before edges 4, 5 and 6, of
 which edge 4 is the edge of the fault). The other is a read with the reset
 0.15 ns before core_clk edge 13, reaching both sides together, where the
 acknowledge synchronizer was cleared just before a reg_clk edge. The run took
-4.0 s, the copy included::
+4.6 s at commit c7b7365, the copy included::
 
   FAIL read, core reset 0.05 ns before the edge after the acknowledge synchronizer rose, first stage 0: request is unknown at 6068.000 ns
   FAIL read, core reset 0.05 ns before the edge after the acknowledge synchronizer rose, first stage 0: reg_ack is unknown at 6068.000 ns
@@ -1093,7 +1135,8 @@ acknowledge synchronizer was cleared just before a reg_clk edge. The run took
 The unknown reg_rdata is the mixture of ID (0x49465002) and the FRAME_BASE
 value of the case (0xC3A50002).
 
-``make regport-reset-core-selftest`` applies only
+``make regport-reset-core-selftest`` applies
+``tests/cases/checks/regport_release_3_3.patch`` and
 ``tests/cases/checks/regport_release_3_2.patch``, which restores release 3.2's
 register port. Its core loaded the read data while the request synchronizer's
 output was high and the flop ``served`` was low, two registers that the core
@@ -1104,7 +1147,7 @@ reset before core_clk edges 2 to 11 after the acknowledge rose. In each,
 ``served`` cleared while the synchronizer's output was still high, the edge
 reloaded the read data from the FRAME_BASE register that the reset was
 clearing, and the read was answered during the reset with the changed bits
-unknown. The run took 3.0 s, the copy included::
+unknown. The run took 3.8 s at commit c7b7365, the copy included::
 
   FAIL read, core reset 0.05 ns before core_clk edge 2 after the acknowledge rose, the synchronizer 0.20 ns after the core, first stage 0: reg_rdata is XXXX00XX while reg_ack is high at 213348.000 ns
   FAIL read, core reset 0.05 ns before core_clk edge 2 after the acknowledge rose, the synchronizer 0.20 ns after the core, first stage 0: FRAME_BASE read 0xXXXX00XX during the core reset, not 0xc3a50056 at 213388.000 ns

@@ -15,7 +15,7 @@ J11 from the review of the 140 MHz speed grade and of Magic's full rules for
 release 3.0 (J10 and J11 from the Magic runs on release 3.0's layouts). Rows
 T1 to T5 come from the review of the derivative in two rows of two (release
 3.1) and T6 to T8 from its first layouts. Row V1 was found in release 3.1's register
-port after its layouts, and row V2 in release 3.2's.
+port after its layouts, row V2 in release 3.2's and row V3 in release 3.3's.
 
 .. list-table::
    :header-rows: 1
@@ -594,3 +594,20 @@ port after its layouts, and row V2 in release 3.2's.
      - make regport-reset (passes), make regport-reset-core-selftest (the
        port of release 3.2 fails), make regport-reset-selftest (the port of
        release 3.1 fails). No test skews the port reset's assertion.
+   * - V3
+     - The core raised the acknowledge as served && !read_load, two flops
+       that the core reset clears. A read held through one core reset and
+       served after it sets the phase of its load edge against reg_clk. A
+       second core reset that reached read_load just before that edge, and
+       served and the acknowledge just after it, raised the acknowledge for
+       the moment between. A reg_clk edge inside that pulse answered the
+       read at the reset's third reg_clk edge with the previous read's data.
+     - serious
+     - The acknowledge rises from ready, one register that the load or the
+       write sets for a cycle, and holds while the request is high, so no
+       register that a core reset clears can raise it. The port side's
+       request and hold registers take the acknowledge's synchronizer
+       inverted, which is low whenever the port is idle, because the port
+       reset's minimum length covers the acknowledge falling.
+     - make regport-reset (passes), make regport-reset-two-resets-selftest
+       (the port of release 3.3 fails). The port side rests on reasoning.

@@ -813,16 +813,23 @@ until the acknowledge is seen low, so a reset of the other side cannot change
 an access in flight. Each synchronizer is cleared only by the reset of the
 side that reads it, so a core reset reaches the reg_clk registers only as the
 acknowledge falling into its synchronizer. A reset's assertion reaches the
-registers of its domain at slightly different moments, so an enable made of
-several of them can open for a moment. The core's read data therefore loads
-under the output of one register, which a core reset can only lower: the core
-takes a read at one edge, loads the read data at the next and raises the
-acknowledge at the one after, and the read data does not change from then
-until the request is seen low, through a core reset too. The address, data
-and direction registers load under the port's idle register, which a port
-reset can only lower, with ``reg_req`` and the acknowledge's synchronizer. That
-synchronizer is high while the port is idle only after a port reset abandoned
-an access, and the core then reads nothing from them.
+registers of its domain at slightly different moments, so a next value made
+of several of them can rise for a moment when one of them clears first.
+Every register that another domain reads through a reset is therefore made
+so that its enable or next value cannot rise when one of them clears. The
+core's read data loads under one register, and the acknowledge rises from
+one register that the load or the write sets for a cycle and holds while the
+request is high. The core takes a read at one edge, loads the read data at
+the next and raises the acknowledge at the one after, and the read data does
+not change from then until the request is seen low, through a core reset
+too. A core reset that meets the load holds the acknowledge low, and the
+read is served after the reset. The address, data and direction registers
+load, and the request rises, only while the port's idle register, which a
+port reset can only lower, is high with ``reg_req`` high and the
+acknowledge's synchronizer low. That synchronizer is low whenever the port
+is idle, because the minimum length of the port reset covers the core's
+acknowledge falling, so a port reset that clears it first cannot open
+either.
 
 Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode``
 are 1 and every clock runs at 25 MHz. In ``func`` both are 0. ``test_mode``

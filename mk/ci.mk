@@ -22,7 +22,7 @@ ci-function:
 	  $(PYTHON) scripts/grade_design.py --check designs/$$level.json designs/$${level}_140.json || exit 1; \
 	done
 	$(MAKE) bound-rules
-	$(MAKE) regport-reset regport-reset-selftest regport-reset-core-selftest
+	$(MAKE) regport-reset regport-reset-selftest regport-reset-core-selftest regport-reset-two-resets-selftest
 
 ci-flow:
 	$(MAKE) route-all
