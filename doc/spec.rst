@@ -643,7 +643,7 @@ Derivative outline
 ------------------
 
 The derivative is the same function for a chip that offers a near-square
-slot. It keeps the RTL of release 3.0 (revision 0x02) and places the
+slot. It keeps the block's RTL (revision 0x02) and places the
 partition of release 3.0, unchanged, in two rows of two, with the top's strip
 between the rows. Only the top is laid out anew, as the flow level
 ``ifp_top_2x2``. The block of 3950.4 x 1580.04 um stays the design of record
@@ -680,8 +680,8 @@ The strip holds the top's logic, the merge buffer and the registration
 table. Its utilization is counted as at every level (section "Floorplan").
 The rows beside and between the partitions are removed, so the core is the
 outline of the strip's rows, and the blocked area is the two macros with
-their halos and the rows shut in between the merge buffer and the north
-row. Each row adds 7,367 um2 of free area. The height
+their halos, the rows shut in between the merge buffer and the north row,
+and a band of 20 um below the merge buffer. Each row adds 7,367 um2 of free area. The height
 follows from the routed cell area without spares, about 277,600 um2, and the
 band of 62% to 65%: 62% allows at most 447,700 um2 of free area and 65%
 needs at least 427,100 um2, so the strip has 91 to 93 rows. Trial layouts
@@ -697,18 +697,23 @@ rows    strip (um)    free area (um2)  without spares   with spares       routin
 ======  ============  ===============  ===============  ================  ===========================
 
 The setup slack is the flow's at 140 MHz. The strip has 92 rows, the middle
-of the band, and the outline is then 5.55 mm2. Release 3.3's layout is at
-63.3% without spares and 65.5% with them. Global routing leaves about
-150 gcell edges with a wire or two more than their free tracks, and detailed
-routing ends with no violation, every west-east net crossing the merge
-buffer's span.
+of the band, and the outline is then 5.55 mm2. The trials above had no band
+below the merge buffer. With it the free area is 426,425 um2, and release
+3.4's layout is at 64.8% without spares and 67.0% with them. Global routing
+leaves about 60 gcell edges with a wire or two more than their free tracks,
+and detailed routing ends with no violation, every west-east net crossing
+the merge buffer's span.
 
 The merge buffer stands at the middle of the strip, between the west and
 east pin fields (x 348 to 607 um and 1342 to 1601 um), against the north
 row's halo with its pins facing south, as in the block. The spectrum ports
 lie 25 to 60 um beyond the buffer's west end in the west column and 250 to
 285 um beyond its east end in the east column. The rows between the buffer
-and the north row are closed, as in the block.
+and the north row are closed, as in the block. The buffer's pins face the
+20 um of rows below it, which carry no cells. Without that band, global
+routing left about 130 gcell edges over capacity along the buffer's south
+edge and at its ends, and detailed routing did not close on release 3.4's
+netlist.
 
 The steering register (``u_gather.beat_data``), which drives each beat to
 all four pin fields, stands against the merge buffer's east end, within
