@@ -35,14 +35,6 @@ odb::dbBlockage_create $block [expr {round(($buffer_x - $design(halo)) * $dbu)}]
   [expr {round(($buffer_y + $buffer_height) * $dbu)}] \
   [expr {round(($buffer_x + $buffer_width + $design(halo)) * $dbu)}] [expr {round($strip_top * $dbu)}]
 
-# The buffer's pins face south, and the 20 um of rows below them carry no
-# cells. With cells there, the wires to the pins overflowed along the
-# buffer's width and detailed routing did not close.
-set pin_band 20.0
-odb::dbBlockage_create $block [expr {round(($buffer_x - $design(halo)) * $dbu)}] \
-  [expr {round(($buffer_y - $pin_band) * $dbu)}] \
-  [expr {round(($buffer_x + $buffer_width + $design(halo)) * $dbu)}] [expr {round($buffer_y * $dbu)}]
-
 # registration table at the east end beside the read port, pins facing north
 set table [find_macro RM_IHPSG13_1P_256x16* *u_gather*u_reg_table*]
 lassign [macro_size $table] table_width table_height

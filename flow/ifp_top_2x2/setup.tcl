@@ -54,7 +54,9 @@ lappend design(boxes) {u_core_reset_sync.*} [expr {$centre_x - 50.0}] [expr {$de
 set design(clock_port) core_clk
 set design(port_table) "Derivative top ports"
 
-set design(place_density) 0.70
+# At 0.70 the strip beside the merge buffer's ends, where every west-east net
+# passes, filled to the target and detailed routing did not close.
+set design(place_density) 0.66
 
 # spare groups on a grid over the strip (specification, section "Derivative
 # outline"), with the block's mix
