@@ -680,8 +680,8 @@ The strip holds the top's logic, the merge buffer and the registration
 table. Its utilization is counted as at every level (section "Floorplan").
 The rows beside and between the partitions are removed, so the core is the
 outline of the strip's rows, and the blocked area is the two macros with
-their halos, the rows shut in between the merge buffer and the north row,
-and a band of 20 um below the merge buffer. Each row adds 7,367 um2 of free area. The height
+their halos and the rows shut in between the merge buffer and the north
+row. Each row adds 7,367 um2 of free area. The height
 follows from the routed cell area without spares, about 277,600 um2, and the
 band of 62% to 65%: 62% allows at most 447,700 um2 of free area and 65%
 needs at least 427,100 um2, so the strip has 91 to 93 rows. Trial layouts
@@ -697,23 +697,21 @@ rows    strip (um)    free area (um2)  without spares   with spares       routin
 ======  ============  ===============  ===============  ================  ===========================
 
 The setup slack is the flow's at 140 MHz. The strip has 92 rows, the middle
-of the band, and the outline is then 5.55 mm2. The trials above had no band
-below the merge buffer. With it the free area is 426,425 um2, and release
-3.4's layout is at 64.8% without spares and 67.0% with them. Global routing
-leaves about 60 gcell edges with a wire or two more than their free tracks,
-and detailed routing ends with no violation, every west-east net crossing
-the merge buffer's span.
+of the band, and the outline is then 5.55 mm2. Release 3.4's layout is at
+64.0% without spares and 66.1% with them. The placement density is 0.66,
+below the 0.70 of the trials above: at 0.70 the strip beside the merge
+buffer's ends, where every west-east net passes, filled to the target, and
+detailed routing did not close on release 3.4's netlist. Global routing
+leaves about 110 gcell edges with a wire or two more than their free tracks,
+most along the buffer's south edge, and detailed routing ends with no
+violation.
 
 The merge buffer stands at the middle of the strip, between the west and
 east pin fields (x 348 to 607 um and 1342 to 1601 um), against the north
 row's halo with its pins facing south, as in the block. The spectrum ports
 lie 25 to 60 um beyond the buffer's west end in the west column and 250 to
 285 um beyond its east end in the east column. The rows between the buffer
-and the north row are closed, as in the block. The buffer's pins face the
-20 um of rows below it, which carry no cells. Without that band, global
-routing left about 130 gcell edges over capacity along the buffer's south
-edge and at its ends, and detailed routing did not close on release 3.4's
-netlist.
+and the north row are closed, as in the block.
 
 The steering register (``u_gather.beat_data``), which drives each beat to
 all four pin fields, stands against the merge buffer's east end, within
