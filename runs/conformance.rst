@@ -9,8 +9,8 @@ the last sign-off run read the same file. Each rule is given with what was
 checked and its count, and every blocked stretch of a reserved Metal4 track
 follows by source, owner and track.
 
-The excerpt below is from the layouts of the release 3.3 run (runs record
-"Release 3.3"), written by ``make views`` at commit 87388ea from the same
+The excerpt below is from the layouts of the release 3.4 run (runs record
+"Release 3.4"), written by ``make views`` at commit 6691d4b from the same
 DEF files that the release's sign-off runs judged. The checkout shows local
 changes because the sign-off runs had written their figures into
 ``runs/signoff.csv``. Up to release 3.1 the track item left out the SRAMs'
@@ -22,15 +22,15 @@ level          layout sha256     clock layers                   padding     rese
                                                                             blocked
 =============  ================  =============================  ==========  ===============
 ifp_partition  5297073e7ce1...   0 shapes on 356 upper nets     0 of 6,010  327 of 398
-ifp_top        2c950ae8b234...   0 shapes on 256 upper nets     0 of 4,658  1,395 of 1,646
-ifp_top_2x2    001f4e708f23...   0 shapes on 222 upper nets     0 of 4,554  741 of 812
+ifp_top        6be9cb8dced4...   0 shapes on 203 upper nets     0 of 4,660  1,395 of 1,646
+ifp_top_2x2    e128c8b21df2...   0 shapes on 238 upper nets     0 of 4,556  741 of 812
 =============  ================  =============================  ==========  ===============
 
 .. code-block:: text
 
    manufacturability rules, ifp_partition at eco
    sha256: 5297073e7ce1714815e80caef6f7af64ea698d42987af7804982d84e0c4db878
-   checkout: commit 87388ea, with local changes
+   checkout: commit 6691d4b, with local changes
    sign-off: this layout, verdict PASS (build/signoff_runs/ifp_partition/report.json)
    PASS   clock      356 upper clock nets of 1242 from core_clk, 356 routed: all on Metal4 and Metal5 but 17710 stub shapes within 1.000 um of their pins
    PASS   padding    all 6010 cells with five or more signal pins have one site (0.480 um) free on each side
@@ -38,21 +38,21 @@ ifp_top_2x2    001f4e708f23...   0 shapes on 222 upper nets     0 of 4,554  741 
    NOTE   spans      7876 spans on reserved tracks (flow 5198, kit SRAM 1577, SRAM outlines 1101, partition abstract 0), listed in reserved_tracks_sram.rpt and at the end of conformance.rpt
 
    manufacturability rules, ifp_top at eco
-   sha256: 2c950ae8b234e52bc05f287a0e0e5a7cfd2fa853f6b33e0337abb37cb169f86e
-   checkout: commit 87388ea, with local changes
+   sha256: 6be9cb8dced4be93611ddb24b64115b700db62d8c8a700ba9eef0d6e98db9add
+   checkout: commit 6691d4b, with local changes
    sign-off: this layout, verdict PASS (build/signoff_runs/ifp_top/report.json)
-   PASS   clock      256 upper clock nets of 900 from core_clk sensor_clk reg_clk, 256 routed: all on Metal4 and Metal5 but 13917 stub shapes within 1.000 um of their pins
-   PASS   padding    all 4658 cells with five or more signal pins have one site (0.480 um) free on each side
-   FAIL   tracks     1646 tracks every 2.400 um from x 0.960 um, keep-out 0.310 um each side: 1395 blocked over 787418.740 of 2600745.840 um in 4788 spans, shapes on reserved tracks from the flow 720 of 69701 (720 wholly on kit SRAM Metal4), kit SRAM 338, SRAM outlines 2, partition abstract 20, and 0 partitions off the grid, 0 blocks turned and not read
+   PASS   clock      203 upper clock nets of 780 from core_clk sensor_clk reg_clk, 203 routed: all on Metal4 and Metal5 but 11847 stub shapes within 1.000 um of their pins
+   PASS   padding    all 4660 cells with five or more signal pins have one site (0.480 um) free on each side
+   FAIL   tracks     1646 tracks every 2.400 um from x 0.960 um, keep-out 0.310 um each side: 1395 blocked over 787418.740 of 2600745.840 um in 4788 spans, shapes on reserved tracks from the flow 720 of 68125 (720 wholly on kit SRAM Metal4), kit SRAM 338, SRAM outlines 2, partition abstract 20, and 0 partitions off the grid, 0 blocks turned and not read
    NOTE   spans      6620 spans on reserved tracks (flow 1296, kit SRAM 536, SRAM outlines 384, partition abstract 4404), listed in reserved_tracks_sram.rpt and at the end of conformance.rpt
 
    manufacturability rules, ifp_top_2x2 at eco
-   sha256: 001f4e708f23b2b70029ec40c5d141d387d4c6c81cf034e0ac7bf41642fff965
-   checkout: commit 87388ea, with local changes
+   sha256: e128c8b21df27d3cd5f102c3e032d85046967a7e87f305416e71a01536795c07
+   checkout: commit 6691d4b, with local changes
    sign-off: this layout, verdict PASS (build/signoff_runs/ifp_top_2x2/report.json)
-   PASS   clock      222 upper clock nets of 760 from core_clk sensor_clk reg_clk, 222 routed: all on Metal4 and Metal5 but 11804 stub shapes within 1.000 um of their pins
-   PASS   padding    all 4554 cells with five or more signal pins have one site (0.480 um) free on each side
-   FAIL   tracks     812 tracks every 2.400 um from x 0.960 um, keep-out 0.310 um each side: 741 blocked over 787418.740 of 2314297.440 um in 4788 spans, shapes on reserved tracks from the flow 720 of 74135 (720 wholly on kit SRAM Metal4), kit SRAM 338, SRAM outlines 2, partition abstract 20, and 0 partitions off the grid, 0 blocks turned and not read
+   PASS   clock      238 upper clock nets of 827 from core_clk sensor_clk reg_clk, 238 routed: all on Metal4 and Metal5 but 12827 stub shapes within 1.000 um of their pins
+   PASS   padding    all 4556 cells with five or more signal pins have one site (0.480 um) free on each side
+   FAIL   tracks     812 tracks every 2.400 um from x 0.960 um, keep-out 0.310 um each side: 741 blocked over 787418.740 of 2314297.440 um in 4788 spans, shapes on reserved tracks from the flow 720 of 76289 (720 wholly on kit SRAM Metal4), kit SRAM 338, SRAM outlines 2, partition abstract 20, and 0 partitions off the grid, 0 blocks turned and not read
    NOTE   spans      6620 spans on reserved tracks (flow 1296, kit SRAM 536, SRAM outlines 384, partition abstract 4404), listed in reserved_tracks_sram.rpt and at the end of conformance.rpt
 
 The kit SRAMs' own spans lie inside each macro's outline. In x they run

@@ -155,4 +155,20 @@ MHz
 ifp_top_2x2,        sign-off (PASS)  +0.085    0        +0.062    69 edges    0           63.3      Release 3.3
 release 3.3, 140
 MHz
+ifp_top_2x2,        detailed route   not       not      not       129 edges   74,377      not       Release 3.4
+release 3.4 RTL,    (fails)          timed     timed    timed                             counted
+density 0.70
+ifp_top_2x2, band   sign-off (PASS)  +0.148    0        +0.062    63 edges    0           64.8      Release 3.4
+below buffer,
+5661ae3, 140 MHz
+ifp_top, release    sign-off (PASS)  +0.603    0        +0.060    9 edges     0           26.6      Release 3.4
+3.4, 130 MHz
+ifp_top, release    sign-off (PASS)  +0.069    0        +0.060    9 edges     0           26.6      Release 3.4
+3.4, 140 MHz
+ifp_top_2x2,        sign-off (PASS)  +0.694    0        +0.066    114 edges   0           64.0      Release 3.4
+release 3.4, 130
+MHz
+ifp_top_2x2,        sign-off (PASS)  +0.160    0        +0.066    114 edges   0           64.0      Release 3.4
+release 3.4, 140
+MHz
 ==================  ===============  ========  =======  ========  ==========  ==========  ========  =========================

@@ -38,19 +38,19 @@ ifp_top,bench_frames_per_s,505
 ifp_top,bench_merge_port_occupancy_pct,25.5
 ifp_top,bench_scene_end_ns,2.30377e+06
 ifp_top,bench_scene_start_ns,186262
-ifp_top,cell_area_um2,299283
+ifp_top,cell_area_um2,300974
 ifp_top,core_area_um2,6.21904e+06
 ifp_top,die_area_um2,6.24179e+06
-ifp_top,excepted_endpoints,842
+ifp_top,excepted_endpoints,846
 ifp_top,exceptions,18
-ifp_top,hold_slack_ns,0.058717
+ifp_top,hold_slack_ns,0.059595
 ifp_top,max_delays_ns,57.692
 ifp_top,period_ns,7.692
-ifp_top,power_mw,85.1882
-ifp_top,setup_slack_ns,0.56647
-ifp_top,synth_cells,8198
-ifp_top,timed_endpoints,14199
-ifp_top,wire_length_um,2.31079e+06
+ifp_top,power_mw,85.413
+ifp_top,setup_slack_ns,0.603253
+ifp_top,synth_cells,8220
+ifp_top,timed_endpoints,14205
+ifp_top,wire_length_um,2.31454e+06
 ifp_top-eco,bench_cycles,275287
 ifp_top-eco,bench_frames_per_s,505
 ifp_top-eco,bench_merge_port_occupancy_pct,25.5
@@ -74,54 +74,54 @@ ifp_top_140,bench_frames_per_s,505
 ifp_top_140,bench_merge_port_occupancy_pct,25.5
 ifp_top_140,bench_scene_end_ns,2.15236e+06
 ifp_top_140,bench_scene_start_ns,186263
-ifp_top_140,cell_area_um2,299283
+ifp_top_140,cell_area_um2,300974
 ifp_top_140,core_area_um2,6.21904e+06
 ifp_top_140,die_area_um2,6.24179e+06
-ifp_top_140,excepted_endpoints,842
+ifp_top_140,excepted_endpoints,846
 ifp_top_140,exceptions,18
-ifp_top_140,hold_slack_ns,0.058717
+ifp_top_140,hold_slack_ns,0.059595
 ifp_top_140,max_delays_ns,57.142
 ifp_top_140,period_ns,7.142
-ifp_top_140,power_mw,90.7702
+ifp_top_140,power_mw,91
 ifp_top_140,rows_per_s,543.911
-ifp_top_140,setup_slack_ns,0.03247
-ifp_top_140,synth_cells,8198
-ifp_top_140,timed_endpoints,14199
-ifp_top_140,wire_length_um,2.31079e+06
+ifp_top_140,setup_slack_ns,0.069253
+ifp_top_140,synth_cells,8220
+ifp_top_140,timed_endpoints,14205
+ifp_top_140,wire_length_um,2.31454e+06
 ifp_top_2x2,bench_cycles,275287
 ifp_top_2x2,bench_frames_per_s,505
 ifp_top_2x2,bench_merge_port_occupancy_pct,25.5
 ifp_top_2x2,bench_scene_end_ns,2.30377e+06
 ifp_top_2x2,bench_scene_start_ns,186262
-ifp_top_2x2,cell_area_um2,284698
+ifp_top_2x2,cell_area_um2,287488
 ifp_top_2x2,core_area_um2,633516
 ifp_top_2x2,die_area_um2,5.55431e+06
-ifp_top_2x2,excepted_endpoints,842
+ifp_top_2x2,excepted_endpoints,846
 ifp_top_2x2,exceptions,18
-ifp_top_2x2,hold_slack_ns,0.062346
+ifp_top_2x2,hold_slack_ns,0.066488
 ifp_top_2x2,max_delays_ns,57.692
 ifp_top_2x2,period_ns,7.692
-ifp_top_2x2,power_mw,83.995
-ifp_top_2x2,setup_slack_ns,0.619313
-ifp_top_2x2,synth_cells,8198
-ifp_top_2x2,timed_endpoints,14199
-ifp_top_2x2,wire_length_um,1.77392e+06
+ifp_top_2x2,power_mw,84.2676
+ifp_top_2x2,setup_slack_ns,0.694107
+ifp_top_2x2,synth_cells,8220
+ifp_top_2x2,timed_endpoints,14205
+ifp_top_2x2,wire_length_um,1.84044e+06
 ifp_top_2x2_140,bench_cycles,275287
 ifp_top_2x2_140,bench_frames_per_s,505
 ifp_top_2x2_140,bench_merge_port_occupancy_pct,25.5
 ifp_top_2x2_140,bench_scene_end_ns,2.15236e+06
 ifp_top_2x2_140,bench_scene_start_ns,186263
-ifp_top_2x2_140,cell_area_um2,284698
+ifp_top_2x2_140,cell_area_um2,287488
 ifp_top_2x2_140,core_area_um2,633516
 ifp_top_2x2_140,die_area_um2,5.55431e+06
-ifp_top_2x2_140,excepted_endpoints,842
+ifp_top_2x2_140,excepted_endpoints,846
 ifp_top_2x2_140,exceptions,18
-ifp_top_2x2_140,hold_slack_ns,0.062346
+ifp_top_2x2_140,hold_slack_ns,0.066488
 ifp_top_2x2_140,max_delays_ns,57.142
 ifp_top_2x2_140,period_ns,7.142
-ifp_top_2x2_140,power_mw,89.5715
+ifp_top_2x2_140,power_mw,89.8571
 ifp_top_2x2_140,rows_per_s,543.911
-ifp_top_2x2_140,setup_slack_ns,0.085314
-ifp_top_2x2_140,synth_cells,8198
-ifp_top_2x2_140,timed_endpoints,14199
-ifp_top_2x2_140,wire_length_um,1.77392e+06
+ifp_top_2x2_140,setup_slack_ns,0.160108
+ifp_top_2x2_140,synth_cells,8220
+ifp_top_2x2_140,timed_endpoints,14205
+ifp_top_2x2_140,wire_length_um,1.84044e+06
