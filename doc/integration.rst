@@ -4,13 +4,13 @@ Veronica-IFP integration notes
 These notes are for the chip team that places ``ifp_top`` or its
 derivative ``ifp_top_2x2`` (section "Derivative in two rows of two"). The
 ports, registers, resets and test mode are specified in the Veronica-IFP
-interface, and the function in the Veronica-IFP specification. Release 3.3
-(commit 87388ea) is revision 0x02 on one layout of each level, signed off
+interface, and the function in the Veronica-IFP specification. Release 3.4
+(commit 6691d4b) is revision 0x02 on one layout of each level, signed off
 at two speed grades, 130 MHz and 140 MHz (section "Speed grades"). Its
 partition is release 3.0's layout, byte for byte, and both tops are laid
-out anew for the register port's mended load enables. Every figure below
-comes from the release 3.3 run (runs record "Release 3.3") unless another
-run is named.
+out anew for the register port's acknowledge, which now rises from one
+register. Every figure below comes from the release 3.4 run (runs record
+"Release 3.4") unless another run is named.
 
 Hand-off views
 --------------
@@ -128,7 +128,7 @@ and the sign-off configurations include them from
 ``make signoff`` finds them again in the routed top and fails if they differ
 from the committed lists.
 
-The drop was computed by the sign-off command in the release 3.3 run at the
+The drop was computed by the sign-off command in the release 3.4 run at the
 typical corner, with the power of the bench's workload at 140 MHz, the
 higher grade. At the top, each partition draws the power of its own run at
 its pins. The figures rest on the kit's SRAM Liberty and are estimates.
@@ -137,8 +137,8 @@ its pins. The figures rest on the kit's SRAM Liberty and are estimates.
 level      fed at                      VDD               VSS
 =========  ==========================  ================  ================
 partition  260 via arrays per net      0.096% (1.15 mV)  0.098% (1.18 mV)
-top        32 strap ends per net       0.445% (5.34 mV)  0.377% (4.53 mV)
-sum        limit 3%                    0.541%            0.475%
+top        32 strap ends per net       0.458% (5.50 mV)  0.398% (4.77 mV)
+sum        limit 3%                    0.554%            0.496%
 =========  ==========================  ================  ================
 
 The sum adds each level's worst point, although they lie in different
@@ -147,10 +147,10 @@ places, so it bounds the drop at any cell of a partition.
 Power
 -----
 
-On the testbench's workload at the typical corner the block draws 85.19 mW
-at 130 MHz, of which 16.84 mW in each partition and 17.82 mW in the top's own
-cells, and 90.77 mW at 140 MHz, of which 18.03 mW in each partition and
-18.66 mW in the top's own cells. The budgets are 90.0 mW and 17.6 mW at 130
+On the testbench's workload at the typical corner the block draws 85.41 mW
+at 130 MHz, of which 16.84 mW in each partition and 18.05 mW in the top's own
+cells, and 91.00 mW at 140 MHz, of which 18.03 mW in each partition and
+18.89 mW in the top's own cells. The budgets are 90.0 mW and 17.6 mW at 130
 MHz and 96.9 mW and 18.9 mW at 140 MHz (specification, sections "Power" and
 "Speed grades"). Release 2.0 drew 84.00 mW at 130 MHz. The power rests on the
 activity of one workload and on the kit's typical SRAM Liberty, and glitch
@@ -163,20 +163,20 @@ Clocks
 ==========  ========================  ==================  ===================  ===================
 clock       pin                       period              insertion, slow      insertion, fast
 ==========  ========================  ==================  ===================  ===================
-core_clk    south, x = 1975.20 um     7.692 or 7.142 ns   2.510 to 3.063 ns    1.166 to 1.335 ns
-sensor_clk  west, y = 116.76 um       10 ns               0.529 to 0.545 ns    0.224 to 0.233 ns
-reg_clk     south, x = 1425.60 um     40 ns               0.453 to 0.461 ns    0.193 to 0.198 ns
+core_clk    south, x = 1975.20 um     7.692 or 7.142 ns   2.544 to 3.036 ns    1.160 to 1.359 ns
+sensor_clk  west, y = 116.76 um       10 ns               0.515 to 0.533 ns    0.223 to 0.232 ns
+reg_clk     south, x = 1425.60 um     40 ns               0.441 to 0.446 ns    0.193 to 0.196 ns
 ==========  ========================  ==================  ===================  ===================
 
 The insertion delay is the range of late arrivals at the registers from the
-clock pin, over the top and the four partitions (15,929 registers on
-core_clk; skew 0.553 ns at slow and 0.169 ns at fast against the
-specification's 0.7 ns), on the layouts of release 3.3, read flat by
+clock pin, over the top and the four partitions (15,930 registers on
+core_clk; skew 0.492 ns at slow and 0.199 ns at fast against the
+specification's 0.7 ns), on the layouts of release 3.4, read flat by
 ``scripts/check_skew.tcl`` with sign-off's parasitics of each corner (the
 typical corner was not run). It is the same at both speed grades. The three
 clocks are asynchronous to each other and need no phase relation. In the
 shift mode every clock runs at 25 MHz. The kit's SRAMs are clocked ahead of
-their capture registers on purpose, the top's merge buffer by 0.444 ns at
+their capture registers on purpose, the top's merge buffer by 0.475 ns at
 slow (specification, section "Speed grades"); their clock pins are listed
 apart in the skew reports.
 
@@ -196,11 +196,11 @@ core_clk period                   7.692 ns                7.142 ns
 setup uncertainty                 0.231 ns                0.215 ns
 sign-off configurations           ifp_partition, ifp_top  ifp_partition_140, ifp_top_140
 setup slack, partition            +0.626 ns               +0.092 ns
-setup slack, top                  +0.566 ns               +0.032 ns
-setup slack, flat                 +0.549 ns               +0.015 ns
-hold slack, partition and top     +0.100, +0.059 ns       +0.100, +0.059 ns
+setup slack, top                  +0.603 ns               +0.069 ns
+setup slack, flat                 +0.588 ns               +0.054 ns
+hold slack, partition and top     +0.100, +0.060 ns       +0.100, +0.060 ns
 power, partition                  16.84 mW                18.03 mW
-power, block                      85.19 mW                90.77 mW
+power, block                      85.41 mW                91.00 mW
 rate on the bench's workload      505 rows/s              543.9 rows/s
 frame-store latency of 58 cycles  446 ns                  414 ns
 ================================  ======================  ==============================
@@ -234,22 +234,22 @@ hand-off SDC and SPEF. The shift mode uses the shift models. The check
 compares the setup and hold slack of every partition pin (896 pins) and of
 every path group of the top, at each speed grade with that grade's views.
 Worst slack of the paths through the partition pins for the top of release
-3.3, in ns:
+3.4, in ns:
 
 =====  =====  ======  ==============  ==============  ==============  ==============
 grade  mode   corner  setup, model    setup, flat     hold, model     hold, flat
 =====  =====  ======  ==============  ==============  ==============  ==============
-130    func   slow    0.704           0.708           0.620           0.618
-130    func   fast    3.998           4.000           0.223           0.225
-140    func   slow    0.170           0.174           0.620           0.618
-140    func   fast    3.601           3.603           0.223           0.225
-both   shift  slow    19.768          19.764          0.620           0.618
-both   shift  fast    25.366          25.364          0.223           0.225
+130    func   slow    0.596           0.593           0.800           0.798
+130    func   fast    4.068           4.066           0.179           0.182
+140    func   slow    0.062           0.059           0.800           0.798
+140    func   fast    3.671           3.670           0.179           0.182
+both   shift  slow    19.434          19.430          0.800           0.798
+both   shift  fast    25.158          25.156          0.179           0.182
 =====  =====  ======  ==============  ==============  ==============  ==============
 
-Every partition pin reads within 0.011 ns of the flat view in both modes at
+Every partition pin reads within 0.012 ns of the flat view in both modes at
 both corners and both grades (the largest difference
-u_partition3/spec_data[30], setup at fast, 0.0106 ns optimistic), so the
+u_partition3/spec_data[2], setup at fast, 0.0116 ns optimistic), so the
 models may be used for every pin. Every port buffer of the partition stands
 at its pin (``flow/lib/common.tcl``). In release 1.5, whose buffers stood
 where placement left them, the models read hold up to 0.181 ns better than
@@ -295,7 +295,7 @@ SRAMs' Metal4 supply pins and lie wholly on that metal. Outside the SRAM
 outlines every reserved track is free.
 
 The figures are those of the manufacturability check (project checks,
-section "Reserved Metal4 tracks") in the release 3.3 run, and the miss stands
+section "Reserved Metal4 tracks") in the release 3.4 run, and the miss stands
 in ``signoff/pending``. ``reserved_tracks_sram.rpt`` lists
 every blocked stretch of each level by source, instance and track. Up to
 release 3.1 the check left out the SRAMs' Metal4 and outlines and reported no
@@ -335,7 +335,7 @@ chains     contents                             clock       length
 19         the top's reg_clk flops              reg_clk     86
 =========  ===================================  ==========  =============
 
-In release 3.3 the chains hold 16,281 flops, and a full load takes 1,147
+In release 3.4 the chains hold 16,282 flops, and a full load takes 1,147
 shift cycles. Clock gates that synthesis inferred take
 ``scan_en`` as their test enable and the RTL's own gates take ``test_mode``,
 so every gate is open in shift. Spare flops are on no chain until a change uses one. ``make
@@ -393,6 +393,9 @@ release        revision  design                                                 
                          tops laid out anew on release 3.0's partition
 3.3            0x02      the register port's read data and hold registers loaded     87388ea
                          under one register's enable, both tops laid out anew
+3.4            0x02      the register port's acknowledge raised from one register,   6691d4b
+                         both tops laid out anew, the derivative's strip placed at
+                         a density of 0.66
 =============  ========  ==========================================================  =========
 
 Revision 0x02
@@ -505,14 +508,14 @@ orientation").
 figure                            130 MHz                 140 MHz
 ================================  ======================  ======================
 sign-off configurations           ifp_top_2x2             ifp_top_2x2_140
-setup slack, top                  +0.619 ns               +0.085 ns
-hold slack, top                   +0.062 ns               +0.062 ns
-power, derivative                 84.00 mW                89.57 mW
-IR drop, top, VDD and VSS         0.320%, 0.365%          0.327%, 0.374%
-merge buffer read lead            0.470 ns                0.470 ns
+setup slack, top                  +0.694 ns               +0.160 ns
+hold slack, top                   +0.066 ns               +0.066 ns
+power, derivative                 84.27 mW                89.86 mW
+IR drop, top, VDD and VSS         0.334%, 0.303%          0.341%, 0.309%
+merge buffer read lead            0.603 ns                0.603 ns
 ================================  ======================  ======================
 
-The figures are those of the release 3.3 sign-off runs, and the lead that of
+The figures are those of the release 3.4 sign-off runs, and the lead that of
 the flow's last stage (``reports/memory_clocks_eco.rpt``).
 
 Open items
@@ -523,22 +526,22 @@ Every open item stands in ``signoff/pending`` with its figure and cause.
 * The reserved Metal4 tracks: the kit SRAMs block 327 of the partition's
   398, 1,395 of the block's 1,646 and 741 of the derivative's 812 over part
   of the die's height (section "Reserved Metal4 tracks").
-* The top's strip is at 26.6% placed utilization with the spare cells
-  (28.2% routed, 26.4% without the spares, release 3.3's layout, counted
+* The top's strip is at 26.7% placed utilization with the spare cells
+  (28.3% routed, 26.6% without the spares, release 3.4's layout, counted
   over the core less the macros, halos and channel blockages) against the
   specification's 62%. The merge buffer and the tracks across its west edge
   bound the strip to 67 rows (32.6% at best), and 5:2 with the partitions at
   62% sets 87 rows (specification, section "Floorplan").
 * Magic's full DRC rules: the sign-off command's own Magic passed release
-  3.3's block top and derivative top and release 3.0's partition, the same
-  layout as release 3.3's, with the kit's SRAMs and, at a top, the partition
+  3.4's block top and derivative top and release 3.0's partition, the same
+  layout as release 3.4's, with the kit's SRAMs and, at a top, the partition
   as black boxes. The project's own check, which reads the real partition
   and SRAM shapes next to each level's own, passed the partition and reports
-  at the block's top 29,045 V1.c1 markers and nothing else, all inside the
-  kit's SRAM marker layer of the two-port SRAM, where the kit's KLayout rules
-  do not apply V1.c1 and the kit's Magic rules do (project checks, section
-  "Magic at the top"; runs records "Magic on release 3.0" and "Release
-  3.3"). They lie on the SRAM's own shapes, so chip integration sees them
-  too if it runs Magic's full rules on the flat die with the SRAM's layout;
-  the kit's KLayout main, extra and density rules pass at every level. The
-  own check was not run on the derivative's top.
+  29,132 V1.c1 markers at the block's top and 29,176 at the derivative's,
+  and nothing else, all inside the kit's SRAM marker layer of the two-port
+  SRAM, where the kit's KLayout rules do not apply V1.c1 and the kit's Magic
+  rules do (project checks, section "Magic at the top"; runs records "Magic
+  on release 3.0" and "Release 3.4"). They lie on the SRAM's own shapes, so
+  chip integration sees them too if it runs Magic's full rules on the flat
+  die with the SRAM's layout; the kit's KLayout main, extra and density
+  rules pass at every level.

@@ -535,8 +535,8 @@ rows    strip (um)    free area (um2)  utilization
 
 The table counts the free area as it was counted up to release 3.0, with
 the channels' placement blockages as free. On the measure of section
-"Floorplan" release 3.3's top reads 26.6% placed with the spares, and 28.2%
-and 26.4% routed with and without them (release 3.3 run). The utilization
+"Floorplan" release 3.4's top reads 26.7% placed with the spares, and 28.3%
+and 26.6% routed with and without them (release 3.4 run). The utilization
 in the table is that of the routed cell area, 277,121 um2. The 62%
 target would need 446,969 um2 of free area, a strip of about 40 rows, which
 is lower than the buffer itself, so the top cannot reach 62% while the
@@ -960,16 +960,16 @@ buffer's read port may lead by up to 0.7 ns. The flow aims at the largest
 lead within 0.6 ns at global routing, which moves by up to about 0.1 ns
 either way in the routed database. The other memories stay within the plan's 0.5 ns, and the register
 table (4.99 ns from clock to data) is not advanced. The block's layouts of
-release 3.3 give these leads at slow (flow's last stage,
+release 3.4 give these leads at slow (flow's last stage,
 ``reports/memory_clocks_eco.rpt``):
 
 =======================  =========  ============  =========  ============  ============
 memory port              level      clock to      lead (ns)  setup at      hold at
                                     data (ns)                inputs (ns)   inputs (ns)
 =======================  =========  ============  =========  ============  ============
-merge buffer, read (B)   top        6.56          0.444      2.839         0.252
-merge buffer, write (A)  top        none          none       3.603         0.097
-register table           top        4.99          -0.020     1.881         0.135
+merge buffer, read (B)   top        6.56          0.475      3.562         0.161
+merge buffer, write (A)  top        none          none       3.811         0.114
+register table           top        4.99          -0.030     2.138         0.146
 lane bank 0              partition  5.13          0.420      0.713         0.114
 lane bank 1              partition  5.13          0.375      0.811         0.087
 corner-turn bank A       partition  6.42          0.488      2.725         0.140
@@ -980,7 +980,7 @@ window table             partition  4.99          0.445      2.383         0.130
 The slacks are at 140 MHz, setup at slow and hold the worse of slow and
 fast.
 
-Release 3.3 draws 18.03 mW in each partition and 90.77 mW in the block at
-140 MHz, and 16.84 mW and 85.19 mW at 130 MHz (release 3.3 sign-off runs).
+Release 3.4 draws 18.03 mW in each partition and 91.00 mW in the block at
+140 MHz, and 16.84 mW and 85.41 mW at 130 MHz (release 3.4 sign-off runs).
 The flow's sizing for 140 MHz costs the 130 MHz grade 0.24 mW a partition
 against release 2.0.
